@@ -1,0 +1,84 @@
+{
+ "top": "nfe_chip",
+ "files": [
+  "rtl/nfe_pkg.sv",
+  "rtl/sync_bit.sv",
+  "rtl/reset_sync.sv",
+  "rtl/clock_gate.sv",
+  "rtl/async_fifo.sv",
+  "rtl/cdc_pulse.sv",
+  "rtl/cdc_mirror.sv",
+  "rtl/sram_512x64.sv",
+  "rtl/sram_256x32.sv",
+  "rtl/onfi_ddr_out.sv",
+  "rtl/host_stop_out.sv",
+  "rtl/clk_rst.sv",
+  "rtl/onfi_frontend.sv",
+  "rtl/onfi_cdc.sv",
+  "rtl/lun_engine.sv",
+  "rtl/page_store.sv",
+  "rtl/error_injector.sv",
+  "rtl/host_link.sv",
+  "rtl/spi_regs.sv",
+  "rtl/mbist.sv",
+  "rtl/nfe_core.sv",
+  "rtl/nfe_chip.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 8.333,
+   "target_ns": 8.333
+  },
+  {
+   "port": "onfi_clk",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  },
+  {
+   "port": "host_in_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "nfe_tb",
+  "files": [
+   "model/nfe_model.sv",
+   "tb/nfe_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/nfe_model.sv",
+ "macros": [
+  "RM_IHPSG13_1P_512x64_c2_bm_bist",
+  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_page_out_onfi_clocks",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
