@@ -1,0 +1,374 @@
+===============================
+NFE-1 Design Specification
+===============================
+
+1 Design
+========
+
+NFE-1 poses as a two-target NV-DDR NAND device to an SSD controller on an
+emulation board. An FPGA behind it holds the array image and exchanges pages
+with the chip over a 16-bit host link. The chip keeps the page and cache
+registers of both targets in SRAM, runs the NAND command set, drives R/B#
+from programmable busy timers and flips programmed bits on data output.
+
+Each target holds one LUN with two planes. LUN 0 answers on CE0# and R/B0#,
+LUN 1 on CE1# and R/B1#. The bus works in NV-DDR only, from reset on, so the
+board sets up the controller for NV-DDR. What is seen at the pins and in the
+registers is specified in the NFE-1 Interface Specification. This document
+specifies the structure behind it.
+
+The chip is built in IHP SG13G2 as one flat core inside a ring of 81 pads,
+with seal ring and fill. The core holds about 31,000 cell instances and
+twelve SRAM macros.
+
+2 Clocks and resets
+===================
+
+2.1 Clock domains
+-----------------
+
+The three clock sources are mutually asynchronous. Every crossing goes
+through a synchronizer, a whole-value handshake or an asynchronous FIFO with
+Gray-coded pointers. The table lists the clock names used in the constraints.
+
+============ ==================== ========== =================================================
+SDC clock    Source               Period     Logic
+============ ==================== ========== =================================================
+core_clk     pin core_clk         8.333 ns   LUN engines, page store, injectors, link core
+                                             side, SPI, BIST
+onfi_clk     pin onfi_clk         20 ns      front end, read side of the staging FIFOs, write
+                                             side of the command FIFO; both edges carry data
+host_clk     pin host_in_clk      10 ns      link receiver and transmitter
+host_out_clk port host_out_clk    10 ns      generated from host_clk, forwarded with the data
+============ ==================== ========== =================================================
+
+Setup uncertainty is 3% of each period (0.25, 0.60 and 0.30 ns) and hold
+uncertainty 50 ps.
+
+2.2 Crossings
+-------------
+
+Every signal that passes between clock domains uses one of the structures
+below.
+
+=============================== ============= ==================== ========================================
+Crossing                        From          To                   Structure
+=============================== ============= ==================== ========================================
+command, address, data-in       onfi_clk      core_clk             async FIFO, 16 x 19 bits
+staging words, per target       core_clk      onfi_clk             async FIFO, 8 x 68 bits
+head words, per target          core_clk      onfi_clk             static registers, read only after R/B#
+                                                                   rises or tCCS has passed
+status bytes of both LUNs       core_clk      onfi_clk             whole-value handshake, 16 bits
+read ID bytes                   core_clk      onfi_clk             whole-value handshake, 40 bits
+underrun events                 onfi_clk      core_clk             toggle and synchronizer
+inbound link words              host_clk      core_clk             async FIFO
+outbound link words             core_clk      host_clk             async FIFO
+WP#, SPI pins, bist_mode        pins          core_clk             two-stage synchronizer
+resets                          rst_n, soft   each domain          asynchronous assertion, two-stage
+                                resets                             synchronous release
+=============================== ============= ==================== ========================================
+
+The head words are the only data read across clocks without a pointer.
+They are written only while the target's R/B# is low or within tCCS of a
+column change, and the controller reads them only after R/B# rises or tCCS
+has passed.
+
+2.3 Resets
+----------
+
+The chip has one reset pin, rst_n, which asserts asynchronously in all three
+domains and is released through a two-stage synchronizer in each domain. Two
+soft resets in the SPI CTRL register reset one domain alone. Each soft reset
+is a pulse of exactly 32 core cycles, asserted asynchronously into the
+synchronizers of the logic it clears.
+
+================= ============================================= ============== ==========================================
+Reset             Asserted by                                   Minimum length What it clears
+================= ============================================= ============== ==========================================
+core_rst_n        rst_n                                         200 ns         memory BIST
+func_core_rst_n   rst_n, bist_mode                              200 ns         LUN engines, page store, injectors, SPI
+onfi_rst_n        rst_n, bist_mode, ONFI soft reset             32 core cycles front end, read side of staging FIFOs,
+                                                                               write side of the command FIFO
+onfi_core_rst_n   rst_n, bist_mode, ONFI soft reset             32 core cycles core side of the ONFI FIFOs, head
+                                                                               registers, stream numbers
+host_rst_n        rst_n, bist_mode, link soft reset             32 core cycles link receiver and transmitter
+link_core_rst_n   rst_n, bist_mode, link soft reset             32 core cycles link protocol, sequence numbers, tags
+================= ============================================= ============== ==========================================
+
+The minimum length of rst_n, 200 ns, covers 24 core cycles, 20 host clocks
+and 10 ONFI clocks where CLK runs. Assertion is asynchronous, so every flop
+clears even with a clock stopped. The ONFI domain is released on the second
+CLK edge after CLK starts, so the controller gives 4 CLK cycles with both CE#
+high before its first command. The 32-cycle soft reset pulse outlasts the
+two-stage release of the core side (2 cycles) and the longest handshake it
+must clear (a mirror update of 3 ONFI clocks plus 3 core cycles, about 85 ns
+or 11 core cycles).
+
+The RESET command (FFh or FCh) is a functional reset of one LUN. It cancels
+the LUN's outstanding link requests by tag, advances its stream number and
+keeps R/B# low until tRST has passed and the link has released the LUN's
+buffers.
+
+2.4 Modes
+---------
+
+The modes func, shift and bist are selected by test_mode, scan_en and
+bist_mode, as the NFE-1 Interface Specification gives. Sign-off times each
+mode at the slow corner (1.08 V, 125 C) with 5% on-chip variation and checks
+hold at the fast corner as well. In test mode every reset synchronizer passes
+rst_n straight through, and scan_en opens every clock gate. While bist_mode
+is high the functional logic of all three domains is held in reset, so R/B#
+stays low and host_in_stop stays high. BIST overwrites every SRAM, so rst_n
+must be pulsed after leaving BIST, and the position lists are empty after
+every reset until they are loaded again.
+
+3 Units
+=======
+
+The core contains the units below, one module per file. SRAMs, clock gates,
+synchronizers and pads sit behind wrappers. The cell figures are the plan's
+estimates, which add up to 31,000 instances.
+
+================== ========= ==================================================================== =====
+Unit               Domain    Function                                                             Cells
+================== ========= ==================================================================== =====
+onfi_frontend      onfi      bus decode, data in, DDR data out with DQS, status, ID and feature     2,500
+                             output from ONFI-domain copies
+onfi_cdc           onfi/core command FIFO, two staging FIFOs (8 x 64 bits), head registers,         3,000
+                             status and ID mirrors
+lun_engine x2      core      command sequencer, addresses, busy timers, status, buffer roles,       5,000
+                             link requests
+page_store         core      ten SRAMs, write arbitration, read path S0 to S3, parameter page       6,000
+error_injector x2  core      position list SRAM, window of INJ_COMPARATORS positions, flip mask     5,000
+host_link          host/core framing, CRC-16, ACK and NAK with replay, tags, async FIFOs            5,000
+spi_regs           core      SPI slave oversampled in core_clk, register file                       2,500
+mbist              core      March C- of all twelve SRAMs through their BIST ports                  1,500
+clk_rst, pads      all       reset synchronizers, clock gates, test muxes, pad wrappers               500
+================== ========= ==================================================================== =====
+
+The size parameter INJ_COMPARATORS (4 to 16, planned 8) sets the comparators
+per 64-bit word and with it the densest injection that the chip supports.
+Its value is set after the first synthesis to come nearest 31,000 instances,
+and the run records give the counts.
+
+4 Memories and data path
+========================
+
+4.1 Buffers
+-----------
+
+Twelve single-port SRAMs are used, all with their BIST ports driven by
+mbist.
+
+=============================== ===== ===================================================
+Macro                           Count Use
+=============================== ===== ===================================================
+RM_IHPSG13_1P_512x64_c2_bm_bist 8     page and cache register of each LUN and plane,
+                                      4,096 bytes each
+RM_IHPSG13_1P_256x32_c2_bm_bist 2     spare areas of one LUN, four of 256 bytes
+RM_IHPSG13_1P_256x32_c2_bm_bist 2     error positions of one LUN, two 16-bit positions a
+                                      word
+=============================== ===== ===================================================
+
+A page of 4,352 bytes is handled as 544 words of 64 bits, 512 main words and
+32 spare words. A physical buffer is named {LUN, plane, phys}. Its main words
+sit in one 512x64 macro, and its spare words in one quarter of the LUN's
+spare macro, two 32-bit entries a word. A spare word is assembled from two
+reads, so the whole page follows one word format.
+
+The page and cache roles of a plane's two buffers swap on a cache operation
+instead of copying. Each LUN engine keeps one role bit per plane. A fill
+from the link writes into the buffer that the chip's own outstanding request
+names, matched by tag. A buffer that holds program data is not reused until
+the FPGA acknowledges its PROG frame.
+
+4.2 Write bus
+-------------
+
+All writes share one arbitrated 64-bit write bus with byte enables: program
+data from both LUN engines and page fills from the link. The LUN engine
+gathers the byte pairs of data input into whole words, so a word write
+carries up to 8 bytes. One SRAM access per core cycle serves at most 0.1
+writes per cycle of data input, 0.21 of fill, 0.21 reads of staging for both
+targets and 0.21 of program read-out, which leaves ample margin.
+
+4.3 Read path
+-------------
+
+The read path has four core-clock stages. The SRAM's clock-to-output is
+6.4 ns at the slow corner, so its output register sits at the macro pins and
+nothing else shares that cycle.
+
+===== =============================================================== ==========================
+Stage Work                                                            Place
+===== =============================================================== ==========================
+S0    address and control registered at the macro inputs              channel
+S1    SRAM read into the per-macro output register; flip mask of the  channel; merge region
+      word computed and registered
+S2    bank select over the eight page SRAMs, the two spare            channel, spine, merge
+      assemblers and the parameter page, and XOR with the mask, into  region
+      the merge register
+S3    write into the head registers or the staging FIFO of the        west, beside the front end
+      target, or into the link's outbound FIFO
+===== =============================================================== ==========================
+
+The select is spread along the path so that the spine carries one read bus.
+Facing SRAMs share bit positions, so their 2:1 select sits at the pins in the
+channel. Each channel then merges its west and east halves at the spine, and
+channel C1's result meets C2's at the spine junction of C2.
+
+4.4 Streams, head registers and credits
+---------------------------------------
+
+Every read, column change, cache read step, parameter page read, RESET and
+ONFI soft reset starts a new stream of the target. Both the front end and the
+LUN engine count streams with a 4-bit number per target, advanced on the same
+commands (30h, 31h, 3Fh, E0h, ECh, FFh, FCh) and cleared by the ONFI soft
+reset, so no stream number crosses the clock boundary.
+
+The first four words of every stream go into four head registers of the
+target, which are clocked by core_clk and placed beside the front end. The
+front end outputs them without a synchronizer, because R/B# rises, or tCCS
+passes, only after they are written. Words 4 onward pass through the staging
+FIFO, each entry tagged with its stream number. The front end pops and drops
+entries of an older stream whenever CLK runs.
+
+This keeps two cases working that a FIFO alone cannot serve. A new read while
+the FIFO is full of an abandoned stream's words and CLK is stopped would
+otherwise never get R/B# high, because only the front end can drain the FIFO.
+A read whose controller starts data output on the third CLK edge after
+restarting the clock, with no status command between, would otherwise
+underrun while the write pointer is still being synchronized. The head
+registers hold 16 CLK cycles of data, which covers the drain of eight stale
+entries and the pointer synchronization.
+
+S0 issues a staging word for a target only against a credit, which is the
+target's free staging entries less its words in flight, so one target never
+blocks the other. Head words need no credit. R/B# rises after a read only
+when the busy timer has expired, every page fill of the operation (both
+planes of a two-plane read) has been accepted with a good payload CRC, and
+the head registers hold the stream's first words. S0 starts and roles swap
+only after those fills too.
+
+A page streams out in 2,176 ONFI clocks without a pause. An underrun is a
+failure, since the controller sets the byte count by the clocks it gives. The
+front end then holds DQS, so the failure shows as a pause at the pins, and
+counts it in the UNDERRUN register.
+
+4.5 Error injection
+-------------------
+
+Each injector keeps a window of the next INJ_COMPARATORS positions of its
+list. Each comparator matches position[15:6] against the word index and sets
+mask bit position[5:0]. S0 may issue word w once the window, after dropping
+positions of earlier words, holds a position past word w, holds the list's
+end, or is full. A full window holds every position of word w, because the
+loader rejects a list with more than INJ_COMPARATORS positions in one word.
+The list SRAM gives two positions a cycle against a word slot of 9.6 core
+cycles, so even 16 positions a word keep pace. On every start of data output
+and every column change the injector finds the first position at or after
+the column by binary search over the list, within tCCS together with the
+restaging of the head words.
+
+5 Host link
+===========
+
+The host link carries framed requests from the chip (READ_REQ, PROG,
+ERASE_REQ) and answers from the FPGA (FILL, DONE), with ACK, NAK and SYNC in
+both directions. The frame format, sequencing and replay rules are given in
+the NFE-1 Interface Specification, section 4.
+
+The receiver checks the header CRC before any payload word is written, so a
+corrupted header can never direct a fill into the wrong buffer. A page fill
+writes only into the buffer of the matching outstanding request tag.
+Acknowledgements name the receiver's next expected sequence number, a NAK
+makes the sender replay from that frame on (go-back-N), and a replay timer at
+each end resends the oldest unacknowledged frame when no answer comes, so the
+loss of any single frame, ACK and NAK included, is recovered. Frames are
+delimited by valid alone, so after a bad header or a reset the receiver waits
+for valid to fall before it looks for a header.
+
+The link soft reset aborts every outstanding request of both LUN engines and
+resynchronizes the sequence numbers with SYNC. The engines issue the aborted
+requests again once the link is up, so operations complete normally. FFh
+cancels its LUN's requests by tag, and R/B# rises only after the link has
+released that LUN's buffers.
+
+The buffer ownership between the LUN engines and the link, and the frame
+order with replay, are checked by the protocol models described in the NFE-1
+Protocol Models document.
+
+6 Floorplan
+===========
+
+The die is square. The eight 512x64 macros form a band across the south of
+the core in two columns of four rows, LUN 0 in the west column and LUN 1 in
+the east column. Rows 1 and 2 hold plane 0 and face each other across channel
+C1, rows 3 and 4 hold plane 1 and face each other across channel C2. Rows 1
+and 3 are flipped (MX), rows 2 and 4 are not. No macro is rotated, since the
+SRAM supply pins run upright on Metal4 and are strapped by Metal5. The spine
+between the columns carries the read bus north and the write bus, addresses
+and controls south.
+
+================== ====================================== =================================================
+Region             Place                                  Contents
+================== ====================================== =================================================
+page store band    south, full width                      eight 512x64 SRAMs, channels C1 and C2, spine
+merge region       above the spine exit                   merge and mask registers, comparators, arbiter
+small macros       above the band, a stack of two on each spare and position SRAMs, facing across a short
+                   side of the spine exit                 channel that opens toward the merge region
+ONFI front end     west, between the band and the keep-out front end, head registers, FIFOs
+host link          east (receiver), northeast (transmitter) link, CRC, FIFOs
+control            centre north                           LUN engines, SPI, BIST, reset synchronizers
+================== ====================================== =================================================
+
+A 200 x 200 um keep-out at the core's northwest corner holds the process
+monitor of the previous part. It blocks placement and Metal1 to Metal5, and
+only the TopMetal1 and TopMetal2 grid crosses it. Signals route on Metal1 to
+Metal5. The derivation of the die, core and channel sizes is in the NFE-1
+Floorplan document.
+
+7 Power
+=======
+
+Core VDD and VSS each have five pads spread over all four edges. The grid
+uses Metal5, TopMetal1 and TopMetal2, with a core ring on TopMetal1 and
+TopMetal2 and Metal5 straps across every SRAM's Metal4 supply pins. TopMetal2
+lines wider than 5 um keep 5 um apart where they run side by side for over
+50 um.
+
+Static drop must stay within 2% per rail at 1.25 times the peak workload.
+Static drop is linear in current, so sign-off holds each rail to 1.6% at the
+peak workload itself. The peak workload is interleaved cache reads on both
+LUNs at the densest injection while the link refills the other planes, which
+is the testbench's workload run. Decap fills every row gap that fits one, and
+tied-off spare-cell groups lie within 150 um of every logic instance.
+
+8 Verification
+==============
+
+The specification, the SystemVerilog reference model and the protocol
+models come before the RTL. The self-checking testbench has an NV-DDR
+controller model, an FPGA link model with an array image, CRC errors and
+replay, and an SPI model. Its workload run prints three figures, which the
+sign-off limits bound.
+
+================================ ================================================= =====
+Figure                           Meaning                                           Bound
+================================ ================================================= =====
+FIGURE page_out_onfi_clocks      ONFI clocks from the first to the last data       2,176
+                                 launch of one 4,352-byte page, inclusive
+FIGURE page_fill_host_clocks     host clocks from the first word of a FILL frame   2,300
+                                 to its CRC word
+FIGURE first_data_onfi_clocks    ONFI clocks from the 00h capture edge that ends   5
+                                 status output to the first data launch
+================================ ================================================= =====
+
+Scan uses eight chains stitched by location after the first global
+placement, each within one clock domain, with falling-edge flops at the
+scan-in end of their chain. The project's own scripts measure utilization,
+clock skew and insertion delay, spare-cell distance, decap coverage,
+clock-tree slew, TopMetal2 spacing and the 1.25 times IR margin. A scan shift
+simulation loads and unloads an independent value in every flop of every
+chain, a four-state simulation shows no unknown control output after reset,
+and a BIST pass is simulated on the final netlist.
