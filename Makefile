@@ -1,0 +1,122 @@
+# ==============================================================================
+# Makefile  Build of the NFE-1 chip from RTL to layout
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := ci-flow
+
+THREADS      ?= 4
+BUILD        := build
+SYNTH_DIR    := $(BUILD)/synth
+PNR_DIR      := $(BUILD)/pnr
+STAMP_DIR    := $(PNR_DIR)/stamps
+NETLIST      ?= $(SYNTH_DIR)/nfe_chip.v
+SDC          ?= constraints/func.sdc
+SIGNOFF_TOML := signoff/nfe_chip.toml
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+
+export THREADS PNR_DIR NETLIST SDC PDK_ROOT FLOW_HOME
+
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: FORCE floorplan pdn place ci-flow check-floorplan check-floorplan-case \
+        early model cts route gds signoff clean-pnr
+
+# ==============================================================================
+# Content stamps
+# ==============================================================================
+
+# A stage reruns when the hash of its inputs changes, not their dates. Each
+# stamp holds the hash of the stage before it, so a change reruns every stage
+# after the one that it touches.
+# stamp,NAME,FILES,UPSTREAM
+define stamp
+	@mkdir -p $(STAMP_DIR) $(PNR_DIR)/logs
+	@{ sha256sum $(2); echo "THREADS=$(THREADS)"; cat $(3) /dev/null; } | sha256sum > $(STAMP_DIR)/$(1).sha.new
+	@if cmp -s $(STAMP_DIR)/$(1).sha.new $(STAMP_DIR)/$(1).sha; then \
+	   rm -f $(STAMP_DIR)/$(1).sha.new; \
+	 else \
+	   mv $(STAMP_DIR)/$(1).sha.new $(STAMP_DIR)/$(1).sha; \
+	 fi
+endef
+
+CONSTRAINTS      := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc constraints/*.tcl))
+COMMON_INPUTS    := flow/setup.tcl tools/tools.mk $(CONSTRAINTS)
+FLOORPLAN_INPUTS := $(NETLIST) $(COMMON_INPUTS) flow/floorplan.tcl flow/pads.tcl \
+                    flow/macros.tcl flow/keepout.tcl flow/scan.tcl
+PDN_INPUTS       := $(COMMON_INPUTS) flow/pdn.tcl
+PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
+
+$(STAMP_DIR)/1_floorplan.sha: FORCE $(NETLIST)
+	$(call stamp,1_floorplan,$(FLOORPLAN_INPUTS),)
+
+$(STAMP_DIR)/2_pdn.sha: FORCE $(STAMP_DIR)/1_floorplan.sha
+	$(call stamp,2_pdn,$(PDN_INPUTS),$(STAMP_DIR)/1_floorplan.sha)
+
+$(STAMP_DIR)/3_place.sha: FORCE $(STAMP_DIR)/2_pdn.sha
+	$(call stamp,3_place,$(PLACE_INPUTS),$(STAMP_DIR)/2_pdn.sha)
+
+# ==============================================================================
+# Layout stages
+# ==============================================================================
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.sha
+	$(call pnr_stage,1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.sha | $(PNR_DIR)/1_floorplan.odb
+	$(call pnr_stage,2_pdn,flow/pdn.tcl)
+
+$(PNR_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha | $(PNR_DIR)/2_pdn.odb
+	$(call pnr_stage,3_place,flow/place.tcl)
+
+$(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
+	LAYOUT_DEF=$(PNR_DIR)/3_place.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,3_place_picture)
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.png
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+ci-flow: place check-floorplan
+
+check-floorplan: $(PNR_DIR)/3_place.odb
+	CHECK_DEF=$(PNR_DIR)/3_place.def CHECK_SETTINGS=$(PNR_DIR)/3_place.settings \
+	  $(call check_run,scripts/check_floorplan.tcl)
+
+# The case holds a macro turned R90, a cell in the keep-out and a signal
+# layer above Metal5; the check must reject each of them.
+CASE_DIR := tests/cases/floorplan_bad
+check-floorplan-case:
+	@mkdir -p $(PNR_DIR)/logs
+	@if CHECK_DEF=$(CASE_DIR)/placed.def CHECK_SETTINGS=$(CASE_DIR)/placed.settings \
+	     $(call check_run,scripts/check_floorplan.tcl) > $(PNR_DIR)/logs/check_floorplan_case.out 2>&1; then \
+	   echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
+	 fi
+	@for fault in $$(cat $(CASE_DIR)/expected_faults); do \
+	   grep -q "FAIL $$fault" $(PNR_DIR)/logs/check_floorplan_case.out \
+	     || { echo "check-floorplan-case: $$fault not reported"; exit 1; }; \
+	 done
+	@echo "check-floorplan-case: every fault of the case was reported"
+
+early: $(PNR_DIR)/3_place.odb
+	signoff run $(SIGNOFF_TOML) --early $(PNR_DIR)/3_place.def
+
+model:
+	$(MAKE) -C murphi model
+
+# ==============================================================================
+# Later stages
+# ==============================================================================
+
+cts route gds signoff:
+	@echo "$@: this stage is not part of the flow yet"
+	@exit 1
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

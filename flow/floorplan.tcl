@@ -1,0 +1,152 @@
+# ==============================================================================
+# floorplan.tcl  Die, core, pad ring, macros, keep-out and scan flops
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $top_module
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==============================================================================
+# Sizes
+# ==============================================================================
+
+# Pad ring depth, die edge inwards
+set seal_zone     70.0
+set bond_pad      70.0
+set pad_depth     180.0
+set pad_width     80.0
+set corner_size   180.0
+set ring_zone     60.0
+set pad_gap_min   5.0
+set west_pads     22
+
+# Macro arrangement
+set macro_halo    10.0
+set channel       80.0
+set spine         120.0
+set short_channel 40.0
+set keepout_size  200.0
+
+# Target share of the free core area taken by standard cells
+set target_util   0.52
+
+set big_master   [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set small_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist]
+set big_w   [expr {[$big_master getWidth] / double($dbu)}]
+set big_h   [expr {[$big_master getHeight] / double($dbu)}]
+set small_w [expr {[$small_master getWidth] / double($dbu)}]
+set small_h [expr {[$small_master getHeight] / double($dbu)}]
+
+# ------------------------------------------------------------------------------
+# Blocked area: page store band, small macro stacks, keep-out
+# ------------------------------------------------------------------------------
+
+# The band sits on the core's south edge, so it has no halo there.
+set band_w [expr {2 * $macro_halo + 2 * $big_w + $spine}]
+set band_h [expr {4 * $big_h + 2 * $channel + 2 * $macro_halo}]
+set stack_w [expr {$small_w + 2 * $macro_halo}]
+set stack_h [expr {2 * $small_h + $short_channel + $macro_halo}]
+
+set blocked_area [expr {$band_w * $band_h + 2 * $stack_w * $stack_h \
+                          + $keepout_size * $keepout_size}]
+
+# ------------------------------------------------------------------------------
+# Standard-cell area of the netlist
+# ------------------------------------------------------------------------------
+
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr cell_count
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Core and die
+# ------------------------------------------------------------------------------
+
+set site_w 0.48
+set row_h  3.78
+
+set core_side [expr {sqrt($cell_area / $target_util + $blocked_area)}]
+set core_side [expr {max($core_side, $band_w)}]
+set core_w [expr {ceil($core_side / $site_w) * $site_w}]
+set core_h [expr {ceil($core_side / $row_h) * $row_h}]
+
+set margin_min [expr {$seal_zone + $bond_pad + $pad_depth + $ring_zone}]
+set core_die   [expr {max($core_w, $core_h) + 2 * $margin_min}]
+set pad_die    [expr {2 * ($seal_zone + $bond_pad + $corner_size) \
+                          + $west_pads * $pad_width + ($west_pads + 1) * $pad_gap_min}]
+set die_size   [expr {ceil(max($core_die, $pad_die))}]
+
+# Core origin on the site grid, which the tracks of Metal1 to Metal5 share.
+set core_x [expr {floor(($die_size - $core_w) / 2.0 / $site_w) * $site_w}]
+set core_y [expr {floor(($die_size - $core_h) / 2.0 / $row_h) * $row_h}]
+
+set free_area [expr {$core_w * $core_h - $blocked_area}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_size $die_size] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_w}] [expr {$core_y + $core_h}]] \
+  -site CoreSite
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+
+# Metal1 to Metal5 on the cell grid, not on the pitches of the technology file.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+# ==============================================================================
+# Pads, macros, keep-out
+# ==============================================================================
+
+source [file join [file dirname [info script]] pads.tcl]
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] keepout.tcl]
+
+# ==============================================================================
+# Scan flops
+# ==============================================================================
+
+source [file join [file dirname [info script]] scan.tcl]
+scan_replace_flops
+
+# ==============================================================================
+# Report and save
+# ==============================================================================
+
+set report [open $pnr_dir/1_floorplan.rpt w]
+foreach {name value} [list \
+    standard_cells   $cell_count \
+    cell_area_um2    [format %.0f $cell_area] \
+    blocked_area_um2 [format %.0f $blocked_area] \
+    band_um          [format "%.2f x %.2f" $band_w $band_h] \
+    stack_um         [format "%.2f x %.2f" $stack_w $stack_h] \
+    core_um          [format "%.2f x %.2f" $core_w $core_h] \
+    core_origin_um   [format "%.2f %.2f" $core_x $core_y] \
+    die_from_core_um [format %.2f $core_die] \
+    die_from_pads_um [format %.2f $pad_die] \
+    die_um           [format %.0f $die_size] \
+    free_area_um2    [format %.0f $free_area] \
+    start_util_pct   [format %.2f [expr {100.0 * $cell_area / $free_area}]] \
+    target_util_pct  [format %.2f [expr {100.0 * $target_util}]]] {
+  puts $report [format "%-18s %s" $name $value]
+  puts [format "floorplan %-18s %s" $name $value]
+}
+close $report
+
+write_db  $pnr_dir/1_floorplan.odb
+write_def $pnr_dir/1_floorplan.def

@@ -1,0 +1,95 @@
+# ==============================================================================
+# place.tcl  Global placement, scan stitching, repair and legalization
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_db $pnr_dir/2_pdn.odb
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_global_routing_layer_adjustment Metal1-Metal5 0.3
+
+# ------------------------------------------------------------------------------
+# Cells instantiated by hand
+# ------------------------------------------------------------------------------
+
+# Timing-driven placement removes buffers and resizes cells. The scan-out
+# buffers must survive until stitching, and the port cells beside the pads
+# keep the size that the port budgets were set for.
+set hand_cells {u_scan_out_tie_* u_scan_out_mux_* u_ddr_out.* u_stop_out.*}
+foreach inst [$block getInsts] {
+  foreach pattern $hand_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+set place_density 0.60
+set place_seed    1
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+stitch_scan_chains $pnr_dir/3_place_scan.rpt
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_tie_fanout -separation 2.0
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+global_connect
+check_supply_pins
+check_power_grid -net VDD -error_file $pnr_dir/3_place_vdd.rpt
+check_power_grid -net VSS -error_file $pnr_dir/3_place_vss.rpt
+
+estimate_parasitics -placement
+check_setup -verbose -unconstrained_endpoints > $pnr_dir/3_place_unconstrained.rpt
+set unconstrained [open $pnr_dir/3_place_unconstrained.rpt]
+set unconstrained_text [string trim [read $unconstrained]]
+close $unconstrained
+if {$unconstrained_text ne ""} {
+  puts $unconstrained_text
+  error "unconstrained endpoints, see $pnr_dir/3_place_unconstrained.rpt"
+}
+
+# ==============================================================================
+# Reports and results
+# ==============================================================================
+
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end > $pnr_dir/3_place_setup.rpt
+report_checks -path_delay max -digits 3 > $pnr_dir/3_place_worst.rpt
+
+write_db      $pnr_dir/3_place.odb
+write_def     $pnr_dir/3_place.def
+write_verilog $pnr_dir/3_place.v

@@ -1,0 +1,128 @@
+# ==============================================================================
+# setup.tcl  Libraries, corners and parasitics for every stage
+# ==============================================================================
+
+set pdk_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set pnr_dir  $::env(PNR_DIR)
+
+set top_module nfe_chip
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+define_corners slow typ fast
+
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C  sg13g2_io_slow_1p08V_3p0V_125C  slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C    sg13g2_io_typ_1p2V_3p3V_25C     typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C  sg13g2_io_fast_1p32V_3p6V_m40C  fast_1p32V_m55C}
+}
+
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+foreach {corner files} $corner_libs {
+  lassign $files cell_lib io_lib sram_suffix
+  read_liberty -corner $corner $pdk_ref/sg13g2_stdcell/lib/$cell_lib.lib
+  read_liberty -corner $corner $pdk_ref/sg13g2_io/lib/$io_lib.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $pdk_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+
+read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $pdk_ref/sg13g2_io/lef/sg13g2_io.lef
+foreach master $sram_masters {
+  read_lef $pdk_ref/sg13g2_sram/lef/$master.lef
+}
+
+# The kit ships no bond pad view, so the one of the open flow's IHP platform is read.
+read_lef $platform/lef/bondpad_70x70.lef
+
+# ------------------------------------------------------------------------------
+# Cells kept out of repair and resizing
+# ------------------------------------------------------------------------------
+
+set dont_use_cells {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_antennanp
+}
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+source $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Every object query of the SDC must find something. A query that comes back
+# empty leaves its constraint without effect, which the timer reports only as a
+# warning, so the queries are counted here and the stage stops on any miss.
+proc read_constraints {sdc_file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  set ::empty_queries {}
+  foreach query $queries {
+    rename $query sdc_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list sdc_QUERY {*}$args]]
+      if {[llength $found] == 0} {
+        lappend ::empty_queries "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename $query {}
+    rename sdc_$query $query
+  }
+  if {$failed} {
+    error $message
+  }
+  foreach miss $::empty_queries {
+    puts "constraint matches nothing: $miss"
+  }
+  if {[llength $::empty_queries] > 0} {
+    error "[llength $::empty_queries] constraint queries in $sdc_file match nothing"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Supply pins
+# ------------------------------------------------------------------------------
+
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 20} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+}
