@@ -47,4 +47,136 @@ module onfi_cdc
   output logic [1:0]            underrun_event
 );
 
+  localparam int CMD_DEPTH_LOG2   = 4;
+  localparam int STAGE_DEPTH_LOG2 = $clog2(STAGE_DEPTH);
+  localparam int STAGE_WIDTH      = STREAM_BITS + 64;
+
+  // ==========================================================================
+  // Command FIFO, ONFI to core
+  // ==========================================================================
+  // The bus cannot be held off, so a full FIFO drops the cycle. The core
+  // drains faster than the bus fills it, which leaves full and free unused.
+  logic                    unused_cmd_full;
+  logic [CMD_DEPTH_LOG2:0] unused_cmd_free;
+
+  async_fifo #(
+    .WIDTH     ($bits(cycle_entry_t)),
+    .DEPTH_LOG2(CMD_DEPTH_LOG2)
+  ) u_cmd_fifo (
+    .write_clk  (onfi_clk),
+    .write_rst_n(onfi_rst_n),
+    .push       (cmd_push),
+    .write_data (cmd_entry),
+    .full       (unused_cmd_full),
+    .free       (unused_cmd_free),
+    .read_clk   (core_clk),
+    .read_rst_n (core_rst_n),
+    .pop        (cmd_ready),
+    .valid      (cmd_valid),
+    .read_data  (cmd_out)
+  );
+
+  // ==========================================================================
+  // Staging FIFOs, core to ONFI, one per target
+  // ==========================================================================
+  for (genvar target = 0; target < 2; target++) begin : g_stage
+    logic [STAGE_WIDTH-1:0] write_entry;
+    logic [STAGE_WIDTH-1:0] read_entry;
+    logic                   unused_full;
+
+    assign write_entry = {stage_stream_in[target], stage_data[target]};
+
+    async_fifo #(
+      .WIDTH     (STAGE_WIDTH),
+      .DEPTH_LOG2(STAGE_DEPTH_LOG2)
+    ) u_fifo (
+      .write_clk  (core_clk),
+      .write_rst_n(core_rst_n),
+      .push       (stage_push[target]),
+      .write_data (write_entry),
+      .full       (unused_full),
+      .free       (stage_free[target]),
+      .read_clk   (onfi_clk),
+      .read_rst_n (onfi_rst_n),
+      .pop        (stage_pop[target]),
+      .valid      (stage_valid[target]),
+      .read_data  (read_entry)
+    );
+
+    assign stage_stream[target] = read_entry[STAGE_WIDTH-1:64];
+    assign stage_word[target]   = read_entry[63:0];
+  end
+
+  // ==========================================================================
+  // Head registers
+  // ==========================================================================
+  // The front end reads these without a synchronizer. The core writes them
+  // only while R/B# is low or within tCCS, so they are static when read.
+  for (genvar target = 0; target < 2; target++) begin : g_head
+    for (genvar word = 0; word < HEAD_WORDS; word++) begin : g_word
+      logic        load;
+      logic        head_clk;
+      logic [63:0] head_register;
+
+      assign load = head_write[target] && (head_index[target] == 2'(word));
+
+      clock_gate u_gate (
+        .clk      (core_clk),
+        .enable   (load),
+        .test_en  (scan_en),
+        .gated_clk(head_clk)
+      );
+
+      always_ff @(posedge head_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          head_register <= '0;
+        end else begin
+          head_register <= head_data[target];
+        end
+      end
+
+      assign head_word[target][word] = head_register;
+    end
+  end
+
+  // ==========================================================================
+  // Status and ID mirrors
+  // ==========================================================================
+  // Both status bytes share one handshake so that each arrives as a whole byte.
+  cdc_mirror #(
+    .WIDTH(16)
+  ) u_status_mirror (
+    .source_clk  (core_clk),
+    .source_rst_n(core_rst_n),
+    .source_value(status_in),
+    .target_clk  (onfi_clk),
+    .target_rst_n(onfi_rst_n),
+    .target_value(status_byte)
+  );
+
+  cdc_mirror #(
+    .WIDTH(40)
+  ) u_id_mirror (
+    .source_clk  (core_clk),
+    .source_rst_n(core_rst_n),
+    .source_value(id_in),
+    .target_clk  (onfi_clk),
+    .target_rst_n(onfi_rst_n),
+    .target_value(id_bytes)
+  );
+
+  // ==========================================================================
+  // Underrun events, ONFI to core
+  // ==========================================================================
+  for (genvar target = 0; target < 2; target++) begin : g_underrun
+    cdc_pulse u_pulse (
+      .source_clk  (onfi_clk),
+      .source_rst_n(onfi_rst_n),
+      .source_pulse(underrun_pulse[target]),
+      .target_clk  (core_clk),
+      .target_rst_n(core_rst_n),
+      .target_pulse(underrun_event[target])
+    );
+  end
+
 endmodule
