@@ -121,7 +121,7 @@ module host_link
 
   async_fifo #(
     .WIDTH     (16),
-    .DEPTH_LOG2(6)
+    .DEPTH_LOG2(5)
   ) u_word_fifo (
     .write_clk  (core_clk),
     .write_rst_n(core_rst_n),

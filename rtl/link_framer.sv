@@ -35,8 +35,8 @@ module link_framer
   input  logic [63:0] prog_data
 );
 
-  // PROG payload words buffered ahead of the token, out of a 64-word FIFO
-  localparam int          PREFILL_WORDS = 48;
+  // PROG payload words buffered ahead of the token, out of a 32-word FIFO
+  localparam int          PREFILL_WORDS = 24;
   localparam logic [11:0] PAYLOAD_LAST  = 12'(LINK_WORDS - 1);
   localparam logic [9:0]  PROG_LAST     = 10'(PAGE_WORDS - 1);
 
