@@ -14,4 +14,147 @@ module mbist
   output logic        bist_fail
 );
 
+  // cycles from the last read to its lane's fail flop, with margin
+  localparam int DRAIN_CYCLES = 7;
+  localparam int LAST_ELEMENT = 5;
+
+  typedef enum logic [1:0] {
+    BIST_IDLE,
+    BIST_RUN,
+    BIST_DRAIN,
+    BIST_DONE
+  } bist_state_t;
+
+  // ==========================================================================
+  // Mode input
+  // ==========================================================================
+  logic mode_synced;
+
+  sync_bit #(
+    .RESET_VALUE(1'b0)
+  ) u_mode_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (bist_mode),
+    .q    (mode_synced)
+  );
+
+  // ==========================================================================
+  // March sequence
+  // ==========================================================================
+  // elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0,
+  // 5 up r0
+  bist_state_t state;
+  logic [2:0]  element;
+  logic        second_op;
+  logic [8:0]  address;
+  logic        background;
+  logic [2:0]  drain_count;
+  logic        fail_seen;
+
+  logic        single_op;
+  logic        descending;
+  logic        is_write;
+  logic        data_value;
+  logic        last_address;
+  logic        element_end;
+
+  assign single_op    = (element == 3'd0) || (element == 3'd5);
+  assign descending   = (element == 3'd3) || (element == 3'd4);
+  assign is_write     = (element == 3'd0) || second_op;
+  assign last_address = descending ? (address == 9'd0) : (address == 9'd511);
+  assign element_end  = last_address && (single_op || second_op);
+
+  // read value of the element, or its write value on the second operation
+  always_comb begin
+    case (element)
+      3'd1, 3'd3: data_value = second_op;
+      3'd2, 3'd4: data_value = !second_op;
+      default:    data_value = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= BIST_IDLE;
+      element     <= '0;
+      second_op   <= 1'b0;
+      address     <= '0;
+      background  <= 1'b0;
+      drain_count <= '0;
+      fail_seen   <= 1'b0;
+    end else if (!mode_synced) begin
+      state       <= BIST_IDLE;
+      element     <= '0;
+      second_op   <= 1'b0;
+      address     <= '0;
+      background  <= 1'b0;
+      drain_count <= '0;
+      fail_seen   <= 1'b0;
+    end else begin
+      if (state != BIST_IDLE && state != BIST_DONE && (|lane_fail)) begin
+        fail_seen <= 1'b1;
+      end
+
+      case (state)
+        BIST_IDLE: begin
+          state <= BIST_RUN;
+        end
+
+        BIST_RUN: begin
+          if (!single_op && !second_op) begin
+            second_op <= 1'b1;
+          end else begin
+            second_op <= 1'b0;
+            if (!element_end) begin
+              address <= descending ? address - 9'd1 : address + 9'd1;
+            end else if (element == 3'(LAST_ELEMENT)) begin
+              element <= '0;
+              address <= '0;
+              if (background) begin
+                state <= BIST_DRAIN;
+              end
+              background <= 1'b1;
+            end else begin
+              element <= element + 3'd1;
+              // elements 3 and 4 run downward from the top
+              address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
+            end
+          end
+        end
+
+        BIST_DRAIN: begin
+          drain_count <= drain_count + 3'd1;
+          if (drain_count == 3'(DRAIN_CYCLES - 1)) begin
+            state <= BIST_DONE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Control broadcast
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_ctl <= '0;
+    end else begin
+      bist_ctl.enable     <= mode_synced && (state != BIST_IDLE);
+      bist_ctl.men        <= mode_synced && (state == BIST_RUN);
+      bist_ctl.wen        <= is_write;
+      bist_ctl.ren        <= !is_write;
+      bist_ctl.addr       <= address;
+      bist_ctl.background <= background;
+      bist_ctl.invert     <= data_value;
+      bist_ctl.compare    <= bist_ctl.men && bist_ctl.ren;
+    end
+  end
+
+  assign bist_done = (state == BIST_DONE);
+  assign bist_fail = fail_seen;
+
 endmodule
