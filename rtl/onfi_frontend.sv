@@ -64,6 +64,7 @@ module onfi_frontend
   localparam logic [7:0]  ID_SIGNATURE_ADDRESS = 8'h20;
   localparam logic [31:0] ONFI_SIGNATURE       = 32'h49_46_4E_4F;
   localparam int          ID_BYTES             = 5;
+  localparam int          PARAMETER_BYTES      = 4;
   localparam int          FEATURE_SLOTS        = 4;
 
   // ==========================================================================
@@ -140,10 +141,10 @@ module onfi_frontend
   // ==========================================================================
   // Command classes
   // ==========================================================================
-  logic restart_from_zero;
-  logic restart_at_column;
-  logic column_command;
-  logic feature_known;
+  logic       restart_from_zero;
+  logic       restart_at_column;
+  logic       column_command;
+  logic       feature_known;
   logic [1:0] feature_slot;
 
   always_comb begin
@@ -195,18 +196,18 @@ module onfi_frontend
   logic [1:0]    slot          [2];
   logic          slot_known    [2];
 
-  logic [1:0]        word_ready;
-  logic [1:0][15:0]  page_pair;
-  logic [1:0]        page_out;
+  logic [1:0]       word_ready;
+  logic [1:0][15:0] page_pair;
+  logic [1:0]       page_out;
 
   logic [FEATURE_SLOTS-1:0][1:0][15:0] features [2];
 
   for (genvar t = 0; t < 2; t++) begin : g_target
-    logic          advance;
-    logic          last_pair;
-    logic          restart_column;
-    logic [63:0]   word;
-    logic [2:0]    index_last;
+    logic        advance;
+    logic        last_pair;
+    logic        restart_column;
+    logic [63:0] word;
+    logic [2:0]  index_last;
 
     // stream source of the current word
     assign word = from_staging[t] ? stage_word[t] : head_word[t][head_number[t]];
@@ -220,8 +221,8 @@ module onfi_frontend
     assign restart_column = restart_at_column || (column_open[t] && (dq_rise == CMD_COLUMN_CONFIRM));
     assign advance        = command_for[t] && (restart_column || restart_from_zero);
 
-    // ID bytes wrap after the fifth, signature and features after the fourth
-    assign index_last = (output_mode[t] == OUTPUT_ID) ? 3'(ID_BYTES - 1) : 3'(FEATURE_SLOTS - 1);
+    // ID bytes wrap after the fifth, signature and feature bytes after the fourth
+    assign index_last = (output_mode[t] == OUTPUT_ID) ? 3'(ID_BYTES - 1) : 3'(PARAMETER_BYTES - 1);
 
     // stale entries are dropped on every clock, consumed ones after their last pair
     assign stage_pop[t]      = (stage_valid[t] && (stage_stream[t] != stream[t]))
@@ -378,11 +379,11 @@ module onfi_frontend
   // ==========================================================================
   // Output byte select
   // ==========================================================================
-  logic       show;
-  logic [7:0] first_byte;
-  logic [7:0] second_byte;
-  logic [7:0] single_byte;
-  logic [2:0] index;
+  logic        show;
+  logic [7:0]  first_byte;
+  logic [7:0]  second_byte;
+  logic [7:0]  single_byte;
+  logic [2:0]  index;
   logic [15:0] feature_half;
 
   assign index        = byte_index[target];
