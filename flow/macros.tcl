@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
     set x [lindex $stack_x $lun]
     set y [lindex $stack_y 0]
     set orient [lindex $stack_orient 0]
-  } elseif {[regexp {u_injector(\d)\.u_list\.u_macro$} $name -> lun]} {
+  } elseif {[regexp {(?:u_injector|g_injector\\?\[)(\d)(?:\\?\]\.u_injector)?\.u_list\.u_macro$} $name -> lun]} {
     set x [lindex $stack_x $lun]
     set y [lindex $stack_y 1]
     set orient [lindex $stack_orient 1]

@@ -90,6 +90,18 @@ report_tns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end > $pnr_dir/3_place_setup.rpt
 report_checks -path_delay max -digits 3 > $pnr_dir/3_place_worst.rpt
 
+# Settings that the floorplan check holds to their targets
+set tech [ord::get_db_tech]
+set settings [open $pnr_dir/3_place.settings w]
+puts $settings [format "%-18s %s %s" signal_layers \
+  [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] \
+  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]]
+puts $settings [format "%-18s %s" place_density $place_density]
+set floorplan_report [open $pnr_dir/1_floorplan.rpt]
+puts -nonewline $settings [read $floorplan_report]
+close $floorplan_report
+close $settings
+
 write_db      $pnr_dir/3_place.odb
 write_def     $pnr_dir/3_place.def
 write_verilog $pnr_dir/3_place.v
