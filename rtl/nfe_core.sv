@@ -363,6 +363,7 @@ module nfe_core
   host_link u_link (
     .core_clk         (core_clk),
     .core_rst_n       (link_core_rst_n),
+    .chip_rst_n       (func_core_rst_n),
     .host_clk         (host_clk),
     .host_rst_n       (host_rst_n),
     .scan_en          (scan_en),
