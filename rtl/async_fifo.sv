@@ -8,6 +8,7 @@ module async_fifo #(
 ) (
   input  logic                  write_clk,
   input  logic                  write_rst_n,
+  input  logic                  test_en,
   input  logic                  push,
   input  logic [WIDTH-1:0]      write_data,
   output logic                  full,
@@ -26,6 +27,11 @@ module async_fifo #(
   // Storage, written in the write domain
   // ==========================================================================
   logic [WIDTH-1:0] storage [DEPTH];
+
+  // the narrow form needs no clock gate
+  logic unused_test_en;
+
+  assign unused_test_en = test_en;
 
   logic [DEPTH_LOG2:0] write_binary;
   logic [DEPTH_LOG2:0] write_gray;
@@ -58,9 +64,39 @@ module async_fifo #(
   assign full             = used[DEPTH_LOG2];
   assign free             = (DEPTH_LOG2 + 1)'(DEPTH) - used;
 
-  always_ff @(posedge write_clk) begin
-    if (push && !full) begin
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  // entries of 16 bits or more get their own clock gate instead of a hold mux
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic write_entry;
+
+    assign write_entry = push && !full && (write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(entry));
+
+    if (WIDTH >= 16) begin : g_gated
+      logic entry_clk;
+
+      clock_gate u_gate (
+        .clk      (write_clk),
+        .enable   (write_entry),
+        .test_en  (test_en),
+        .gated_clk(entry_clk)
+      );
+
+      logic [WIDTH-1:0] value;
+
+      always_ff @(posedge entry_clk) begin
+        value <= write_data;
+      end
+
+      assign storage[entry] = value;
+    end else begin : g_plain
+      logic [WIDTH-1:0] value;
+
+      always_ff @(posedge write_clk) begin
+        if (write_entry) begin
+          value <= write_data;
+        end
+      end
+
+      assign storage[entry] = value;
     end
   end
 

@@ -92,6 +92,7 @@ module host_link
   ) u_inbound_fifo (
     .write_clk  (host_clk),
     .write_rst_n(host_rst_n),
+    .test_en    (scan_en),
     .push       (inbound_push),
     .write_data (inbound_write),
     .full       (inbound_full),
@@ -125,6 +126,7 @@ module host_link
   ) u_word_fifo (
     .write_clk  (core_clk),
     .write_rst_n(core_rst_n),
+    .test_en    (scan_en),
     .push       (word_push),
     .write_data (word_write),
     .full       (word_full),
@@ -141,6 +143,7 @@ module host_link
   ) u_token_fifo (
     .write_clk  (core_clk),
     .write_rst_n(core_rst_n),
+    .test_en    (scan_en),
     .push       (token_push),
     .write_data (token_long_write),
     .full       (token_full),

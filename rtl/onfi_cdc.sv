@@ -65,6 +65,7 @@ module onfi_cdc
   ) u_cmd_fifo (
     .write_clk  (onfi_clk),
     .write_rst_n(onfi_rst_n),
+    .test_en    (scan_en),
     .push       (cmd_push),
     .write_data (cmd_entry),
     .full       (unused_cmd_full),
@@ -92,6 +93,7 @@ module onfi_cdc
     ) u_fifo (
       .write_clk  (core_clk),
       .write_rst_n(core_rst_n),
+      .test_en    (scan_en),
       .push       (stage_push[target]),
       .write_data (write_entry),
       .full       (unused_full),
