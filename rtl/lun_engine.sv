@@ -153,9 +153,22 @@ module lun_engine
   assign command_taken = is_command && (step == STEP_IDLE || reset_command
                        || code == CMD_STATUS || code == CMD_STATUS_ENHANCED);
 
-  // the front end counts the same commands whatever the LUN state
+  // the front end counts the same commands whatever the LUN state, and E0h
+  // only where it closes a 05h or 06h with nothing but addresses between
+  logic column_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_open <= 1'b0;
+    end else if (onfi_reset) begin
+      column_open <= 1'b0;
+    end else if (is_command) begin
+      column_open <= code == CMD_CHANGE_COLUMN || code == CMD_CHANGE_COLUMN_E;
+    end
+  end
+
   assign advance = is_command && (code == CMD_READ_CONFIRM || code == CMD_READ_CACHE
-                 || code == CMD_READ_CACHE_END || code == CMD_COLUMN_CONFIRM
+                 || code == CMD_READ_CACHE_END || (code == CMD_COLUMN_CONFIRM && column_open)
                  || code == CMD_READ_PARAMETERS || reset_command);
 
   // ==========================================================================
