@@ -161,8 +161,9 @@ W/R# CLE ALE Cycle
 1    0   0   idle: DQ and DQS released
 ==== === === =====================================================================
 
-Other combinations are idle. DQS is an output only. On input the chip times
-data by the CLK edges, as given in section 3.6, and ignores DQS.
+Other combinations are idle. While both CE# are low, target 0 takes the
+cycle. DQS is an output only. On input the chip times
+data by the CLK edges, as given in section 3.7, and ignores DQS.
 
 When a data-output cycle is decoded at rising edge n, the chip launches its
 first byte at rising edge n+1 and its second byte at falling edge n+1. DQS is
@@ -171,7 +172,11 @@ and parameter page data give two consecutive bytes per clock. Status, ID and
 feature bytes are driven twice, once on each edge, one byte per clock.
 
 DQ and DQS are driven from the first rising edge that sees W/R# low with CE#
-low, and released after the first rising edge that sees W/R# high.
+low, and released after the first rising edge that sees W/R# high. The last
+byte pair of an output is on the pins in the clock after its data-output
+cycle, so the controller keeps W/R# low for one clock after the last
+data-output cycle. While the bus is turned to the chip and no byte is due,
+and during an underrun, DQ holds the byte last driven and DQS stays low.
 
 3.2 Addresses
 -------------
@@ -239,13 +244,26 @@ page that was read last and reads the next page of the same plane, and 3Fh
 outputs the last page without reading another. Reading past byte 4351 is an
 underrun at every clock.
 
-The read ID bytes are ID0 to ID4 from the SPI registers for address 00h, and
-4Fh 4Eh 46h 49h ("ONFI") for address 20h. Set features stores P1 to P4 for
-feature addresses 01h, 02h, 10h and 80h, and get features returns them. Other
-feature addresses read zero, and writes to them are ignored.
+Read status selects the status byte at once (70h) or after the third row
+cycle (78h), and it repeats for as long as the controller reads. The read ID
+bytes are 4Fh 4Eh 46h 49h ("ONFI") for address 20h, repeating after four, and
+ID0 to ID4 from the SPI registers for any other address, repeating after
+five. Set features stores P1 to P4 for feature addresses 01h, 02h, 10h and
+80h, and get features returns them, repeating after four. Other feature
+addresses read zero, and writes to them are ignored. The feature values of
+each target are cleared by rst_n, BIST and the ONFI soft reset, and kept by
+FFh and FCh. 00h and every command that starts a stream (section 3.6) return
+the output to page data. Other commands leave it as it is.
+
+A change read column (E0h) takes effect only where the previous command to
+the target was 05h or 06h, with only address cycles between. Data output
+after 30h or E0h starts at the column last given after 00h, 05h or 06h.
+After 31h, 3Fh and ECh it starts at column 0. Cache read sequential reads
+the next page of the same block and plane, row[6:0] + 1, wrapping at the end
+of the block. A 30h drops a pending next page.
 
 Bytes of a program buffer that the controller does not write keep their
-previous content. After any reset the buffers' content is undefined. While
+previous content, and data beyond byte 4351 is dropped. After any reset the buffers' content is undefined. While
 WP# is low, program and erase send nothing to the FPGA and end with FAIL set
 after tPROG or tBERS.
 
@@ -264,7 +282,13 @@ Bit Name  Meaning
 0   FAIL  the last program or erase failed
 === ===== ====================================================
 
-Other bits read 0. The status byte crosses into the CLK domain as a whole
+Other bits read 0. Every program or erase confirm moves FAIL into FAILC and
+clears FAIL. A DONE with its fail bit set sets FAIL if it belongs to the
+current operation and FAILC if it belongs to the previous one. FFh and FCh
+clear both. Page program and erase stay busy until the FPGA has both
+acknowledged the frame and answered it with DONE.
+
+The status byte crosses into the CLK domain as a whole
 byte, so RDY and FAIL never appear from different updates.
 
 3.5 Busy times
@@ -286,7 +310,15 @@ tCBSY  30       3 us
 tRCBSY 30       3 us
 ====== ======= ==========
 
-3.6 Timing parameters
+3.6 Streams
+-----------
+
+Every command that starts page or parameter page output starts a new stream
+of the target: 30h, 31h, 3Fh, ECh, E0h after 05h or 06h, FFh and FCh. The
+chip counts these commands whether the LUN is busy or not, so a command sent
+against the rules still keeps both sides of the chip in step.
+
+3.7 Timing parameters
 ---------------------
 
 The chip meets the ONFI timing parameters below at CLK = 50 MHz. The
@@ -352,6 +384,11 @@ Unused fields are zero. The CRC is CRC-16 with polynomial 1021h, initial
 value FFFFh, no reflection and no final inversion, taken over 16-bit words
 with the most significant bit first.
 
+A SYNC frame carries an epoch bit in bit 4 of H0 (the lowest bit of the
+sequence field). The chip's epoch is cleared by rst_n and BIST and flips each
+time the link comes up. The FPGA answers a SYNC with a SYNC of the same
+epoch.
+
 4.3 Frame types
 ---------------
 
@@ -378,9 +415,13 @@ direction, starting at 0 after SYNC. The receiver takes a frame only if its
 header CRC is good, its sequence number is the expected one and, for a
 payload frame, its payload CRC is good. It then advances and answers ACK with
 the next expected number. A frame with a good header and an earlier number is
-a duplicate and is answered with ACK. A frame with a later number is answered
-with NAK of the expected number. A bad payload CRC is answered with NAK. A
-frame with a bad header CRC is dropped silently. ACK, NAK and SYNC carry no
+a duplicate and is answered with ACK. A frame whose number is 1 to 7 ahead of
+the expected one (modulo 256) is answered with NAK of the expected number,
+and one that is further off is taken as a duplicate. A bad payload CRC is answered with NAK. A
+frame with a bad header CRC is dropped silently. A frame that ends inside its
+header counts as a header error, and one that ends inside its payload as a
+payload error. The chip drops READ_REQ, PROG and ERASE_REQ frames from the
+FPGA, and frames of unknown type, without an answer. ACK, NAK and SYNC carry no
 sequence number of their own and are never acknowledged.
 
 A sender keeps up to 8 unacknowledged frames. ACK(n) releases every frame
@@ -391,6 +432,10 @@ FPGA must implement the same rules.
 
 After rst_n or a link soft reset the chip holds host_in_stop high until its
 link logic is out of reset, then sends SYNC and waits for SYNC from the FPGA.
+The chip takes a SYNC only while its link is down, after its own SYNC has
+been sent, and with the epoch that it sent. While the link is down, the
+replay timer resends SYNC. The chip sends SYNC first, then ACK or NAK, then
+the frames of its window.
 Both directions then start at sequence number 0, and STATUS bit 0 is set.
 
 4.5 Tags and buffers
@@ -418,7 +463,9 @@ The SPI port works in mode 0 (CPOL 0, CPHA 0), most significant bit first, at
 up to 10 MHz. A transfer holds cs_n low for 24 clocks: an 8-bit command
 {read, address[6:0]} (read = 1 for a read) and 16 data bits. Read data is
 shifted out on spi_miso after each falling edge of spi_sclk during the data
-bits. A write takes effect when cs_n rises. Between transfers cs_n must stay
+bits. A write takes effect when cs_n rises, and only if exactly 24 clocks
+were given. Read data is taken at the eighth rising edge of spi_sclk, and a
+read-clear register clears then. Between transfers cs_n must stay
 high for at least 100 ns.
 
 5.2 Register map
@@ -432,7 +479,8 @@ Address Name         Type Reset   Content
 ======= ============ ==== ======= ==========================================================
 00h     CHIP_ID      R    4E46h   chip identifier
 01h     CTRL         RW   0000h   [0] ONFI soft reset, [1] link soft reset (both self-clearing,
-                                  read 0), [2] inject on LUN 0, [3] inject on LUN 1
+                                  read 0), [2] inject on LUN 0, [3] inject on LUN 1; reads
+                                  return [3:2] only
 02h     STATUS       R    0000h   [0] link up, [1] list 0 loaded, [2] list 0 rejected,
                                   [3] list 1 loaded, [4] list 1 rejected
 03h     UNDERRUN0    RC   0000h   clocks of target 0 that underran, saturating
