@@ -3,10 +3,10 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_verilog $::env(NETLIST)
 link_design $top_module
-read_constraints $::env(SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -59,14 +59,19 @@ set blocked_area [expr {$band_w * $band_h + 2 * $stack_w * $stack_h \
 # Standard-cell area of the netlist
 # ------------------------------------------------------------------------------
 
+# Flops count at the size of the scan flops that replace them below.
 set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    incr cell_count
+  if {![$master isCore]} {
+    continue
   }
+  if {[dict exists $scan_flop_map [$master getName]]} {
+    set master [[ord::get_db] findMaster [dict get $scan_flop_map [$master getName]]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  incr cell_count
 }
 
 # ------------------------------------------------------------------------------
@@ -121,8 +126,11 @@ source [file join [file dirname [info script]] keepout.tcl]
 # Scan flops
 # ==============================================================================
 
-source [file join [file dirname [info script]] scan.tcl]
 scan_replace_flops
+
+# The constraints may name scan pins, so they are read once the scan flops
+# are in.
+read_constraints $::env(SDC)
 
 # ==============================================================================
 # Report and save

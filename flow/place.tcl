@@ -70,13 +70,45 @@ check_power_grid -net VDD -error_file $pnr_dir/3_place_vdd.rpt
 check_power_grid -net VSS -error_file $pnr_dir/3_place_vss.rpt
 
 estimate_parasitics -placement
+
+# The timer's own list also holds endpoints that only a set_max_delay from an
+# unclocked input bounds, and the forwarded clock's output, which its generated
+# clock defines, so each one is looked up again.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 check_setup -verbose -unconstrained_endpoints > $pnr_dir/3_place_unconstrained.rpt
-set unconstrained [open $pnr_dir/3_place_unconstrained.rpt]
-set unconstrained_text [string trim [read $unconstrained]]
-close $unconstrained
-if {$unconstrained_text ne ""} {
-  puts $unconstrained_text
-  error "unconstrained endpoints, see $pnr_dir/3_place_unconstrained.rpt"
+set listed [open $pnr_dir/3_place_unconstrained.rpt]
+set untimed {}
+foreach line [split [read $listed] "\n"] {
+  set endpoint [string trim $line]
+  if {$endpoint eq "" || [string match Warning:* $endpoint] || $endpoint in $clock_sources} {
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $endpoint]
+  set object [expr {[string first / $endpoint] >= 0 \
+                      ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+  set timed 0
+  if {$object ne ""} {
+    foreach path_end [find_timing_paths -to $object -path_delay max] {
+      if {![$path_end is_unconstrained]} {
+        set timed 1
+      }
+    }
+  }
+  if {!$timed} {
+    lappend untimed $endpoint
+  }
+}
+close $listed
+foreach endpoint $untimed {
+  puts "unconstrained endpoint: $endpoint"
+}
+if {[llength $untimed] > 0} {
+  error "[llength $untimed] unconstrained endpoints"
 }
 
 # ==============================================================================

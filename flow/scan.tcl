@@ -95,8 +95,9 @@ proc scan_replace_flops {} {
       set inst [replace_flop $inst [$db findMaster [dict get $::scan_flop_map $master_name]]]
       incr swapped
     }
+    # Clock gates have a scan enable too, which the netlist already drives.
     set enable [$inst findITerm SCE]
-    if {$enable eq "NULL"} {
+    if {$enable eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
       continue
     }
     if {[$enable getNet] ne "NULL"} {
@@ -238,7 +239,7 @@ proc stitch_scan_chains {report_file} {
     dict set domain_flops $domain {rise {} fall {}}
   }
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] eq "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
       continue
     }
     lassign [flop_clock $inst] domain inverted

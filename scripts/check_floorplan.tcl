@@ -27,7 +27,7 @@ source [file join $script_dir .. flow scan.tcl]
 
 set target_util_pct    52.0
 set start_util_margin  1.0
-set placed_util_max    62.0
+set placed_util_max    60.0
 set keepout_size       200.0
 set macro_halo         10.0
 set pad_gap_min        5.0
@@ -471,7 +471,7 @@ proc net_loads {net pin} {
 set scan_faults {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
   }
 }
