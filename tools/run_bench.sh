@@ -30,7 +30,7 @@ inject|+test=inject
 program|+test=program
 spi|+test=spi
 bist_pass|+test=bist_pass
-bist_fault|+test=bist_fault +sram_fault=u_injector1.u_list
+bist_fault|+test=bist_fault +sram_fault=u_spare1
 "
 
 printf '%s\n' "$runs" | while IFS='|' read -r name plusargs; do
