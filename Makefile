@@ -22,8 +22,8 @@ export THREADS PNR_DIR NETLIST SDC PDK_ROOT FLOW_HOME
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: FORCE floorplan pdn place ci-flow check-floorplan check-floorplan-case \
-        early model cts route gds signoff clean-pnr
+.PHONY: FORCE floorplan pdn place congestion ci-flow check-floorplan \
+        check-floorplan-case early model cts route gds signoff clean-pnr
 
 # ==============================================================================
 # Content stamps
@@ -59,6 +59,12 @@ $(STAMP_DIR)/2_pdn.sha: FORCE $(STAMP_DIR)/1_floorplan.sha
 $(STAMP_DIR)/3_place.sha: FORCE $(STAMP_DIR)/2_pdn.sha
 	$(call stamp,3_place,$(PLACE_INPUTS),$(STAMP_DIR)/2_pdn.sha)
 
+$(STAMP_DIR)/3_place_picture.sha: FORCE $(STAMP_DIR)/3_place.sha
+	$(call stamp,3_place_picture,flow/picture.tcl tools/tools.mk,$(STAMP_DIR)/3_place.sha)
+
+$(STAMP_DIR)/3_place_congestion.sha: FORCE $(STAMP_DIR)/3_place.sha
+	$(call stamp,3_place_congestion,$(COMMON_INPUTS) flow/congestion.tcl,$(STAMP_DIR)/3_place.sha)
+
 # ==============================================================================
 # Layout stages
 # ==============================================================================
@@ -72,12 +78,17 @@ $(PNR_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.sha | $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha | $(PNR_DIR)/2_pdn.odb
 	$(call pnr_stage,3_place,flow/place.tcl)
 
-$(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.odb flow/picture.tcl
+$(PNR_DIR)/3_place.png: $(STAMP_DIR)/3_place_picture.sha | $(PNR_DIR)/3_place.odb
 	LAYOUT_DEF=$(PNR_DIR)/3_place.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,3_place_picture)
+
+# Global route of the placed design, to judge congestion before the tree
+$(PNR_DIR)/3_place_congestion.rpt: $(STAMP_DIR)/3_place_congestion.sha | $(PNR_DIR)/3_place.odb
+	$(call pnr_stage,3_place_congestion,flow/congestion.tcl)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.png
+congestion: $(PNR_DIR)/3_place_congestion.rpt
 
 # ==============================================================================
 # Checks

@@ -13,4 +13,9 @@ read_lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 1400 $::env(LAYOUT_PNG)
+# Supply nets would hide the cells, so only the grid's outline shows.
+save_image -width 1000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(LAYOUT_PNG)
