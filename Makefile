@@ -100,20 +100,21 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 	CHECK_DEF=$(PNR_DIR)/3_place.def CHECK_SETTINGS=$(PNR_DIR)/3_place.settings \
 	  $(call check_run,scripts/check_floorplan.tcl)
 
-# The case holds a macro turned R90, a cell in the keep-out and a signal
-# layer above Metal5; the check must reject each of them.
+# The case holds a macro turned R90, a pad on the wrong side, a cell in the
+# keep-out, a flop on no chain and signals up to TopMetal1. Each line of
+# expected_faults is a pattern that the check's report must contain.
 CASE_DIR := tests/cases/floorplan_bad
 check-floorplan-case:
 	@mkdir -p $(PNR_DIR)/logs
 	@if CHECK_DEF=$(CASE_DIR)/placed.def CHECK_SETTINGS=$(CASE_DIR)/placed.settings \
 	     $(call check_run,scripts/check_floorplan.tcl) > $(PNR_DIR)/logs/check_floorplan_case.out 2>&1; then \
-	   echo "check-floorplan-case: the check passed a bad floorplan"; exit 1; \
+	   echo "check-floorplan-case: the check passed a faulty floorplan"; exit 1; \
 	 fi
-	@for fault in $$(cat $(CASE_DIR)/expected_faults); do \
-	   grep -q "FAIL $$fault" $(PNR_DIR)/logs/check_floorplan_case.out \
-	     || { echo "check-floorplan-case: $$fault not reported"; exit 1; }; \
-	 done
-	@echo "check-floorplan-case: every fault of the case was reported"
+	@while read -r fault; do \
+	   grep -qE "$$fault" $(PNR_DIR)/logs/check_floorplan_case.out \
+	     || { echo "check-floorplan-case: not reported: $$fault"; exit 1; }; \
+	 done < $(CASE_DIR)/expected_faults
+	@echo "check-floorplan-case: the check reported every fault of the case"
 
 early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_TOML) --early $(PNR_DIR)/3_place.def

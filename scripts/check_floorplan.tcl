@@ -200,7 +200,7 @@ foreach item $big_macros {
 }
 
 report macros [expr {[llength $macro_faults] == 0}] \
-  [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 4] "; "] : "12 macros, R0 and MX only, in their rows"}]
+  [expr {[llength $macro_faults] ? [join [lrange $macro_faults 0 7] "; "] : "12 macros, R0 and MX only, in their rows"}]
 
 # ==============================================================================
 # Keep-out
@@ -209,6 +209,12 @@ report macros [expr {[llength $macro_faults] == 0}] \
 set keepout [list $core_x0 [expr {$core_y1 - round($keepout_size * $dbu)}] \
                   [expr {$core_x0 + round($keepout_size * $dbu)}] $core_y1]
 set keepout_faults {}
+
+foreach inst [$block getInsts] {
+  if {[overlaps [box_list [$inst getBBox]] $keepout]} {
+    lappend keepout_faults "[$inst getName] lies in it"
+  }
+}
 
 set blocked 0
 foreach blockage [$block getBlockages] {
@@ -230,12 +236,6 @@ foreach layer $checked_layers {
   }
   if {!$obstructed} {
     lappend keepout_faults "no $layer obstruction covers it"
-  }
-}
-
-foreach inst [$block getInsts] {
-  if {[overlaps [box_list [$inst getBBox]] $keepout]} {
-    lappend keepout_faults "[$inst getName] lies in it"
   }
 }
 
@@ -281,7 +281,7 @@ if {$routed_nets > 0} {
 }
 
 report keepout [expr {[llength $keepout_faults] == 0}] \
-  [expr {[llength $keepout_faults] ? [join [lrange $keepout_faults 0 4] "; "] \
+  [expr {[llength $keepout_faults] ? [join [lrange $keepout_faults 0 7] "; "] \
     : [format "%.0f x %.0f um at the core's northwest corner, empty on Metal1 to Metal5" $keepout_size $keepout_size]}]
 
 # ==============================================================================
@@ -426,7 +426,7 @@ if {$corners != 4} {
 }
 
 report pads [expr {[llength $pad_faults] == 0}] \
-  [expr {[llength $pad_faults] ? [join [lrange $pad_faults 0 4] "; "] \
+  [expr {[llength $pad_faults] ? [join [lrange $pad_faults 0 7] "; "] \
     : "81 pads on their sides, each with a bond pad and fillers between"}]
 
 # ==============================================================================
@@ -541,8 +541,11 @@ if {$chained != $scan_flops} {
 
 # Every scan enable pin is reached from the scan_en pad through buffers and
 # inverter pairs alone.
-set enable_net [[[$block findInst $scan_enable_pad] findITerm p2c] getNet]
-set enables [net_loads $enable_net SCE]
+set enable_pad [$block findInst $scan_enable_pad]
+set enables {}
+if {$enable_pad ne "NULL" && [[$enable_pad findITerm p2c] getNet] ne "NULL"} {
+  set enables [net_loads [[$enable_pad findITerm p2c] getNet] SCE]
+}
 set enable_faults [expr {$scan_flops - [llength $enables]}]
 set enable_fanout 0
 foreach iterm $enables {
@@ -553,7 +556,7 @@ if {$enable_faults > 0} {
 }
 
 report scan_chains [expr {[llength $scan_faults] == 0}] \
-  [expr {[llength $scan_faults] ? [join [lrange $scan_faults 0 4] "; "] \
+  [expr {[llength $scan_faults] ? [join [lrange $scan_faults 0 7] "; "] \
     : "$chain_count chains of [join $chain_lengths /] flops, one domain each, largest scan enable fanout $enable_fanout"}]
 
 # ==============================================================================
