@@ -127,6 +127,7 @@ module error_injector
   logic        position_valid_q;
   logic [15:0] position_q;
   logic [7:0]  last_word;
+  logic [8:0]  list_length;
   logic        list_write;
   logic        is_end;
   logic        same_word;
@@ -195,6 +196,7 @@ module error_injector
       same_word_count  <= '0;
       position_valid_q <= 1'b0;
       last_word        <= '0;
+      list_length      <= '0;
     end else if (load_start) begin
       loading          <= 1'b1;
       loaded           <= 1'b0;
@@ -210,7 +212,8 @@ module error_injector
           loading   <= 1'b0;
           loaded    <= !load_error;
           rejected  <= load_error;
-          last_word <= load_count[8:1];
+          last_word   <= load_count[8:1];
+          list_length <= load_count;
         end else begin
           load_error      <= load_error || position_error;
           same_word_count <= same_word ? same_word_count + 5'd1 : 5'd1;
@@ -330,45 +333,66 @@ module error_injector
   // ==========================================================================
   // Window of positions
   // ==========================================================================
-  // Slots form a ring filled two at a time at the tail. Positions leave in
-  // ascending order from the head, so the used slots stay contiguous and the
-  // two slots at the tail are free whenever neither is valid nor awaited.
+  // Slots form a ring filled at the tail, two positions per list read when
+  // two slots are free and the next position opens a list word, else one.
+  // Positions leave in ascending order from the head, so the used slots stay
+  // contiguous and a slot at the tail is free when neither valid nor awaited.
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0]       slot_pending;
   logic [SLOTS-1:0][15:0] slot_position;
   slot_t                  tail;
-  logic [7:0]             fetch_word;
+  logic [8:0]             fetch_entry;
   logic                   fetch_more;
   logic                   fetch_go;
+  logic                   fetch_pair;
   logic                   read_go;
   logic                   fetch_stage1;
+  logic                   fetch_pair1;
+  logic                   fetch_upper1;
   slot_t                  fetch_slot1;
   logic                   fetch_stage2;
+  logic                   fetch_pair2;
+  logic                   fetch_upper2;
   slot_t                  fetch_slot2;
   logic                   searching;
   logic                   clear_window;
+  logic                   tail_free;
+  logic                   second_free;
+  logic                   ends_list;
 
   assign searching    = (search_state != SEARCH_IDLE);
   assign clear_window = load_start || start_search;
 
-  assign fetch_go = tracking && !searching && fetch_more
-                 && !slot_valid[tail] && !slot_pending[tail]
-                 && !slot_valid[next_slot(tail)] && !slot_pending[next_slot(tail)];
-  assign read_go  = fetch_go || probe_go;
+  assign tail_free   = !slot_valid[tail] && !slot_pending[tail];
+  assign second_free = !slot_valid[next_slot(tail)] && !slot_pending[next_slot(tail)];
+  assign fetch_go    = tracking && !searching && fetch_more && tail_free;
+  assign fetch_pair  = second_free && !fetch_entry[0];
+  assign read_go     = fetch_go || probe_go;
+
+  // the terminator is the last entry fetched
+  assign ends_list = (fetch_entry == list_length) || (fetch_pair && (fetch_entry + 9'd1 == list_length));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail         <= '0;
-      fetch_word   <= '0;
+      fetch_entry  <= '0;
       fetch_more   <= 1'b0;
       fetch_stage1 <= 1'b0;
+      fetch_pair1  <= 1'b0;
+      fetch_upper1 <= 1'b0;
       fetch_slot1  <= '0;
       fetch_stage2 <= 1'b0;
+      fetch_pair2  <= 1'b0;
+      fetch_upper2 <= 1'b0;
       fetch_slot2  <= '0;
       list_capture <= 1'b0;
     end else begin
       list_capture <= read_go;
+      fetch_pair1  <= fetch_pair;
+      fetch_upper1 <= fetch_entry[0];
       fetch_slot1  <= tail;
+      fetch_pair2  <= fetch_pair1;
+      fetch_upper2 <= fetch_upper1;
       fetch_slot2  <= fetch_slot1;
       if (clear_window) begin
         tail         <= '0;
@@ -379,12 +403,12 @@ module error_injector
         fetch_stage1 <= fetch_go;
         fetch_stage2 <= fetch_stage1;
         if (searching && search_done) begin
-          fetch_word <= found_word;
-          fetch_more <= 1'b1;
+          fetch_entry <= {found_word, 1'b0};
+          fetch_more  <= 1'b1;
         end else if (fetch_go) begin
-          tail       <= next_slot(next_slot(tail));
-          fetch_word <= fetch_word + 8'd1;
-          fetch_more <= (fetch_word != last_word);
+          tail        <= fetch_pair ? next_slot(next_slot(tail)) : next_slot(tail);
+          fetch_entry <= fetch_entry + (fetch_pair ? 9'd2 : 9'd1);
+          fetch_more  <= !ends_list;
         end
       end
     end
@@ -416,8 +440,11 @@ module error_injector
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_gclk;
 
+    logic first_slot;
+
+    assign first_slot       = (fetch_slot2 == slot_t'(slot));
     assign slot_write[slot] = fetch_stage2 && !clear_window
-                           && ((fetch_slot2 == slot_t'(slot)) || (next_slot(fetch_slot2) == slot_t'(slot)));
+                           && (first_slot || (fetch_pair2 && (next_slot(fetch_slot2) == slot_t'(slot))));
 
     clock_gate u_gate (
       .clk      (clk),
@@ -428,9 +455,9 @@ module error_injector
 
     logic [15:0] slot_data_q;
 
-    // the lower position of a list word goes to the first of the two slots
+    // a pair puts its lower position in the first slot
     always_ff @(posedge slot_gclk) begin
-      slot_data_q <= (fetch_slot2 == slot_t'(slot)) ? list_q[15:0] : list_q[31:16];
+      slot_data_q <= (first_slot && !fetch_upper2) ? list_q[15:0] : list_q[31:16];
     end
 
     assign slot_position[slot] = slot_data_q;
@@ -448,7 +475,7 @@ module error_injector
         slot_pending[slot] <= 1'b0;
       end else begin
         slot_valid[slot] <= beyond[slot] || (matching[slot] && !issue);
-        if (fetch_go && ((tail == slot_t'(slot)) || (next_slot(tail) == slot_t'(slot)))) begin
+        if (fetch_go && ((tail == slot_t'(slot)) || (fetch_pair && (next_slot(tail) == slot_t'(slot))))) begin
           slot_pending[slot] <= 1'b1;
         end
       end
@@ -496,7 +523,7 @@ module error_injector
     list_men  = list_write || read_go;
     list_wen  = list_write;
     list_ren  = read_go;
-    list_addr = fetch_word;
+    list_addr = fetch_entry[8:1];
     list_din  = {position_q, held_position};
     if (is_end) begin
       list_din = {POS_END, load_count[0] ? held_position : POS_END};

@@ -193,16 +193,17 @@ module page_store
   assign request[PROGRAM] = prog_request;
 
   always_comb begin
-    logic [2:0] candidate;
+    logic [3:0] candidate;
     logic       found;
     grant = '0;
     found = second_half;
     for (int offset = 0; offset < REQUESTERS; offset++) begin
-      candidate = (3'(offset) + pointer >= 3'(REQUESTERS))
-                ? 3'(offset) + pointer - 3'(REQUESTERS)
-                : 3'(offset) + pointer;
-      if (!found && request[candidate]) begin
-        grant[candidate] = 1'b1;
+      candidate = 4'(offset) + {1'b0, pointer};
+      if (candidate >= 4'(REQUESTERS)) begin
+        candidate = candidate - 4'(REQUESTERS);
+      end
+      if (!found && request[candidate[2:0]]) begin
+        grant[candidate[2:0]] = 1'b1;
         found            = 1'b1;
       end
     end
@@ -402,7 +403,7 @@ module page_store
   end
 
   // ==========================================================================
-  // Macros, S1 output registers and BIST lanes
+  // Macros, output registers and BIST lanes
   // ==========================================================================
   logic [63:0]       write_mask;
   logic [7:0][63:0]  page_dout;
@@ -445,7 +446,7 @@ module page_store
 
     clock_gate u_out_gate (
       .clk      (clk),
-      .enable   (page_ren_q[bank] || lane_capture),
+      .enable   (page_read_q[bank] || lane_capture),
       .test_en  (scan_en),
       .gated_clk(out_gclk)
     );
@@ -527,7 +528,7 @@ module page_store
 
     clock_gate u_out_gate (
       .clk      (clk),
-      .enable   (spare_ren_q[lun] || lane_capture),
+      .enable   (spare_read_q[lun] || lane_capture),
       .test_en  (scan_en),
       .gated_clk(out_gclk)
     );
@@ -560,52 +561,79 @@ module page_store
   end
 
   // ==========================================================================
-  // S1: parameter ROM and flip mask
+  // S1: flip mask, parameter ROM and read capture
   // ==========================================================================
+  // S1 spans two cycles because the macro registers the S0 address itself:
+  // the access cycle, in which the injector's mask arrives, and the output
+  // register cycle. The mask and the ROM word follow the read data.
+  logic [7:0]  page_read_q;
+  logic [1:0]  spare_read_q;
+  slot_t       slot_out_q;
+  logic [4:0]  slot_out_rom_index_q;
+  logic [63:0] access_mask_q;
   logic [63:0] rom_word;
   logic [63:0] rom_q;
   logic [63:0] mask_q;
+  logic        access_mask_gclk;
   logic        rom_gclk;
   logic        mask_gclk;
-  logic        slot1_final;
   slot_t       slot2_q;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_read_q  <= '0;
+      spare_read_q <= '0;
+      slot_out_q   <= '0;
+      slot2_q      <= '0;
+    end else begin
+      page_read_q  <= page_ren_q;
+      spare_read_q <= spare_ren_q;
+      slot_out_q   <= slot1_q;
+      slot2_q      <= slot_out_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_out_rom_index_q <= slot1_rom_index_q;
+  end
+
+  // the injector's mask is valid from the cycle after issue until the next
+  clock_gate u_access_mask_gate (
+    .clk      (clk),
+    .enable   (slot1_q.valid && !slot1_q.low_half),
+    .test_en  (scan_en),
+    .gated_clk(access_mask_gclk)
+  );
+
+  always_ff @(posedge access_mask_gclk) begin
+    access_mask_q <= slot1_inject_q ? inj_mask[slot1_q.dest[0]] : '0;
+  end
+
+  clock_gate u_mask_gate (
+    .clk      (clk),
+    .enable   (slot_out_q.valid && !slot_out_q.low_half),
+    .test_en  (scan_en),
+    .gated_clk(mask_gclk)
+  );
+
+  always_ff @(posedge mask_gclk) begin
+    mask_q <= access_mask_q;
+  end
+
   param_rom u_param_rom (
-    .index(slot1_rom_index_q),
+    .index(slot_out_rom_index_q),
     .word (rom_word)
   );
 
-  assign slot1_final = slot1_q.valid && !slot1_q.low_half;
-
   clock_gate u_rom_gate (
     .clk      (clk),
-    .enable   (slot1_q.valid && (slot1_q.source == SOURCE_ROM)),
+    .enable   (slot_out_q.valid && (slot_out_q.source == SOURCE_ROM)),
     .test_en  (scan_en),
     .gated_clk(rom_gclk)
   );
 
   always_ff @(posedge rom_gclk) begin
     rom_q <= rom_word;
-  end
-
-  // the injector's mask is valid from the cycle after issue until the next
-  clock_gate u_mask_gate (
-    .clk      (clk),
-    .enable   (slot1_final),
-    .test_en  (scan_en),
-    .gated_clk(mask_gclk)
-  );
-
-  always_ff @(posedge mask_gclk) begin
-    mask_q <= slot1_inject_q ? inj_mask[slot1_q.dest[0]] : '0;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot2_q <= '0;
-    end else begin
-      slot2_q <= slot1_q;
-    end
   end
 
   // ==========================================================================
