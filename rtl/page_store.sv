@@ -310,6 +310,8 @@ module page_store
   logic [1:0]       spare_wen_q;
   logic [1:0]       spare_ren_q;
   logic [1:0][7:0]  spare_addr_q;
+  logic [7:0]       page_read_q;
+  logic [1:0]       spare_read_q;
   logic [63:0]      din_q;
   logic [7:0]       be_q;
   slot_t            upper_slot_q;
@@ -566,8 +568,6 @@ module page_store
   // S1 spans two cycles because the macro registers the S0 address itself:
   // the access cycle, in which the injector's mask arrives, and the output
   // register cycle. The mask and the ROM word follow the read data.
-  logic [7:0]  page_read_q;
-  logic [1:0]  spare_read_q;
   slot_t       slot_out_q;
   logic [4:0]  slot_out_rom_index_q;
   logic [63:0] access_mask_q;
