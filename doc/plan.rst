@@ -195,22 +195,30 @@ targets and 0.21 of program read-out, which leaves ample margin.
 4.3 Read path
 -------------
 
-The read path has four core-clock stages. The SRAM's clock-to-output is
-6.4 ns at the slow corner, so its output register sits at the macro pins and
-nothing else shares that cycle.
+The read path has four stages over five core cycles. The SRAM's
+clock-to-output is 6.4 ns at the slow corner, so its output register sits at
+the macro pins and nothing else shares that cycle. The macro registers its
+own inputs as well, so the access stage S1 takes two cycles: the macro's own
+input register, then the output register.
 
-===== =============================================================== ==========================
-Stage Work                                                            Place
-===== =============================================================== ==========================
-S0    address and control registered at the macro inputs              channel
-S1    SRAM read into the per-macro output register; flip mask of the  channel; merge region
-      word computed and registered
-S2    bank select over the eight page SRAMs, the two spare            channel, spine, merge
-      assemblers and the parameter page, and XOR with the mask, into  region
-      the merge register
-S3    write into the head registers or the staging FIFO of the        west, beside the front end
-      target, or into the link's outbound FIFO
-===== =============================================================== ==========================
+===== ====== =============================================================== ==========================
+Stage Cycles Work                                                            Place
+===== ====== =============================================================== ==========================
+S0    1      arbitration; address and control registered at the macro       channel
+             inputs
+S1    2      SRAM access, then the per-macro output register; flip mask of   channel; merge region
+             the word computed and registered
+S2    1      bank select over the eight page SRAMs, the two spare            channel, spine, merge
+             assemblers and the parameter page, and XOR with the mask, into  region
+             the merge register
+S3    1      write into the head registers or the staging FIFO of the        west, beside the front end
+             target, or into the link's program read buffer
+===== ====== =============================================================== ==========================
+
+One round-robin arbiter grants one SRAM access per core cycle among six
+requesters: program data of each LUN, page fills, the two targets' streams and
+the program read. A spare word holds the port for two cycles, so any
+requester waits at most 10 cycles.
 
 The select is spread along the path so that the spine carries one read bus.
 Facing SRAMs share bit positions, so their 2:1 select sits at the pins in the
