@@ -35,6 +35,7 @@ set chain_count        8
 set signal_layers      {Metal1 Metal5}
 set checked_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
 set side_pad_counts    {west 22 north 21 east 21 south 17}
+set enable_fanout_max  8
 
 set failures 0
 proc report {name passed text} {
@@ -550,6 +551,9 @@ set enable_faults [expr {$scan_flops - [llength $enables]}]
 set enable_fanout 0
 foreach iterm $enables {
   set enable_fanout [expr {max($enable_fanout, [llength [[$iterm getNet] getITerms]] - 1)}]
+}
+if {$enable_fanout > $enable_fanout_max} {
+  lappend scan_faults "a scan enable net drives $enable_fanout pins, more than $enable_fanout_max"
 }
 if {$enable_faults > 0} {
   lappend scan_faults "$enable_faults scan enable pins are not driven from $scan_enable_pad"

@@ -1,0 +1,222 @@
+.. ============================================================================
+.. floorplan.rst  Die, pad ring, macros, grid and scan of the chip
+.. ============================================================================
+
+===============
+NFE-1 Floorplan
+===============
+
+.. sectnum::
+
+Die and core
+============
+
+The chip is a square die of 2,601 um with a core of 1,838.40 x 1,840.86 um.
+The core is as small as the logic allows: standard cells fill 52 % of the
+core area that the page store band, the small macro stacks and the keep-out
+leave free, with every flop counted at the size of the scan flop that
+replaces it. The die is then the larger of two lengths, the core with the
+pad ring around it and the west side's row of 22 pads.
+
+The depth from the die edge to the core is the same on every side.
+
+================================  =========  ====================================
+Zone                              Depth, um  Contents
+================================  =========  ====================================
+Seal ring                         70         seal ring and its spacing
+Bond pads                         70         one 70 x 70 um bond pad per pad
+Pad cells                         180        I/O cells, corners, I/O fillers
+Ring zone                         60         core supply ring, pad signal routes
+**Die edge to core**              **380**
+================================  =========  ====================================
+
+The area outside the free area is fixed by the macro arrangement of
+section 3, and the cell area comes from the synthesized netlist. The
+figures below are those of the netlist with ``INJ_COMPARATORS`` = 8. The
+floorplan script derives them again from each netlist and writes them to
+``build/pnr/1_floorplan.rpt``.
+
+==================================  ================================================  ==============
+Quantity                            Derivation                                        Value
+==================================  ================================================  ==============
+Page store band                     2 x 784.48 + 120 + 2 x 10 by 4 x 191.34 + 2 x 80   1,708.96 x
+                                    + 2 x 10                                          945.36 um
+Small macro stack, each             416.64 + 2 x 10 by 2 x 118.78 + 40 + 10           436.64 x
+                                                                                      287.56 um
+Keep-out                                                                              200 x 200 um
+Blocked area                        band + 2 stacks + keep-out                        1,906,703 um2
+Cell area, flops at scan size       34,280 cells                                      765,290 um2
+Free area needed                    765,290 / 0.52                                    1,471,712 um2
+Core side                           sqrt(1,471,712 + 1,906,703)                       1,838.0 um
+Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,838.40 x
+                                                                                      1,840.86 um
+Die from the core                   1,840.86 + 2 x 380                                2,600.86 um
+Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
+Die                                 larger of the two, rounded up                     2,601 um
+Starting utilization                765,290 / (core area - blocked area)              51.80 %
+==================================  ================================================  ==============
+
+The core sets the die, with 86 um to spare on the west side. The core's
+origin is (381.12, 378.00) um, on the 0.48 um site grid and the 3.78 um
+row grid, so that the Metal1 to Metal5 tracks (0.48 um across, 0.42 um up)
+meet the cell pins.
+
+Placement, scan and repair raise the cell area to 54.9 % of the free area.
+
+Pad ring
+========
+
+The 81 pads stand on their sides in the order below, west and east from
+south to north, north and south from west to east. Each side is divided
+evenly between its corners, and every gap holds I/O fillers, since some of
+the kit's supply pads break its rules where they abut another pad. The west
+pitch is 89.1 um, the north and east pitch 93.4 um and the south pitch
+115.4 um, so no gap is below the 5 um that the die derivation allows.
+
+======  =====================================================================
+Side    Pads in order
+======  =====================================================================
+West    ``onfi_rb_n[1:0]`` (1 first), ``onfi_ce_n[1:0]`` (1 first),
+        ``onfi_cle``, ``onfi_ale``, ``onfi_wr_n``, IOVSS, ``onfi_dq[3:0]``
+        (0 first), ``onfi_clk``, ``onfi_dqs``, ``onfi_dq[7:4]`` (4 first),
+        IOVDD, ``onfi_wp_n``, VSS, VDD
+North   VDD, VSS, ``host_out_stop``, ``host_out_data[7:0]`` (0 first),
+        ``host_out_clk``, ``host_out_data[15:8]`` (8 first),
+        ``host_out_valid``
+East    VSS, ``host_in_stop``, ``host_in_valid``, ``host_in_data[7:0]``
+        (0 first), ``host_in_clk``, ``host_in_data[15:8]`` (8 first), VDD
+South   VDD, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VSS,
+        IOVSS, ``rst_n``, ``core_clk``, ``test_mode``, IOVDD, VDD,
+        ``scan_en``, ``bist_mode``, ``bist_done``, ``bist_fail``, VSS
+======  =====================================================================
+
+The ONFI clock sits among the data pads, so that the DDR output muxes beside
+them take it on a short branch, and the data pads face the front end
+between the band and the keep-out. Supply pads and ``onfi_wp_n`` take the
+west places beside the keep-out, and two supply pads the north places, where
+a signal would have to detour around it. ``core_clk`` is the middle south
+pad, under the spine. Each pad carries a bond pad outside it, between the
+pad row and the seal ring.
+
+Macros
+======
+
+The eight 512x64 SRAMs form a band on the core's south edge, centred across
+the core, in two columns of four rows with the 120 um spine between the
+columns. Their pins lie on one long edge, so the rows face each other in
+pairs across the two channels, and no macro is turned, since the supply pins
+run upright on Metal4. The bank number of the page store is
+{LUN, plane, phys}.
+
+========  ============  ======  ===========  =========================
+Row       Banks         Orient  Pins face    Lower edge above core, um
+========  ============  ======  ===========  =========================
+1         0 (W), 4 (E)  MX      north, C1    0
+2         1 (W), 5 (E)  R0      south, C1    271.32
+3         2 (W), 6 (E)  MX      north, C2    472.50
+4         3 (W), 7 (E)  R0      south, C2    743.82
+========  ============  ======  ===========  =========================
+
+Channels C1 and C2 are 80 um high, rows 2 and 3 stand back to back 10 um
+apart, and a 10 um halo separates the band from the free area on its west,
+east and north sides. The west column's left edge lies 74.88 um inside the
+core, so a strip of rows runs beside each side of the band.
+
+The four 256x32 SRAMs stand in two stacks on the band, beside the spine
+exit: LUN 0 west and LUN 1 east, each stack's inner edge in line with the
+spine. In each stack the spare SRAM (MX) lies below and the position list
+(R0) above, so that both face a 40 um channel that opens on the merge
+region over the spine.
+
+Rows are cut 10 um beside and 5 um above and below each macro. The spine
+carries the read and write buses on its two vertical layers, so its cells
+are held to 40 % of its area by a partial placement blockage.
+
+Keep-out
+========
+
+The process monitor's keep-out covers 200 x 200 um at the core's northwest
+corner, from (381.12, 2018.86) to (581.12, 2218.86) um. It holds a
+placement blockage and routing obstructions on Metal1 to Metal5, and the
+rows stop 5 um short of it, because the grid trims the rails back from an
+obstruction. Only the TopMetal1 and TopMetal2 straps cross it.
+
+Power grid
+==========
+
+The grid is built from the ring, the top-metal straps, the rails and the
+SRAM straps below.
+
+================  ============  =========  =========  ===========================
+Part              Layer         Width, um  Pitch, um  Placement
+================  ============  =========  =========  ===========================
+Core ring         TopMetal2 (horizontal), TopMetal1 (vertical)
+                                10         6 apart    10 um outside the core,
+                                                      wired to the supply pads
+Straps            TopMetal1     6          75.6       offset 18.9 from the core
+Straps            TopMetal2     6          75.6       offset 18.9 from the core
+Rails             Metal1        0.44       3.78       on every row
+SRAM straps       Metal5        3          30         over every SRAM, offset 6
+================  ============  =========  =========  ===========================
+
+The rails reach TopMetal1 by via stacks, and the SRAM straps join the
+Metal4 supply pins (VDD!, VDDARRAY! and VSS!) below and the TopMetal1
+straps above. TopMetal2 lines wider than 5 um need 5 um to a parallel line
+over 50 um long, so the ring keeps 6 um between its nets and the straps
+31.8 um between VDD and VSS.
+
+Scan
+====
+
+Every flop becomes a scan flop after the floorplan and before the grid.
+After the first global placement eight chains are stitched by location,
+each within one clock domain. Chains are shared among the domains in
+proportion to their flops, with at least one each, and numbered from west to
+east in the order ONFI, core, host, to follow the scan-out pads along the
+north side.
+
+=========  =====================================  ================================
+Item       Rule                                   Value
+=========  =====================================  ================================
+Chain k    scan in, scan out                      ``u_pad_host_in_data_k`` p2c net,
+                                                  input of ``u_scan_out_tie_k``
+Order      within a domain                        vertical strips of equal flop
+                                                  count, then 40 um bands south to
+                                                  north, turning at each band end
+Edges      negative-edge flops                    at the scan-in end of the chain
+Last flop  never a synchronizer's first stage     ``stage1`` of any wrapper
+Enable     ``scan_en``                            buffer tree, fanout at most 8
+=========  =====================================  ================================
+
+With the current netlist the chains hold 773 ONFI flops, six core chains of
+1,137 or 1,138 flops and 722 host flops.
+
+Checks
+======
+
+``make check-floorplan`` holds the placed design and the flow's settings to
+the targets below, and fails on any miss. ``make check-floorplan-case`` runs
+the same check on a faulty case in ``tests/cases/floorplan_bad`` and passes
+only when each fault is reported.
+
+====================  =========================================================
+Check                 Target
+====================  =========================================================
+Die                   square
+Macros                12, R0 or MX only, in their rows and columns, on the
+                      manufacturing grid, inside the core, not overlapping
+Keep-out              200 x 200 um at the core's northwest corner, covered by a
+                      placement blockage and Metal1 to Metal5 obstructions,
+                      free of cells and of Metal1 to Metal5 grid shapes
+Starting utilization  52 +/- 1 % of the free area
+Placed utilization    51 to 60 % of the free area
+Pads                  each on its side, 22, 21, 21 and 17 per side, at least
+                      5 um apart, 81 bond pads, 4 corners
+Scan chains           8 chains from their pads to their scan-out cells, one
+                      domain each, falling edges first, no synchronizer first
+                      stage last, every scan flop on a chain and every scan
+                      enable reached from ``scan_en`` by nets of fanout 8 or less
+Signal layers         Metal1 to Metal5
+====================  =========================================================
+
+The check reads no routed signal wires and fails on a design that has them.
