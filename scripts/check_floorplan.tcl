@@ -101,7 +101,7 @@ proc union_area {boxes} {
 set settings {}
 set settings_file [open $::env(CHECK_SETTINGS)]
 foreach line [split [read $settings_file] "\n"] {
-  if {[llength $line] >= 2} {
+  if {[llength $line] >= 2 && ![string match #* $line]} {
     dict set settings [lindex $line 0] [lrange $line 1 end]
   }
 }

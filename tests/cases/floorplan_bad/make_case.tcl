@@ -57,13 +57,25 @@ place_at u_spare 420.0 2150.0 R0
 # Flop on no scan chain
 place_at u_flop 1500.0 1500.0 R0
 
-write_def $case_dir/placed.def
+write_def /tmp/floorplan_bad_case.def
+set banner "# [string repeat = 78]"
+set source [open /tmp/floorplan_bad_case.def]
+set def [open $case_dir/placed.def w]
+puts $def $banner
+puts $def "# placed.def  Faulty placed chip for the floorplan check"
+puts $def $banner
+puts -nonewline $def [read $source]
+close $source
+close $def
 
 # ------------------------------------------------------------------------------
 # Settings: signals up to TopMetal1 and a core sized for 40 %
 # ------------------------------------------------------------------------------
 
 set settings [open $case_dir/placed.settings w]
+puts $settings $banner
+puts $settings "# placed.settings  Flow settings of the faulty placed chip"
+puts $settings $banner
 puts $settings "signal_layers      Metal1 TopMetal1"
 puts $settings "start_util_pct     40.00"
 puts $settings "target_util_pct    52.00"

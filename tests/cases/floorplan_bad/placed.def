@@ -1,3 +1,6 @@
+# ==============================================================================
+# placed.def  Faulty placed chip for the floorplan check
+# ==============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
