@@ -8,13 +8,14 @@
 
 const
   LUNS     : 2;
-  SLOTS    : 2;
+  SLOTS    : 1;
   WINDOW   : 2;
   SEQ_MOD  : 4;
   LAPS     : 8;
-  WIRE     : 2;
-  QUEUE    : 4;
-  REQUESTS : 4;
+  WIRE     : 1;
+  REQUESTS : 2;
+  LINK_RESETS : 1;
+  OPERATIONS  : 2;
 
 type
   lun_t      : 0 .. LUNS - 1;
@@ -25,7 +26,6 @@ type
   request_t  : 0 .. REQUESTS - 1;
   data_t     : 0 .. REQUESTS;
   wire_len_t : 0 .. WIRE;
-  queue_len_t: 0 .. QUEUE;
 
   kind_t : enum { READ_REQ, PROG, ERASE_REQ, FILL, DONE, ACK, NAK, SYNC };
 
@@ -90,6 +90,7 @@ type
     done      : boolean;
     acked     : boolean;
     buffer    : data_t;
+    left      : 0 .. OPERATIONS;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -102,6 +103,7 @@ var
   link_up       : boolean;
   chip_sync     : boolean;
   chip_epoch    : boolean;
+  resets_left   : 0 .. LINK_RESETS;
   chip_send     : sender_t;
   chip_receive  : receiver_t;
   slots         : array [lun_t] of array [slot_t] of slot_entry_t;
@@ -111,8 +113,6 @@ var
   fpga_epoch    : boolean;
   fpga_send     : sender_t;
   fpga_receive  : receiver_t;
-  fpga_queue    : array [0 .. QUEUE - 1] of frame_t;
-  fpga_queue_len: queue_len_t;
 
   to_fpga       : wire_t;
   to_chip       : wire_t;
@@ -145,7 +145,7 @@ end;
 
 procedure wire_remove(var wire: wire_t; position: wire_len_t);
 begin
-  for i: 0 .. WIRE - 2 do
+  for i: 0 .. WIRE - 1 do
     if i >= position & i + 1 < wire.len then
       wire.frame[i] := wire.frame[i + 1];
     end;
@@ -273,6 +273,7 @@ begin
     engine[l].op := IDLE;
     engine[l].next := 0;
     engine[l].buffer := REQUESTS;
+    engine[l].left := (l = 0 ? OPERATIONS : 1);
     for s: slot_t do
       undefine slots[l][s];
       slots[l][s].state := FREE;
@@ -282,6 +283,7 @@ begin
   link_up := true;
   chip_sync := false;
   chip_epoch := false;
+  resets_left := LINK_RESETS;
   sender_clear(chip_send);
   receiver_clear(chip_receive);
   undefine fill;
@@ -290,8 +292,6 @@ begin
   fpga_epoch := false;
   sender_clear(fpga_send);
   receiver_clear(fpga_receive);
-  undefine fpga_queue;
-  fpga_queue_len := 0;
   undefine to_fpga;
   to_fpga.len := 0;
   undefine to_chip;
@@ -305,9 +305,10 @@ end;
 ruleset l: lun_t do
 
   rule "controller page read"
-    engine[l].op = IDLE
+    engine[l].op = IDLE & engine[l].left > 0
   ==>
   begin
+    engine[l].left := engine[l].left - 1;
     engine[l].op := OP_READ;
     engine[l].phase := ISSUE;
     engine[l].request := engine[l].next;
@@ -315,9 +316,10 @@ ruleset l: lun_t do
   end;
 
   rule "controller page program"
-    engine[l].op = IDLE
+    engine[l].op = IDLE & engine[l].left > 0
   ==>
   begin
+    engine[l].left := engine[l].left - 1;
     assert !lun_prog_unacked(chip_send, l) "program buffer written before its PROG was acknowledged";
     assert !(fill.active & !fill.discard & fill.lun = l) "program buffer written while a fill writes it";
     engine[l].op := OP_PROG;
@@ -330,9 +332,10 @@ ruleset l: lun_t do
   end;
 
   rule "controller block erase"
-    engine[l].op = IDLE
+    engine[l].op = IDLE & engine[l].left > 0
   ==>
   begin
+    engine[l].left := engine[l].left - 1;
     engine[l].op := OP_ERASE;
     engine[l].phase := ISSUE;
     engine[l].request := engine[l].next;
@@ -420,9 +423,10 @@ end;
 -- The epoch changes only when the link was up, so every SYNC sent while the
 -- link is down carries the same epoch and any answer to one of them is good.
 rule "chip link soft reset"
-  true
+  resets_left > 0
 ==>
 begin
+  resets_left := resets_left - 1;
   if link_up then
     chip_epoch := !chip_epoch;
   end;
@@ -476,8 +480,17 @@ begin
   end;
 end;
 
+-- The timeout is longer than a round trip, so it expires only once the wires
+-- are empty and no answer is still due.
+function link_quiet(): boolean;
+begin
+  return to_fpga.len = 0 & to_chip.len = 0 & !fill.active
+         & chip_receive.reply = NO_REPLY & fpga_receive.reply = NO_REPLY
+         & !chip_sync & !fpga_sync;
+end;
+
 rule "chip replay timer"
-  (link_up & chip_send.send != chip_send.base) | (!link_up & !chip_sync)
+  link_quiet() & ((link_up & chip_send.send != chip_send.base) | !link_up)
 ==>
 begin
   if link_up then
@@ -619,22 +632,8 @@ begin
   end;
 end;
 
-rule "FPGA answers a request"
-  fpga_queue_len > 0 & in_flight(fpga_send) < WINDOW
-==>
-begin
-  sender_load(fpga_send, fpga_queue[0]);
-  for i: 0 .. QUEUE - 2 do
-    if i + 1 < fpga_queue_len then
-      fpga_queue[i] := fpga_queue[i + 1];
-    end;
-  end;
-  fpga_queue_len := fpga_queue_len - 1;
-  undefine fpga_queue[fpga_queue_len];
-end;
-
 rule "FPGA replay timer"
-  fpga_send.send != fpga_send.base
+  link_quiet() & fpga_send.send != fpga_send.base
 ==>
 begin
   fpga_send.send := fpga_send.base;
@@ -654,8 +653,6 @@ begin
     case SYNC:
       sender_clear(fpga_send);
       receiver_clear(fpga_receive);
-      undefine fpga_queue;
-      fpga_queue_len := 0;
       fpga_sync := true;
       fpga_epoch := frame.seq = 1;
     case ACK:
@@ -664,7 +661,12 @@ begin
       sender_release(fpga_send, frame.seq, false);
       fpga_send.send := fpga_send.base;
     case READ_REQ, PROG, ERASE_REQ:
-      receive_sequenced(fpga_receive, frame, accepted);
+      -- no room for the answer: the request is dropped unanswered and replayed
+      if in_flight(fpga_send) < WINDOW then
+        receive_sequenced(fpga_receive, frame, accepted);
+      else
+        accepted := false;
+      end;
       if accepted then
         answer := frame;
         answer.bad := false;
@@ -680,9 +682,7 @@ begin
           answer.kind := DONE;
           undefine answer.data;
         end;
-        assert fpga_queue_len < QUEUE "FPGA queue overflow";
-        fpga_queue[fpga_queue_len] := answer;
-        fpga_queue_len := fpga_queue_len + 1;
+        sender_load(fpga_send, answer);
       end;
   else
     error "FPGA received a frame that only the FPGA sends";

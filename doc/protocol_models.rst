@@ -1,0 +1,401 @@
+.. ============================================================================
+.. protocol_models.rst  Murphi models of the link and read protocols
+.. ============================================================================
+
+========================
+Protocol Models (Murphi)
+========================
+
+.. sectnum::
+
+Overview
+========
+
+Two protocols of NFE-1 are checked with Murphi before the RTL of
+``lun_engine`` and ``host_link`` is written. The first is the message protocol
+between the LUN engines, the chip's link end and the FPGA: tags, buffer
+ownership, go-back-N replay and the two resets. The second is the core read
+pipeline from S0 to the staging FIFO and the front end, cycle by cycle. Each
+model is checked for data, ownership, order and deadlock. Every rule that the
+models forced into the protocol is listed in section 4, and every
+counterexample is a bench scenario in section 5.
+
+Both models run with ``make model`` from the repository root, which calls
+``make -C murphi model``. The target needs the Debian package ``rumur``
+(``apt-get install rumur``) and stops with a message when it is missing. The
+generated verifier is compiled with ``cc -O2 -mcx16`` and run with two
+threads. A model that does not finish within 300 s fails the target and must
+be cut down. Outputs and logs are written to ``build/murphi``. The target
+does not run in CI.
+
+Message model
+=============
+
+Contents
+--------
+
+``murphi/link_messages.m`` contains the parts below. A frame that arrives in
+a state that does not expect it stops the check with an error.
+
+.. table:: Parts of the message model
+
+   =====================  ======================================================
+   part                   modelled behaviour
+   =====================  ======================================================
+   LUN engines 0 and 1    page read, page program, block erase, FFh at any time
+                          while busy, R/B# as the engine's idle state
+   tag table              per LUN: slot state (free, outstanding, cancelled),
+                          request type, generation bit
+   chip sender            window of ``WINDOW`` frames, go-back-N, replay timer,
+                          SYNC while the link is down
+   chip receiver          expected sequence number, ACK and NAK register,
+                          fill in progress with its buffer
+   FPGA                   sender and receiver like the chip, answers READ_REQ
+                          with FILL and PROG or ERASE_REQ with DONE
+   wires                  one per direction, in order; any frame can be lost or
+                          have its header corrupted (dropped), a FILL or PROG
+                          payload can be corrupted (NAK)
+   link soft reset        aborts every request of both LUNs, SYNC exchange,
+                          engines issue again with new tags
+   =====================  ======================================================
+
+The data in a buffer is tracked as the number of the request that wrote it,
+so a page that lands in the wrong buffer, or a PROG frame that carries other
+data, is seen by the check. Sequence numbers carry a hidden lap bit, so a
+frame taken out of order is seen even where the sequence number wraps.
+
+Sizes
+-----
+
+The model is checked at the sizes in the table below. Sequence numbers are
+counted modulo 4 with a window of 2 frames, which keeps the distinction
+between a repeated frame and a gap that the 8-bit field with its window of 8
+frames has.
+
+.. table:: Message model sizes
+
+   ===============================  =========  ===========
+   item                             model      chip
+   ===============================  =========  ===========
+   LUNs                             2          2
+   planes and buffers per LUN       1          2 and 4
+   tag slots per LUN                1          4
+   generation bits                  1          1
+   sender window (frames)           2          8
+   sequence number modulus          4          256
+   frames on a wire                 1          not bounded
+   operations of LUN 0 and LUN 1    2 and 1    not bounded
+   link soft resets                 1          not bounded
+   ===============================  =========  ===========
+
+Left out
+--------
+
+The following are not in the model:
+
+* two-plane and cache operations, and the second buffer of a plane, because a
+  plane with one buffer already shows every ownership conflict between a fill,
+  a program and a reset;
+* busy timers, because they only delay R/B# and the model lets any order of
+  events happen;
+* framing below the frame level (valid, stop, CRC words), which is reduced to
+  the three outcomes of a received frame: good, header error, payload error;
+* an FPGA queue beyond its window: an FPGA that has no room for an answer
+  leaves the request unacknowledged and the chip's replay brings it again;
+* a reset of the FPGA's own link end, and ``rst_n`` while the FPGA keeps its
+  state (the model starts with the link up and both ends at sequence 0).
+
+The replay timer of each end expires only while both wires are empty and no
+ACK or NAK is still due. This stands for the rule that ``LINK_TIMEOUT`` is
+longer than the longest round trip, two fill frames (4,362 host clocks) and
+an ACK. The counterexamples in section 5 were found at larger sizes (two tag
+slots per LUN, two frames on a wire, no operation or reset bound), which no
+longer finish within 300 s.
+
+Read pipeline model
+===================
+
+Contents
+--------
+
+``murphi/read_pipeline.m`` steps the core clock and the ONFI clock as two
+separate rules. The core clock takes at least one cycle between two ONFI
+clock cycles, because 120 MHz is more than twice 50 MHz. One core cycle
+writes S3, moves S2 and S1, lets S0 issue one word, loads one position into
+each injector window, takes one command from the command FIFO and updates
+R/B#. One ONFI cycle drops one stale staging entry per target and carries
+one controller action. The pop count of each staging FIFO reaches the core
+after any delay.
+
+.. table:: Parts of the read pipeline model
+
+   ======================  =====================================================
+   part                    modelled behaviour
+   ======================  =====================================================
+   S0                      issues a word of one target against its credit
+                           (free staging entries less words in S1 to S3); head
+                           words need no credit; the injector hold rule
+   head registers          written from S3 for the first words of each stream
+   S1, S2, S3              one register each, no stall
+   staging FIFO            per target, each entry with its stream number
+   front end               outputs head words, then staging words of its
+                           stream; drops entries of another stream whenever
+                           the clock runs
+   injector                window of 2 comparators, seek on every stream
+                           start, refill of one position per core cycle
+   controller              page read, change read column, FFh, ONFI soft
+                           reset, reading words, stopping the clock until
+                           R/B# rises
+   ======================  =====================================================
+
+Sizes
+-----
+
+The table below gives the model's sizes against the chip's.
+
+.. table:: Read pipeline model sizes
+
+   ==================================  =========  ===========
+   item                                model      chip
+   ==================================  =========  ===========
+   targets                             2          2
+   page length (words)                 3          544
+   head words                          1          4
+   staging entries per target          2          8
+   stream number modulus               4          16
+   comparators (``INJ_COMPARATORS``)   2          8
+   list positions per page             3          511
+   controller commands                 4          not bounded
+   ==================================  =========  ===========
+
+The list of every page puts two positions in word 0, which fills the window,
+and one in word 2, so both the full-window rule and the terminator rule are
+used.
+
+Left out
+--------
+
+Bytes within a word, DQS and the DDR output are not modelled: a word
+leaves in one ONFI cycle. The time bounds (tCCS, the 5-clock first-data
+bound) are not measured here, since the model has no time. tCCS is modelled
+as the controller waiting for the head words of the new stream. The SRAM
+port arbitration with the link's fills and program reads is left out: a read
+port cycle that is taken by another user only delays S0.
+
+Properties
+==========
+
+Both models check the properties in the table below.
+
+.. table:: Checked properties
+
+   ==================  ==========================================================
+   model               property
+   ==================  ==========================================================
+   message             a fill is written only into the buffer of the
+                       outstanding request that its tag names (ownership)
+   message             a program buffer is not written before its PROG frame
+                       is acknowledged (ownership)
+   message             R/B# rises after a read only on a fill accepted with a
+                       good payload, holding the page of that read (data)
+   message             a PROG frame carries the data of its own request (data)
+   message             each receiver accepts frames exactly in send order
+                       (order)
+   message             FILL, DONE, ACK, NAK and SYNC arrive only in states
+                       that expect them
+   message             every operation of each LUN can complete from every
+                       reachable state (liveness, no deadlock)
+   read pipeline       the staging FIFO never overflows
+   read pipeline       a word of an old stream is never output as a word of
+                       the current stream (data)
+   read pipeline       each word carries the flips of every listed position in
+                       it (data)
+   read pipeline       when R/B# is high and the controller starts reading,
+                       the head register holds the first word of the stream
+   read pipeline       R/B# of each target rises from every reachable state,
+                       also with the ONFI clock stopped (liveness)
+   read pipeline       every read of target 0 can complete (liveness)
+   ==================  ==========================================================
+
+Liveness is checked as Rumur's ``liveness`` property: from every reachable
+state a state that meets it can be reached. Deadlock detection is set to
+states without any enabled rule.
+
+Protocol Rules
+==============
+
+The rules below were forced by the models. They are part of the
+specification of ``lun_engine``, ``host_link``, ``page_store`` and
+``onfi_cdc``.
+
+Link
+----
+
+1. **Program buffer release.** After 10h, R/B# rises, and the program buffer
+   is released, only when DONE for the tag has arrived and the PROG frame has
+   been acknowledged. DONE alone is not enough: its ACK may be lost, and a
+   replay would then send whatever the controller has written into the
+   buffer. A lost ACK is repaired by the replay timer: the chip sends the
+   PROG again, the FPGA sees a repeated sequence number and answers with ACK.
+2. **FFh and program frames.** FFh cannot remove a PROG frame from the
+   replay window, since that would leave a gap in the sequence. The LUN's
+   R/B# after FFh therefore also waits until every PROG frame of that LUN is
+   acknowledged (``cancel_done`` covers it).
+3. **Cancelled tags.** FFh marks every outstanding tag of its LUN as
+   cancelled, not free. A cancelled tag stays reserved until its answer
+   (FILL or DONE) arrives. That answer is checked like any other frame,
+   acknowledged in sequence (NAK on a bad payload), its payload discarded,
+   and the slot is then free. An engine that finds no free slot waits. A FILL
+   or DONE whose tag is neither outstanding nor cancelled with the same
+   generation cannot occur in a correct system; it is acknowledged in
+   sequence, discarded and counted as a header error.
+4. **Fill in progress.** A fill that is being written when its tag is
+   cancelled still ends at its payload CRC word. ``cancel_done`` follows that
+   word, and the buffer content is undefined. A fill with a bad payload CRC
+   leaves the buffer undefined, the tag stays outstanding and the replayed
+   FILL writes the buffer again.
+5. **Link epoch.** SYNC carries a link epoch in bit 0 of its sequence field.
+   The chip inverts the epoch on a link soft reset that finds the link up. A
+   soft reset while the link is still down keeps the epoch. The FPGA resets
+   its sequence numbers, its replay window and all answers not yet sent on
+   every SYNC, and answers with a SYNC of the same epoch. The chip takes the
+   link up only on a SYNC with its own epoch. Until then it ignores every
+   other frame, and while the link is up it ignores SYNC.
+6. **Requests after a link reset.** All slots are free after a link soft
+   reset, because the FPGA discards its answers on SYNC. The engines issue
+   their open requests again after the link is up, with new generations. A
+   program or erase may so be carried out twice on the FPGA, which is
+   harmless.
+7. **Replay timer.** On expiry the sender sends again from the oldest
+   unacknowledged frame. While the link is down the chip sends SYNC again.
+   ``LINK_TIMEOUT`` must be longer than the longest round trip.
+8. **Repeated frame or gap.** A frame with a good header whose sequence
+   number is up to ``WINDOW - 1`` ahead of the expected one is a gap and gets
+   NAK(expected). Any other wrong number is a repeated frame and gets
+   ACK(expected).
+9. **Answer room at the FPGA.** The FPGA may leave a request unacknowledged
+   while it has no room for the answer. The chip's replay brings the request
+   back.
+
+Read pipeline
+-------------
+
+10. **S3 stream check.** S3 writes a word into the head registers or the
+    staging FIFO only if its stream number equals the target's current
+    stream in the core. Otherwise the word is dropped, which also returns its
+    credit.
+11. **ONFI soft reset.** The core side of the ONFI soft reset
+    (``onfi_core_rst_n``) also clears the valid bits of S0 to S3 of both
+    targets, the head registers and the injector windows. Stream numbers
+    start again at 0 after this reset, so a word still in flight would carry
+    the number of the next stream.
+12. **Head words and R/B#.** Head words need no credit, and R/B# after a
+    read waits only for the head words, the busy timer and the fills. R/B#
+    therefore rises with the ONFI clock stopped and the staging FIFO full of
+    entries of the old stream. The front end drops those entries once the
+    clock runs, while it outputs the head words.
+13. **Injector terminator.** The terminator is loaded into the window like a
+    position. S0 issues a word when the window reaches past it, holds the
+    terminator, or is full.
+
+Bench Scenarios
+===============
+
+Each counterexample is a bench scenario below. The first four come from the
+message model, the last three from the read pipeline model. Scenarios 6 and
+7 were not counterexamples, but they are the cases that the model shows to
+be safe only because of rules 11 and 12.
+
+1. **FFh before the PROG acknowledgement.**
+
+   a. LUN 0: 80h, address, data A, 10h.
+   b. The FPGA model receives the PROG frame and does not send its ACK.
+   c. FFh to LUN 0 before ``LINK_TIMEOUT`` expires.
+   d. Check that R/B0# stays low until the replayed PROG has been
+      acknowledged, and that the FPGA has seen the PROG data A only.
+   e. 80h, address, data B, 10h to LUN 0, and check that B is programmed.
+
+2. **DONE before the PROG acknowledgement.**
+
+   a. LUN 0: 80h, address, data A, 10h.
+   b. The FPGA model accepts the PROG, drops its ACK and sends DONE.
+   c. Check that R/B0# stays low after DONE, rises only after the replayed
+      PROG is acknowledged, and that the FPGA does not program twice.
+   d. Program data B into the same plane and check B on the FPGA.
+
+3. **Link soft reset with a repeated SYNC.**
+
+   a. Link soft reset. The FPGA model holds its SYNC answer until the chip
+      has sent SYNC a second time (replay timer), then answers both.
+   b. LUN 1: 80h, address, data, 10h as soon as STATUS shows the link up.
+   c. A second link soft reset right after the PROG frame is sent.
+   d. Check that the chip ignores the late SYNC answer and the FPGA's ACK for
+      the old PROG, comes up on the SYNC of the new epoch, sends the PROG
+      again with sequence 0, and that the program completes once.
+
+4. **Late fills after repeated FFh.**
+
+   a. The FPGA model holds every FILL.
+   b. On LUN 0, nine times: 00h, address of page k, 30h, then FFh.
+   c. 00h, address of page C, 30h.
+   d. The FPGA model sends the held FILLs in order, then the fill of page C.
+   e. Check that the late FILLs are acknowledged and discarded, that the last
+      read waits for a free slot, and that the data out is page C.
+
+5. **ONFI soft reset with words in flight.**
+
+   a. Target 0: 00h, address of page A, 30h.
+   b. Set the ONFI soft reset bit in CTRL at each core cycle offset from the
+      first S0 issue of page A to the last head word, one run per offset.
+   c. Target 0: 00h, address of page B, 30h, wait for R/B0#, read the page.
+   d. Check that every byte equals page B with its flips.
+
+6. **New read with the clock stopped.**
+
+   a. Target 0: read page A and stop after 2,000 bytes.
+   b. 00h, address of page B, 30h, then stop ``onfi_clk``.
+   c. Check that R/B0# rises with the clock stopped.
+   d. Start the clock, give status and 00h, and check that the first data
+      launch comes within the 5-clock bound and that all bytes are page B.
+
+7. **Column change with old entries staged.**
+
+   a. Target 1: read page A, take 64 bytes.
+   b. 05h, column 2,048, E0h, wait tCCS, read 256 bytes.
+   c. FFh, then 00h, address of page B, 30h, and read the whole page.
+   d. Check the bytes against page A from column 2,048 and then page B,
+      with the flips at the densest list.
+
+Results
+=======
+
+The figures below were measured with ``make -C murphi model`` on two threads.
+
+.. table:: Model runs
+
+   ==================  ============  ===============  ========  ========
+   model               states        rules fired      time      result
+   ==================  ============  ===============  ========  ========
+   ``link_messages``   13,178,707    66,317,198       162 s     no error
+   ``read_pipeline``   1,227,488     4,563,074        27 s      no error
+   ==================  ============  ===============  ========  ========
+
+The counterexamples were found at these states and steps of the first runs.
+
+.. table:: Counterexamples found
+
+   ====  ===============  ====================================================
+   no.   model            first failure
+   ====  ===============  ====================================================
+   1     link_messages    program buffer written before its PROG was
+                          acknowledged (FFh during program), 5 steps
+   2     link_messages    program buffer written before its PROG was
+                          acknowledged (ACK lost, DONE delivered), 11 steps
+   3     link_messages    acknowledgement outside the window after two link
+                          soft resets and a stale SYNC answer, 16 steps
+   4     link_messages    fill lands in another request's buffer after two
+                          FFh and a reused tag, 17 steps
+   5     read_pipeline    old stream data output as new stream word after an
+                          ONFI soft reset, once with and once without the S3
+                          stream check
+   ====  ===============  ====================================================
