@@ -67,11 +67,12 @@ Pad ring
 ========
 
 The 81 pads stand on their sides in the order below, west and east from
-south to north, north and south from west to east. Each side is divided
-evenly between its corners, and every gap holds I/O fillers, since some of
-the kit's supply pads break its rules where they abut another pad. The west
-pitch is 89.1 um, the north and east pitch 93.4 um and the south pitch
-115.4 um, so no gap is below the 5 um that the die derivation allows.
+south to north, north and south from west to east. The gaps between the
+pads and at both corners of a side are equal, and every gap holds I/O
+fillers, since some of the kit's supply pads break its rules where they
+abut another pad. The gaps are 8.7 um on the west side, 12.8 um on the
+north and east sides and 33.4 um on the south side, rounded to the 1 um
+pad site, so none is below the 5 um that the die derivation allows.
 
 ======  =====================================================================
 Side    Pads in order
@@ -211,7 +212,8 @@ Keep-out              200 x 200 um at the core's northwest corner, covered by a
 Starting utilization  52 +/- 1 % of the free area
 Placed utilization    51 to 60 % of the free area
 Pads                  each on its side, 22, 21, 21 and 17 per side, at least
-                      5 um apart, 81 bond pads, 4 corners
+                      5 um from each other and from the corners, 81 bond
+                      pads, 4 corners
 Scan chains           8 chains from their pads to their scan-out cells, one
                       domain each, falling edges first, no synchronizer first
                       stage last, every scan flop on a chain and every scan

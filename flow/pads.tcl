@@ -68,14 +68,15 @@ make_io_sites \
 # Pads, spread evenly between the corners
 # ------------------------------------------------------------------------------
 
-# Every pad gets a gap of at least pad_gap_min, filled below, because some
-# supply pads of the kit break its rules where they abut another pad.
+# Every pad keeps a gap of at least pad_gap_min to its neighbours and to the
+# corners, filled below, because some supply pads of the kit break its rules
+# where they abut another pad.
 set pad_count 0
 set side_start [expr {$seal_zone + $bond_pad + $corner_size}]
 set side_length [expr {$die_size - 2 * $side_start}]
 foreach {row pads} $pad_sides {
-  set pitch [expr {$side_length / [llength $pads]}]
-  if {$pitch < $pad_width + $pad_gap_min} {
+  set gap [expr {($side_length - [llength $pads] * $pad_width) / ([llength $pads] + 1)}]
+  if {$gap < $pad_gap_min} {
     error "$row: [llength $pads] pads do not fit on $side_length um"
   }
   set index 0
@@ -83,7 +84,7 @@ foreach {row pads} $pad_sides {
     if {[$block findInst $pad] eq "NULL"} {
       error "pad $pad is not in the netlist"
     }
-    set offset [expr {round($side_start + ($index + 0.5) * $pitch - $pad_width / 2.0)}]
+    set offset [expr {round($side_start + $gap + $index * ($pad_width + $gap))}]
     place_pad -row $row -location $offset $pad
     incr index
     incr pad_count

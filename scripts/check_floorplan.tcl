@@ -368,6 +368,10 @@ foreach inst [$block getInsts] {
   }
   if {$master_name eq "sg13g2_Corner"} {
     incr corners
+    lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+    set corner_name "corner [$inst getName]"
+    dict lappend side_pads [expr {$x0 - $die_x0 < $die_x1 - $x1 ? "west" : "east"}] [list $y0 $y1 $corner_name]
+    dict lappend side_pads [expr {$y0 - $die_y0 < $die_y1 - $y1 ? "south" : "north"}] [list $x0 $x1 $corner_name]
   }
   if {![string match sg13g2_IOPad* $master_name]} {
     continue
@@ -410,11 +414,12 @@ dict for {side count} $side_pad_counts {
   if {[dict get $side_counts $side] != $count} {
     lappend pad_faults "[dict get $side_counts $side] pads on the $side side, not $count"
   }
+  # The side's two corners are listed with its pads.
   set previous_end ""
   foreach pad [lsort -integer -index 0 [dict get $side_pads $side]] {
     lassign $pad start end name
     if {$previous_end ne "" && [um [expr {$start - $previous_end}]] < $pad_gap_min} {
-      lappend pad_faults "$name is closer than $pad_gap_min um to its neighbour"
+      lappend pad_faults "$name is closer than $pad_gap_min um to its neighbour on the $side side"
     }
     set previous_end $end
   }
