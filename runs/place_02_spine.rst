@@ -20,10 +20,11 @@ Cause
 
 The overflow of the first placement sat in the spine, between the levels of
 C1 and C2 and above the band, where the read and write buses run north on
-Metal2 and Metal4::
-
-    [INFO GRT-9010] 6093 gcell edges exceed the adjusted capacity by 14147 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1310.4, 1008.0) (1339.2, 1036.8) um: 149% of what detailed routing can fill; 0.7% of the die is above 100%.
+Metal2 and Metal4. The global route left 14,147 tracks of overflow on 6,093
+gcell edges, 0.7 % of the die above the capacity that detailed routing can
+fill, and the tightest gcell at 149 % in the spine at (1310, 1008) um. The
+router's own lines for all four runs are kept in
+``tools/excerpts/place_02_spine.txt``.
 
 About 280 nets cross the band top to C2 and 340 run from C2 to the merge
 region, against about 190 in the plan, and 1,948 cells (35 % of the spine's
