@@ -26,9 +26,11 @@ fill, and the tightest gcell at 149 % in the spine at (1310, 1008) um. The
 router's own lines for all four runs are kept in
 ``tools/excerpts/place_02_spine.txt``.
 
-About 280 nets cross the band top to C2 and 340 run from C2 to the merge
-region, against about 190 in the plan, and 1,948 cells (35 % of the spine's
-area) sat in the spine itself.
+About 280 nets span from the level of C1 to that of C2, and 340 from C2 to
+the merge region, against about 190 that the plan gives the spine. These
+counts take every such net across the band, since only the spine and the
+band's side strips offer vertical tracks there. A further 1,948 cells (35 %
+of the spine's area) sat in the spine itself.
 
 Fix
 ===
