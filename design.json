@@ -2,25 +2,37 @@
  "top": "nfe_chip",
  "files": [
   "rtl/nfe_pkg.sv",
-  "rtl/sync_bit.sv",
-  "rtl/reset_sync.sv",
-  "rtl/clock_gate.sv",
   "rtl/async_fifo.sv",
-  "rtl/cdc_pulse.sv",
+  "rtl/bist_lane.sv",
+  "rtl/busy_timer.sv",
   "rtl/cdc_mirror.sv",
-  "rtl/sram_512x64.sv",
-  "rtl/sram_256x32.sv",
-  "rtl/onfi_ddr_out.sv",
-  "rtl/host_stop_out.sv",
+  "rtl/cdc_pulse.sv",
   "rtl/clk_rst.sv",
-  "rtl/onfi_frontend.sv",
-  "rtl/onfi_cdc.sv",
-  "rtl/lun_engine.sv",
-  "rtl/page_store.sv",
+  "rtl/clock_gate.sv",
   "rtl/error_injector.sv",
   "rtl/host_link.sv",
-  "rtl/spi_regs.sv",
+  "rtl/host_stop_out.sv",
+  "rtl/link_framer.sv",
+  "rtl/link_inbound.sv",
+  "rtl/link_protocol.sv",
+  "rtl/link_receiver.sv",
+  "rtl/link_transmitter.sv",
+  "rtl/lun_engine.sv",
   "rtl/mbist.sv",
+  "rtl/onfi_cdc.sv",
+  "rtl/onfi_ddr_out.sv",
+  "rtl/onfi_frontend.sv",
+  "rtl/page_store.sv",
+  "rtl/param_rom.sv",
+  "rtl/prog_reader.sv",
+  "rtl/program_gather.sv",
+  "rtl/read_sequencer.sv",
+  "rtl/request_slots.sv",
+  "rtl/reset_sync.sv",
+  "rtl/spi_regs.sv",
+  "rtl/sram_256x32.sv",
+  "rtl/sram_512x64.sv",
+  "rtl/sync_bit.sv",
   "rtl/nfe_core.sv",
   "rtl/nfe_chip.sv"
  ],

@@ -12,9 +12,14 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic clear_n;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
+  // in test mode only the pin may clear these flops, never a scan flop behind
+  // a soft reset, so that shifting cannot reset part of a chain
+  assign clear_n = test_mode ? test_rst_n : async_rst_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
