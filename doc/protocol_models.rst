@@ -301,10 +301,11 @@ Read pipeline
 Bench Scenarios
 ===============
 
-Each counterexample is a bench scenario below. The first four come from the
-message model, the last three from the read pipeline model. Scenarios 6 and
-7 were not counterexamples, but they are the cases that the model shows to
-be safe only because of rules 11 and 12.
+Each counterexample is a bench scenario below. Scenarios 1 to 4 come from
+counterexamples 1 to 4 of the message model, and scenario 5 from
+counterexamples 5 and 6 of the read pipeline model (section 6). Scenarios 6
+and 7 were not counterexamples, but they are the cases that the read pipeline
+model shows to be safe only because of rules 10 to 12.
 
 1. **FFh before the PROG acknowledgement.**
 
@@ -377,10 +378,10 @@ The figures below were measured with ``make -C murphi model`` on two threads.
    model               states        rules fired      time      result
    ==================  ============  ===============  ========  ========
    ``link_messages``   13,178,707    66,317,198       162 s     no error
-   ``read_pipeline``   1,227,488     4,563,074        27 s      no error
+   ``read_pipeline``   1,227,488     4,563,074        23 s      no error
    ==================  ============  ===============  ========  ========
 
-The counterexamples were found at these states and steps of the first runs.
+The counterexamples below were found by the first runs, each with the length of its trace.
 
 .. table:: Counterexamples found
 
@@ -392,10 +393,13 @@ The counterexamples were found at these states and steps of the first runs.
    2     link_messages    program buffer written before its PROG was
                           acknowledged (ACK lost, DONE delivered), 11 steps
    3     link_messages    acknowledgement outside the window after two link
-                          soft resets and a stale SYNC answer, 16 steps
+                          soft resets and a stale SYNC answer, 18 steps
    4     link_messages    fill lands in another request's buffer after two
                           FFh and a reused tag, 17 steps
-   5     read_pipeline    old stream data output as new stream word after an
-                          ONFI soft reset, once with and once without the S3
-                          stream check
+   5     read_pipeline    old stream data output as new stream word: a word
+                          in S3 during an ONFI soft reset is written after
+                          it, 22 steps
+   6     read_pipeline    the same with the S3 stream check: the word in S2
+                          carries stream 1, which the next read uses again
+                          after the reset, 26 steps
    ====  ===============  ====================================================
