@@ -102,7 +102,11 @@ CLK edge after CLK starts, so the controller gives 4 CLK cycles with both CE#
 high before its first command. The 32-cycle soft reset pulse outlasts the
 two-stage release of the core side (2 cycles) and the longest handshake it
 must clear (a mirror update of 3 ONFI clocks plus 3 core cycles, about 85 ns
-or 11 core cycles).
+or 11 core cycles). It also outlasts the five-cycle read path: the LUN engine
+stops its streams for as long as the ONFI soft reset lasts, and the staging
+FIFOs' write side is held in reset, so no word that was in flight when the
+reset began can be staged after it with a stream number that the restarted
+count uses again.
 
 The RESET command (FFh or FCh) is a functional reset of one LUN. It cancels
 the LUN's outstanding link requests by tag, advances its stream number and
