@@ -128,6 +128,86 @@ source [file join [file dirname [info script]] keepout.tcl]
 
 scan_replace_flops
 
+# ==============================================================================
+# Port cells beside their pads
+# ==============================================================================
+
+# The DDR output muxes, the host_in_stop flop and the scan-out cells time the
+# ports, so each is fixed on the row site nearest its pad, on the core edge
+# that faces it, before placement can draw it inwards. The flop is placed at
+# the size of its scan flop.
+set port_cells {
+  u_pad_onfi_dq_0        {u_ddr_out.u_ddr_dq_0}
+  u_pad_onfi_dq_1        {u_ddr_out.u_ddr_dq_1}
+  u_pad_onfi_dq_2        {u_ddr_out.u_ddr_dq_2}
+  u_pad_onfi_dq_3        {u_ddr_out.u_ddr_dq_3}
+  u_pad_onfi_dq_4        {u_ddr_out.u_ddr_dq_4}
+  u_pad_onfi_dq_5        {u_ddr_out.u_ddr_dq_5}
+  u_pad_onfi_dq_6        {u_ddr_out.u_ddr_dq_6}
+  u_pad_onfi_dq_7        {u_ddr_out.u_ddr_dq_7}
+  u_pad_onfi_dqs         {u_ddr_out.u_ddr_dqs}
+  u_pad_host_in_stop     {u_stop_out.*}
+  u_pad_host_out_data_0  {u_scan_out_mux_0 u_scan_out_tie_0}
+  u_pad_host_out_data_1  {u_scan_out_mux_1 u_scan_out_tie_1}
+  u_pad_host_out_data_2  {u_scan_out_mux_2 u_scan_out_tie_2}
+  u_pad_host_out_data_3  {u_scan_out_mux_3 u_scan_out_tie_3}
+  u_pad_host_out_data_4  {u_scan_out_mux_4 u_scan_out_tie_4}
+  u_pad_host_out_data_5  {u_scan_out_mux_5 u_scan_out_tie_5}
+  u_pad_host_out_data_6  {u_scan_out_mux_6 u_scan_out_tie_6}
+  u_pad_host_out_data_7  {u_scan_out_mux_7 u_scan_out_tie_7}
+}
+
+# Row site nearest to a point, for a cell of the given width
+proc nearest_site {x y width} {
+  set best ""
+  set best_distance ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set site_x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+    set site_x [expr {max([$box xMin], min($site_x, [$box xMax] - $width))}]
+    set distance [expr {abs($site_x - $x) + abs([$box yMin] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best [list $site_x [$box yMin] [$row getOrient]]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set core_box [$block getCoreArea]
+set port_cell_count 0
+foreach {pad_name patterns} $port_cells {
+  set pad [$block findInst $pad_name]
+  set pad_box [$pad getBBox]
+  set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set target_x [expr {min(max($pad_x, [$core_box xMin]), [$core_box xMax])}]
+  set target_y [expr {min(max($pad_y, [$core_box yMin]), [$core_box yMax])}]
+  foreach pattern $patterns {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      lassign [nearest_site [expr {$target_x - $width / 2}] $target_y $width] site_x site_y orient
+      $inst setOrient $orient
+      $inst setLocation $site_x $site_y
+      $inst setPlacementStatus FIRM
+      # The next cell of the same pad goes beside this one.
+      set target_x [expr {$target_x < ([$core_box xMin] + [$core_box xMax]) / 2 \
+                            ? $site_x + $width * 3 / 2 : $site_x - $width / 2}]
+      incr port_cell_count
+    }
+  }
+}
+if {$port_cell_count < 18} {
+  error "only $port_cell_count port cells found beside their pads"
+}
+
 # The constraints may name scan pins, so they are read once the scan flops
 # are in.
 read_constraints $::env(SDC)
