@@ -99,6 +99,11 @@ a signal would have to detour around it. ``core_clk`` is the middle south
 pad, under the spine. Each pad carries a bond pad outside it, between the
 pad row and the seal ring.
 
+The cells that time the ports are fixed on the core edge in front of their
+pads before placement: the DDR output mux of each ``onfi_dq`` bit and of
+``onfi_dqs`` on the west edge, the ``host_in_stop`` flop on the east edge,
+and each scan-out mux with its scan-out buffer on the north edge.
+
 Macros
 ======
 
