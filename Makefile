@@ -20,7 +20,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 
 export THREADS PNR_DIR NETLIST SDC PDK_ROOT FLOW_HOME
 
-include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard tools/*.mk scripts/*.mk))
 
 .PHONY: FORCE floorplan pdn place congestion ci-flow check-floorplan \
         check-floorplan-case early model cts route gds signoff clean-pnr
