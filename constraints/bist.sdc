@@ -1,0 +1,48 @@
+# ============================================================================
+# bist.sdc  Memory BIST mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Setup uncertainty is 3% of each period.
+set core_period      8.333
+set onfi_period     20.0
+set host_period     10.0
+set core_uncertainty 0.25
+set onfi_uncertainty 0.60
+set host_uncertainty 0.30
+
+source constraints/clocks.tcl
+source constraints/electrical.tcl
+
+# ----------------------------------------------------------------------------
+# Mode pins
+# ----------------------------------------------------------------------------
+
+# Only bist_mode is high while the memory BIST runs.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports bist_mode]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set dq_input      4.5
+set dq_output     4.0
+set command_input 9.0
+set host_input    4.0
+set host_output   4.5
+
+source constraints/onfi.tcl
+source constraints/dqs.tcl
+source constraints/host.tcl
+source constraints/async.tcl
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+source constraints/crossings.tcl

@@ -1,0 +1,55 @@
+# ============================================================================
+# dqs.tcl  Forwarded DQS and the DQ to DQS skew
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Strobe
+# ----------------------------------------------------------------------------
+
+# DQS leaves through the same kind of mux and pad as DQ, selected by the same
+# CLK branch, and is the controller's reference for DQ at the pins. Its latency
+# is that pad and mux path, which no clock tree changes, so it is propagated
+# from the start. As a clock source the pin takes no port budget of its own.
+create_generated_clock -name onfi_dqs -combinational -divide_by 1 \
+  -source [get_ports onfi_clk] [get_ports onfi_dqs]
+set_propagated_clock [get_clocks onfi_dqs]
+
+set_clock_uncertainty -setup $onfi_uncertainty [get_clocks onfi_dqs]
+set_clock_uncertainty -hold  0.05              [get_clocks onfi_dqs]
+
+# ----------------------------------------------------------------------------
+# Skew window
+# ----------------------------------------------------------------------------
+
+# DQ changes within dqs_skew of the DQS edge that the same CLK edge makes. The
+# window holds the output pad's rise and fall difference (0.47 ns at the slow
+# corner), the derates on two 5 ns paths that share no buffer credit (0.5 ns)
+# and the setup uncertainty (0.6 ns), with room for the layout's wires.
+set dqs_skew 2.0
+set dq_ports [get_ports onfi_dq[*]]
+
+set_output_delay -clock onfi_dqs -max -$dqs_skew $dq_ports -add_delay
+set_output_delay -clock onfi_dqs -min  $dqs_skew $dq_ports -add_delay
+set_output_delay -clock onfi_dqs -max -$dqs_skew $dq_ports -clock_fall -add_delay
+set_output_delay -clock onfi_dqs -min  $dqs_skew $dq_ports -clock_fall -add_delay
+
+# ----------------------------------------------------------------------------
+# Exceptions of the skew check
+# ----------------------------------------------------------------------------
+
+# DQ and DQS move on the same CLK edge, so setup is checked at the launching
+# edge itself and hold with it.
+set_multicycle_path  0 -setup -from [get_clocks onfi_clk] -to [get_clocks onfi_dqs]
+set_multicycle_path -1 -hold  -from [get_clocks onfi_clk] -to [get_clocks onfi_dqs]
+
+# A DQ change on one CLK edge is framed by the DQS edge of that CLK edge alone,
+# never by the opposite one.
+set_false_path -rise_from [get_clocks onfi_clk] -fall_to [get_clocks onfi_dqs]
+set_false_path -fall_from [get_clocks onfi_clk] -rise_to [get_clocks onfi_dqs]
+
+# The mux data pins and the pad enables set DQ before the select moves it, so
+# only the path through the select is held to the strobe. Their own budgets
+# against CLK stay.
+set_false_path -through [get_pins {u_ddr_out.u_ddr_dq_*/A0 u_ddr_out.u_ddr_dq_*/A1}] \
+  -to [get_clocks onfi_dqs]
+set_false_path -through [get_pins u_pad_onfi_dq_*/c2p_en] -to [get_clocks onfi_dqs]

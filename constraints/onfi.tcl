@@ -1,0 +1,47 @@
+# ============================================================================
+# onfi.tcl  ONFI port budgets and DDR output muxes
+# ============================================================================
+
+# Budgets count from the CLK edge at its pin, which is how the controller sees
+# them, so no reference pin is given.
+
+# ----------------------------------------------------------------------------
+# DQ, both CLK edges
+# ----------------------------------------------------------------------------
+
+set data_ports [get_ports onfi_dq[*]]
+
+set_input_delay  -clock onfi_clk -max $dq_input  $data_ports
+set_input_delay  -clock onfi_clk -min 0.0        $data_ports
+set_input_delay  -clock onfi_clk -max $dq_input  $data_ports -clock_fall -add_delay
+set_input_delay  -clock onfi_clk -min 0.0        $data_ports -clock_fall -add_delay
+
+set_output_delay -clock onfi_clk -max $dq_output $data_ports
+set_output_delay -clock onfi_clk -min 0.0        $data_ports
+set_output_delay -clock onfi_clk -max $dq_output $data_ports -clock_fall -add_delay
+set_output_delay -clock onfi_clk -min 0.0        $data_ports -clock_fall -add_delay
+
+# ----------------------------------------------------------------------------
+# Command and address pins, rising CLK
+# ----------------------------------------------------------------------------
+
+set command_ports [get_ports {onfi_ale onfi_cle onfi_wr_n onfi_ce_n[*]}]
+
+set_input_delay -clock onfi_clk -max $command_input $command_ports
+set_input_delay -clock onfi_clk -min 0.0            $command_ports
+
+# ----------------------------------------------------------------------------
+# DDR output muxes
+# ----------------------------------------------------------------------------
+
+# The muxes pass A0 while CLK is low and A1 while it is high. A0 is loaded on
+# the rising edge and A1 on the falling edge, so a byte reaches the pin through
+# the select at the next edge. Its check against that nearer edge is cut; the
+# check against the edge after it, which closes the byte's window, stays.
+set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A0] -fall_to [get_clocks onfi_clk]
+set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A1] -rise_to [get_clocks onfi_clk]
+
+# The DQ drivers turn on and off only in idle cycles that the controller does
+# not sample (tDQSD, tDQSHZ), so the enable gets one CLK period in place of the
+# data window.
+set_max_delay $onfi_period -through [get_pins u_pad_onfi_dq_*/c2p_en] -to $data_ports
