@@ -62,14 +62,30 @@
  "bench": {
   "top": "nfe_tb",
   "files": [
+   "tb/sram_fault_models.sv",
    "model/nfe_model.sv",
+   "tb/spi_master.sv",
+   "tb/onfi_controller.sv",
+   "tb/fpga_link.sv",
    "tb/nfe_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=basic",
+   "+test=cache",
+   "+test=link_errors",
+   "+test=resets",
+   "+test=crossings",
+   "+test=inject",
+   "+test=program",
+   "+test=spi",
+   "+test=bist_pass",
+   "+test=bist_fault +sram_fault=u_spare1"
   ]
  },
  "spec": "doc/plan.rst",
@@ -80,7 +96,7 @@
  ],
  "platform": "ihp-sg13g2",
  "flow": {
-  "config": "flow/config.mk",
+  "config": "Makefile",
   "sdc": [
    "constraints/func.sdc"
   ]
