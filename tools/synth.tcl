@@ -87,7 +87,7 @@ set_false_path -through [get_pins {u_pad_onfi_dq_*/c2p u_pad_onfi_dq_*/c2p_en}] 
 # Every port ends at a pad, so the layout adds no port buffers.
 set_layout_estimate -no_port_buffers
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
 # Results
