@@ -32,15 +32,11 @@ foreach file [lsort [glob rtl/*.sv]] {
   }
 }
 
-# Pads are compared at their pins. Only the bidirectional one keeps its
-# function, as neither side may hold a box or a module port that drives an
-# inout port: the reference takes it as a three-state assign, and the netlist
-# copy gets it in place as a three-state cell.
-file copy $here/pad_boxes.v $here/pad_inout.v $work/in
-set pad_boxes {}
-foreach pad {In Out16mA TriOut16mA Vdd Vss IOVdd IOVss} {
-  lappend pad_boxes --blackbox sg13g2_IOPad$pad
-}
+# Pads are read as their logic, so that the held ports reach the core
+# through them. In the netlist copy each three-state pad is replaced in place
+# by a three-state cell, as the checker takes a three-state driver only as a
+# library cell in the top module.
+file copy $here/pads.v $work/in
 
 # ------------------------------------------------------------------------------
 # Jobs
@@ -69,9 +65,9 @@ foreach {job settings} $jobs {
   foreach lib $sram_libs {
     lappend lib_words --lib $lib
   }
-  exec gatesyn ref --top $top --three-state --all-boxes {*}$lib_words {*}$pad_boxes {*}$remove_words \
+  exec gatesyn ref --top $top --three-state --all-boxes {*}$lib_words {*}$remove_words \
     --findings $work/$job/in/reference.found -o $work/$job/in/reference.v \
-    $work/in/pad_boxes.v $work/in/pad_inout.v {*}$sources \
+    $work/in/pads.v {*}$sources \
     >& $work/$job/reference.log
 
   # Candidate, with the same ports taken off its header
@@ -83,9 +79,14 @@ foreach {job settings} $jobs {
     regsub "\\moutput(\\s*\\\[\[^\\\]\]*\\\])?\\s+$port\\s*;" $text "wire\\1 $port;" text
   }
 
-  # Bidirectional pads as an inverter, a three-state buffer and the receiver
-  set pattern {sg13g2_IOPadInOut16mA\s+(\S+)\s*\(([^;]*)\);}
-  foreach {whole instance body} [regexp -all -inline $pattern $text] {
+  # Bond pads, corners, pad fillers and supply pads hold no logic. The
+  # checker refuses ignored cells with pins on signal nets, so they leave the
+  # copy, as the supply pads leave the reference.
+  regsub -all {\n\s*(bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+|sg13g2_IOPad(IO)?V(dd|ss))\s+[^;]*;} $text "" text
+
+  # Three-state pads as an inverter, a three-state buffer and the receiver
+  set pattern {(sg13g2_IOPadInOut16mA|sg13g2_IOPadTriOut16mA)\s+(\S+)\s*\(([^;]*)\);}
+  foreach {whole master instance body} [regexp -all -inline $pattern $text] {
     set pins {}
     foreach {all pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*[^()\s])?\s*\)} $body] {
       dict set pins $pin $net
@@ -94,7 +95,7 @@ foreach {job settings} $jobs {
     set cells    "wire $off;\n"
     append cells "  sg13g2_inv_1 \\$instance.enable  (.A([dict get $pins c2p_en] ), .Y($off));\n"
     append cells "  sg13g2_ebufn_2 $instance (.A([dict get $pins c2p] ), .TE_B($off), .Z([dict get $pins pad] ));"
-    if {[dict get $pins p2c] ne ""} {
+    if {[dict exists $pins p2c] && [dict get $pins p2c] ne ""} {
       append cells "\n  assign [dict get $pins p2c] = [dict get $pins pad] ;"
     }
     set text [string map [list $whole $cells] $text]
@@ -103,13 +104,14 @@ foreach {job settings} $jobs {
   set channel [open $work/$job/in/candidate.v w]
   puts -nonewline $channel $text
   close $channel
+  file copy $work/in/pads.v $work/$job/in
 
   # Every clock pin is listed. With several clocks the pulse rule has to be
   # off, so glitches and crossings are left to the crossing check.
   set channel [open $work/$job/job.yaml w]
   puts $channel "input_paths:"
   puts $channel "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-  puts $channel "  - \['in/candidate.v', 'in/reference.v.boxes'\]"
+  puts $channel "  - \['in/candidate.v', 'in/pads.v', 'in/reference.v.boxes'\]"
   puts $channel "verilog_design1_top: '$top'"
   puts $channel "verilog_design2_top: '$top'"
   puts $channel "liberty_files: \['[join [concat [list $cell_lib] $sram_libs] {', '}]'\]"

@@ -1,14 +1,30 @@
 // ============================================================================
-// pad_boxes.v  Signal and supply pads as black boxes
+// pads.v  Pad cells as their logic functions
 // ============================================================================
 
 module sg13g2_IOPadIn (input pad, output p2c);
+
+  assign p2c = pad;
+
 endmodule
 
 module sg13g2_IOPadOut16mA (output pad, input c2p);
+
+  assign pad = c2p;
+
 endmodule
 
 module sg13g2_IOPadTriOut16mA (output pad, input c2p, input c2p_en);
+
+  assign pad = c2p_en ? c2p : 1'bz;
+
+endmodule
+
+module sg13g2_IOPadInOut16mA (inout pad, input c2p, input c2p_en, output p2c);
+
+  assign pad = c2p_en ? c2p : 1'bz;
+  assign p2c = pad;
+
 endmodule
 
 module sg13g2_IOPadVdd ();
