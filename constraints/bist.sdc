@@ -45,4 +45,8 @@ source constraints/async.tcl
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
+# Scan-in pins reach the chains of other domains only through scan data pins,
+# which scan_en holds off here, so the bounds take in paths from ports too.
+set crossings_from_ports 1
+
 source constraints/crossings.tcl

@@ -2,8 +2,6 @@
 # crossings.tcl  Bounds on paths between the asynchronous clocks
 # ============================================================================
 
-# Paths from ports keep their own clocks, so the bounds name registers, and a
-# scan port whose chain lies in another domain stays timed in the shift mode.
 set crossings {
   core_clk onfi_clk
   onfi_clk core_clk
@@ -13,15 +11,19 @@ set crossings {
 
 foreach {launch capture} $crossings {
   set bound [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
-  set launch_registers  [all_registers -clock $launch]
   set capture_registers [all_registers -clock $capture]
+  if {$crossings_from_ports} {
+    set launch_points [get_clocks $launch]
+  } else {
+    set launch_points [all_registers -clock $launch]
+  }
 
   # Every crossing enters a two-stage synchronizer, or carries FIFO, mirror or
   # head words that the other side holds still while they are read. The
   # shorter period of the two clocks lets a pointer bit or word settle before
   # its next change can be sampled.
-  set_max_delay $bound -ignore_clock_latency -from $launch_registers -to $capture_registers
+  set_max_delay $bound -ignore_clock_latency -from $launch_points -to $capture_registers
 
   # The two clocks have no fixed phase, so hold between them means nothing.
-  set_false_path -hold -from $launch_registers -to $capture_registers
+  set_false_path -hold -from $launch_points -to $capture_registers
 }

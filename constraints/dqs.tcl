@@ -7,12 +7,11 @@
 # ----------------------------------------------------------------------------
 
 # DQS leaves through the same kind of mux and pad as DQ, selected by the same
-# CLK branch, and is the controller's reference for DQ at the pins. Its latency
-# is that pad and mux path, which no clock tree changes, so it is propagated
-# from the start. As a clock source the pin takes no port budget of its own.
+# CLK branch, and is the controller's reference for DQ at the pins. As a clock
+# source the pin takes no port budget of its own. Its latency is the pad and
+# mux path, so the window means something only with propagated clocks.
 create_generated_clock -name onfi_dqs -combinational -divide_by 1 \
   -source [get_ports onfi_clk] [get_ports onfi_dqs]
-set_propagated_clock [get_clocks onfi_dqs]
 
 set_clock_uncertainty -setup $onfi_uncertainty [get_clocks onfi_dqs]
 set_clock_uncertainty -hold  0.05              [get_clocks onfi_dqs]

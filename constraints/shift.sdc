@@ -55,4 +55,8 @@ set_output_delay -clock onfi_clk -min 0.0        [get_ports onfi_dqs]
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
+# Scan-in pins feed the chains of every domain while shifting, so the bounds
+# start at registers and those pins keep their setup and hold.
+set crossings_from_ports 0
+
 source constraints/crossings.tcl
