@@ -1,0 +1,234 @@
+=============================
+NFE-1 Design Review Record
+=============================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed against the requirements by reading, before any
+design work, in four independent passes: two on ordinary operation, one on
+limits, errors and mode changes, and one on budgets. Each finding below has
+its failing case, its severity, the fix now in the specification, and the
+test or run that covers it. Findings raised by two passes are one row. Bench
+runs are named by their plusarg (``+test=NAME``), and each covering case is
+one step of that run, printed by the run as a NOTE line.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A bit error in a page fill's header turns sequence 6 into 7 or LUN 0
+       into LUN 1. The payload lands in the wrong buffer, the NAK names the
+       wrong frame, and R/B0# stays low.
+     - high
+     - The header carries its own CRC, checked before any payload word is
+       written. A fill writes only into the buffer of a matching outstanding
+       tag. ACK and NAK carry the next expected sequence number, with
+       go-back-N replay.
+     - ``link_errors``: header CRC errors on the sequence and LUN bits.
+       Link message model (corrupted headers).
+   * - R2
+     - R/B# and the ONFI reset release both wait for CLK. After rst_n with
+       CLK parked, R/B# never rises, so the controller never starts CLK.
+     - high
+     - R/B# is driven from core-clock state only. The ONFI domain leaves
+       reset on the first edges after CLK starts, and the controller gives
+       4 idle clocks before its first command.
+     - ``basic``: rst_n with CLK parked, read with CLK stopped through tR.
+       ``resets``: ONFI soft reset with CLK parked.
+   * - R3
+     - Staging content is not tied to its read. After a partial read, a new
+       read either never gets R/B# high or outputs the old page's bytes.
+     - high
+     - Every staging entry carries a stream number, advanced on every
+       read, column change, FFh and ONFI soft reset. The front end drops
+       entries of an older stream.
+     - ``basic``: partial read then a new read, column changes mid-stream.
+       ``resets``: FFh and ONFI soft reset mid-stream.
+   * - R4
+     - One end of the buffer and replay protocol is reset alone. A link
+       soft reset mid-fill strands R/B0# low; FFh during a fill lets one
+       page's fill be taken for another's.
+     - high
+     - The link soft reset aborts every outstanding request of both LUNs,
+       resynchronizes with SYNC and an epoch, and the engines issue the
+       requests again. FFh cancels by tag, and a cancelled tag stays
+       reserved until its late answer has been discarded.
+     - ``resets``: link soft reset mid-fill, FFh mid-fill then another
+       page. Link message model with both resets.
+   * - R5
+     - The injector window refills at two positions a cycle while back to
+       back words need up to INJ_COMPARATORS. A word with more positions
+       than comparators loses flips.
+     - high
+     - S0 holds a word until the window passes it or is full. The loader
+       rejects a list with more than INJ_COMPARATORS positions in one word.
+     - ``workload``: eight positions a word from the first word on.
+       ``inject``: over-limit list rejected.
+   * - R6
+     - Spare words are 32 bits, so flips in the spare area were lost or
+       landed in the wrong word.
+     - high
+     - The core handles the page as 544 words of 64 bits, and spare words
+       are assembled from two 32-bit reads.
+     - ``inject``: flips in both halves of every spare word.
+   * - R7
+     - The spine carried about 320 signals on 333 tracks.
+     - high
+     - The select is spread along the path, one write bus is shared, BIST
+       data is generated in the channels, and the spine is 120 um wide.
+     - Global route of the placed design, runs ``place_02_spine`` and
+       later (congestion map in the run records).
+   * - R8
+     - DQ, DQS and host_in_stop outputs into 5 pF miss their output delays
+       when launched from the clock tree.
+     - high
+     - DDR output muxes beside the pads select on CLK from a short branch,
+       and host_in_stop is launched by a flop beside its pad. Both are
+       listed as port registers clocked apart from the tree.
+     - Sign-off timing in ``func`` at slow and fast, output budgets and the
+       electrical check.
+   * - R9
+     - Read ID went through the core and launched past tWHR, sometimes
+       behind old page words.
+     - medium
+     - ID bytes and the signature are copied into the ONFI domain and
+       driven by the front end.
+     - ``basic``: FFh then Read ID in the first cycle after ready, ID right
+       after a partial page read.
+   * - R10
+     - Entering BIST kept functional state live while March rewrote every
+       SRAM.
+     - medium
+     - bist_mode holds all functional logic in reset, rst_n is required
+       after BIST, and the position lists are empty after every reset.
+     - ``bist_pass`` and ``bist_fault``, each followed by rst_n and a read
+       with injection. Gate simulation of the final netlist.
+   * - R11
+     - The four 256x32 macros did not fit two abreast beside the spine
+       exit.
+     - medium
+     - One stack of two on each side of the spine exit, facing across a
+       short channel.
+     - Placed floorplan, its picture and ``make check-floorplan``.
+   * - R12
+     - INJ_COMPARATORS could be set to 4 or 16 for size alone.
+     - medium
+     - No change. The parameter sets the densest injection, and no logic is
+       added or removed outside that function.
+     - First synthesis record with the counts at 8 and at the chosen value.
+   * - R13
+     - R/B# and the role swap were not tied to a good fill, so a failed
+       payload CRC could reach the host.
+     - high
+     - R/B#, the start of S0 and every swap wait for every fill of the
+       operation to be accepted with a good payload CRC.
+     - ``cache``: payload CRC error with tR of one tick, two-plane read with
+       the second fill late and replayed.
+   * - R14
+     - Command and data-in crossed separately, so the last partial word
+       could be written at a new column.
+     - medium
+     - One ordered FIFO carries command, address and data-in cycles.
+     - ``program``: 85h at each offset in a word, two-plane program.
+   * - R15
+     - The shared read path had no credits, so one target's stall blocked
+       the other.
+     - medium
+     - S0 issues a staging word only against the target's credit.
+     - ``cache``: both targets with the controller switching every eight
+       clocks. ``workload``.
+   * - R16
+     - The status byte crossed bit by bit, so RDY and FAIL could arrive one
+       clock apart.
+     - medium
+     - Status and ID bytes cross as whole values under a handshake.
+     - ``program``: failed program with 70h polled every clock.
+   * - R17
+     - NV-DDR start-up, FFh back to SDR, FCh and the feature commands were
+       missing.
+     - medium
+     - NV-DDR only from reset, FFh and FCh keep it, Set and Get Features
+       store and return their bytes, status, ID and features repeat on both
+       edges.
+     - ``basic``: FFh and FCh, Set and Get Features, ID and status
+       repetition.
+   * - R18
+     - A column change could outlast tCCS with a linear seek, and an
+       underrun could not be a legal pause.
+     - medium
+     - Binary seek, tCCS of 500 ns in the parameter page, underrun shown
+       by a held DQS and counted.
+     - ``workload``: column changes at the minimum tCCS with the full
+       list. ``spi``: reading past the page end counts underruns.
+   * - R19
+     - DQ to DQS skew, tDQSCK and tDQSD were unbounded.
+     - medium
+     - The specification states the output parameters, and the constraints
+       bound the DQ to DQS skew.
+     - Sign-off timing in ``func`` at both corners.
+
+2 Cases from the second review
+==============================
+
+A second reading of the plan found six cases. Each held for the plan as it
+then stood, and each is fixed in the specification.
+
+.. list-table:: Second review cases
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a partial read, a new read with CLK stopped cannot get a
+       credit while the staging FIFO holds the old stream, so R/B# never
+       rises.
+     - high
+     - Four head registers per target, outside the staging FIFO and its
+       credits, take the first words of every stream.
+     - ``basic``: partial read, then a new read with CLK stopped until R/B#
+       rises. Read pipeline model.
+   * - S2
+     - A word with exactly INJ_COMPARATORS positions stalls the read path,
+       because the window neither passes it nor holds the end.
+     - high
+     - S0 may also issue when the window is full.
+     - ``inject``: eight in one word then one later, and eight in the last
+       word. Read pipeline model.
+   * - S3
+     - A plain read without a status command starts output before the
+       pointer synchronizer shows data.
+     - high
+     - The first words come from the head registers, which are stable
+       before R/B# rises.
+     - ``basic``: no status command, CLK stopped through tR, data from the
+       third edge.
+   * - S4
+     - A lost last frame, or a lost NAK, hangs the link.
+     - high
+     - A replay timer at each end resends from the oldest unacknowledged
+       frame, and duplicates are acknowledged again.
+     - ``link_errors``: the only frame lost, ACK lost either way, NAK
+       lost. Link message model with loss of every frame type.
+   * - S5
+     - After a bad header the receiver cannot find the next frame.
+     - medium
+     - Valid is high through a frame and low between frames, and a
+       receiver waits for valid to fall after a bad header or a reset.
+     - ``link_errors`` and ``resets`` (link soft reset mid-frame).
+   * - S6
+     - Falling-edge flops at the end of a chain lose a captured bit.
+     - medium
+     - Falling-edge flops stand at the scan-in end of their chain.
+     - Scan shift simulation loading and unloading an independent value
+       in every flop (``make check-scan-shift``).
