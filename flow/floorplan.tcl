@@ -27,8 +27,8 @@ set west_pads     22
 
 # Macro arrangement
 set macro_halo    10.0
-set channel       80.0
-set spine         120.0
+set channel       100.0
+set spine         200.0
 set short_channel 40.0
 set keepout_size  200.0
 
@@ -127,6 +127,13 @@ source [file join [file dirname [info script]] keepout.tcl]
 # ==============================================================================
 
 scan_replace_flops
+
+# ==============================================================================
+# Placement regions
+# ==============================================================================
+
+# Groups hold instances, so the region follows the scan swap.
+source [file join [file dirname [info script]] regions.tcl]
 
 # ==============================================================================
 # Port cells beside their pads

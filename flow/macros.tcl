@@ -93,9 +93,10 @@ cut_rows -halo_width_x $macro_halo -halo_width_y 5.0
 # ------------------------------------------------------------------------------
 
 # The spine carries the read and write buses between the channels and the
-# merge region on its two vertical layers. Its cells are held to 40 % of the
-# area, which cut the global-route overflow by two fifths, where a wider
-# spine only drew more cells into it.
+# merge region on its two vertical layers. Global placement holds its cells
+# to 40 % of the area, beside the bank select gates that the select regions
+# put there. The legalizer takes a partial blockage for a full one, so the
+# placement stage removes it before legalization.
 set spine_density 40
 set spine_blockage [odb::dbBlockage_create $block \
   [expr {round($spine_x * $dbu)}] [expr {round($core_y * $dbu)}] \

@@ -43,6 +43,25 @@ set place_seed    1
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The legalizer fails on the select regions (DPL-0036) and takes the spine's
+# partial blockage for a full one, which emptied the spine. Both serve global
+# placement alone and are removed before legalization.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
