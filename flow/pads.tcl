@@ -61,7 +61,7 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 make_io_sites \
   -horizontal_site sg13g2_ioSite \
   -vertical_site   sg13g2_ioSite \
-  -corner_site     sg13g2_cornerSite \
+  -corner_site     sg13g2_ioSite \
   -offset          [expr {$seal_zone + $bond_pad}]
 
 # ------------------------------------------------------------------------------

@@ -38,14 +38,15 @@ foreach {corner files} $corner_libs {
 # Physical views
 # ------------------------------------------------------------------------------
 
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $pdk_ref/sg13g2_io/lef/sg13g2_io.lef
-foreach master $sram_masters {
-  read_lef $pdk_ref/sg13g2_sram/lef/$master.lef
-}
-
-# The kit ships no bond pad view, so the one of the open flow's IHP platform is read.
+# Sign-off reads the technology, cell and I/O views of the open flow's IHP
+# platform, whose top-metal via rules and TopMetal1 pitch differ from the
+# kit's own LEF, so the layout is made with the same views. The platform has
+# no view of the 256x32 SRAM, which comes from the kit.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $platform/lef/bondpad_70x70.lef
 
 # ------------------------------------------------------------------------------

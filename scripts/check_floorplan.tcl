@@ -6,10 +6,10 @@ set script_dir [file dirname [info script]]
 set pdk_ref    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $pdk_ref/sg13g2_io/lef/sg13g2_io.lef
-read_lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $pdk_ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_def $::env(CHECK_DEF)
