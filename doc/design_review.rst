@@ -172,7 +172,8 @@ one step of that run, printed by the run as a NOTE line.
      - medium
      - The specification states the output parameters, and the constraints
        bound the DQ to DQS skew.
-     - Sign-off timing in ``func`` at both corners.
+     - Sign-off timing in ``func`` at both corners. Every run of the bench
+       checks tWB at each confirm and tDQSD and tDQSHZ at each W/R# turn.
 
 2 Cases from the second review
 ==============================
