@@ -20,14 +20,26 @@ module cdc_mirror #(
   logic             request;
   logic             acknowledge_synced;
   logic             busy;
+  logic             differs;
 
   assign busy = request ^ acknowledge_synced;
+
+  // The compare is registered to keep it out of the load path. A stale
+  // differs right after a load is harmless, because the open request
+  // blocks the next load until the target has answered.
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      differs <= 1'b0;
+    end else begin
+      differs <= source_value != held_value;
+    end
+  end
 
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       held_value <= '0;
       request    <= 1'b0;
-    end else if (!busy && (source_value != held_value)) begin
+    end else if (!busy && differs) begin
       held_value <= source_value;
       request    <= ~request;
     end

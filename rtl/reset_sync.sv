@@ -14,9 +14,16 @@ module reset_sync (
   logic stage2;
   logic clear_n;
 
-  // in test mode only the pin may clear these flops, never a scan flop behind
-  // a soft reset, so that shifting cannot reset part of a chain
-  assign clear_n = test_mode ? test_rst_n : async_rst_n;
+  // Both selects are kit muxes so that synthesis cannot fold the pin into a
+  // gate term, which would leave a functional path from rst_n to every reset.
+  // In test mode only the pin clears these flops, never a scan flop behind a
+  // soft reset, so shifting cannot reset part of a chain.
+  sg13g2_mux2_1 u_clear_mux (
+    .A0(async_rst_n),
+    .A1(test_rst_n),
+    .S (test_mode),
+    .X (clear_n)
+  );
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
@@ -29,6 +36,11 @@ module reset_sync (
   end
 
   // scan takes the reset straight from the pin so that ATPG controls it
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  sg13g2_mux2_1 u_bypass_mux (
+    .A0(stage2),
+    .A1(test_rst_n),
+    .S (test_mode),
+    .X (rst_n)
+  );
 
 endmodule
