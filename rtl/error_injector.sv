@@ -8,7 +8,7 @@ module error_injector
   // verilator lint_off UNUSEDPARAM
   parameter logic LUN             = 1'b0,
   // verilator lint_on UNUSEDPARAM
-  parameter int   INJ_COMPARATORS = 8
+  parameter int   INJ_COMPARATORS = 15
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module nfe_chip #(
-  parameter int INJ_COMPARATORS = 8
+  parameter int INJ_COMPARATORS = 15
 ) (
   inout  wire  [7:0]  onfi_dq,
   inout  wire         onfi_dqs,

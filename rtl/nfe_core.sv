@@ -5,7 +5,7 @@
 module nfe_core
   import nfe_pkg::*;
 #(
-  parameter int INJ_COMPARATORS = 8
+  parameter int INJ_COMPARATORS = 15
 ) (
   input  logic        core_clk,
   input  logic        onfi_clk,
