@@ -5,7 +5,7 @@
 SYNTH_DIR       ?= build/synth
 EQUIV_DIR       ?= build/equiv
 THREADS         ?= 4
-INJ_COMPARATORS ?= 8
+INJ_COMPARATORS ?= 15
 
 SYNTH_TOOL := gatesyn
 EQUIV_RUN  := tclsh tools/equiv/run.tcl
