@@ -13,17 +13,18 @@ PNR_DIR      := $(BUILD)/pnr
 STAMP_DIR    := $(PNR_DIR)/stamps
 NETLIST      ?= $(SYNTH_DIR)/nfe_chip.v
 SDC          ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 SIGNOFF_TOML := signoff/nfe_chip.toml
 
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 
-export THREADS PNR_DIR NETLIST SDC PDK_ROOT FLOW_HOME
+export THREADS PNR_DIR NETLIST SDC SHIFT_SDC PDK_ROOT FLOW_HOME
 
 include $(sort $(wildcard tools/*.mk scripts/*.mk))
 
 .PHONY: FORCE floorplan pdn place congestion ci-flow check-floorplan \
-        check-floorplan-case early model cts route gds signoff clean-pnr
+        check-floorplan-case early model cts route final gds signoff clean-pnr
 
 # ==============================================================================
 # Content stamps
@@ -46,9 +47,12 @@ endef
 CONSTRAINTS      := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc constraints/*.tcl))
 COMMON_INPUTS    := flow/setup.tcl tools/tools.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON_INPUTS) flow/floorplan.tcl flow/pads.tcl \
-                    flow/macros.tcl flow/keepout.tcl flow/scan.tcl
+                    flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/scan.tcl
 PDN_INPUTS       := $(COMMON_INPUTS) flow/pdn.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
+CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl flow/spares.tcl flow/hold_shift.tcl
+ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl
+FINAL_INPUTS     := $(COMMON_INPUTS) flow/final.tcl flow/gds.py flow/fill.py
 
 $(STAMP_DIR)/1_floorplan.sha: FORCE $(NETLIST)
 	$(call stamp,1_floorplan,$(FLOORPLAN_INPUTS),)
@@ -58,6 +62,15 @@ $(STAMP_DIR)/2_pdn.sha: FORCE $(STAMP_DIR)/1_floorplan.sha
 
 $(STAMP_DIR)/3_place.sha: FORCE $(STAMP_DIR)/2_pdn.sha
 	$(call stamp,3_place,$(PLACE_INPUTS),$(STAMP_DIR)/2_pdn.sha)
+
+$(STAMP_DIR)/4_cts.sha: FORCE $(STAMP_DIR)/3_place.sha
+	$(call stamp,4_cts,$(CTS_INPUTS),$(STAMP_DIR)/3_place.sha)
+
+$(STAMP_DIR)/5_route.sha: FORCE $(STAMP_DIR)/4_cts.sha
+	$(call stamp,5_route,$(ROUTE_INPUTS),$(STAMP_DIR)/4_cts.sha)
+
+$(STAMP_DIR)/6_final.sha: FORCE $(STAMP_DIR)/5_route.sha
+	$(call stamp,6_final,$(FINAL_INPUTS),$(STAMP_DIR)/5_route.sha)
 
 $(STAMP_DIR)/3_place_picture.sha: FORCE $(STAMP_DIR)/3_place.sha
 	$(call stamp,3_place_picture,flow/picture.tcl tools/tools.mk,$(STAMP_DIR)/3_place.sha)
@@ -77,6 +90,13 @@ $(PNR_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.sha | $(PNR_DIR)/1_floorplan.odb
 
 $(PNR_DIR)/3_place.odb: $(STAMP_DIR)/3_place.sha | $(PNR_DIR)/2_pdn.odb
 	$(call pnr_stage,3_place,flow/place.tcl)
+
+$(PNR_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.sha | $(PNR_DIR)/3_place.odb
+	$(call pnr_stage,4_1_cts,flow/cts.tcl)
+	$(call pnr_stage,4_2_hold_shift,flow/hold_shift.tcl)
+
+$(PNR_DIR)/5_route.odb: $(STAMP_DIR)/5_route.sha | $(PNR_DIR)/4_cts.odb
+	$(call pnr_stage,5_route,flow/route.tcl)
 
 $(PNR_DIR)/3_place.png: $(STAMP_DIR)/3_place_picture.sha | $(PNR_DIR)/3_place.odb
 	LAYOUT_DEF=$(PNR_DIR)/3_place.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,3_place_picture)
@@ -126,9 +146,68 @@ model:
 # Later stages
 # ==============================================================================
 
-cts route gds signoff:
-	@echo "$@: this stage is not part of the flow yet"
-	@exit 1
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.png
+gds: $(PNR_DIR)/6_final.gds
+
+# The sign-off command first, then the project's own checks, which read its
+# parasitics and report.
+signoff: gds
+	signoff run $(SIGNOFF_TOML) || status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $${status:-0}
+
+# ==============================================================================
+# Final views and GDS
+# ==============================================================================
+
+KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_KLAYOUT    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT        ?= klayout
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+               $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+               $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+               $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+CELL_GDS    := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+               $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+               $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+               $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_ENV     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+
+$(PNR_DIR)/6_final.odb: $(STAMP_DIR)/6_final.sha | $(PNR_DIR)/5_route.odb
+	$(call pnr_stage,6_final,flow/final.tcl)
+
+$(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb
+	LAYOUT_DEF=$(PNR_DIR)/6_final.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,6_final_picture)
+
+# Cell layouts are merged into the routed DEF, then the kit's seal ring and
+# metal fill are added, and the project's Activ and GatPoly fill last. Every
+# step writes a file of its own, so a failed step leaves no final GDS.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
+	LAYOUT_DEF=$(PNR_DIR)/6_final.def LAYOUT_GDS=$(PNR_DIR)/6_1_merged.gds \
+	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LAYOUT_LEFS="$(LAYOUT_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  $(KLAYOUT_PYTHON) flow/gds.py > $(PNR_DIR)/logs/6_1_merged.out 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/6_1_merged.out; exit 1; }
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/6_final.def); \
+	$(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$$die -rd height=$$die \
+	  -rd input=$(PNR_DIR)/6_1_merged.gds -rd output=$(abspath $(PNR_DIR))/6_2_sealed.gds \
+	  > $(PNR_DIR)/logs/6_2_sealed.out 2>&1
+	cd $(PNR_DIR) && $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	  -rd output_file=6_3_metal_fill.gds -rd no_activ -rd no_topmetal 6_2_sealed.gds \
+	  > logs/6_3_metal_fill.out 2>&1
+	FILL_INPUT=$(PNR_DIR)/6_3_metal_fill.gds FILL_OUTPUT=$@.new LAYOUT_DEF=$(PNR_DIR)/6_final.def \
+	  $(KLAYOUT_PYTHON) flow/fill.py > $(PNR_DIR)/logs/6_4_fill.out 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/6_4_fill.out; exit 1; }
+	mv $@.new $@
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -1,0 +1,131 @@
+# ==============================================================================
+# cts.tcl  Spare cells, clock trees and timing repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $pnr_dir/3_place.odb
+read_constraints $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set_global_routing_layer_adjustment Metal1 0.80
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+detailed_placement
+
+# ==============================================================================
+# Clock trees
+# ==============================================================================
+
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold
+# eight sinks at most.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+clock_tree_synthesis \
+  -buf_list                     $clock_buffers \
+  -root_buf                     sg13g2_buf_16 \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 60 \
+  -max_skew                     0.15 \
+  -max_slew                     0.25 \
+  -apply_ndr                    none
+
+# ------------------------------------------------------------------------------
+# Port registers on short branches
+# ------------------------------------------------------------------------------
+
+# The DDR output muxes select on onfi_clk and the host_in_stop flop launches
+# its port, so both take their clock ahead of the tree. The nine mux selects
+# hang on one buffer beside the muxes, which keeps the pad's fanout within 8.
+# The flop's offset from the tree's mean is listed in the sign-off
+# configuration.
+proc move_to_net {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+  puts "short branch: [$inst getName]/$pin on [$net getName]"
+}
+
+set onfi_root [[[$block findInst u_pad_onfi_clk] findITerm p2c] getNet]
+set select_net [odb::dbNet_create $block ddr_select]
+set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ddr_select_buffer]
+[$select_buffer findITerm A] connect $onfi_root
+[$select_buffer findITerm X] connect $select_net
+set mux_x 0
+set mux_y 0
+set mux_count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_ddr_out.u_ddr_*} [string map {\\ ""} [$inst getName]]]} {
+    lassign [$inst getLocation] x y
+    set mux_x [expr {$mux_x + $x}]
+    set mux_y [expr {$mux_y + $y}]
+    incr mux_count
+    move_to_net $inst S $select_net
+  }
+}
+if {$mux_count != 9} {
+  error "found $mux_count DDR output muxes, expected 9"
+}
+$select_buffer setLocation [expr {$mux_x / $mux_count}] [expr {$mux_y / $mux_count}]
+$select_buffer setPlacementStatus PLACED
+$select_buffer setDoNotTouch 1
+$select_net setDoNotTouch 1
+
+set host_root [[[$block findInst u_pad_host_in_clk] findITerm p2c] getNet]
+foreach inst [$block getInsts] {
+  if {[string match {u_stop_out.*} [string map {\\ ""} [$inst getName]]]
+      && [$inst findITerm CLK] ne "NULL"} {
+    move_to_net $inst CLK $host_root
+  }
+}
+
+# ==============================================================================
+# Timing repair behind the tree
+# ==============================================================================
+
+# Port budgets follow the tree, so the constraints are read again once it
+# stands.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_design
+
+# Hold into the SRAMs needs a margin of 0.1 ns to survive extraction.
+set hold_margin 0.10
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
+# Reports and results
+# ==============================================================================
+
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_clock_skew
+report_design_area
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format end > $pnr_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $pnr_dir/4_cts_hold.rpt
+
+write_db      $pnr_dir/4_1_cts.odb

@@ -1,0 +1,29 @@
+# ==============================================================================
+# hold_shift.tcl  Hold repair under the scan shift constraints
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $pnr_dir/4_1_cts.odb
+
+# The scan inputs reach the first flop of each chain from their pads, and the
+# functional constraints bound those paths without a hold check, so hold is
+# repaired once more in a session of its own under the shift constraints.
+set ::clock_tree_built 1
+read_constraints $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+
+write_db  $pnr_dir/4_cts.odb
+write_def $pnr_dir/4_cts.def
