@@ -23,7 +23,15 @@ $(SYNTH_DIR)/parameters: FORCE
 	@echo "INJ_COMPARATORS=$(INJ_COMPARATORS)" | cmp -s - $@ \
 	  || echo "INJ_COMPARATORS=$(INJ_COMPARATORS)" > $@
 
-$(SYNTH_DIR)/nfe_chip.v: $(SYNTH_DIR)/parameters $(wildcard rtl/*.sv) $(wildcard constraints/*) tools/synth.tcl
+# The netlist is rebuilt when the content of its inputs changes, not their
+# dates, so a fresh checkout does not synthesize again over a current netlist.
+SYNTH_INPUTS := $(SYNTH_DIR)/parameters $(wildcard rtl/*.sv) $(wildcard constraints/*) tools/synth.tcl
+
+$(SYNTH_DIR)/inputs.sha: FORCE $(SYNTH_DIR)/parameters
+	@sha256sum $(SYNTH_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/nfe_chip.v: $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(INJ_COMPARATORS) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
