@@ -1,0 +1,29 @@
+# ==============================================================================
+# ci.mk  The project's test command, as CI runs it
+# ==============================================================================
+
+SIGNOFF_CI_OUT ?= build/signoff_ci
+
+.PHONY: test test-front test-flow test-equiv test-early test-cases
+
+# lock, design, bench and mutants on the RTL
+test-front:
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)
+
+# synthesis through global placement, with the floorplan and scan check
+test-flow:
+	$(MAKE) ci-flow
+
+# the placed, scan-stitched netlist against the RTL
+test-equiv: test-flow
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v
+
+# constraints and taps of the placed design in every mode and corner
+test-early: test-flow
+	$(MAKE) early
+
+# the floorplan check must reject a faulty case
+test-cases:
+	$(MAKE) check-floorplan-case
+
+test: test-front test-flow test-equiv test-early test-cases
