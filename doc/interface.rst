@@ -331,14 +331,20 @@ tWHR      80 ns min   last command or address cycle to the first data-output cyc
 tCCS      500 ns min  E0h of a column change to the first data-output cycle
 tWB       100 ns max  confirm command's capture edge to R/B# low
 tRR       20 ns min   R/B# high to the first data-output cycle
-tDQSQ     0.4 ns max  DQS to DQ skew on output
-tQHS      0.5 ns max  DQ hold skew factor on output
+tDQSQ     2.0 ns max  DQS to DQ skew on output
+tQHS      2.0 ns max  DQ hold skew factor on output
 tDQSCK    2 to 20 ns  CLK to DQS on output, at the pins
 tDQSD     18 ns max   W/R# low to DQS and DQ driven
 tDQSHZ    20 ns max   W/R# high to DQS and DQ off
 input     4.5 ns      DQ setup window after each CLK edge, of the 10 ns data window
 CLE, ALE  9.0 ns      command pin delay after rising CLK
 ========= =========== ================================================================
+
+The constraints bound the skew between DQ and DQS at the pins to 2.0 ns in
+either direction at both corners, which sets tDQSQ and tQHS. The output
+pads' own rise and fall difference (0.47 ns), the setup uncertainty and the
+5% derates on two 5 ns paths leave no room for a tighter bound. The bench
+checks tWB, tDQSD and tDQSHZ at every confirm and bus turn.
 
 The first byte of page data after 00h ends a status read launches at most 5
 CLK after the edge that captures 00h. The chip launches it one clock after
