@@ -5,6 +5,10 @@
 include = "signoff/nfe_chip.limits.toml"
 design  = "design.json"
 
+# The decks run in tiles on this 6.8 mm2 die, and a whole run takes close to
+# an hour, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/synth/nfe_chip.v"
 def   = "build/pnr/6_final.def"
@@ -51,3 +55,99 @@ model = ["tb/sram_fault_models.sv"]
 [[macro]]
 name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_fault_models.sv"]
+
+# ============================================================================
+# Port timing
+# ============================================================================
+# The host_in_stop flop takes host_clk from the pad net ahead of the tree, so
+# that its launch meets the 4.5 ns output budget through the 3.5 ns pad
+[[timing.offset]]
+name   = ["u_stop_out.*"]
+reason = "the host_in_stop flop is clocked from the host clock pad ahead of the tree, about 1.8 ns before the tree's mean, so that its launch meets the 4.5 ns output budget through the 3.5 ns output pad"
+
+# The board's 5 pF load lies above every pad's own limits of 1.2 pF and
+# 1.2 ns, while the pads' delay tables reach 10 to 30 pF
+[[timing.macro_pin]]
+name   = ["u_pad_*/pad"]
+reason = "the board loads every pad with 5 pF, above the pads' own capacitance and slew limits of 1.2 pF and 1.2 ns, which no pad meets; the delay tables reach 10 to 30 pF"
+
+# ============================================================================
+# Pad ring
+# ============================================================================
+# The kit's I/O cells and the platform's bond pad, from the views that the
+# layout was made with
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler1000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadInOut16mA"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadTriOut16mA"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+model = ["tb/pad_models.sv"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# ============================================================================
+# Decks
+# ============================================================================
+# The rules that a release runs, as allowed over 10,000 cells
+[decks]
+extra_rules = false
