@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DEFAULT_GOAL := ci-flow
 
-THREADS      ?= 4
+THREADS      ?= 8
 BUILD        := build
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
@@ -204,10 +204,11 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
 	cd $(PNR_DIR) && $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
 	  -rd output_file=6_3_metal_fill.gds -rd no_activ -rd no_topmetal 6_2_sealed.gds \
 	  > logs/6_3_metal_fill.out 2>&1
-	FILL_INPUT=$(PNR_DIR)/6_3_metal_fill.gds FILL_OUTPUT=$@.new LAYOUT_DEF=$(PNR_DIR)/6_final.def \
+	FILL_INPUT=$(PNR_DIR)/6_3_metal_fill.gds FILL_OUTPUT=$(PNR_DIR)/6_4_filled.gds \
+	  LAYOUT_DEF=$(PNR_DIR)/6_final.def \
 	  $(KLAYOUT_PYTHON) flow/fill.py > $(PNR_DIR)/logs/6_4_fill.out 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/6_4_fill.out; exit 1; }
-	mv $@.new $@
+	mv $(PNR_DIR)/6_4_filled.gds $@
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

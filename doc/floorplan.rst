@@ -11,7 +11,7 @@ NFE-1 Floorplan
 Die and core
 ============
 
-The chip is a square die of 2,601 um with a core of 1,838.40 x 1,840.86 um.
+The chip is a square die of 2,616 um with a core of 1,853.28 x 1,855.98 um.
 The core is as small as the logic allows: standard cells fill 52 % of the
 core area that the page store band, the small macro stacks and the keep-out
 leave free, with every flop counted at the size of the scan flop that
@@ -39,29 +39,29 @@ floorplan script derives them again from each netlist and writes them to
 ==================================  ================================================  ==============
 Quantity                            Derivation                                        Value
 ==================================  ================================================  ==============
-Page store band                     2 x 784.48 + 120 + 2 x 10 by 4 x 191.34 + 2 x 80   1,708.96 x
-                                    + 2 x 10                                          945.36 um
+Page store band                     2 x 784.48 + 200 + 2 x 10 by 4 x 191.34 + 2 x 100  1,788.96 x
+                                    + 2 x 10                                          985.36 um
 Small macro stack, each             416.64 + 2 x 10 by 2 x 118.78 + 40 + 10           436.64 x
                                                                                       287.56 um
 Keep-out                                                                              200 x 200 um
-Blocked area                        band + 2 stacks + keep-out                        1,906,703 um2
-Cell area, flops at scan size       34,280 cells                                      765,290 um2
-Free area needed                    765,290 / 0.52                                    1,471,712 um2
-Core side                           sqrt(1,471,712 + 1,906,703)                       1,838.0 um
-Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,838.40 x
-                                                                                      1,840.86 um
-Die from the core                   1,840.86 + 2 x 380                                2,600.86 um
+Blocked area                        band + 2 stacks + keep-out                        2,053,890 um2
+Cell area, flops at scan size       27,230 cells                                      717,579 um2
+Free area needed                    717,579 / 0.52                                    1,379,960 um2
+Core side                           sqrt(1,379,960 + 2,053,890)                       1,853.1 um
+Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,853.28 x
+                                                                                      1,855.98 um
+Die from the core                   1,855.98 + 2 x 380                                2,615.98 um
 Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
-Die                                 larger of the two, rounded up                     2,601 um
-Starting utilization                765,290 / (core area - blocked area)              51.80 %
+Die                                 larger of the two, rounded up                     2,616 um
+Starting utilization                717,579 / (core area - blocked area)              51.78 %
 ==================================  ================================================  ==============
 
-The core sets the die, with 86 um to spare on the west side. The core's
+The core sets the die, with 101 um to spare on the west side. The core's
 origin is (381.12, 378.00) um, on the 0.48 um site grid and the 3.78 um
 row grid, so that the Metal1 to Metal5 tracks (0.48 um across, 0.42 um up)
 meet the cell pins.
 
-Placement, scan and repair raise the cell area to 54.9 % of the free area.
+Placement, scan and repair raise the cell area to 55.9 % of the free area.
 
 Pad ring
 ========
@@ -70,8 +70,8 @@ The 81 pads stand on their sides in the order below, west and east from
 south to north, north and south from west to east. The gaps between the
 pads and at both corners of a side are equal, and every gap holds I/O
 fillers, since some of the kit's supply pads break its rules where they
-abut another pad. The gaps are 8.7 um on the west side, 12.8 um on the
-north and east sides and 33.4 um on the south side, rounded to the 1 um
+abut another pad. The gaps are 9.4 um on the west side, 13.5 um on the
+north and east sides and 34.2 um on the south side, rounded to the 1 um
 pad site, so none is below the 5 um that the die derivation allows.
 
 ======  =====================================================================
@@ -108,7 +108,7 @@ Macros
 ======
 
 The eight 512x64 SRAMs form a band on the core's south edge, centred across
-the core, in two columns of four rows with the 120 um spine between the
+the core, in two columns of four rows with the 200 um spine between the
 columns. Their pins lie on one long edge, so the rows face each other in
 pairs across the two channels, and no macro is turned, since the supply pins
 run upright on Metal4. The bank number of the page store is
@@ -118,14 +118,14 @@ run upright on Metal4. The bank number of the page store is
 Row       Banks         Orient  Pins face    Lower edge above core, um
 ========  ============  ======  ===========  =========================
 1         0 (W), 4 (E)  MX      north, C1    0
-2         1 (W), 5 (E)  R0      south, C1    271.32
-3         2 (W), 6 (E)  MX      north, C2    472.50
-4         3 (W), 7 (E)  R0      south, C2    743.82
+2         1 (W), 5 (E)  R0      south, C1    291.34
+3         2 (W), 6 (E)  MX      north, C2    492.68
+4         3 (W), 7 (E)  R0      south, C2    784.02
 ========  ============  ======  ===========  =========================
 
-Channels C1 and C2 are 80 um high, rows 2 and 3 stand back to back 10 um
+Channels C1 and C2 are 100 um high, rows 2 and 3 stand back to back 10 um
 apart, and a 10 um halo separates the band from the free area on its west,
-east and north sides. The west column's left edge lies 74.88 um inside the
+east and north sides. The west column's left edge lies 42.16 um inside the
 core, so a strip of rows runs beside each side of the band.
 
 The four 256x32 SRAMs stand in two stacks on the band, beside the spine
@@ -134,15 +134,37 @@ spine. In each stack the spare SRAM (MX) lies below and the position list
 (R0) above, so that both face a 40 um channel that opens on the merge
 region over the spine.
 
-Rows are cut 10 um beside and 5 um above and below each macro. The spine
-carries the read and write buses on its two vertical layers, so its cells
-are held to 40 % of its area by a partial placement blockage.
+Rows are cut 10 um beside and 5 um above and below each macro.
+
+The bank select that synthesis builds pairs a west bank with an east bank
+in its first gates, so every output register of a channel has a wire into
+the spine, 128 of them from each side of a channel. Placement regions
+therefore hold that logic in the spine beside its channel, and the spine
+and channels are wider than the plan's 120 um and 80 um. The regions and a
+40 % density limit over the spine act on global placement only, because the
+legalizer fails on the regions and takes the partial blockage for a full
+one.
+
+The following regions are used.
+
+==============  ==============================  ===============================
+Region          Area                            Contents
+==============  ==============================  ===============================
+Select C1       spine, core edge to the middle  select gates that banks 0, 1, 4
+                of rows 2 and 3                 and 5 alone reach
+Select C2       spine, from there to the band   select gates that banks 2, 3,
+                top                             6 and 7 reach, and those that
+                                                both channels reach
+Merge           over both small macro stacks,   merge, mask, ROM and spare word
+                and 200 um above them           registers, with the logic that
+                                                only they drive
+==============  ==============================  ===============================
 
 Keep-out
 ========
 
 The process monitor's keep-out covers 200 x 200 um at the core's northwest
-corner, from (381.12, 2018.86) to (581.12, 2218.86) um. It holds a
+corner, from (381.12, 2033.98) to (581.12, 2233.98) um. It holds a
 placement blockage and routing obstructions on Metal1 to Metal5, and the
 rows stop 5 um short of it, because the grid trims the rails back from an
 obstruction. Only the TopMetal1 and TopMetal2 straps cross it.
@@ -195,7 +217,102 @@ Enable     ``scan_en``                            buffer tree, fanout at most 8
 =========  =====================================  ================================
 
 With the current netlist the chains hold 773 ONFI flops, six core chains of
-1,137 or 1,138 flops and 722 host flops.
+1,159 or 1,160 flops and 722 host flops.
+
+Clock trees
+===========
+
+Each of ``core_clk``, ``onfi_clk`` and ``host_clk`` gets its own tree from
+its pad. The kit's Liberty limits every fanout to 8, clock nets included, so
+the leaf clusters hold eight sinks at most within 60 um. The SRAM clock pins
+are sinks of the core tree like the flops, and the output registers behind
+their clock gates are balanced against them.
+
+==========================  =============================================
+Setting                     Value
+==========================  =============================================
+Buffers                     ``sg13g2_buf_2`` to ``sg13g2_buf_16``, root
+                            ``sg13g2_buf_16``
+Leaf cluster                8 sinks, 60 um
+Skew aim                    0.15 ns
+Slew aim                    0.25 ns at the slow corner
+Non-default rules           none
+==========================  =============================================
+
+Three branches leave the trees on purpose, because they time ports. The
+selects of the DDR output muxes take ``onfi_clk`` from its pad through two
+``sg13g2_buf_8`` beside the muxes (``ddr_select_low`` for DQ[3:0],
+``ddr_select_high`` for DQS and DQ[7:4]), and the ``host_in_stop`` flop
+takes ``host_clk`` straight from its pad net. The flop is listed as an
+offset register in the sign-off configuration.
+
+After the trees the constraints are read again, so that the port budgets
+follow them, and setup and hold are repaired at the slow and fast corners
+with 5 % derates and a hold margin of 0.1 ns, which the SRAM inputs need.
+A second session then repairs hold under the shift constraints, since the
+functional constraints bound the scan inputs without a hold check. The
+cells that it adds are kept from later repairs.
+
+Spare cells and decap
+=====================
+
+After the first global placement, groups of spare cells are laid greedily,
+one at the place of every logic cell that is farther than 130 um from all
+groups so far, which leaves 20 um of the 150 um reach for legalization.
+Every group holds ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``,
+``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and ``sg13g2_mux2_1``, named
+``spare_<group>_<cell>``, with all inputs on the net of its own
+``sg13g2_tielo``. Every member is dont_touch. Spare flops are left out,
+because a dont_touch flop stops the tree builder.
+
+Decap goes in before detailed routing, which keeps Metal1 spacing clean. The
+row gaps are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and
+with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` only where no decap fits.
+
+Routing
+=======
+
+Signals and clocks route on Metal1 to Metal5. The global route leaves part
+of each layer to detailed routing, as below, and antennas are repaired on
+the global routes with 20 % margin and by the detailed router.
+
+=========  ==========================
+Layer      Capacity kept back
+=========  ==========================
+Metal1     80 %
+Metal2     65 %
+Metal3     50 %
+Metal4     15 %
+Metal5     15 %
+=========  ==========================
+
+Fill and seal ring
+==================
+
+The GDS is streamed from the routed DEF with the cell layouts of the kit
+and the bond pad of the open flow's platform, then the kit's seal ring
+fills the outer 70 um of the die. The kit's fill script adds Metal1 to
+Metal5 fill. Activ and GatPoly fill go into separate 96 um tiles outside all
+placed cells (1.2 um clear of them), the keep-out and the seal zone, four
+tiles in nine for Activ and five for GatPoly, since GatPoly lies further
+below its global minimum. TopMetal1 and TopMetal2 need no fill.
+
+The global densities of the filled GDS are given below against the kit's
+limits.
+
+=========  =========  ============
+Layer      Density    Limits
+=========  =========  ============
+Activ      35.6 %     35 to 55 %
+GatPoly    16.4 %     at least 15 %
+Metal1     46.6 %     35 to 60 %
+Metal2     36.6 %     35 to 60 %
+Metal3     45.1 %     35 to 60 %
+Metal4     45.5 %     35 to 60 %
+Metal5     44.2 %     35 to 60 %
+TopMetal1  34.3 %     25 to 70 %
+TopMetal2  29.2 %     25 to 70 %
+=========  =========  ============
 
 Checks
 ======

@@ -14,7 +14,7 @@ read_lef $platform/lef/bondpad_70x70.lef
 read_def $::env(LAYOUT_DEF)
 
 # Supply nets would hide the cells, so only the grid's outline shows.
-save_image -width 1000 \
+save_image -width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1000}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
