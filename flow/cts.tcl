@@ -46,10 +46,8 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 
 # The DDR output muxes select on onfi_clk and the host_in_stop flop launches
-# its port, so both take their clock ahead of the tree. The nine mux selects
-# hang on one buffer beside the muxes, which keeps the pad's fanout within 8.
-# The flop's offset from the tree's mean is listed in the sign-off
-# configuration.
+# its port, so both take their clock ahead of the tree. The flop's offset from
+# the tree's mean is listed in the sign-off configuration.
 proc move_to_net {inst pin net} {
   set iterm [$inst findITerm $pin]
   set held [$inst isDoNotTouch]
@@ -60,30 +58,37 @@ proc move_to_net {inst pin net} {
   puts "short branch: [$inst getName]/$pin on [$net getName]"
 }
 
+# The selects of DQ[3:0] and of DQS with DQ[7:4] sit on either side of the
+# clock pad, so each group gets its own buffer.
 set onfi_root [[[$block findInst u_pad_onfi_clk] findITerm p2c] getNet]
-set select_net [odb::dbNet_create $block ddr_select]
-set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ddr_select_buffer]
-[$select_buffer findITerm A] connect $onfi_root
-[$select_buffer findITerm X] connect $select_net
-set mux_x 0
-set mux_y 0
-set mux_count 0
-foreach inst [$block getInsts] {
-  if {[string match {u_ddr_out.u_ddr_*} [string map {\\ ""} [$inst getName]]]} {
+set select_groups {
+  low  {u_ddr_out.u_ddr_dq_0 u_ddr_out.u_ddr_dq_1 u_ddr_out.u_ddr_dq_2 u_ddr_out.u_ddr_dq_3}
+  high {u_ddr_out.u_ddr_dqs u_ddr_out.u_ddr_dq_4 u_ddr_out.u_ddr_dq_5 u_ddr_out.u_ddr_dq_6
+        u_ddr_out.u_ddr_dq_7}
+}
+foreach {group names} $select_groups {
+  set select_net [odb::dbNet_create $block ddr_select_$group]
+  set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
+                       ddr_select_${group}_buffer]
+  [$select_buffer findITerm A] connect $onfi_root
+  [$select_buffer findITerm X] connect $select_net
+  set mux_x 0
+  set mux_y 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no DDR output mux $name"
+    }
     lassign [$inst getLocation] x y
     set mux_x [expr {$mux_x + $x}]
     set mux_y [expr {$mux_y + $y}]
-    incr mux_count
     move_to_net $inst S $select_net
   }
+  $select_buffer setLocation [expr {$mux_x / [llength $names]}] [expr {$mux_y / [llength $names]}]
+  $select_buffer setPlacementStatus PLACED
+  $select_buffer setDoNotTouch 1
+  $select_net setDoNotTouch 1
 }
-if {$mux_count != 9} {
-  error "found $mux_count DDR output muxes, expected 9"
-}
-$select_buffer setLocation [expr {$mux_x / $mux_count}] [expr {$mux_y / $mux_count}]
-$select_buffer setPlacementStatus PLACED
-$select_buffer setDoNotTouch 1
-$select_net setDoNotTouch 1
 
 set host_root [[[$block findInst u_pad_host_in_clk] findITerm p2c] getNet]
 foreach inst [$block getInsts] {

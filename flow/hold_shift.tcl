@@ -17,7 +17,22 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.10
+
+# The functional repairs that follow see no hold check on these paths and
+# would take the new buffers out again.
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+puts "shift hold: $added new cells kept"
 detailed_placement
 check_placement -verbose
 
