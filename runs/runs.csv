@@ -4,3 +4,5 @@ place_01_core_size_b,place,-6.210,-163.510,-0.548,14147,,813353
 place_02_spine_160,place,-6.210,-174.777,-0.676,12927,,814260
 place_02_spine_channels,place,-6.223,-801.538,-0.507,68457,,814659
 place_02_spine_density,place,-6.210,-161.651,-0.665,8058,,811192
+place_03_select_regions,place,-6.210,-152.625,-0.520,8432,,816602
+route_01_first_layout,route,-4.728,-70.420,-1.717,,0,
