@@ -124,5 +124,28 @@ connect_by_abutment
 # The bond pad lies outside the pad cell, between the ring and the seal ring.
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] u_pad_*
 
+# The top ports land on the bond pads' TopMetal2, above the signal layers.
+# A signal port keeps its place and takes the bond pad's Metal5 instead, so
+# no signal shape lies over Metal5. Supply ports stay on TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 remove_io_rows
 global_connect
