@@ -24,7 +24,7 @@ export THREADS PNR_DIR NETLIST SDC SHIFT_SDC PDK_ROOT FLOW_HOME
 include $(sort $(wildcard tools/*.mk scripts/*.mk))
 
 .PHONY: FORCE floorplan pdn place congestion ci-flow check-floorplan \
-        check-floorplan-case early model cts route final gds signoff clean-pnr
+        check-floorplan-case early model cts route final eco gds signoff clean-pnr
 
 # ==============================================================================
 # Content stamps
@@ -53,6 +53,7 @@ PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl flow/spares.tcl flow/hold_shift.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl
 FINAL_INPUTS     := $(COMMON_INPUTS) flow/final.tcl flow/gds.py flow/fill.py
+ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl
 
 $(STAMP_DIR)/1_floorplan.sha: FORCE $(NETLIST)
 	$(call stamp,1_floorplan,$(FLOORPLAN_INPUTS),)
@@ -71,6 +72,9 @@ $(STAMP_DIR)/5_route.sha: FORCE $(STAMP_DIR)/4_cts.sha
 
 $(STAMP_DIR)/6_final.sha: FORCE $(STAMP_DIR)/5_route.sha
 	$(call stamp,6_final,$(FINAL_INPUTS),$(STAMP_DIR)/5_route.sha)
+
+$(STAMP_DIR)/7_eco.sha: FORCE $(STAMP_DIR)/6_final.sha
+	$(call stamp,7_eco,$(ECO_INPUTS),$(STAMP_DIR)/6_final.sha)
 
 $(STAMP_DIR)/3_place_picture.sha: FORCE $(STAMP_DIR)/3_place.sha
 	$(call stamp,3_place_picture,flow/picture.tcl tools/tools.mk,$(STAMP_DIR)/3_place.sha)
@@ -149,7 +153,8 @@ model:
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.png
-gds: $(PNR_DIR)/6_final.gds
+eco: $(PNR_DIR)/7_eco.odb
+gds: $(PNR_DIR)/7_eco.gds
 
 # The sign-off command first, then the project's own checks, which read its
 # parasitics and report.
@@ -188,27 +193,31 @@ $(PNR_DIR)/6_final.odb: $(STAMP_DIR)/6_final.sha | $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb
 	LAYOUT_DEF=$(PNR_DIR)/6_final.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,6_final_picture)
 
+# The last sign-off misses are mended on the routed database.
+$(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha | $(PNR_DIR)/6_final.odb
+	$(call pnr_stage,7_eco,flow/eco.tcl)
+
 # Cell layouts are merged into the routed DEF, then the kit's seal ring and
 # metal fill are added, and the project's Activ and GatPoly fill last. Every
 # step writes a file of its own, so a failed step leaves no final GDS.
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb
-	LAYOUT_DEF=$(PNR_DIR)/6_final.def LAYOUT_GDS=$(PNR_DIR)/6_1_merged.gds \
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb
+	LAYOUT_DEF=$(PNR_DIR)/$*.def LAYOUT_GDS=$(PNR_DIR)/$*_1_merged.gds \
 	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LAYOUT_LEFS="$(LAYOUT_LEFS)" CELL_GDS="$(CELL_GDS)" \
-	  $(KLAYOUT_PYTHON) flow/gds.py > $(PNR_DIR)/logs/6_1_merged.out 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/6_1_merged.out; exit 1; }
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/6_final.def); \
+	  $(KLAYOUT_PYTHON) flow/gds.py > $(PNR_DIR)/logs/$*_1_merged.out 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/$*_1_merged.out; exit 1; }
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/$*.def); \
 	$(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$$die -rd height=$$die \
-	  -rd input=$(PNR_DIR)/6_1_merged.gds -rd output=$(abspath $(PNR_DIR))/6_2_sealed.gds \
-	  > $(PNR_DIR)/logs/6_2_sealed.out 2>&1
+	  -rd input=$(PNR_DIR)/$*_1_merged.gds -rd output=$(abspath $(PNR_DIR))/$*_2_sealed.gds \
+	  > $(PNR_DIR)/logs/$*_2_sealed.out 2>&1
 	cd $(PNR_DIR) && $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	  -rd output_file=6_3_metal_fill.gds -rd no_activ -rd no_topmetal 6_2_sealed.gds \
-	  > logs/6_3_metal_fill.out 2>&1
-	FILL_INPUT=$(PNR_DIR)/6_3_metal_fill.gds FILL_OUTPUT=$(PNR_DIR)/6_4_filled.gds \
-	  LAYOUT_DEF=$(PNR_DIR)/6_final.def \
-	  $(KLAYOUT_PYTHON) flow/fill.py > $(PNR_DIR)/logs/6_4_fill.out 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/6_4_fill.out; exit 1; }
-	mv $(PNR_DIR)/6_4_filled.gds $@
+	  -rd output_file=$*_3_metal_fill.gds -rd no_activ -rd no_topmetal $*_2_sealed.gds \
+	  > logs/$*_3_metal_fill.out 2>&1
+	FILL_INPUT=$(PNR_DIR)/$*_3_metal_fill.gds FILL_OUTPUT=$(PNR_DIR)/$*_4_filled.gds \
+	  LAYOUT_DEF=$(PNR_DIR)/$*.def \
+	  $(KLAYOUT_PYTHON) flow/fill.py > $(PNR_DIR)/logs/$*_4_fill.out 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/$*_4_fill.out; exit 1; }
+	mv $(PNR_DIR)/$*_4_filled.gds $@
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

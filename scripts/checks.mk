@@ -4,9 +4,9 @@
 
 CHECKS_DIR     := $(BUILD)/checks
 CASES          := tests/cases
-FINAL_DEF      ?= $(PNR_DIR)/6_final.def
-FINAL_GDS      ?= $(PNR_DIR)/6_final.gds
-SCAN_NETLIST   ?= $(PNR_DIR)/6_final.v
+FINAL_DEF      ?= $(PNR_DIR)/7_eco.def
+FINAL_GDS      ?= $(PNR_DIR)/7_eco.gds
+SCAN_NETLIST   ?= $(PNR_DIR)/7_eco.v
 SCAN_REPORT    ?= $(PNR_DIR)/3_place_scan.rpt
 SIGNOFF_REPORT ?= $(BUILD)/signoff/nfe_chip/report.json
 SPEF_DIR       ?= $(BUILD)/signoff/nfe_chip/parasitics
