@@ -11,8 +11,8 @@ patience = 3
 
 [files]
 synth = "build/synth/nfe_chip.v"
-def   = "build/pnr/6_final.def"
-gds   = "build/pnr/6_final.gds"
+def   = "build/pnr/7_eco.def"
+gds   = "build/pnr/7_eco.gds"
 
 # ============================================================================
 # Modes
@@ -72,6 +72,17 @@ name   = ["u_pad_*/pad"]
 reason = "the board loads every pad with 5 pF, above the pads' own capacitance and slew limits of 1.2 pF and 1.2 ns, which no pad meets; the delay tables reach 10 to 30 pF"
 
 # ============================================================================
+# Scan
+# ============================================================================
+# The layout swaps every flop for a scan flop and stitches eight chains from
+# host_in_data[7:0] to the scan-out muxes of host_out_data[7:0]
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "scan flops and chains are added by the layout after synthesis; in functional mode scan_en and test_mode are low"
+
+# ============================================================================
 # Pad ring
 # ============================================================================
 # The kit's I/O cells and the platform's bond pad, from the views that the
@@ -103,21 +114,25 @@ lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 [[macro]]
 name = "sg13g2_IOPadIn"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib  = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["tb/pad_models.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadInOut16mA"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib  = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["tb/pad_models.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadOut16mA"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib  = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["tb/pad_models.sv"]
 
 [[macro]]
 name = "sg13g2_IOPadTriOut16mA"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+lib  = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 model = ["tb/pad_models.sv"]
 
 [[macro]]
@@ -141,9 +156,11 @@ lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 model = ["tb/pad_models.sv"]
 
 [[macro]]
-name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+name  = "bondpad_70x70"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = "flow/views/bondpad_70x70.lib"
+model = ["flow/views/bondpad_70x70.v"]
 
 # ============================================================================
 # Decks
@@ -151,3 +168,41 @@ gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 # The rules that a release runs, as allowed over 10,000 cells
 [decks]
 extra_rules = false
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["onfi_wp_n", "spi_sclk", "spi_mosi", "spi_cs_n"]
+reason = "asynchronous pins, each taken through a two-stage synchronizer into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_link.u_inbound_fifo.read_gray", "u_core.u_link.u_inbound_fifo.write_gray", "u_core.u_link.u_token_fifo.read_gray", "u_core.u_link.u_token_fifo.write_gray", "u_core.u_link.u_word_fifo.read_gray", "u_core.u_link.u_word_fifo.write_gray", "u_core.u_onfi_cdc.g_stage[*].u_fifo.read_gray", "u_core.u_onfi_cdc.g_stage[*].u_fifo.write_gray", "u_core.u_onfi_cdc.u_cmd_fifo.read_gray", "u_core.u_onfi_cdc.u_cmd_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_onfi_cdc.g_underrun[*].u_pulse.source_toggle", "u_core.u_onfi_cdc.u_id_mirror.acknowledge", "u_core.u_onfi_cdc.u_id_mirror.request", "u_core.u_onfi_cdc.u_status_mirror.acknowledge", "u_core.u_onfi_cdc.u_status_mirror.request"]
+reason = "toggle events and the request and acknowledge of the whole-value mirrors, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "u_core.u_spi.link_soft_reset", "u_core.u_spi.onfi_soft_reset"]
+reason = "the pin and the two soft reset pulses assert asynchronously and are released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_onfi_cdc.g_stage[*].u_fifo.g_entry[*].g_gated.value", "u_core.u_onfi_cdc.u_cmd_fifo.g_entry[*].g_gated.value", "u_core.u_link.u_word_fifo.g_entry[*].g_gated.value", "u_core.u_link.u_inbound_fifo.g_entry[*].g_gated.value", "u_core.u_link.u_token_fifo.g_entry[*].g_plain.value"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_onfi_cdc.u_status_mirror.held_value", "u_core.u_onfi_cdc.u_id_mirror.held_value"]
+reason = "whole values held while a request is open, taken once the synchronized request shows it"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register"]
+reason = "head words are written only while the target's R/B# is low or within tCCS of a column change, and the front end reads them only after R/B# rises or tCCS has passed"
