@@ -11,7 +11,7 @@ NFE-1 Floorplan
 Die and core
 ============
 
-The chip is a square die of 2,616 um with a core of 1,853.28 x 1,855.98 um.
+The chip is a square die of 2,635 um with a core of 1,873.92 x 1,874.88 um.
 The core is as small as the logic allows: standard cells fill 52 % of the
 core area that the page store band, the small macro stacks and the keep-out
 leave free, with every flop counted at the size of the scan flop that
@@ -32,7 +32,7 @@ Ring zone                         60         core supply ring, pad signal routes
 
 The area outside the free area is fixed by the macro arrangement of
 section 3, and the cell area comes from the synthesized netlist. The
-figures below are those of the netlist with ``INJ_COMPARATORS`` = 8. The
+figures below are those of the netlist with ``INJ_COMPARATORS`` = 15. The
 floorplan script derives them again from each netlist and writes them to
 ``build/pnr/1_floorplan.rpt``.
 
@@ -45,23 +45,23 @@ Small macro stack, each             416.64 + 2 x 10 by 2 x 118.78 + 40 + 10     
                                                                                       287.56 um
 Keep-out                                                                              200 x 200 um
 Blocked area                        band + 2 stacks + keep-out                        2,053,890 um2
-Cell area, flops at scan size       27,230 cells                                      717,579 um2
-Free area needed                    717,579 / 0.52                                    1,379,960 um2
-Core side                           sqrt(1,379,960 + 2,053,890)                       1,853.1 um
-Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,853.28 x
-                                                                                      1,855.98 um
-Die from the core                   1,855.98 + 2 x 380                                2,615.98 um
+Cell area, flops at scan size       29,922 cells                                      757,093 um2
+Free area needed                    757,093 / 0.52                                    1,455,948 um2
+Core side                           sqrt(1,455,948 + 2,053,890)                       1,873.5 um
+Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,873.92 x
+                                                                                      1,874.88 um
+Die from the core                   1,874.88 + 2 x 380                                2,634.88 um
 Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
-Die                                 larger of the two, rounded up                     2,616 um
-Starting utilization                717,579 / (core area - blocked area)              51.78 %
+Die                                 larger of the two, rounded up                     2,635 um
+Starting utilization                757,093 / (core area - blocked area)              51.87 %
 ==================================  ================================================  ==============
 
-The core sets the die, with 101 um to spare on the west side. The core's
-origin is (381.12, 378.00) um, on the 0.48 um site grid and the 3.78 um
+The core sets the die, with 120 um to spare on the west side. The core's
+origin is (380.16, 378.00) um, on the 0.48 um site grid and the 3.78 um
 row grid, so that the Metal1 to Metal5 tracks (0.48 um across, 0.42 um up)
 meet the cell pins.
 
-Placement, scan and repair raise the cell area to 55.9 % of the free area.
+Placement, scan and repair raise the cell area to 56.0 % of the free area.
 
 Pad ring
 ========
@@ -70,8 +70,8 @@ The 81 pads stand on their sides in the order below, west and east from
 south to north, north and south from west to east. The gaps between the
 pads and at both corners of a side are equal, and every gap holds I/O
 fillers, since some of the kit's supply pads break its rules where they
-abut another pad. The gaps are 9.4 um on the west side, 13.5 um on the
-north and east sides and 34.2 um on the south side, rounded to the 1 um
+abut another pad. The gaps are 10.2 um on the west side, 14.3 um on the
+north and east sides and 35.3 um on the south side, rounded to the 1 um
 pad site, so none is below the 5 um that the die derivation allows.
 
 ======  =====================================================================
@@ -97,7 +97,9 @@ between the band and the keep-out. Supply pads and ``onfi_wp_n`` take the
 west places beside the keep-out, and two supply pads the north places, where
 a signal would have to detour around it. ``core_clk`` is the middle south
 pad, under the spine. Each pad carries a bond pad outside it, between the
-pad row and the seal ring.
+pad row and the seal ring. Each signal port is drawn on its bond pad's
+Metal5, so that no signal shape lies above Metal5, and each supply port on
+its TopMetal2.
 
 The cells that time the ports are fixed on the core edge in front of their
 pads before placement: the DDR output mux of each ``onfi_dq`` bit and of
@@ -125,7 +127,7 @@ Row       Banks         Orient  Pins face    Lower edge above core, um
 
 Channels C1 and C2 are 100 um high, rows 2 and 3 stand back to back 10 um
 apart, and a 10 um halo separates the band from the free area on its west,
-east and north sides. The west column's left edge lies 42.16 um inside the
+east and north sides. The west column's left edge lies 52.48 um inside the
 core, so a strip of rows runs beside each side of the band.
 
 The four 256x32 SRAMs stand in two stacks on the band, beside the spine
@@ -164,7 +166,7 @@ Keep-out
 ========
 
 The process monitor's keep-out covers 200 x 200 um at the core's northwest
-corner, from (381.12, 2033.98) to (581.12, 2233.98) um. It holds a
+corner, from (380.16, 2052.88) to (580.16, 2252.88) um. It holds a
 placement blockage and routing obstructions on Metal1 to Metal5, and the
 rows stop 5 um short of it, because the grid trims the rails back from an
 obstruction. Only the TopMetal1 and TopMetal2 straps cross it.
@@ -217,7 +219,7 @@ Enable     ``scan_en``                            buffer tree, fanout at most 8
 =========  =====================================  ================================
 
 With the current netlist the chains hold 773 ONFI flops, six core chains of
-1,159 or 1,160 flops and 722 host flops.
+1,202 or 1,203 flops and 722 host flops.
 
 Clock trees
 ===========
@@ -244,7 +246,9 @@ selects of the DDR output muxes take ``onfi_clk`` from its pad through two
 ``sg13g2_buf_8`` beside the muxes (``ddr_select_low`` for DQ[3:0],
 ``ddr_select_high`` for DQS and DQ[7:4]), and the ``host_in_stop`` flop
 takes ``host_clk`` straight from its pad net. The flop is listed as an
-offset register in the sign-off configuration.
+offset register in the sign-off configuration. Its clock pin gets a buffer
+of its own beside it in the ECO stage on the routed database, since the
+pad net is about 900 um long there.
 
 After the trees the constraints are read again, so that the port budgets
 follow them, and setup and hold are repaired at the slow and fast corners

@@ -45,8 +45,8 @@ in the spine beside their channel. The merge, mask, ROM and spare word
 registers are held over the small macro stacks. The legalizer fails on
 placement regions (``DPL-0036``), so regions and the spine blockage serve
 global placement alone and are removed before legalization. The spine grew
-to 200 um and the channels to 100 um, which moved the die from 2,575 to
-2,616 um.
+to 200 um and the channels to 100 um, which adds 41 um to the die (2,575 to
+2,616 um on the netlist of 27,230 cells).
 
 The table gives the overflow of each step. Results of one setting moved by
 up to 4,400 tracks between runs, for instance with the thread count, so the
@@ -65,10 +65,12 @@ Spine 160, channels 80                          11,723     120 %       0.3 %
 Spine 200, channels 80                          7,459      119 %       0.3 %
 Spine 160, channels 100                         7,618      107 %       0.0 %
 Spine 200, channels 100, 4 threads              3,987      101 %       0.0 %
-Spine 200, channels 100, 8 threads (adopted)    8,432      121 %       0.3 %
+Netlist of 29,922 cells, spine 200, channels   8,432      121 %       0.3 %
+100, 8 threads (adopted)
 ==============================================  =========  ==========  =========
 
-The worst gcell of the adopted placement lies in the west strip at the top
+The adopted placement is that of the netlist with ``INJ_COMPARATORS`` = 15
+(29,922 cells, die 2,635 um). Its worst gcell lies in the west strip at the top
 of the band, (403, 1325) um, where the ONFI command pads south of the band
 reach the front end.
 
