@@ -1,5 +1,5 @@
 # ==============================================================================
-# fill.py  Activ and GatPoly fill outside the placed cells
+# fill.py  Activ, GatPoly and local metal fill outside the cells
 # ==============================================================================
 
 import os
@@ -17,18 +17,33 @@ def_file = os.environ["LAYOUT_DEF"]
 
 # Activ and GatPoly fill go in separate tiles 1.2 um apart, so neither comes
 # near the other. GatPoly lies further below its global minimum and takes
-# five tiles in nine. The clearance to cells covers the
-# spacing of either fill to the wells and gates inside a cell (GFil.d, GFil.e,
-# 1.1 um).
+# five tiles in nine. The clearance to cells covers the spacing of either
+# fill to the wells and gates inside a cell (GFil.d, GFil.e, 1.1 um).
 tile_size = 96.0
 tile_margin = 0.6
 cell_clearance = 1.2
+seal_zone = 70.0
 seal_clearance = 5.0
 
 patterns = {
     "activ":   {"layer": (1, 22), "width": 4.8, "height": 4.8, "pitch_x": 5.6, "pitch_y": 5.6},
     "gatpoly": {"layer": (5, 22), "width": 5.0, "height": 3.4, "pitch_x": 5.8, "pitch_y": 4.2},
 }
+
+# The kit's metal fill keeps 1.5 to 2 um from every wire and left Metal2 to
+# Metal5 under 25 % in a few 800 um windows over the logic. Windows of 400 um
+# below 32 % get smaller squares 0.6 um clear of the wires and fill there.
+metal_layers = {
+    "metal2": (10, 0),
+    "metal3": (30, 0),
+    "metal4": (50, 0),
+    "metal5": (67, 0),
+}
+metal_window = 400.0
+metal_threshold = 0.32
+metal_square = 1.2
+metal_pitch = 2.0
+metal_clearance = 0.6
 
 layout = db.Layout()
 layout.read(gds_in)
@@ -40,43 +55,58 @@ def um(value):
     return int(round(value / dbu))
 
 
+def shapes_of(layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec(index))
+
+
+def fill(region, name, layer, width, height, pitch_x, pitch_y, origin):
+    fill_cell = layout.create_cell(name)
+    fill_cell.shapes(layout.layer(*layer)).insert(db.Box(0, 0, um(width), um(height)))
+    top.fill_region(region, fill_cell.cell_index(), db.Box(0, 0, um(width), um(height)),
+                    db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), origin)
+
+
 # ------------------------------------------------------------------------------
 # Free area: inside the seal ring, away from every cell and hard blockage
 # ------------------------------------------------------------------------------
 
 # The seal ring and its spacing take the outer 70 um of the die, as in the
 # floorplan.
-seal_zone = 70.0
 if layout.find_layer(39, 0) is None:
     raise SystemExit("fill: no seal ring (EdgeSeal 39/0) in the layout")
 inside = db.Region(top.bbox())
 inside.size(-um(seal_zone + seal_clearance))
 
-# Placed cells only: the seal ring, the metal fill arrays and the vias of the
-# routing are instances too.
-taken = db.Region()
+# Placed cells only, the I/O fillers and row fill cells among them: the seal
+# ring, the kit's metal fill arrays and the vias of the routing are instances
+# too.
+placed = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith(("sealring", "VIA_")) or "FILL" in name.upper():
+    if name.startswith(("sealring", "VIA_")) or name.endswith("_FILL_CELL"):
         continue
-    taken.insert(instance.bbox())
-taken.merge()
-taken.size(um(cell_clearance))
+    placed.insert(instance.bbox())
+placed.merge()
 
 # Hard placement blockages of the DEF (the process monitor keep-out)
+blockages = db.Region()
 with open(def_file) as text:
     for match in re.finditer(r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text.read()):
         x0, y0, x1, y1 = (int(value) for value in match.groups())
-        taken.insert(db.Box(x0, y0, x1, y1))
-taken.merge()
+        blockages.insert(db.Box(x0, y0, x1, y1))
+blockages.merge()
 
-free = inside - taken
-
-# ------------------------------------------------------------------------------
-# Tiles and fill
-# ------------------------------------------------------------------------------
-
+free = inside - placed.sized(um(cell_clearance)) - blockages
 box = inside.bbox()
+origin = db.Point(box.left, box.bottom)
+
+# ------------------------------------------------------------------------------
+# Activ and GatPoly
+# ------------------------------------------------------------------------------
+
 tiles = {"activ": db.Region(), "gatpoly": db.Region()}
 step = um(tile_size)
 margin = um(tile_margin)
@@ -87,13 +117,42 @@ for column, x in enumerate(range(box.left, box.right, step)):
 
 for kind, pattern in patterns.items():
     region = free & tiles[kind]
-    fill_cell = layout.create_cell(f"fill_{kind}")
-    width, height = um(pattern["width"]), um(pattern["height"])
-    fill_cell.shapes(layout.layer(*pattern["layer"])).insert(db.Box(0, 0, width, height))
-    top.fill_region(region, fill_cell.cell_index(), db.Box(0, 0, width, height),
-                    db.Vector(um(pattern["pitch_x"]), 0), db.Vector(0, um(pattern["pitch_y"])),
-                    db.Point(box.left, box.bottom))
+    fill(region, f"fill_{kind}", pattern["layer"], pattern["width"], pattern["height"],
+         pattern["pitch_x"], pattern["pitch_y"], origin)
     print(f"fill {kind}: {region.area() * dbu * dbu / 1e6:.3f} mm2 offered to "
           f"{pattern['width']} x {pattern['height']} um shapes")
+
+# ------------------------------------------------------------------------------
+# Metal2 to Metal5 in thin windows
+# ------------------------------------------------------------------------------
+
+# Only the core between the macros is filled: the macros, pads and keep-out
+# are left alone.
+core_free = inside - blockages
+for instance in top.each_inst():
+    cell = instance.cell
+    if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        core_free -= db.Region(instance.bbox()).sized(um(2.0))
+
+window = um(metal_window)
+for name, (layer, datatype) in metal_layers.items():
+    metal = shapes_of(layer, datatype) + shapes_of(layer, 22) + shapes_of(layer, 2)
+    metal.merge()
+    thin = db.Region()
+    for x in range(box.left, box.right, window):
+        for y in range(box.bottom, box.top, window):
+            window_box = db.Region(db.Box(x, y, x + window, y + window)) & inside
+            if window_box.is_empty():
+                continue
+            covered = (metal & window_box).area() / window_box.area()
+            if covered < metal_threshold:
+                thin += window_box
+    if thin.is_empty():
+        print(f"fill {name}: no window under {100 * metal_threshold:.0f} %")
+        continue
+    region = (thin & core_free) - metal.sized(um(metal_clearance))
+    fill(region, f"fill_{name}", (layer, 22), metal_square, metal_square,
+         metal_pitch, metal_pitch, origin)
+    print(f"fill {name}: {thin.area() * dbu * dbu / 1e6:.3f} mm2 of thin windows")
 
 layout.write(gds_out)

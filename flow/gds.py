@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -72,6 +73,24 @@ if missing:
 
 # Sub-cells of the abstracts that the cell layouts no longer use
 layout.cleanup()
+
+# ------------------------------------------------------------------------------
+# No fill over hard placement blockages
+# ------------------------------------------------------------------------------
+
+# The process monitor keep-out takes no fill on any layer, so it carries the
+# kit's nofill marker (datatype 23) of each filled layer.
+nofill_layers = [1, 5, 8, 10, 30, 50, 67, 126, 134]
+with open(def_file) as text:
+    blockages = re.findall(
+        r"-\s+PLACEMENT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+        text.read())
+scale = layout.dbu * 1000
+for corners in blockages:
+    x0, y0, x1, y1 = (int(round(int(value) / scale)) for value in corners)
+    for layer in nofill_layers:
+        top.shapes(layout.layer(layer, 23)).insert(db.Box(x0, y0, x1, y1))
+print(f"{len(blockages)} hard placement blockages marked nofill")
 
 layout.write(gds_file)
 print(f"wrote {gds_file}: top {top.name}, {len(replaced)} cell layouts merged")
