@@ -462,7 +462,7 @@ module error_injector
 
     assign slot_position[slot] = slot_data_q;
 
-    // positions below the word are dropped, those of the word retire on issue
+    // matching positions move to the gathered mask
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[slot]   <= 1'b0;
@@ -474,7 +474,7 @@ module error_injector
         slot_valid[slot]   <= 1'b1;
         slot_pending[slot] <= 1'b0;
       end else begin
-        slot_valid[slot] <= beyond[slot] || (matching[slot] && !issue);
+        slot_valid[slot] <= beyond[slot];
         if (fetch_go && ((tail == slot_t'(slot)) || (fetch_pair && (next_slot(tail) == slot_t'(slot))))) begin
           slot_pending[slot] <= 1'b1;
         end
@@ -483,25 +483,42 @@ module error_injector
   end
 
   // ==========================================================================
-  // Ready and mask
+  // Gathered mask and ready
   // ==========================================================================
-  // Ready is registered, so it is held low for the cycle after an issue
-  // while the query word moves on.
-  logic ready_q;
-  logic mask_gclk;
-  logic injecting;
+  // Positions of the query word are gathered as they arrive instead of being
+  // held until issue, so the window keeps refilling at the list's full rate
+  // while S0 waits. Complete is registered and clears on issue, which keeps
+  // ready low for the cycle after an issue while the query word moves on.
+  logic        complete;
+  logic        injecting;
+  logic [63:0] gathered;
+  logic        gathered_gclk;
+  logic        mask_gclk;
 
   assign injecting = enable && tracking;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= tracking && !searching && !clear_window && !seek && !issue && window_ready;
+      complete <= 1'b0;
+    end else if (clear_window || issue) begin
+      complete <= 1'b0;
+    end else if (window_ready) begin
+      complete <= 1'b1;
     end
   end
 
-  assign ready = !loading && (!injecting || ready_q);
+  assign ready = !loading && (!injecting || complete);
+
+  clock_gate u_gathered_gate (
+    .clk      (clk),
+    .enable   (clear_window || issue || (|matching)),
+    .test_en  (scan_en),
+    .gated_clk(gathered_gclk)
+  );
+
+  always_ff @(posedge gathered_gclk) begin
+    gathered <= (clear_window || issue) ? '0 : (gathered | word_mask);
+  end
 
   clock_gate u_mask_gate (
     .clk      (clk),
@@ -511,7 +528,7 @@ module error_injector
   );
 
   always_ff @(posedge mask_gclk) begin
-    mask <= injecting ? word_mask : '0;
+    mask <= injecting ? gathered : '0;
   end
 
   // ==========================================================================
