@@ -41,6 +41,15 @@ size. With 15 comparators the chip accepts up to 15 flipped bits in each
 words of a 511-position list.
 
 After the reset synchronizer's selects were made kit muxes and the status
-mirror's compare was registered, the design synthesizes to 30,264 instances
-at INJ_COMPARATORS = 15 (8,708 registers, 26,247 logic cells), with the
-synthesis estimate 0.16 ns short of the core clock at the slow corner.
+mirror's compare was registered, the design synthesized to 30,015 instances
+at INJ_COMPARATORS = 15 (8,710 registers), with the synthesis estimate
+0.09 ns short of the core clock at the slow corner.
+
+At 15 comparators the injector then fell behind the output at the densest
+injection, because its window refilled only after S0 had issued the word it
+held: 12 core cycles a word against a word slot of 9.6, and the bench's
+workload underran. The injector now collects the positions of the word that
+S0 waits on as they arrive, so the list SRAM's two positions a cycle set the
+pace: 7.5 cycles a word at 15 comparators and 8.0 at 16, measured in a unit
+test. This adds two 64-bit registers and brings the design to 30,698
+instances (8,838 registers), 1.0% under the estimate.
