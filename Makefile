@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(COMMON_INPUTS) flow/floorplan.tcl flow/pads.tcl
 PDN_INPUTS       := $(COMMON_INPUTS) flow/pdn.tcl
 PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl flow/spares.tcl flow/hold_shift.tcl
-ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl
+ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/spares.tcl
 FINAL_INPUTS     := $(COMMON_INPUTS) flow/final.tcl flow/gds.py flow/fill.py
 ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl
 

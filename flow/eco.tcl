@@ -19,18 +19,27 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The fill cells give their sites back to the new cells and are placed again
-# at the end. Every cell that is there now stays where it is.
-remove_fillers
-set standing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend standing $inst
-  }
-}
+# The fill cells near an edit give their sites back and are placed again at
+# the end. Every other cell stays where it is.
 
-global_route -start_incremental
+proc free_sites_near {inst reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+  lassign [$inst getLocation] x y
+  set freed 0
+  foreach other [$block getInsts] {
+    set master [[$other getMaster] getName]
+    if {![string match sg13g2_fill_* $master] && ![string match sg13g2_decap_* $master]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    if {abs($ox - $x) <= $reach && abs($oy - $y) <= $reach} {
+      odb::dbInst_destroy $other
+      incr freed
+    }
+  }
+  return $freed
+}
 
 # ==============================================================================
 # host_in_stop flop clock
@@ -52,6 +61,17 @@ if {$stop_flop eq ""} {
 set clock_pin [$stop_flop findITerm CLK]
 set clock_net [$clock_pin getNet]
 lassign [$stop_flop getLocation] flop_x flop_y
+puts "eco: [free_sites_near $stop_flop 20.0] fill cells taken out beside [$stop_flop getName]"
+
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend standing $inst
+  }
+}
+global_route -start_incremental
+
 $stop_flop setDoNotTouch 0
 set stop_buffer [insert_buffer -buffer_cell sg13g2_buf_4 \
   -load_pins [get_pins -of_objects [get_cells [$stop_flop getName]] -filter "name == CLK"] \
@@ -75,7 +95,7 @@ foreach net $touched {
 }
 global_route -end_incremental
 
-filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement -prefix ECO_FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_supply_pins
 

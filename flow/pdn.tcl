@@ -29,10 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ==============================================================================
 
 # TopMetal2 lines wider than 5 um need 5 um to a parallel neighbour over 50 um,
-# so ring and straps keep 6 um and more between nets.
+# so ring and straps keep 6 um and more between nets. A supply pad's two pins
+# lie 4.95 um apart, and their straps to the ring run side by side, so the
+# ring keeps 20 um from the core to hold that run under 50 um.
 set ring_width    10.0
 set ring_spacing  6.0
-set ring_offset   10.0
+set ring_offset   20.0
 set strap_width   6.0
 set strap_pitch   75.6
 set strap_offset  18.9

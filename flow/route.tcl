@@ -10,6 +10,7 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
 # Layers and capacity
@@ -34,6 +35,11 @@ global_route -allow_congestion -verbose \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.10
+
+# The clock tree and the repairs have added cells since the spare groups were
+# laid, a root buffer far from the logic among them, so groups are added
+# where those stand out of reach.
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -26,6 +26,20 @@ set reach_dbu [expr {round($spare_pitch * $dbu)}]
 set group_bins [dict create]
 set group_places {}
 set logic {}
+
+# Groups laid by an earlier call stand and count, so a later call only covers
+# the cells that came since (clock and repair buffers).
+set group_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_tielo$} [$inst getName] -> number]} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend group_bins "[expr {$x / $bin}],[expr {$y / $bin}]" [list $x $y]
+    set group_index [expr {max($group_index, $number + 1)}]
+  }
+}
+set first_group $group_index
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isCore] || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
@@ -72,7 +86,6 @@ foreach point [lsort -integer -index 1 [lsort -integer -index 0 $logic]] {
 
 # Every input sits on the group's tie-low net. Flops are left out, because a
 # spare flop under dont_touch stops the tree builder.
-set group_index 0
 set spare_insts {}
 foreach place $group_places {
   lassign $place x y
@@ -103,5 +116,5 @@ foreach place $group_places {
   incr group_index
 }
 
-puts [format "spare groups: %d of %d cells each, pitch %.0f um" \
-        $group_index [expr {[llength $spare_cells] / 2 + 1}] $spare_pitch]
+puts [format "spare groups: %d new, %d in all, of %d cells each, pitch %.0f um" \
+        [expr {$group_index - $first_group}] $group_index [expr {[llength $spare_cells] / 2 + 1}] $spare_pitch]
