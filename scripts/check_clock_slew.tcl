@@ -132,8 +132,14 @@ set worst_pin ""
 set arrivals [dict create]
 foreach net [sta::find_all_clk_nets] {
   foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-    set slew_ps [expr {1000.0 * [get_property $pin slew_max]}]
     set name [get_full_name $pin]
+    # A pad's outside pin and its bond pad face the board, whose driver and
+    # load set their slew; sign-off holds them to the pad's tables instead.
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^(sg13g2_IOPad|bondpad_)} $cell] && [get_property $pin lib_pin_name] eq "pad"} {
+      continue
+    }
+    set slew_ps [expr {1000.0 * [get_property $pin slew_max]}]
     incr pins_checked
     if {$slew_ps > $worst_ps} {
       set worst_ps $slew_ps

@@ -22,7 +22,7 @@ library (bondpad_70x70) {
     bond_pads : 1;
     dont_use  : true;
     pin (pad) {
-      direction   : inout;
+      direction   : input;
       is_pad      : true;
       capacitance : 0.0;
     }
