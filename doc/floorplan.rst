@@ -11,7 +11,7 @@ NFE-1 Floorplan
 Die and core
 ============
 
-The chip is a square die of 2,635 um with a core of 1,873.92 x 1,874.88 um.
+The chip is a square die of 2,643 um with a core of 1,880.16 x 1,882.44 um.
 The core is as small as the logic allows: standard cells fill 52 % of the
 core area that the page store band, the small macro stacks and the keep-out
 leave free, with every flop counted at the size of the scan flop that
@@ -45,23 +45,23 @@ Small macro stack, each             416.64 + 2 x 10 by 2 x 118.78 + 40 + 10     
                                                                                       287.56 um
 Keep-out                                                                              200 x 200 um
 Blocked area                        band + 2 stacks + keep-out                        2,053,890 um2
-Cell area, flops at scan size       29,922 cells                                      757,093 um2
-Free area needed                    757,093 / 0.52                                    1,455,948 um2
-Core side                           sqrt(1,455,948 + 2,053,890)                       1,873.5 um
-Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,873.92 x
-                                                                                      1,874.88 um
-Die from the core                   1,874.88 + 2 x 380                                2,634.88 um
+Cell area, flops at scan size       30,605 cells                                      769,271 um2
+Free area needed                    769,271 / 0.52                                    1,479,367 um2
+Core side                           sqrt(1,479,367 + 2,053,890)                       1,879.7 um
+Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,880.16 x
+                                                                                      1,882.44 um
+Die from the core                   1,882.44 + 2 x 380                                2,642.44 um
 Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
-Die                                 larger of the two, rounded up                     2,635 um
-Starting utilization                757,093 / (core area - blocked area)              51.87 %
+Die                                 larger of the two, rounded up                     2,643 um
+Starting utilization                769,271 / (core area - blocked area)              51.79 %
 ==================================  ================================================  ==============
 
-The core sets the die, with 120 um to spare on the west side. The core's
-origin is (380.16, 378.00) um, on the 0.48 um site grid and the 3.78 um
+The core sets the die, with 128 um to spare on the west side. The core's
+origin is (381.12, 378.00) um, on the 0.48 um site grid and the 3.78 um
 row grid, so that the Metal1 to Metal5 tracks (0.48 um across, 0.42 um up)
 meet the cell pins.
 
-Placement, scan and repair raise the cell area to 56.0 % of the free area.
+Placement, scan and repair raise the cell area to 55.6 % of the free area.
 
 Pad ring
 ========
@@ -70,8 +70,8 @@ The 81 pads stand on their sides in the order below, west and east from
 south to north, north and south from west to east. The gaps between the
 pads and at both corners of a side are equal, and every gap holds I/O
 fillers, since some of the kit's supply pads break its rules where they
-abut another pad. The gaps are 10.2 um on the west side, 14.3 um on the
-north and east sides and 35.3 um on the south side, rounded to the 1 um
+abut another pad. The gaps are 10.6 um on the west side, 14.7 um on the
+north and east sides and 35.7 um on the south side, rounded to the 1 um
 pad site, so none is below the 5 um that the die derivation allows.
 
 ======  =====================================================================
@@ -127,7 +127,7 @@ Row       Banks         Orient  Pins face    Lower edge above core, um
 
 Channels C1 and C2 are 100 um high, rows 2 and 3 stand back to back 10 um
 apart, and a 10 um halo separates the band from the free area on its west,
-east and north sides. The west column's left edge lies 52.48 um inside the
+east and north sides. The west column's left edge lies 55.60 um inside the
 core, so a strip of rows runs beside each side of the band.
 
 The four 256x32 SRAMs stand in two stacks on the band, beside the spine
@@ -166,7 +166,7 @@ Keep-out
 ========
 
 The process monitor's keep-out covers 200 x 200 um at the core's northwest
-corner, from (380.16, 2052.88) to (580.16, 2252.88) um. It holds a
+corner, from (381.12, 2060.44) to (581.12, 2260.44) um. It holds a
 placement blockage and routing obstructions on Metal1 to Metal5, and the
 rows stop 5 um short of it, because the grid trims the rails back from an
 obstruction. Only the TopMetal1 and TopMetal2 straps cross it.
@@ -181,7 +181,7 @@ SRAM straps below.
 Part              Layer         Width, um  Pitch, um  Placement
 ================  ============  =========  =========  ===========================
 Core ring         TopMetal2 (horizontal), TopMetal1 (vertical)
-                                10         6 apart    10 um outside the core,
+                                10         6 apart    20 um outside the core,
                                                       wired to the supply pads
 Straps            TopMetal1     6          75.6       offset 18.9 from the core
 Straps            TopMetal2     6          75.6       offset 18.9 from the core
@@ -193,7 +193,9 @@ The rails reach TopMetal1 by via stacks, and the SRAM straps join the
 Metal4 supply pins (VDD!, VDDARRAY! and VSS!) below and the TopMetal1
 straps above. TopMetal2 lines wider than 5 um need 5 um to a parallel line
 over 50 um long, so the ring keeps 6 um between its nets and the straps
-31.8 um between VDD and VSS.
+31.8 um between VDD and VSS. A supply pad's two pins lie 4.95 um apart and
+their straps run side by side to the ring, which therefore keeps 20 um from
+the core, so that the run stays under 50 um.
 
 Scan
 ====
@@ -219,7 +221,7 @@ Enable     ``scan_en``                            buffer tree, fanout at most 8
 =========  =====================================  ================================
 
 With the current netlist the chains hold 773 ONFI flops, six core chains of
-1,202 or 1,203 flops and 722 host flops.
+1,223 or 1,224 flops and 722 host flops.
 
 Clock trees
 ===========
@@ -267,7 +269,9 @@ Every group holds ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``,
 ``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and ``sg13g2_mux2_1``, named
 ``spare_<group>_<cell>``, with all inputs on the net of its own
 ``sg13g2_tielo``. Every member is dont_touch. Spare flops are left out,
-because a dont_touch flop stops the tree builder.
+because a dont_touch flop stops the tree builder. A second pass after the
+repair on the global routes adds groups for the cells that came since, the
+clock trees' root buffers among them.
 
 Decap goes in before detailed routing, which keeps Metal1 spacing clean. The
 row gaps are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and
@@ -299,7 +303,11 @@ fills the outer 70 um of the die. The kit's fill script adds Metal1 to
 Metal5 fill. Activ and GatPoly fill go into separate 96 um tiles outside all
 placed cells (1.2 um clear of them), the keep-out and the seal zone, four
 tiles in nine for Activ and five for GatPoly, since GatPoly lies further
-below its global minimum. TopMetal1 and TopMetal2 need no fill.
+below its global minimum. The kit's metal fill keeps 1.5 to 2 um from every
+wire, so 400 um windows of the core where Metal2 to Metal5 stay under 32 %
+get 1.2 um squares 0.6 um clear of the wires as well. The keep-out carries
+the kit's nofill marker on every filled layer. TopMetal1 and TopMetal2 need
+no fill.
 
 The global densities of the filled GDS are given below against the kit's
 limits.
@@ -307,15 +315,15 @@ limits.
 =========  =========  ============
 Layer      Density    Limits
 =========  =========  ============
-Activ      35.6 %     35 to 55 %
-GatPoly    16.4 %     at least 15 %
-Metal1     46.6 %     35 to 60 %
-Metal2     36.6 %     35 to 60 %
-Metal3     45.1 %     35 to 60 %
-Metal4     45.5 %     35 to 60 %
-Metal5     44.2 %     35 to 60 %
-TopMetal1  34.3 %     25 to 70 %
-TopMetal2  29.2 %     25 to 70 %
+Activ      35.5 %     35 to 55 %
+GatPoly    15.5 %     at least 15 %
+Metal1     46.3 %     35 to 60 %
+Metal2     36.9 %     35 to 60 %
+Metal3     45.3 %     35 to 60 %
+Metal4     45.7 %     35 to 60 %
+Metal5     44.9 %     35 to 60 %
+TopMetal1  34.2 %     25 to 70 %
+TopMetal2  29.1 %     25 to 70 %
 =========  =========  ============
 
 Checks
