@@ -31,8 +31,10 @@ patterns = {
 }
 
 # The kit's metal fill keeps 1.5 to 2 um from every wire and left Metal2 to
-# Metal5 under 25 % in a few 800 um windows over the logic. Windows of 400 um
-# below 32 % get smaller squares 0.6 um clear of the wires and fill there.
+# Metal5 under 25 % in a few 800 um windows over the logic, next to the
+# keep-out and the small macros, which take no fill. Windows of 400 um below
+# 40 % get 1 um squares 0.45 um clear of the wires, which fit between the
+# kit's own.
 metal_layers = {
     "metal2": (10, 0),
     "metal3": (30, 0),
@@ -40,10 +42,10 @@ metal_layers = {
     "metal5": (67, 0),
 }
 metal_window = 400.0
-metal_threshold = 0.32
-metal_square = 1.2
-metal_pitch = 2.0
-metal_clearance = 0.6
+metal_threshold = 0.40
+metal_square = 1.0
+metal_pitch = 1.5
+metal_clearance = 0.45
 
 layout = db.Layout()
 layout.read(gds_in)
