@@ -1,0 +1,100 @@
+.. ============================================================================
+.. route_02_signoff.rst  Whole sign-off runs on the routed and filled chip
+.. ============================================================================
+
+================================
+Run route_02: whole sign-off
+================================
+
+Three whole runs of ``signoff run signoff/nfe_chip.toml`` were made, each on
+the GDS that ``make gds`` wrote just before, with ``[decks] extra_rules =
+false`` and ``patience = 3``. A run took 31 to 32 minutes. The second and
+third were made with ``--record``, which wrote ``runs/signoff.csv``.
+
+=====  =====  =============  ======================================================
+Run    Start  Netlist        Layout
+=====  =====  =============  ======================================================
+1      21:01  29,922 cells   spine 200 um, channels 100 um, no ECO
+2      21:49  30,605 cells   ports on Metal5, ECO clock buffer, fill off the fillers
+3      22:30  30,605 cells   ring 20 um from the core, second spare pass, ECO
+                             refill beside its edit only, metal fill of thin windows
+=====  =====  =============  ======================================================
+
+Run 1
+=====
+
+The lines of the layout's misses were:
+
+.. code-block:: text
+
+   fail top_layer: 67 nets above Metal5: bist_done on TopMetal2 at 2009.000 105.000 um, ...
+   fail slew/func/typ_1p20V_25C: 219.13 ps (at most 150), u_stop_out.stop$_DFF_PN1_/CLK
+   fail rule/AFil.d: 111 of '5.6. AFil.d Min. Activ:filler space to NWell, nBuLay is 1.0 um'
+   fail rule/M2Fil.h: 3 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+        for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+   fail devices: 1462 devices or device layers are drawn outside the netlist's cells:
+        diffusion or poly over a cell at (2328.60, 2211.00), ...
+   error liberty/sg13g2_IOPadIn: its [[macro]] needs a lib
+
+The top ports lay on the bond pads' TopMetal2. The ``host_in_stop`` flop
+hung on 900 um of pad net. The Activ and GatPoly fill took the I/O fillers
+and row fill cells for free space, because their names had left them out of
+the placed cells, which also gave the LVS fault. The ports now lie on the
+bond pads' Metal5, an ECO on the routed database buffers the flop's clock
+beside it, the fill keeps clear of every placed cell, and the pads carry
+their Liberty views.
+
+Run 2
+=====
+
+The clock, routing, LVS, power and IR checks passed. The layout's misses
+were three density windows and the bond pad's pin direction:
+
+.. code-block:: text
+
+   fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: ...' at (800.00, 2000.00) in nfe_chip, (1600.00, 2000.00)
+   fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: ...' at (1200.00, 1600.00) in nfe_chip
+   fail liberty/bondpad_70x70: 1 differences from the LEF: pad is an inout in
+        bondpad_70x70.lib and an input in the layout
+
+The project's own checks then failed on three items of this layout: two
+supply pad straps 4.95 um apart over 55.7 um of TopMetal2, the core clock's
+root buffer 150 um from every spare group, and one row gap that the ECO had
+refilled with plain fill. Run 3 carries the fixes of all of them.
+
+The table gives the figures of the first two runs.
+
+=============================  ============  ============
+Figure                         Run 1         Run 2
+=============================  ============  ============
+Setup slack, ns                -4.436        -4.517
+Setup misses, func slow, ns    -67.62        -70.81
+Hold slack, ns                 0.075         0.072
+DRC markers                    268           3
+LVS                            fail          pass
+Checks passed                  12            22
+Cell area, um2                 898,550       913,580
+Power, mW                      not run       29.3
+=============================  ============  ============
+
+Not fixed
+=========
+
+Every setup miss lies on the ONFI data pins, and both come from the
+constraints. The DQ inputs are inout ports, and the board's 5 pF with its
+``sg13g2_buf_4`` driver gives their edge 6.6 ns of slew, so the pads take
+5.5 ns and the ``dq_rise`` registers miss by 4.5 ns. The DQ to DQS window is
+timed against the generated clock ``onfi_dqs``, which has no latency
+because the timer finds no way to it from ``onfi_clk``, so DQ misses it by
+4.1 ns. The same ports carry 5.3 pF against their own 1.2 pF limit.
+
+The 81 bond pads are cells of the layout that the RTL does not instantiate,
+so the equivalence and RTL checks find them in the final netlist only. The
+next fix moves each port onto its pad cell's pin strip and the bond pads into
+the GDS alone, as the seal ring is.
+
+The project's clock slew check, with the pads' board-facing pins left out,
+read 53 pins of the upper tree levels over 150 ps at the typical corner
+(worst 307 ps at ``clkbuf_2_1__f__00801_/A``). A tree with buffers at most
+160 um apart raised the core clock's insertion delay from 2.3 to 5.3 ns, so
+it was not taken, and its slew was not measured.
