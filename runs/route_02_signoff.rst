@@ -96,5 +96,5 @@ the GDS alone, as the seal ring is.
 The project's clock slew check, with the pads' board-facing pins left out,
 read 53 pins of the upper tree levels over 150 ps at the typical corner
 (worst 307 ps at ``clkbuf_2_1__f__00801_/A``). A tree with buffers at most
-160 um apart raised the core clock's insertion delay from 2.3 to 5.3 ns, so
+160 um apart raised the core clock's insertion delay from 2.6 to 5.3 ns, so
 it was not taken, and its slew was not measured.
