@@ -189,6 +189,9 @@ module onfi_frontend
   logic [1:0]    data_count    [2];
   logic          column_open   [2];
   logic [1:0]    column_pair   [2];
+  logic [9:0]    column_word   [2];
+  logic [9:0]    first_word    [2];
+  logic          endless       [2];
   logic [1:0]    head_number   [2];
   logic          from_staging  [2];
   logic [1:0]    pair          [2];
@@ -208,11 +211,14 @@ module onfi_frontend
     logic        restart_column;
     logic [63:0] word;
     logic [2:0]  index_last;
+    logic        head_exists;
 
     // stream source of the current word
     assign word = from_staging[t] ? stage_word[t] : head_word[t][head_number[t]];
 
-    assign word_ready[t] = !from_staging[t] || (stage_valid[t] && (stage_stream[t] == stream[t]));
+    // a head word past the page end was never written, so it underruns
+    assign head_exists   = endless[t] || ((11'(first_word[t]) + 11'(head_number[t])) < 11'(PAGE_WORDS));
+    assign word_ready[t] = from_staging[t] ? (stage_valid[t] && (stage_stream[t] == stream[t])) : head_exists;
     assign page_pair[t]  = word[16*pair[t] +: 16];
     assign page_out[t]   = data_out_for[t] && (output_mode[t] == OUTPUT_PAGE);
     assign last_pair     = (pair[t] == 2'd3);
@@ -241,6 +247,7 @@ module onfi_frontend
         data_count[t]    <= '0;
         column_open[t]   <= 1'b0;
         column_pair[t]   <= '0;
+        column_word[t]   <= '0;
         slot[t]          <= '0;
         slot_known[t]    <= 1'b0;
       end else if (command_for[t]) begin
@@ -275,9 +282,16 @@ module onfi_frontend
           address_count[t] <= address_count[t] + 1'b1;
         end
 
+        if ((address_count[t] == 2'd1) && (address_kind[t] == ADDRESS_COLUMN)) begin
+          column_word[t][9:5] <= dq_rise[4:0];
+        end
+
         if (address_count[t] == 2'd0) begin
           case (address_kind[t])
-            ADDRESS_COLUMN: column_pair[t] <= dq_rise[2:1];
+            ADDRESS_COLUMN: begin
+              column_pair[t]      <= dq_rise[2:1];
+              column_word[t][4:0] <= dq_rise[7:3];
+            end
             ADDRESS_ID: begin
               if (dq_rise == ID_SIGNATURE_ADDRESS) begin
                 output_mode[t] <= OUTPUT_SIGNATURE;
@@ -318,10 +332,14 @@ module onfi_frontend
         from_staging[t] <= 1'b0;
         pair[t]         <= '0;
         byte_index[t]   <= '0;
+        first_word[t]   <= '0;
+        endless[t]      <= 1'b0;
       end else if (advance) begin
         head_number[t]  <= '0;
         from_staging[t] <= 1'b0;
         pair[t]         <= restart_column ? column_pair[t] : 2'd0;
+        first_word[t]   <= restart_column ? column_word[t] : '0;
+        endless[t]      <= dq_rise == CMD_READ_PARAMETERS;
       end else if (address_for[t] && (address_count[t] == 2'd0)) begin
         byte_index[t] <= '0;
       end else if (page_out[t]) begin
