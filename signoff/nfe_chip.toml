@@ -206,3 +206,11 @@ reason = "whole values held while a request is open, taken once the synchronized
 scheme = "static"
 from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register"]
 reason = "head words are written only while the target's R/B# is low or within tCCS of a column change, and the front end reads them only after R/B# rises or tCCS has passed"
+
+# ============================================================================
+# Power: the peak workload of the bench, between its window figures
+# ============================================================================
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
