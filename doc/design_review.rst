@@ -69,7 +69,8 @@ one step of that run, printed by the run as a NOTE line.
      - high
      - S0 holds a word until the window passes it or is full. The loader
        rejects a list with more than INJ_COMPARATORS positions in one word.
-     - ``workload``: eight positions a word from the first word on.
+     - ``workload``: fifteen positions a word, the comparator limit, from
+       the first word on.
        ``inject``: over-limit list rejected.
    * - R6
      - Spare words are 32 bits, so flips in the spare area were lost or
@@ -204,7 +205,7 @@ then stood, and each is fixed in the specification.
        because the window neither passes it nor holds the end.
      - high
      - S0 may also issue when the window is full.
-     - ``inject``: eight in one word then one later, and eight in the last
+     - ``inject``: fifteen in one word then one later, and fifteen in the last
        word. Read pipeline model.
    * - S3
      - A plain read without a status command starts output before the

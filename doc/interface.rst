@@ -520,8 +520,8 @@ byte p div 8 of the page. Positions run from 0 to 34,815 and must ascend
 strictly. At most INJ_COMPARATORS positions may fall in one 64-bit word, and a
 list holds at most 511 positions before its FFFFh end. A list that breaks a
 rule is rejected (STATUS shows it) and the LUN injects nothing until a good
-list is loaded. With INJ_COMPARATORS = 8 the densest injection is 8 flips in
-each of 63 consecutive words.
+list is loaded. With INJ_COMPARATORS = 15 the densest injection is 15 flips
+in each of 34 consecutive words.
 
 Injection applies to page data output of the LUN while its CTRL bit is set
 and its list is loaded. It never applies to the parameter page, status, ID or

@@ -163,7 +163,7 @@ The table below gives the model's sizes against the chip's.
    head words                          1          4
    staging entries per target          2          8
    stream number modulus               4          16
-   comparators (``INJ_COMPARATORS``)   2          8
+   comparators (``INJ_COMPARATORS``)   2          15
    list positions per page             3          511
    controller commands                 4          not bounded
    ==================================  =========  ===========
