@@ -6,9 +6,9 @@ SIGNOFF_CI_OUT ?= build/signoff_ci
 
 .PHONY: test test-front test-flow test-equiv test-early test-cases
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, mutants and coverage on the RTL
 test-front:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants --out $(SIGNOFF_CI_OUT)
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI_OUT)
 
 # synthesis through global placement, with the floorplan and scan check
 test-flow:
