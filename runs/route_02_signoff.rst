@@ -62,20 +62,34 @@ supply pad straps 4.95 um apart over 55.7 um of TopMetal2, the core clock's
 root buffer 150 um from every spare group, and one row gap that the ECO had
 refilled with plain fill. Run 3 carries the fixes of all of them.
 
-The table gives the figures of the first two runs.
+Run 3
+=====
 
-=============================  ============  ============
-Figure                         Run 1         Run 2
-=============================  ============  ============
-Setup slack, ns                -4.436        -4.517
-Setup misses, func slow, ns    -67.62        -70.81
-Hold slack, ns                 0.075         0.072
-DRC markers                    268           3
-LVS                            fail          pass
-Checks passed                  12            22
-Cell area, um2                 898,550       913,580
-Power, mW                      not run       29.3
-=============================  ============  ============
+DRC, LVS, routing, antennas, clocks, power, IR drop, the macro views and
+equivalence passed, and the project's TopMetal2, spare, decap and scan shift
+checks passed on the same layout. Static drop was 0.224 % on VDD and
+0.204 % on VSS at 1.25 times the peak workload, against 2 %.
+
+The table gives the figures of the three runs.
+
+=============================  ============  ============  ============
+Figure                         Run 1         Run 2         Run 3
+=============================  ============  ============  ============
+Setup slack, ns                -4.436        -4.517        -4.496
+Setup misses, func slow, ns    -67.62        -70.81        -70.36
+Hold slack, ns                 0.075         0.072         0.069
+DRC markers                    268           3             0
+LVS                            fail          pass          pass
+Checks passed                  12            22            22
+Cell area, um2                 898,550       913,580       913,650
+Power, mW                      not run       29.3          29.3
+=============================  ============  ============  ============
+
+The checks that failed in run 3 belong to the constraints, the bench and
+synthesis (bench, coverage and mutants on pending rows with nothing under
+them, the ``spi`` run on the synthesized and final netlists alike, 36
+registers of the RTL check), and are listed in ``signoff/pending`` where
+they concern the layout.
 
 Not fixed
 =========
@@ -88,13 +102,18 @@ timed against the generated clock ``onfi_dqs``, which has no latency
 because the timer finds no way to it from ``onfi_clk``, so DQ misses it by
 4.1 ns. The same ports carry 5.3 pF against their own 1.2 pF limit.
 
-The 81 bond pads are cells of the layout that the RTL does not instantiate,
-so the equivalence and RTL checks find them in the final netlist only. The
-next fix moves each port onto its pad cell's pin strip and the bond pads into
-the GDS alone, as the seal ring is.
+In run 2 the equivalence and RTL checks found the 81 bond pads in the final
+netlist only. With the bond pad's pin declared an input, as its LEF has it,
+both passed that item in run 3.
+
+In run 3 five scan inputs (``host_in_data[1]``, ``[3:6]``) miss the
+functional 8.333 ns bound into the first flop of their chain by up to
+0.541 ns at the slow corner. The shift-mode hold buffers on those paths are
+kept dont_touch and add more delay than shift hold needs. The next ECO sizes
+them down.
 
 The project's clock slew check, with the pads' board-facing pins left out,
-read 53 pins of the upper tree levels over 150 ps at the typical corner
-(worst 307 ps at ``clkbuf_2_1__f__00801_/A``). A tree with buffers at most
+read 63 pins of the upper tree levels over 150 ps at the typical corner in
+run 3 (worst 318 ps at ``clkbuf_2_0_0__00813_/A``). A tree with buffers at most
 160 um apart raised the core clock's insertion delay from 2.6 to 5.3 ns, so
 it was not taken, and its slew was not measured.
