@@ -67,6 +67,8 @@ Spine 160, channels 100                         7,618      107 %       0.0 %
 Spine 200, channels 100, 4 threads              3,987      101 %       0.0 %
 Netlist of 29,922 cells, spine 200, channels   8,432      121 %       0.3 %
 100, 8 threads (adopted)
+Netlist of 30,605 cells, same settings         4,404      96 %        0.0 %
+(signed-off layout)
 ==============================================  =========  ==========  =========
 
 The adopted placement is that of the netlist with ``INJ_COMPARATORS`` = 15
@@ -77,9 +79,10 @@ reach the front end.
 Not met
 =======
 
-Overflow at global route did not reach zero. The global route after the
-clock tree left 6,739 tracks over the kept-back capacity, and detailed
-routing then closed with no violations (run route_02). A select that pairs
+Overflow at global route did not reach zero. On the signed-off layout the
+global route after the clock tree left 4,790 tracks over the kept-back
+capacity, with no gcell over what detailed routing can fill (worst 99 %),
+and detailed routing then closed with no violations (run route_02). A select that pairs
 the facing banks of one column first, as the plan has it, would halve the
 wires into the spine. That needs the pair select kept as its own module or
 cells through synthesis, which the layout cannot change.

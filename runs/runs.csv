@@ -5,6 +5,7 @@ place_02_spine_160,place,-6.210,-174.777,-0.676,12927,,814260
 place_02_spine_channels,place,-6.223,-801.538,-0.507,68457,,814659
 place_02_spine_density,place,-6.210,-161.651,-0.665,8058,,811192
 place_03_select_regions,place,-6.210,-152.625,-0.520,8432,,816602
+place_03_select_regions_final,place,-6.210,-367.209,-0.552,4404,,825746
 route_01_first_layout,route,-4.728,-70.420,-1.717,,0,
 route_02_signoff_run1,signoff,-4.436,-67.620,0.075,6739,268,898550
 route_02_signoff_run2,signoff,-4.517,-70.810,0.072,4790,3,913580
