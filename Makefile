@@ -160,7 +160,7 @@ gds: $(PNR_DIR)/7_eco.gds
 # parasitics and report.
 signoff: gds
 	signoff run $(SIGNOFF_TOML) || status=$$?; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $${status:-0}
 
 # ==============================================================================

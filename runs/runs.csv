@@ -10,3 +10,4 @@ route_01_first_layout,route,-4.728,-70.420,-1.717,,0,
 route_02_signoff_run1,signoff,-4.436,-67.620,0.075,6739,268,898550
 route_02_signoff_run2,signoff,-4.517,-70.810,0.072,4790,3,913580
 route_02_signoff_run3,signoff,-4.496,-70.360,0.069,4790,0,913650
+route_02_signoff_run4,signoff,-4.800,-73.610,0.011,,0,915170
