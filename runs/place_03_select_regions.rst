@@ -86,3 +86,24 @@ and detailed routing then closed with no violations (run route_02). A select tha
 the facing banks of one column first, as the plan has it, would halve the
 wires into the spine. That needs the pair select kept as its own module or
 cells through synthesis, which the layout cannot change.
+
+Core clock at placement
+=======================
+
+On the netlist of sign-off run 4 the placed design misses the core clock by
+0.97 ns at the slow corner, with ideal clocks, against the aim of 0.42 ns
+(5% of the period). The worst endpoints are the read enables and addresses
+registered at the macro inputs (``u_page_store.page_ren_q``,
+``page_addr_q``), which the one arbiter in the merge region drives down the
+spine to all ten page and spare macros. After the clock tree and repair the
+same paths meet at the routed stage (+0.03 ns at the slow corner on the
+write gate enable), so the placement figure is what limits this target.
+The fix at its cause is a copy of the grant registers per channel, so that
+the spine carries registered grants and not the arbiter's decode.
+
+========================  =============  ==============
+Stage                     core_clk WNS   Worst endpoint
+========================  =============  ==============
+Placement, ideal clocks   -0.97 ns       page_ren_q[3]
+Routed, before the ECO    +0.03 ns       u_write_gate
+========================  =============  ==============
