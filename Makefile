@@ -45,7 +45,7 @@ define stamp
 endef
 
 CONSTRAINTS      := $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc constraints/*.tcl))
-COMMON_INPUTS    := flow/setup.tcl tools/tools.mk $(CONSTRAINTS)
+COMMON_INPUTS    := flow/setup.tcl flow/routing_layers.tcl tools/tools.mk $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON_INPUTS) flow/floorplan.tcl flow/pads.tcl \
                     flow/macros.tcl flow/keepout.tcl flow/regions.tcl flow/scan.tcl
 PDN_INPUTS       := $(COMMON_INPUTS) flow/pdn.tcl

@@ -11,12 +11,7 @@ read_constraints $::env(SDC)
 # Layers and capacity
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal1 0.80
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # ------------------------------------------------------------------------------
 # Route and report

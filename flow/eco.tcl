@@ -12,12 +12,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set_global_routing_layer_adjustment Metal1 0.80
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # The fill cells near an edit give their sites back and are placed again at
 # the end. Every other cell stays where it is.
