@@ -32,11 +32,11 @@ foreach file [lsort [glob rtl/*.sv]] {
   }
 }
 
-# Pads are read as their logic, so that the held ports reach the core
-# through them. In the netlist copy each three-state pad is replaced in place
-# by a three-state cell, as the checker takes a three-state driver only as a
-# library cell in the top module.
-file copy $here/pads.v $work/in
+# Pads are read as their logic, from the bench's pad models, so that the
+# held ports reach the core through them. In the netlist copy each
+# three-state pad is replaced in place by a three-state cell, as the checker
+# takes a three-state driver only as a library cell in the top module.
+file copy [file join $here .. .. tb pad_models.sv] $work/in/pads.v
 
 # ------------------------------------------------------------------------------
 # Jobs
