@@ -6,6 +6,19 @@
 # them, so no reference pin is given.
 
 # ----------------------------------------------------------------------------
+# Board model of the data lines
+# ----------------------------------------------------------------------------
+
+# A data line runs point to point to the controller, which drives it and loads
+# it on the one net. The strongest driver model drives 2 pF with the pad's own
+# capacitance inside its limit, so these pins take it in place of the board
+# model of the other pins.
+set data_line_ports [get_ports onfi_dq*]
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports onfi_dq[*]]
+set_load 2.0 $data_line_ports
+
+# ----------------------------------------------------------------------------
 # DQ, both CLK edges
 # ----------------------------------------------------------------------------
 

@@ -45,9 +45,7 @@ source constraints/host.tcl
 source constraints/async.tcl
 
 # DQS strobes nothing while the chains shift, so it is timed as one more
-# data pin.
-set_input_delay  -clock onfi_clk -max $dq_input  [get_ports onfi_dqs]
-set_input_delay  -clock onfi_clk -min 0.0        [get_ports onfi_dqs]
+# data output.
 set_output_delay -clock onfi_clk -max $dq_output [get_ports onfi_dqs]
 set_output_delay -clock onfi_clk -min 0.0        [get_ports onfi_dqs]
 

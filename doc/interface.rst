@@ -22,7 +22,7 @@ seen from the chip.
 Pin                  Dir   Pad cell                 Side  Function
 ==================== ===== ======================== ===== =====================================
 onfi_dq[7:0]         inout sg13g2_IOPadInOut16mA    west  ONFI data
-onfi_dqs             inout sg13g2_IOPadInOut16mA    west  ONFI data strobe, driven on output
+onfi_dqs             out   sg13g2_IOPadTriOut16mA   west  ONFI data strobe, driven on output
 onfi_clk             in    sg13g2_IOPadIn           west  ONFI CLK (the WE# pin in NV-DDR)
 onfi_wr_n            in    sg13g2_IOPadIn           west  W/R#
 onfi_ale             in    sg13g2_IOPadIn           west  ALE

@@ -6,7 +6,7 @@ module nfe_chip #(
   parameter int INJ_COMPARATORS = 15
 ) (
   inout  wire  [7:0]  onfi_dq,
-  inout  wire         onfi_dqs,
+  output wire         onfi_dqs,
   input  wire         onfi_clk,
   input  wire         onfi_wr_n,
   input  wire         onfi_ale,
@@ -85,7 +85,6 @@ module nfe_chip #(
   sg13g2_IOPadInOut16mA u_pad_onfi_dq_5 (.pad(onfi_dq[5]), .c2p(onfi_pad_out[5]), .c2p_en(onfi_dq_oe), .p2c(onfi_dq_in[5]));
   sg13g2_IOPadInOut16mA u_pad_onfi_dq_6 (.pad(onfi_dq[6]), .c2p(onfi_pad_out[6]), .c2p_en(onfi_dq_oe), .p2c(onfi_dq_in[6]));
   sg13g2_IOPadInOut16mA u_pad_onfi_dq_7 (.pad(onfi_dq[7]), .c2p(onfi_pad_out[7]), .c2p_en(onfi_dq_oe), .p2c(onfi_dq_in[7]));
-  sg13g2_IOPadInOut16mA u_pad_onfi_dqs (.pad(onfi_dqs), .c2p(onfi_pad_out[8]), .c2p_en(onfi_dqs_oe), .p2c());
   sg13g2_IOPadIn u_pad_onfi_clk (.pad(onfi_clk), .p2c(onfi_clk_in));
   sg13g2_IOPadIn u_pad_onfi_wr_n (.pad(onfi_wr_n), .p2c(onfi_wr_n_in));
   sg13g2_IOPadIn u_pad_onfi_ale (.pad(onfi_ale), .p2c(onfi_ale_in));
@@ -93,6 +92,9 @@ module nfe_chip #(
   sg13g2_IOPadIn u_pad_onfi_ce_n_0 (.pad(onfi_ce_n[0]), .p2c(onfi_ce_n_in[0]));
   sg13g2_IOPadIn u_pad_onfi_ce_n_1 (.pad(onfi_ce_n[1]), .p2c(onfi_ce_n_in[1]));
   sg13g2_IOPadIn u_pad_onfi_wp_n (.pad(onfi_wp_n), .p2c(onfi_wp_n_in));
+
+  // the chip never samples DQS, so its pad is a tri-state output
+  sg13g2_IOPadTriOut16mA u_pad_onfi_dqs (.pad(onfi_dqs), .c2p(onfi_pad_out[8]), .c2p_en(onfi_dqs_oe));
 
   // open drain stood in for by a driver that is only ever on while low
   sg13g2_IOPadTriOut16mA u_pad_onfi_rb_n_0 (.pad(onfi_rb_n[0]), .c2p(1'b0), .c2p_en(onfi_rb_busy[0]));
