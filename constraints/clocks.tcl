@@ -27,3 +27,14 @@ set_clock_uncertainty -setup $core_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup $onfi_uncertainty [get_clocks onfi_clk]
 set_clock_uncertainty -setup $host_uncertainty [get_clocks {host_clk host_out_clk}]
 set_clock_uncertainty -hold  0.05              [get_clocks {core_clk onfi_clk host_clk host_out_clk}]
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+
+# Every pin of a clock network, from the core side of its pad on, stays
+# within 0.23 ns at every corner. The value is derived in the design
+# specification from the cells' tables and the skew budget.
+set clock_slew_limit 0.23
+
+set_max_transition -clock_path $clock_slew_limit [get_clocks {core_clk onfi_clk host_clk}]

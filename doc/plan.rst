@@ -126,6 +126,43 @@ stays low and host_in_stop stays high. BIST overwrites every SRAM, so rst_n
 must be pulsed after leaving BIST, and the position lists are empty after
 every reset until they are loaded again.
 
+2.5 Clock trees
+---------------
+
+Each clock pad drives one sg13g2_buf_16 on the core edge in front of it, and
+the tree of its domain starts from that buffer. The registers that time the
+ONFI ports, the DDR output mux selects and the host_in_stop flop hang on
+branches of a single buffer below their root instead of on the tree, so
+that their clock arrivals differ only by the wires of one branch.
+
+The constraints hold every pin of a clock network, from the core side of its
+pad on, to a transition of 0.23 ns at every corner. The value follows from
+the figures below, all read from the kit's slow, typical and fast Liberty.
+
+============================================= =========================================
+Figure                                        Value
+============================================= =========================================
+Input transition range of the clock cells'    0.0186 to 2.5074 ns, with index points at
+tables (sg13g2_buf_*, scan flops, clock gate)  0.174 and 0.329 ns
+Clock-to-output of the scan flop against      0.44 ns per ns at the slow corner (0.435
+clock transition                              to 0.469 ns from 0.097 to 0.174 ns)
+Buffer output transition, slow over typical   1.54 (sg13g2_buf_8, 0.312 pF, 0.174 ns in)
+Clock pin transition at the typical corner    150 ps, which sign-off requires at every
+                                              register clock pin
+Skew aim of the trees                         0.15 ns
+============================================= =========================================
+
+A limit L at the slow corner corresponds to L / 1.54 at the typical corner,
+so L must stay at or below 1.54 x 150 ps = 0.231 ns for the register clock
+pins to meet sign-off's typical figure. Between leaves at the fastest
+transition, about 0.05 ns, and leaves at L, the flops' clock-to-output
+differs by 0.44 x (0.23 - 0.05) = 0.079 ns, which is half the skew aim. The
+limit also lies between two characterized points of every clock cell's
+tables, so no delay of the tree is extrapolated. The tree builder aims its
+leaves at 0.20 ns, below the limit, so that the routed wires fit. The
+board's driver sets the transition at the clock ports and the pads' outside
+pins, so these are outside the limit.
+
 3 Units
 =======
 

@@ -20,11 +20,73 @@ source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
 
 # ==============================================================================
+# Clock roots beside the pads
+# ==============================================================================
+
+# Each clock pad drives one sg13g2_buf_16 on the core edge in front of it and
+# nothing else, so the pad's weak output sees a few microns of wire and the
+# tree starts from a strong driver. Every load of the pad net moves behind it.
+proc pad_centre {pad} {
+  set box [$pad getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set core_box [$block getCoreArea]
+set core_x0 [expr {[$core_box xMin] / double($dbu)}]
+set core_y0 [expr {[$core_box yMin] / double($dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($dbu)}]
+set core_y1 [expr {[$core_box yMax] / double($dbu)}]
+
+set clock_pads {
+  core u_pad_core_clk
+  onfi u_pad_onfi_clk
+  host u_pad_host_in_clk
+}
+set clock_roots [dict create]
+foreach {clock pad_name} $clock_pads {
+  set pad [$block findInst $pad_name]
+  set pad_net [[$pad findITerm p2c] getNet]
+  set loads {}
+  set held {}
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $pad} {
+      continue
+    }
+    lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  lassign [pad_centre $pad] pad_x pad_y
+  set root_x [expr {min(max($pad_x, $core_x0 + 2.0), $core_x1 - 12.0)}]
+  set root_y [expr {min(max($pad_y, $core_y0 + 2.0), $core_y1 - 6.0)}]
+  set root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $loads] \
+              -location [list $root_x $root_y] \
+              -buffer_name ${clock}_clock_root -net_name ${clock}_clock_trunk]
+  set root [$block findInst [get_full_name $root]]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  dict set clock_roots $clock $root
+  puts [format "clock root %s: %s at %.1f %.1f um, %d loads" \
+          $clock [$root getName] $root_x $root_y [llength $loads]]
+}
+detailed_placement
+dict for {clock root} $clock_roots {
+  $root setPlacementStatus FIRM
+}
+
+# ==============================================================================
 # Clock trees
 # ==============================================================================
 
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold
-# eight sinks at most.
+# eight sinks at most. The leaves aim below the constraints' clock-path slew
+# limit, which leaves room for the routed wires.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
@@ -33,16 +95,16 @@ clock_tree_synthesis \
   -sink_clustering_size         8 \
   -sink_clustering_max_diameter 60 \
   -max_skew                     0.15 \
-  -max_slew                     0.25 \
+  -max_slew                     0.20 \
   -apply_ndr                    none
 
-# ------------------------------------------------------------------------------
-# Port registers on short branches
-# ------------------------------------------------------------------------------
+# ==============================================================================
+# Port branches
+# ==============================================================================
 
-# The DDR output muxes select on onfi_clk and the host_in_stop flop launches
-# its port, so both take their clock ahead of the tree. The flop's offset from
-# the tree's mean is listed in the sign-off configuration.
+# The registers that time the ONFI ports, the DDR output mux selects and the
+# host_in_stop flop hang on branches of one buffer below their clock root,
+# which the tree's depth would otherwise spread by the width of the domain.
 proc move_to_net {inst pin net} {
   set iterm [$inst findITerm $pin]
   set held [$inst isDoNotTouch]
@@ -50,48 +112,135 @@ proc move_to_net {inst pin net} {
   $iterm disconnect
   $iterm connect $net
   $inst setDoNotTouch $held
-  puts "short branch: [$inst getName]/$pin on [$net getName]"
 }
+
+proc root_net {clock} {
+  return [[[dict get $::clock_roots $clock] findITerm X] getNet]
+}
+
+# One buffer drives a group of sinks from the root, placed at their centre.
+proc branch {name master clock sinks} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  [$buffer findITerm A] connect [root_net $clock]
+  [$buffer findITerm X] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach {inst pin} $sinks {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    move_to_net $inst $pin $net
+  }
+  set count [expr {[llength $sinks] / 2}]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  puts "port branch $name: $count sinks"
+}
+
+# ------------------------------------------------------------------------------
+# DDR output mux selects
+# ------------------------------------------------------------------------------
 
 # The selects of DQ[3:0] and of DQS with DQ[7:4] sit on either side of the
 # clock pad, so each group gets its own buffer.
-set onfi_root [[[$block findInst u_pad_onfi_clk] findITerm p2c] getNet]
 set select_groups {
   low  {u_ddr_out.u_ddr_dq_0 u_ddr_out.u_ddr_dq_1 u_ddr_out.u_ddr_dq_2 u_ddr_out.u_ddr_dq_3}
   high {u_ddr_out.u_ddr_dqs u_ddr_out.u_ddr_dq_4 u_ddr_out.u_ddr_dq_5 u_ddr_out.u_ddr_dq_6
         u_ddr_out.u_ddr_dq_7}
 }
 foreach {group names} $select_groups {
-  set select_net [odb::dbNet_create $block ddr_select_$group]
-  set select_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] \
-                       ddr_select_${group}_buffer]
-  [$select_buffer findITerm A] connect $onfi_root
-  [$select_buffer findITerm X] connect $select_net
-  set mux_x 0
-  set mux_y 0
+  set sinks {}
   foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "no DDR output mux $name"
     }
-    lassign [$inst getLocation] x y
-    set mux_x [expr {$mux_x + $x}]
-    set mux_y [expr {$mux_y + $y}]
-    move_to_net $inst S $select_net
+    lappend sinks $inst S
   }
-  $select_buffer setLocation [expr {$mux_x / [llength $names]}] [expr {$mux_y / [llength $names]}]
-  $select_buffer setPlacementStatus PLACED
-  $select_buffer setDoNotTouch 1
-  $select_net setDoNotTouch 1
+  branch ddr_select_$group sg13g2_buf_8 onfi $sinks
 }
 
-set host_root [[[$block findInst u_pad_host_in_clk] findITerm p2c] getNet]
+# ------------------------------------------------------------------------------
+# ONFI port registers
+# ------------------------------------------------------------------------------
+
+# The registers that the data and command pads reach through logic alone are
+# found forward from the pads, then cut into groups of eight from south to
+# north along the west edge.
+set port_pads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pad_onfi_(dq_\d|ale|cle|wr_n|ce_n_\d)$} [$inst getName]]} {
+    lappend port_pads $inst
+  }
+}
+set seen [dict create]
+set port_registers {}
+set work {}
+foreach pad $port_pads {
+  lappend work [[$pad findITerm p2c] getNet]
+}
+while {[llength $work] > 0} {
+  set work [lassign $work net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {![[$inst getMaster] isCore] || [dict exists $seen "[$inst getName]/$pin"]} {
+      continue
+    }
+    dict set seen "[$inst getName]/$pin" 1
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+      if {$pin eq "D" && $inst ni $port_registers} {
+        lappend port_registers $inst
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend work [$output getNet]
+      }
+    }
+  }
+}
+if {[llength $port_registers] < 22} {
+  error "only [llength $port_registers] ONFI port registers found"
+}
+
+set by_height [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}}} $port_registers]
+set groups [expr {([llength $by_height] + 7) / 8}]
+set per_group [expr {([llength $by_height] + $groups - 1) / $groups}]
+for {set group 0} {$group < $groups} {incr group} {
+  set sinks {}
+  foreach inst [lrange $by_height [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
+    lappend sinks $inst CLK
+  }
+  branch onfi_port_$group sg13g2_buf_8 onfi $sinks
+}
+
+# ------------------------------------------------------------------------------
+# host_in_stop flop
+# ------------------------------------------------------------------------------
+
+# The flop stands beside its pad at the south end of the east side, about
+# 900 um from the clock pad, and launches its port, so it gets a buffer of
+# its own beside it.
+set stop_sinks {}
 foreach inst [$block getInsts] {
   if {[string match {u_stop_out.*} [string map {\\ ""} [$inst getName]]]
       && [$inst findITerm CLK] ne "NULL"} {
-    move_to_net $inst CLK $host_root
+    lappend stop_sinks $inst CLK
   }
 }
+branch host_stop sg13g2_buf_4 host $stop_sinks
+detailed_placement
 
 # ==============================================================================
 # Timing repair behind the tree
@@ -104,7 +253,7 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 
 # Hold into the SRAMs needs a margin of 0.1 ns to survive extraction.
 set hold_margin 0.10
