@@ -74,7 +74,7 @@ stitch_scan_chains $pnr_dir/3_place_scan.rpt
 
 estimate_parasitics -placement
 repair_tie_fanout -separation 2.0
-repair_design
+repair_design_all_modes
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -26,7 +26,7 @@ global_route -allow_congestion -verbose \
   -congestion_report_file $pnr_dir/5_route_congestion.rpt
 
 estimate_parasitics -global_routing
-repair_design
+repair_design_all_modes
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.10
 
 # The clock tree and the repairs have added cells since the spare groups were

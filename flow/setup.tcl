@@ -127,3 +127,20 @@ proc check_supply_pins {} {
     error "$open supply pins are unconnected"
   }
 }
+
+# ==============================================================================
+# Design repair with the mode pins free
+# ==============================================================================
+
+# Case analysis makes the nets of the mode pins constant, and the timer gives
+# constant nets no slew, so repair_design would leave scan_en, test_mode and
+# bist_mode on long unbuffered wires that every mode switches. The pins are
+# freed for the repair and held again after it, at the functional values that
+# the flow runs under.
+set mode_ports {test_mode scan_en bist_mode}
+
+proc repair_design_all_modes {} {
+  unset_case_analysis [get_ports $::mode_ports]
+  repair_design
+  set_case_analysis 0 [get_ports $::mode_ports]
+}
