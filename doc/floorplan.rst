@@ -11,14 +11,16 @@ NFE-1 Floorplan
 Die and core
 ============
 
-The chip is a square die of 2,643 um with a core of 1,880.16 x 1,882.44 um.
-The core is as small as the logic allows: standard cells fill 52 % of the
-core area that the page store band, the small macro stacks and the keep-out
-leave free, with every flop counted at the size of the scan flop that
-replaces it. The die is then the larger of two lengths, the core with the
-pad ring around it and the west side's row of 22 pads.
+The chip is a square die of 2,515 um with a core of 1,743.84 x 1,746.36 um.
+The core is sized so that standard cells fill 52 % of the core area that the
+SRAMs, their halos and the keep-out leave free. The channels, the spine and
+the strips beside the band hold rows and cells, so they count as free area.
+Every flop is counted at the size of the scan flop that replaces it. The die
+is then the larger of two lengths, the core with the pad ring around it and
+the west side's row of 22 pads.
 
-The depth from the die edge to the core is the same on every side.
+The depth from the die edge to the core is at least the sum below on every
+side.
 
 ================================  =========  ====================================
 Zone                              Depth, um  Contents
@@ -30,38 +32,78 @@ Ring zone                         60         core supply ring, pad signal routes
 **Die edge to core**              **380**
 ================================  =========  ====================================
 
-The area outside the free area is fixed by the macro arrangement of
-section 3, and the cell area comes from the synthesized netlist. The
-figures below are those of the netlist with ``INJ_COMPARATORS`` = 15. The
-floorplan script derives them again from each netlist and writes them to
-``build/pnr/1_floorplan.rpt``.
+A halo is the part of the core around an SRAM that holds no row: 10 um on
+its west and east sides and 5 um above and below it, where the rows are cut.
+The band's lowest row stands on the core edge, so its halo stops there, and
+the halos of rows 2 and 3, which stand back to back 10 um apart, cover that
+gap once. The floorplan script computes the halo area as the union of the
+halo boxes and writes every figure below to ``build/pnr/1_floorplan.rpt``.
+The figures are those of the netlist with ``INJ_COMPARATORS`` = 15 at the
+first layout of this outline.
 
 ==================================  ================================================  ==============
 Quantity                            Derivation                                        Value
 ==================================  ================================================  ==============
-Page store band                     2 x 784.48 + 200 + 2 x 10 by 4 x 191.34 + 2 x 100  1,788.96 x
-                                    + 2 x 10                                          985.36 um
-Small macro stack, each             416.64 + 2 x 10 by 2 x 118.78 + 40 + 10           436.64 x
-                                                                                      287.56 um
-Keep-out                                                                              200 x 200 um
-Blocked area                        band + 2 stacks + keep-out                        2,053,890 um2
-Cell area, flops at scan size       30,605 cells                                      769,271 um2
-Free area needed                    769,271 / 0.52                                    1,479,367 um2
-Core side                           sqrt(1,479,367 + 2,053,890)                       1,879.7 um
-Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,880.16 x
-                                                                                      1,882.44 um
-Die from the core                   1,882.44 + 2 x 380                                2,642.44 um
+SRAMs                               8 x 784.48 x 191.34 + 4 x 416.64 x 118.78         1,398,773 um2
+Halos                               union of the halo boxes less the SRAMs            113,896 um2
+Keep-out                            (200 + 5) x (200 + 5), with its row margin        42,025 um2
+Blocked area                        SRAMs + halos + keep-out                          1,554,694 um2
+Cell area, flops at scan size       30,704 cells                                      772,582 um2
+Free area needed                    772,582 / 0.52                                    1,485,735 um2
+Core side                           sqrt(1,485,735 + 1,554,694)                       1,743.7 um
+Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,743.84 x
+                                                                                      1,746.36 um
+Die from the core                   1,746.36 + 2 x 380                                2,506.4 um
 Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
-Die                                 larger of the two, rounded up                     2,643 um
-Starting utilization                769,271 / (core area - blocked area)              51.79 %
+Die                                 larger of the two, rounded up                     2,515 um
+Starting utilization                772,582 / (core area - blocked area)              51.83 %
+Starting utilization, rows          772,582 / area of the rows                        52.47 %
 ==================================  ================================================  ==============
 
-The core sets the die, with 128 um to spare on the west side. The core's
-origin is (381.12, 378.00) um, on the 0.48 um site grid and the 3.78 um
-row grid, so that the Metal1 to Metal5 tracks (0.48 um across, 0.42 um up)
-meet the cell pins.
+The west pads set the die, and the core is centred in it with a ring zone of
+65 um or more on every side. Its origin is (385.44, 381.78) um, on the
+0.48 um site grid and the 3.78 um row grid, so that the Metal1 to Metal5
+tracks (0.48 um across, 0.42 um up) meet the cell pins. The rows lose a
+little more than the halo boxes, because a row that a halo cuts loses its
+whole height, so utilization measured on the rows is 0.6 % higher.
 
-Placement, scan and repair raise the cell area to 55.6 % of the free area.
+Band, spine and strips
+======================
+
+The band is two macros, the spine and two halos wide, 2 x 784.48 + 120 +
+2 x 10 = 1,708.96 um, and is centred across the core. A strip of rows 17.44 um
+wide runs beside it on the west and east sides, 27.44 um from the core edge
+to the macro edge with the halo. The band is 4 x 191.34 + 2 x 100 + 10 =
+975.36 um high.
+
+The spine between the columns is 120 um wide and carries these vertical
+wires between the channels and the merge region.
+
+==================================  =========  ========================================
+Wires                               Count      Path
+==================================  =========  ========================================
+Read bus after the channel select   64         C1 junction to C2 junction, C2 to merge
+Write data and byte enables         72         merge region to both channels
+Registered access copies            2 x 21     one copy a channel: enables, bank bits,
+                                               word address
+BIST controls                       about 12   to the BIST lanes of both channels
+**Total below C2**                  **about
+                                    190**
+==================================  =========  ========================================
+
+Metal2 and Metal4 run vertically at 0.48 um, 250 tracks each across the
+spine. After the capacity that global routing keeps back (65 % of Metal2,
+15 % of Metal4) 300 tracks remain, which the 190 wires fill to 63 %. The
+read data of a channel side enters the spine as 64 wires, because the 2:1
+select of each facing pair sits at the macro pins in the channel. Each channel
+is 100 um high and holds the macro input and output registers of its four
+SRAMs, the two pair selects and the BIST lanes. Metal3 and Metal5 run
+horizontally, 238 tracks each over the channel's height, of which the 2 x 64
+read wires and the 2 x 85 input wires of one side take about half.
+
+The strips carry the pad routes of the west and east signals beside the band
+on Metal2 and Metal4, 57 tracks of each across the strip and its halo, for
+the eleven west and eleven east signal pads that lie south of the band top.
 
 Pad ring
 ========

@@ -27,10 +27,12 @@ set west_pads     22
 
 # Macro arrangement
 set macro_halo    10.0
+set row_cut_y     5.0
 set channel       100.0
-set spine         200.0
+set spine         120.0
 set short_channel 40.0
 set keepout_size  200.0
+set keepout_rows  5.0
 
 # Target share of the free core area taken by standard cells
 set target_util   0.52
@@ -43,17 +45,88 @@ set small_w [expr {[$small_master getWidth] / double($dbu)}]
 set small_h [expr {[$small_master getHeight] / double($dbu)}]
 
 # ------------------------------------------------------------------------------
-# Blocked area: page store band, small macro stacks, keep-out
+# Macro places
 # ------------------------------------------------------------------------------
 
-# The band sits on the core's south edge, so it has no halo there.
+# Band rows from south: row 1 MX, C1, row 2 R0, back to back, row 3 MX, C2,
+# row 4 R0. The macros' pins are on their bottom edge, so MX turns them up
+# into the channel above and every channel sees the pins of the rows on both
+# sides. The small stacks stand on the band beside the spine exit, spare SRAM
+# below and position list above, facing each other across the short channel.
 set band_w [expr {2 * $macro_halo + 2 * $big_w + $spine}]
-set band_h [expr {4 * $big_h + 2 * $channel + 2 * $macro_halo}]
-set stack_w [expr {$small_w + 2 * $macro_halo}]
-set stack_h [expr {2 * $small_h + $short_channel + $macro_halo}]
 
-set blocked_area [expr {$band_w * $band_h + 2 * $stack_w * $stack_h \
-                          + $keepout_size * $keepout_size}]
+proc macro_places {band_x band_y} {
+  global macro_halo channel spine short_channel big_w big_h small_w small_h
+  set spine_x  [expr {$band_x + $macro_halo + $big_w}]
+  set band_top [expr {$band_y + 4 * $big_h + 2 * $channel + $macro_halo}]
+  set row_y [list \
+    $band_y \
+    [expr {$band_y + $big_h + $channel}] \
+    [expr {$band_y + 2 * $big_h + $channel + $macro_halo}] \
+    [expr {$band_y + 3 * $big_h + 2 * $channel + $macro_halo}]]
+  set row_orient {MX R0 MX R0}
+  set places {}
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set lun [expr {($bank >> 2) & 1}]
+    set row [expr {$bank & 3}]
+    set x [expr {$lun ? $spine_x + $spine : $spine_x - $big_w}]
+    lappend places [list bank $bank $x [lindex $row_y $row] $big_w $big_h [lindex $row_orient $row]]
+  }
+  for {set lun 0} {$lun < 2} {incr lun} {
+    set x [expr {$lun ? $spine_x + $spine : $spine_x - $small_w}]
+    set y [expr {$band_top + $macro_halo}]
+    lappend places [list spare $lun $x $y $small_w $small_h MX]
+    lappend places [list list $lun $x [expr {$y + $small_h + $short_channel}] $small_w $small_h R0]
+  }
+  return $places
+}
+
+# ------------------------------------------------------------------------------
+# Blocked area: SRAMs with their halos, keep-out with its row margin
+# ------------------------------------------------------------------------------
+
+# Area of a union of boxes {x0 y0 x1 y1}, by a grid on their edges
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# The band stands on the core's south edge, so its halo stops there.
+set macro_area 0.0
+set halo_boxes {}
+foreach place [macro_places 0.0 0.0] {
+  lassign $place kind index x y w h orient
+  set macro_area [expr {$macro_area + $w * $h}]
+  lappend halo_boxes [list [expr {$x - $macro_halo}] [expr {max(0.0, $y - $row_cut_y)}] \
+                           [expr {$x + $w + $macro_halo}] [expr {$y + $h + $row_cut_y}]]
+}
+set halo_area    [expr {[union_area $halo_boxes] - $macro_area}]
+set keepout_area [expr {($keepout_size + $keepout_rows) ** 2}]
+set blocked_area [expr {$macro_area + $halo_area + $keepout_area}]
 
 # ------------------------------------------------------------------------------
 # Standard-cell area of the netlist
@@ -223,13 +296,23 @@ read_constraints $::env(SDC)
 # Report and save
 # ==============================================================================
 
+# Free area as the rows measure it, after the macro and keep-out cuts
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+
 set report [open $pnr_dir/1_floorplan.rpt w]
 foreach {name value} [list \
     standard_cells   $cell_count \
     cell_area_um2    [format %.0f $cell_area] \
     blocked_area_um2 [format %.0f $blocked_area] \
-    band_um          [format "%.2f x %.2f" $band_w $band_h] \
-    stack_um         [format "%.2f x %.2f" $stack_w $stack_h] \
+    macro_area_um2   [format %.0f $macro_area] \
+    halo_area_um2    [format %.0f $halo_area] \
+    keepout_area_um2 [format %.0f $keepout_area] \
+    band_width_um    [format %.2f $band_w] \
+    strip_um         [format %.2f [expr {($core_w - $band_w) / 2.0}]] \
     core_um          [format "%.2f x %.2f" $core_w $core_h] \
     core_origin_um   [format "%.2f %.2f" $core_x $core_y] \
     die_from_core_um [format %.2f $core_die] \
@@ -237,6 +320,8 @@ foreach {name value} [list \
     die_um           [format %.0f $die_size] \
     free_area_um2    [format %.0f $free_area] \
     start_util_pct   [format %.2f [expr {100.0 * $cell_area / $free_area}]] \
+    row_area_um2     [format %.0f $row_area] \
+    row_util_pct     [format %.2f [expr {100.0 * $cell_area / $row_area}]] \
     target_util_pct  [format %.2f [expr {100.0 * $target_util}]]] {
   puts $report [format "%-18s %s" $name $value]
   puts [format "floorplan %-18s %s" $name $value]

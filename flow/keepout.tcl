@@ -27,7 +27,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # it no via of the grid, enters it. The grid trims rails back from the
 # obstruction, so rows also keep a margin from it, or the cells beside its
 # edge would lose their rail.
-set row_margin [expr {round(5.0 * $dbu)}]
+set row_margin [expr {round($keepout_rows * $dbu)}]
 set row_x1 [expr {$keepout_x1 + $row_margin}]
 set row_y0 [expr {$keepout_y0 - $row_margin}]
 foreach row [$block getRows] {

@@ -6,36 +6,16 @@
 # Band geometry
 # ------------------------------------------------------------------------------
 
-# Rows from south: row 1 MX, C1, row 2 R0, back to back, row 3 MX, C2, row 4 R0.
-# The macros' pins are on their bottom edge, so MX turns them up into the
-# channel above and every channel sees the pins of the rows on both sides.
+# The band is centred across the core on its south edge.
 set band_x   [expr {$core_x + ($core_w - $band_w) / 2.0}]
-set column_x [list \
-  [expr {$band_x + $macro_halo}] \
-  [expr {$band_x + $macro_halo + $big_w + $spine}]]
-set row_y [list \
-  $core_y \
-  [expr {$core_y + $big_h + $channel}] \
-  [expr {$core_y + 2 * $big_h + $channel + $macro_halo}] \
-  [expr {$core_y + 3 * $big_h + 2 * $channel + $macro_halo}]]
-set row_orient {MX R0 MX R0}
-
-set spine_x [expr {$band_x + $macro_halo + $big_w}]
+set spine_x  [expr {$band_x + $macro_halo + $big_w}]
 set band_top [expr {$core_y + 4 * $big_h + 2 * $channel + $macro_halo}]
 
-# ------------------------------------------------------------------------------
-# Small macro stacks beside the spine exit
-# ------------------------------------------------------------------------------
-
-# Spare SRAM below, position list above, facing each other across the short
-# channel, which opens towards the merge region over the spine.
-set stack_x [list \
-  [expr {$spine_x - $small_w}] \
-  [expr {$spine_x + $spine}]]
-set stack_y [list \
-  [expr {$band_top + $macro_halo}] \
-  [expr {$band_top + $macro_halo + $small_h + $short_channel}]]
-set stack_orient {MX R0}
+set places [dict create]
+foreach place [macro_places $band_x $core_y] {
+  lassign $place kind index x y w h orient
+  dict set places $kind$index [list $x $y $orient]
+}
 
 # ------------------------------------------------------------------------------
 # Place by instance name
@@ -52,23 +32,15 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[regexp {u_page_store\.g_bank\\?\[(\d)\\?\]\.u_sram\.u_macro$} $name -> bank]} {
-    # bank = {lun, plane, phys}: LUN picks the column, plane and phys the row
-    set lun  [expr {($bank >> 2) & 1}]
-    set row  [expr {$bank & 3}]
-    set x    [lindex $column_x $lun]
-    set y    [lindex $row_y $row]
-    set orient [lindex $row_orient $row]
+    set place bank$bank
   } elseif {[regexp {u_page_store\.u_spare(\d)\.u_macro$} $name -> lun]} {
-    set x [lindex $stack_x $lun]
-    set y [lindex $stack_y 0]
-    set orient [lindex $stack_orient 0]
+    set place spare$lun
   } elseif {[regexp {(?:u_injector|g_injector\\?\[)(\d)(?:\\?\]\.u_injector)?\.u_list\.u_macro$} $name -> lun]} {
-    set x [lindex $stack_x $lun]
-    set y [lindex $stack_y 1]
-    set orient [lindex $stack_orient 1]
+    set place list$lun
   } else {
     error "macro $name has no place in the floorplan"
   }
+  lassign [dict get $places $place] x y orient
   place_macro -macro_name $name \
     -location [list [snap $x $site_w] [snap $y 0.42]] \
     -orientation $orient -exact
@@ -86,7 +58,7 @@ if {$placed != 12} {
 
 # Five microns above and below a macro keep the pins reachable for the router
 # while leaving the channel rows to the macro's own registers.
-cut_rows -halo_width_x $macro_halo -halo_width_y 5.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_cut_y
 
 # ------------------------------------------------------------------------------
 # Spine density

@@ -29,7 +29,10 @@ set target_util_pct    52.0
 set start_util_margin  1.0
 set placed_util_max    60.0
 set keepout_size       200.0
+set keepout_rows       5.0
 set macro_halo         10.0
+set macro_row_cut      5.0
+set die_area_max_um2   6325225.0
 set pad_gap_min        5.0
 set chain_count        8
 set signal_layers      {Metal1 Metal5}
@@ -127,6 +130,8 @@ set die_h [expr {$die_y1 - $die_y0}]
 
 report die_square [expr {$die_w == $die_h}] \
   [format "die %.1f x %.1f um" [um $die_w] [um $die_h]]
+report die_area [expr {[um $die_w] * [um $die_h] <= $die_area_max_um2}] \
+  [format "die %.0f um2, at most %.0f um2" [expr {[um $die_w] * [um $die_h]}] $die_area_max_um2]
 
 # ==============================================================================
 # Macros
@@ -298,32 +303,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Blocked: each macro group with its halo, clipped to the core, and the keep-out
-proc group_box {boxes} {
-  set halo [expr {round($::macro_halo * $::dbu)}]
-  lassign [lindex $boxes 0] x0 y0 x1 y1
-  foreach box $boxes {
-    lassign $box bx0 by0 bx1 by1
-    set x0 [expr {min($x0, $bx0)}]
-    set y0 [expr {min($y0, $by0)}]
-    set x1 [expr {max($x1, $bx1)}]
-    set y1 [expr {max($y1, $by1)}]
-  }
-  return [list [expr {max($x0 - $halo, $::core_x0)}] [expr {max($y0 - $halo, $::core_y0)}] \
-               [expr {min($x1 + $halo, $::core_x1)}] [expr {min($y1 + $halo, $::core_y1)}]]
+# Blocked: each macro with its halo, where no row stands, and the keep-out
+# with its row margin, all clipped to the core
+proc halo_box {box halo_x halo_y} {
+  lassign $box x0 y0 x1 y1
+  set dx [expr {round($halo_x * $::dbu)}]
+  set dy [expr {round($halo_y * $::dbu)}]
+  return [list [expr {max($x0 - $dx, $::core_x0)}] [expr {max($y0 - $dy, $::core_y0)}] \
+               [expr {min($x1 + $dx, $::core_x1)}] [expr {min($y1 + $dy, $::core_y1)}]]
 }
 
-set blocked_boxes [list $keepout]
-set big_boxes {}
+set blocked_boxes [list [halo_box $keepout $keepout_rows $keepout_rows]]
 foreach item $big_macros {
-  lappend big_boxes [lindex $item 1]
-}
-if {[llength $big_boxes] > 0} {
-  lappend blocked_boxes [group_box $big_boxes]
+  lappend blocked_boxes [halo_box [lindex $item 1] $macro_halo $macro_row_cut]
 }
 dict for {lun boxes} $stack_macros {
-  if {[llength $boxes] > 0} {
-    lappend blocked_boxes [group_box $boxes]
+  foreach box $boxes {
+    lappend blocked_boxes [halo_box $box $macro_halo $macro_row_cut]
   }
 }
 
