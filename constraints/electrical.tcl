@@ -6,7 +6,9 @@
 # Board
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view of the chip is written with board_drivers at 0, so that no arc
+# of it carries the board's driver.
+if {![info exists ::board_drivers] || $::board_drivers} { set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs] }
 set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

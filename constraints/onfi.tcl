@@ -15,7 +15,7 @@
 # model of the other pins.
 set data_line_ports [get_ports onfi_dq*]
 
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports onfi_dq[*]]
+if {![info exists ::board_drivers] || $::board_drivers} { set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports onfi_dq[*]] }
 set_load 2.0 $data_line_ports
 
 # ----------------------------------------------------------------------------
