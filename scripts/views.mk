@@ -1,0 +1,66 @@
+# ==============================================================================
+# views.mk  Hand-off views, run record and netlist BIST
+# ==============================================================================
+
+# The stage whose .odb, .def, .gds and .v are handed off, and the sign-off
+# run of that layout
+VIEWS_DIR     ?= $(BUILD)/views
+VIEWS_STAGE   ?= $(PNR_DIR)/7_eco
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/nfe_chip
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_MODES   := func shift bist
+PYTHON        ?= python3
+
+.PHONY: views views-check views-check-selftest
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+# Every view comes from the one routed database and its DEF, GDS and sign-off
+# run. The folder is emptied first, so a failed step leaves no old view in it.
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	cp $(VIEWS_STAGE).gds $(VIEWS_DIR)/nfe_chip.gds
+	VIEW_DB=$(VIEWS_STAGE).odb VIEW_LEF=$(VIEWS_DIR)/nfe_chip.lef \
+	  VIEW_NETLIST=$(VIEWS_DIR)/nfe_chip.v VIEW_PG_NETLIST=$(VIEWS_DIR)/nfe_chip.pg.v \
+	  $(call pnr_stage,views_abstract,scripts/views_abstract.tcl)
+	# constraints of each mode as sign-off reads them, board model included
+	for mode in $(VIEWS_MODES); do \
+	  VIEW_DB=$(VIEWS_STAGE).odb VIEW_CORNER=slow_1p08V_125C VIEW_SDC=constraints/$$mode.sdc \
+	    VIEW_SDC_OUT=$(VIEWS_DIR)/nfe_chip_$$mode.sdc \
+	    $(call pnr_stage,views_sdc_$$mode,scripts/views_timing.tcl); \
+	done
+	# Timing models in the functional mode on the sign-off run's parasitics.
+	# That run extracts once with the kit's nominal rules and scales the
+	# capacitance for each corner, and its SPEF files are handed off as they
+	# are, so that the views time as sign-off did.
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEW_DB=$(VIEWS_STAGE).odb VIEW_CORNER=$$corner VIEW_SDC=constraints/func.sdc VIEW_BOARD_DRIVERS=0 \
+	    VIEW_SPEF=$(VIEWS_SIGNOFF)/parasitics/$$corner.spef VIEW_LIBERTY=$(VIEWS_DIR)/nfe_chip_$$corner.lib \
+	    $(call pnr_stage,views_liberty_$$corner,scripts/views_timing.tcl); \
+	  cp $(VIEWS_SIGNOFF)/parasitics/$$corner.spef $(VIEWS_DIR)/nfe_chip_$$corner.spef; \
+	done
+	$(MAKE) --no-print-directory views-check
+
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --views $(1) --layout $(VIEWS_STAGE) \
+                --signoff $(VIEWS_SIGNOFF) --config $(SIGNOFF_TOML)
+
+views-check:
+	$(call VIEWS_CHECK,$(VIEWS_DIR)) | tee $(VIEWS_DIR)/check.txt
+
+# The case drops one pin from the LEF and gives the fast corner the slow
+# corner's Liberty. The other views are links to the real ones.
+VIEWS_CASE := tests/cases/views_bad
+VIEWS_BAD  := $(BUILD)/checks/views_bad
+
+views-check-selftest:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	cp -s $(abspath $(VIEWS_DIR))/* $(VIEWS_BAD)/
+	rm $(VIEWS_BAD)/nfe_chip.lef $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib
+	awk -f $(VIEWS_CASE)/drop_pin.awk $(VIEWS_DIR)/nfe_chip.lef > $(VIEWS_BAD)/nfe_chip.lef
+	cp $(VIEWS_DIR)/nfe_chip_slow_1p08V_125C.lib $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib
+	$(call expect_failure,views-check,$(call VIEWS_CHECK,$(VIEWS_BAD)),$(VIEWS_CASE)/expected_faults)
+
