@@ -11,7 +11,7 @@ VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES   := func shift bist
 PYTHON        ?= python3
 
-.PHONY: views views-check views-check-selftest
+.PHONY: views views-check views-check-selftest check-bist-netlist check-bist-netlist-selftest
 
 # ==============================================================================
 # Views
@@ -64,3 +64,19 @@ views-check-selftest:
 	cp $(VIEWS_DIR)/nfe_chip_slow_1p08V_125C.lib $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib
 	$(call expect_failure,views-check,$(call VIEWS_CHECK,$(VIEWS_BAD)),$(VIEWS_CASE)/expected_faults)
 
+# ==============================================================================
+# BIST on the routed netlist
+# ==============================================================================
+
+BIST_NETLIST ?= $(VIEWS_STAGE).v
+BIST_DIR     := $(BUILD)/checks/bist_netlist
+BIST_BAD     := $(BUILD)/checks/bist_bad
+
+check-bist-netlist:
+	$(call bist_sim,$(BIST_NETLIST),$(BIST_DIR))
+
+# The case ties the bist_fail pad low, so the fault run must miss its fault.
+check-bist-netlist-selftest:
+	mkdir -p $(BIST_BAD)
+	awk -f tests/cases/bist_bad/stick_fail_low.awk $(BIST_NETLIST) > $(BIST_BAD)/netlist.v
+	$(call expect_failure,check-bist-netlist,$(call bist_sim,$(BIST_BAD)/netlist.v,$(BIST_BAD)),tests/cases/bist_bad/expected_faults)
