@@ -11,7 +11,8 @@ VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES   := func shift bist
 PYTHON        ?= python3
 
-.PHONY: views views-check views-check-selftest check-bist-netlist check-bist-netlist-selftest
+.PHONY: views views-check views-check-selftest ir-density-record \
+        check-bist-netlist check-bist-netlist-selftest
 
 # ==============================================================================
 # Views
@@ -63,6 +64,22 @@ views-check-selftest:
 	awk -f $(VIEWS_CASE)/drop_pin.awk $(VIEWS_DIR)/nfe_chip.lef > $(VIEWS_BAD)/nfe_chip.lef
 	cp $(VIEWS_DIR)/nfe_chip_slow_1p08V_125C.lib $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib
 	$(call expect_failure,views-check,$(call VIEWS_CHECK,$(VIEWS_BAD)),$(VIEWS_CASE)/expected_faults)
+
+# ==============================================================================
+# IR drop and density record
+# ==============================================================================
+
+# The record and its drop map are written into runs/ beside the other
+# records. IR_RECORD_RUN says in words which run it is.
+IR_RECORD      ?= runs/handoff_01_ir_density.rst
+IR_RECORD_NAME ?= $(shell basename $(IR_RECORD) | cut -d_ -f1-2)
+IR_RECORD_RUN  ?=
+KIT_DRC_RULES  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
+ir-density-record:
+	$(KLAYOUT_PYTHON) scripts/ir_density_record.py --signoff $(VIEWS_SIGNOFF) --gds $(VIEWS_STAGE).gds \
+	  --kit-rules $(KIT_DRC_RULES) --record $(IR_RECORD) --map $(IR_RECORD:.rst=.png) \
+	  --name $(IR_RECORD_NAME) --run "$(IR_RECORD_RUN)" --threads $(THREADS)
 
 # ==============================================================================
 # BIST on the routed netlist
