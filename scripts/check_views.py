@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -87,6 +88,7 @@ views = {
     "lef": f"{TOP}.lef",
     "netlist": f"{TOP}.v",
     "netlist with supplies": f"{TOP}.pg.v",
+    "pin table": f"{TOP}_pins.csv",
 }
 for mode in modes:
     views[f"sdc {mode}"] = f"{TOP}_{mode}.sdc"
@@ -165,6 +167,31 @@ if "netlist with supplies" in present and ports is not None:
               f"supply ports {' '.join(sorted(supplies)) or 'none'}, expected {' '.join(sorted(SUPPLIES))}")
     else:
         passed("netlist with supplies", f"{len(powered)} ports, {len(supplies)} of them supplies")
+
+# ==============================================================================
+# Pin table, one row a bond pad
+# ==============================================================================
+
+if "pin table" in present and ports is not None:
+    with open(present["pin table"], newline="") as stream:
+        rows = list(csv.DictReader(stream))
+    signal = {}
+    supply_rows = 0
+    doubled = []
+    for row in rows:
+        name = row.get("pin", "")
+        if name in SUPPLIES:
+            supply_rows += 1
+        elif name in signal:
+            doubled.append(name)
+        else:
+            signal[name] = row.get("direction", "none")
+    ok = compare_ports("pin table", signal, ports, "signal rows")
+    if doubled:
+        fault("pin table", f"pins on two pads: {' '.join(doubled[:8])}")
+        ok = False
+    if ok:
+        passed("pin table", f"{len(rows)} bond pads, {supply_rows} of them supplies")
 
 # ==============================================================================
 # GDS, unchanged from the layout and the one that sign-off read

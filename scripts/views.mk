@@ -26,6 +26,7 @@ views:
 	cp $(VIEWS_STAGE).gds $(VIEWS_DIR)/nfe_chip.gds
 	VIEW_DB=$(VIEWS_STAGE).odb VIEW_LEF=$(VIEWS_DIR)/nfe_chip.lef \
 	  VIEW_NETLIST=$(VIEWS_DIR)/nfe_chip.v VIEW_PG_NETLIST=$(VIEWS_DIR)/nfe_chip.pg.v \
+	  VIEW_PINS=$(VIEWS_DIR)/nfe_chip_pins.csv \
 	  $(call pnr_stage,views_abstract,scripts/views_abstract.tcl)
 	# constraints of each mode as sign-off reads them, board model included
 	for mode in $(VIEWS_MODES); do \
