@@ -1,102 +1,337 @@
-================================
+.. ============================================================================
+.. integration.rst  Placing, connecting and using the NFE-1 die
+.. ============================================================================
+
+=======================
 NFE-1 Integration Notes
-================================
-
-1 Board connection
-==================
-
-NFE-1 sits between an SSD controller and an FPGA on an emulation board. The
-ONFI pins on the west side face the controller's NAND connector, the host
-link pins on the north and east sides face the FPGA, and the clock, reset,
-SPI and test pins on the south side go to the board controller.
-
-The board must provide the items below.
-
-================== ===========================================================
-Item               Requirement
-================== ===========================================================
-R/B# pull-ups      one per target; the chip only drives R/B# low
-core_clk           120 MHz, free running from before rst_n rises
-host_in_clk        100 MHz from the FPGA, with the inbound data
-host_out_clk       taken by the FPGA to capture the outbound data
-onfi_clk           the controller's CLK; it may stop between bus operations
-test pins          test_mode, scan_en and bist_mode tied low in the field
-supplies           1.2 V core (VDD) and 3.3 V I/O (IOVDD) on all pads
-================== ===========================================================
-
-The controller must be set up for NV-DDR timing mode 2 (50 MHz) before it
-talks to the chip, because the chip does not start in SDR mode.
-
-2 Bring-up sequence
-===================
-
-The board controller brings the chip up in the order below.
-
-1. Hold rst_n low for at least 200 ns with core_clk running.
-2. Release rst_n. Both R/B# rise once the LUN engines leave reset, even with
-   onfi_clk stopped.
-3. Over SPI, read CHIP_ID (4E46h), then write the timer registers, the read
-   ID bytes and LINK_TIMEOUT as the emulated device requires.
-4. Start the FPGA's link logic. The FPGA sends SYNC, the chip sends SYNC, and
-   STATUS bit 0 shows that the link is up.
-5. Load the position lists if bit flips are wanted (INJx_CTRL, then
-   INJx_DATA for each position, ending with FFFFh), check STATUS for loaded
-   or rejected, and set the CTRL inject bits.
-6. Let the controller start onfi_clk. It gives at least 4 CLK cycles with
-   both CE# high before its first command.
-
-Busy times can be changed at any time. A change applies from the next
-operation of each LUN.
-
-3 FPGA link obligations
 =======================
 
-The FPGA implements the frame format, sequencing, acknowledgement, replay
-and SYNC rules of the NFE-1 Interface Specification, section 4, with the
-same replay timer behaviour. It answers each READ_REQ with one FILL of the
-same tag, and each PROG and ERASE_REQ with one DONE. It may send a FILL for a
-tag that the chip has since cancelled, and the chip discards it. A FILL
-frame must be sent without gaps, and the FPGA must take a whole PROG frame
-once it has let it start by holding host_out_stop low.
+.. sectnum::
 
-4 Recovery
+Die
+===
+
+NFE-1 is a square die in IHP SG13G2 with one flat core, twelve SRAMs and a
+ring of 81 pads, handed off as a GDS with seal ring and fill. On the
+emulation board it sits between an SSD controller, which sees two NV-DDR
+NAND targets on the west pins, and an FPGA, which holds the array image and
+exchanges pages with the chip over the host link on the north and east
+pins. Clock, reset, SPI and test pins are on the south side.
+
+Every pad has a 70 x 70 um bond pad outside it, between the pad row and
+the seal ring. Signal ports are drawn on the bond pad's Metal5 and supply
+ports on its TopMetal2. Signals inside the die route on Metal1 to Metal5,
+and the power grid uses Metal5, TopMetal1 and TopMetal2. A 200 x 200 um
+keep-out at the core's northwest corner holds the process monitor of the
+previous part, which only the TopMetal1 and TopMetal2 grid crosses.
+
+The die of the current routed layout (sign-off run 4 in the run record
+route_02) is 2,643 x 2,643 um. The floorplan is being revised, so the die
+size and the pad places are not given here. They are taken from the
+layout by ``make views`` (section 9), as the LEF view and the pin table
+``nfe_chip_pins.csv``, which lists every bond pad with its side, centre
+and layer.
+
+Pins
+====
+
+The pads stand on their sides in the order below, west and east from south
+to north, north and south from west to east. The pin table of the views
+follows the same order. The function and pad cell of each signal pin are
+given in the NFE-1 Interface Specification, section 1.
+
+======  =====================================================================
+Side    Pads in order
+======  =====================================================================
+West    ``onfi_rb_n[1:0]`` (1 first), ``onfi_ce_n[1:0]`` (1 first),
+        ``onfi_cle``, ``onfi_ale``, ``onfi_wr_n``, IOVSS, ``onfi_dq[3:0]``
+        (0 first), ``onfi_clk``, ``onfi_dqs``, ``onfi_dq[7:4]`` (4 first),
+        IOVDD, ``onfi_wp_n``, VSS, VDD
+North   VDD, VSS, ``host_out_stop``, ``host_out_data[7:0]`` (0 first),
+        ``host_out_clk``, ``host_out_data[15:8]`` (8 first),
+        ``host_out_valid``
+East    VSS, ``host_in_stop``, ``host_in_valid``, ``host_in_data[7:0]``
+        (0 first), ``host_in_clk``, ``host_in_data[15:8]`` (8 first), VDD
+South   VDD, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VSS,
+        IOVSS, ``rst_n``, ``core_clk``, ``test_mode``, IOVDD, VDD,
+        ``scan_en``, ``bist_mode``, ``bist_done``, ``bist_fail``, VSS
+======  =====================================================================
+
+``onfi_dqs`` is an output on a tri-state output pad. The chip drives DQS
+only while the bus is turned to it and never samples it. The layout of
+sign-off run 4 still carries the earlier bidirectional DQS pad, so its
+views list ``onfi_dqs`` as an inout.
+
+R/B# (``onfi_rb_n[1:0]``) uses a tri-state output that drives low while a
+target is busy and is off otherwise. Each R/B# line needs a pull-up on the
+board.
+
+Supplies
+========
+
+The core supply VDD is 1.2 V and the I/O supply IOVDD is 3.3 V. Each core
+rail has five pads spread over the four sides, and each I/O rail two.
+
+=====  ===  ===  =====  =====  =====
+Side   VDD  VSS  IOVDD  IOVSS  Pads
+=====  ===  ===  =====  =====  =====
+West   1    1    1      1      22
+North  1    1                  21
+East   1    1                  21
+South  2    2    1      1      17
+=====  ===  ===  =====  =====  =====
+
+The specification bounds the static IR drop to 2 % per core rail at 1.25
+times the peak workload. The record ``runs/handoff_01_ir_density.rst``
+gives the drop of sign-off run 4 with a map of the core, and the density of
+every layer of the filled GDS. Its figures are 0.272 % on VDD and 0.238 %
+on VSS at 1.25 times the peak. The pads' own current is left out of that
+analysis, and IOVDD and IOVSS, which feed no core cell, are not analysed.
+The record of the final layout is written the same way from its sign-off
+run.
+
+Clocks
+======
+
+The three clock sources are mutually asynchronous. The constraints hold
+setup uncertainty at 3 % of each period and hold uncertainty at 50 ps.
+
+============  ================  ============  ============  ========================================
+Clock         Pin               func, bist    shift         Use at the board
+============  ================  ============  ============  ========================================
+core_clk      ``core_clk``      8.333 ns      50 ns         free running from before ``rst_n``
+                                                            rises
+onfi_clk      ``onfi_clk``      20 ns         50 ns         the controller's CLK, which may stop
+                                                            between bus operations
+host_clk      ``host_in_clk``   10 ns         50 ns         from the FPGA with the inbound words
+host_out_clk  ``host_out_clk``  as host_clk   as host_clk   forwarded from the ``host_in_clk`` pad
+                                                            without a register, for the FPGA to
+                                                            capture the outbound words
+============  ================  ============  ============  ========================================
+
+Board model and port budgets
+============================
+
+The constraints assume the board below at every pin. An ONFI data line
+runs point to point to the controller, which drives it and loads it on the
+one net, so it carries the strongest driver model that can drive its load
+within the pad's limits.
+
+=====================================  ================  ======
+Pins                                   Driver model      Load
+=====================================  ================  ======
+``onfi_dq[7:0]``                       ``sg13g2_buf_8``  2 pF
+``onfi_dqs``                           none (output)     2 pF
+every other input                      ``sg13g2_buf_4``
+every other output                                       5 pF
+=====================================  ================  ======
+
+Input and output delays count from the clock edge at its pin, and every
+minimum delay is 0 ns. The budgets of each mode are listed below. In the
+shift mode every port takes 10 ns, a fifth of the 50 ns period.
+
+=======================================  ========================  ============  ============
+Ports                                    Clock                     Input, ns     Output, ns
+=======================================  ========================  ============  ============
+``onfi_dq[7:0]``                         ``onfi_clk``, both edges  4.5           4.0
+``onfi_ale``, ``onfi_cle``,              ``onfi_clk`` rising       9.0
+``onfi_wr_n``, ``onfi_ce_n[1:0]``
+``host_in_data[15:0]``,                  ``host_clk``              4.0
+``host_in_valid``, ``host_out_stop``
+``host_in_stop``                         ``host_clk``                            4.5
+``host_out_data[15:0]``,                 ``host_out_clk``                        4.5
+``host_out_valid``
+=======================================  ========================  ============  ============
+
+Three further bounds apply in the functional and BIST modes. DQ changes
+within 2.0 ns of the DQS edge that the same CLK edge makes, which sets
+tDQSQ and tQHS. The DQ drivers turn on and off in idle cycles only, so
+their enable has one CLK period (20 ns). The SPI pins, ``rst_n``,
+``onfi_wp_n``, ``onfi_rb_n[1:0]``, ``bist_done`` and ``bist_fail`` have no
+board clock and are bounded by one core period (8.333 ns) from the pin to
+the first register or from the last register to the pin.
+
+Resets and bring-up
+===================
+
+The chip has one reset pin, ``rst_n``, which asserts at once in all three
+clock domains and is released through a two-stage synchronizer in each.
+Two soft resets in the SPI CTRL register reset one domain alone. The
+minimum lengths are given below. The 200 ns of ``rst_n`` cover 24 core
+cycles, 20 host clocks and 10 ONFI clocks where CLK runs.
+
+======================  ==================  ==================================
+Reset                   Minimum length      Clears
+======================  ==================  ==================================
+``rst_n`` low           200 ns, with        the whole chip, position lists and
+                        ``core_clk``        link sequence numbers included
+                        running
+ONFI soft reset         32 core cycles,     front end, command and staging
+(CTRL bit 0)            fixed               FIFOs, stream numbers
+link soft reset         32 core cycles,     link and its FIFOs; outstanding
+(CTRL bit 1)            fixed               requests are issued again
+======================  ==================  ==================================
+
+The board brings the chip up in the order below.
+
+1. Hold ``rst_n`` low for at least 200 ns with ``core_clk`` running, and
+   ``test_mode``, ``scan_en`` and ``bist_mode`` low.
+2. Release ``rst_n``. Both R/B# rise once the LUN engines leave reset, also
+   with ``onfi_clk`` stopped.
+3. Over SPI, read CHIP_ID (4E46h), then write the timer registers, the read
+   ID bytes and LINK_TIMEOUT as the emulated device requires.
+4. Start the FPGA's link logic. The chip sends SYNC, the FPGA answers with
+   SYNC of the same epoch, and STATUS bit 0 shows that the link is up.
+5. Load the position lists if bit flips are wanted (INJx_CTRL, then
+   INJx_DATA for each position, ending with FFFFh), check STATUS for loaded
+   or rejected, and set the inject bits in CTRL.
+6. Set the controller to NV-DDR timing mode 2 (50 MHz) and let it start
+   ``onfi_clk``. It gives at least 4 CLK cycles with both CE# high before
+   its first command, after ``rst_n`` and after every ONFI soft reset.
+
+Busy times can be changed at any time and apply from the next operation of
+each LUN. The FPGA implements the frame format, sequencing, acknowledgement,
+replay and SYNC rules of the NFE-1 Interface Specification, section 4. It
+answers each READ_REQ with one FILL of the same tag and each PROG and
+ERASE_REQ with one DONE, sends a FILL frame without gaps, and takes a PROG
+frame whole once it has let it start by holding ``host_out_stop`` low.
+
+The conditions below are recovered as shown.
+
+================================  ==========================================
+Condition                         Action
+================================  ==========================================
+controller lost track of a        FFh to that target
+target
+link errors keep growing          link soft reset (CTRL bit 1); outstanding
+                                  operations complete once the link is up
+ONFI bus out of step              ONFI soft reset (CTRL bit 0), then 4 idle
+                                  CLK cycles before the next command
+================================  ==========================================
+
+Scan
+====
+
+Every flop is a scan flop on one of eight chains, each within one clock
+domain. The tester sets the pins below and drives all three clock pins at
+20 MHz. ``rst_n`` must stay high while the chains shift, because in test
+mode every reset synchronizer passes ``rst_n`` straight through.
+
+=====================  ===============================  =====================
+Pin                    Value while shifting             Note
+=====================  ===============================  =====================
+``test_mode``          1
+``scan_en``            1
+``bist_mode``          0
+``rst_n``              1
+``host_in_data[k]``    scan in of chain k, k = 0 to 7   10 ns input budget
+``host_out_data[k]``   scan out of chain k              10 ns output budget
+=====================  ===============================  =====================
+
+Falling-edge flops stand at the scan-in end of their chain, so every flop
+of a chain can be loaded and unloaded independently. The chain lengths
+come from scan stitching after the first global placement and are written
+to ``build/pnr/3_place_scan.rpt``. ``make check-scan-shift`` loads and
+unloads four patterns through every chain of the routed netlist.
+
+Memory BIST
+===========
+
+A March C- test covers all twelve SRAMs through their BIST ports. It runs
+on ``core_clk`` while ``bist_mode`` is high and reports on two pins.
+
+=============  =========  ==================================================
+Pin            Direction  Function
+=============  =========  ==================================================
+``bist_mode``  input      starts the test and holds every functional domain
+                          in reset while high
+``bist_done``  output     rises when the test has ended
+``bist_fail``  output     high if a fault was found, valid from the rise of
+                          ``bist_done``
+=============  =========  ==================================================
+
+The test is run as follows.
+
+1. Reset the chip as in section 6, keep ``test_mode`` and ``scan_en`` low,
+   and leave ``rst_n`` high with ``core_clk`` at 8.333 ns.
+2. Raise ``bist_mode``. R/B# goes low, ``host_in_stop`` goes high and the
+   SPI port ignores its pins.
+3. Wait for ``bist_done``, 10,250 core clocks after ``bist_mode`` rises
+   (85.4 us at 8.333 ns), and read ``bist_fail``. Both hold while
+   ``bist_mode`` stays high.
+4. Lower ``bist_mode``, then pulse ``rst_n`` low for at least 200 ns.
+   BIST overwrites every SRAM, so page buffers and position lists are lost
+   and the lists must be loaded again.
+
+The time in step 3 counts from the pin, the ``bist_mode`` synchronizer
+included. It was measured with ``make check-bist-netlist`` on the routed
+netlist of sign-off run 4 (``build/pnr/7_eco.v``), which runs the bench's
+``bist_pass`` run and its ``bist_fault`` run with a stuck bit planted in
+the spare SRAM ``u_spare1``. Both runs took 10,250 core clocks, the fault
+run ended with ``bist_fail`` high, and the pass run then read a page with
+injection after the ``rst_n`` pulse.
+
+Hand-off views
+==============
+
+``make views`` writes every view into ``build/views`` from one routed
+layout and its sign-off run, by default the ECO stage ``build/pnr/7_eco``
+and ``build/signoff/nfe_chip`` (``VIEWS_STAGE`` and ``VIEWS_SIGNOFF`` name
+others). The folder is emptied first. The views are listed below.
+
+========================  ==============================  ================================  ==========================
+View                      File                            Made by                           From
+========================  ==============================  ================================  ==========================
+GDS                       ``nfe_chip.gds``                copy, unchanged, with pads, seal  ``7_eco.gds``
+                                                          ring and fill
+LEF                       ``nfe_chip.lef``                abstract of outline, pins on      ``7_eco.odb``
+                                                          their layers and obstructions
+Pin table                 ``nfe_chip_pins.csv``           one row a bond pad                ``7_eco.odb``
+Netlist                   ``nfe_chip.v``,                 netlist without and with supply   ``7_eco.odb``
+                          ``nfe_chip.pg.v``               pins
+SDC                       ``nfe_chip_<mode>.sdc``         the mode's SDC read on the        ``constraints/<mode>.sdc``
+                                                          routed netlist and written back,
+                                                          board model included
+Liberty                   ``nfe_chip_<corner>.lib``       timing model in the functional    ``7_eco.odb``, sign-off
+                                                          mode, one corner per session,     SPEF
+                                                          without the board's drivers
+SPEF                      ``nfe_chip_<corner>.spef``      the sign-off run's extraction,    sign-off run on
+                                                          copied                            ``7_eco.def``
+========================  ==============================  ================================  ==========================
+
+The modes are func, shift and bist, and the corners slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C. The sign-off run extracts once with the
+kit's nominal rules and scales the capacitance by 1.12 at the slow corner
+and 0.88 at the fast one. Its SPEF files are handed off as they are, so
+that the views time as sign-off did. Each timing model is written in a
+session that holds its corner's libraries alone, so that the fast model
+does not take the slow corner's clock-to-output, and with
+``board_drivers`` set to 0, so that no arc carries the board's driver.
+
+The timing models leave out the exceptions that name ``-through`` or
+``-to`` pins, such as those of the DDR output muxes, the DQ enables and the
+DQS window, so they can be tighter than the sign-off timing on those
+paths. They describe the functional mode only.
+
+``make views`` ends with the view check, which fails unless every file is
+present and not empty, the LEF, the Liberty files and the pin table match
+the netlist's ports by name and direction, each Liberty file is written at
+its corner's voltage and temperature, the GDS is the one that the sign-off
+run read, and the SPEF files come from a run that read this layout's DEF.
+On the layout of sign-off run 4 all 14 views passed. ``make
+views-check-selftest`` runs the check on a copy with one LEF pin removed
+and a fast Liberty file of the slow corner, and passes only when both
+faults are reported.
+
+Open items
 ==========
 
-================================= ============================================================
-Condition                         Action
-================================= ============================================================
-controller lost track of a target send FFh to that target
-link errors keep growing          write CTRL bit 1 (link soft reset); outstanding operations
-                                  complete after the link is up again
-ONFI bus out of step              write CTRL bit 0 (ONFI soft reset), then give 4 idle CLK
-                                  cycles before the next command
-after BIST                        pulse rst_n; all buffers and position lists are lost
-================================= ============================================================
+The items below are open at hand-off, each with its figure from the final
+sign-off run. Until then ``signoff/pending`` lists every open miss with its
+figure, and the design is not signed off.
 
-5 Test modes
-============
-
-Memory BIST runs while bist_mode is high. bist_done rises after about
-11,000 core cycles, and bist_fail then shows the result. Both hold until
-bist_mode falls, and rst_n must be pulsed afterwards.
-
-Scan uses eight chains. With test_mode and scan_en high and all three clock
-pins at 20 MHz, chain k shifts in on host_in_data[k] and out on
-host_out_data[k].
-
-6 Hand-off views
-================
-
-The build produces the views below for chip integration. All of them are
-generated by make and none is kept in the repository.
-
-================ ================================================
-View             Content
-================ ================================================
-GDS              the chip with pads, seal ring and fill
-netlist          the final Verilog netlist with scan and clock trees
-SDC              one file per mode: func, shift and bist
-SPEF             extracted parasitics at each corner
-LEF, Liberty     the chip's abstract and timing views
-IR and density   static drop per rail and fill density per layer
-================ ================================================
+============================  ==========  ======  ==============================
+Item                          Figure      Run     Effect on integration
+============================  ==========  ======  ==============================
+(entered from the final run)
+============================  ==========  ======  ==============================
