@@ -2,8 +2,9 @@
 # views_timing.tcl  One mode's SDC or one corner's timing model
 # ==============================================================================
 
-set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corner  $::env(VIEW_CORNER)
+set pdk_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner   $::env(VIEW_CORNER)
 
 # ------------------------------------------------------------------------------
 # Libraries of one corner
@@ -21,8 +22,10 @@ if {![dict exists $corner_libs $corner]} {
 }
 lassign [dict get $corner_libs $corner] cell_lib io_lib sram_suffix
 
-# The kit has no fast SRAM view at -40 C, so the fast corner takes the -55 C one.
-read_liberty $pdk_ref/sg13g2_stdcell/lib/$cell_lib.lib
+# The cells' Liberty is the platform's copy, which sign-off reads and whose
+# tables differ from the kit's newer revision. The kit has no fast SRAM view
+# at -40 C, so the fast corner takes the -55 C one.
+read_liberty $platform/lib/$cell_lib.lib
 read_liberty $pdk_ref/sg13g2_io/lib/$io_lib.lib
 foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $pdk_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
