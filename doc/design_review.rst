@@ -234,3 +234,100 @@ then stood, and each is fixed in the specification.
      - Falling-edge flops stand at the scan-in end of their chain.
      - Scan shift simulation loading and unloading an independent value
        in every flop (``make check-scan-shift``).
+
+3 Findings on the floorplan of the 2,515 um outline
+===================================================
+
+The floorplan derivation of the 2,515 um outline was read against the
+requirements by a reviewer who had no part in it and got only those two
+documents. The findings, with their worked cases, are below. Run
+``place_04`` is the first placement of this outline on the netlist with the
+pair select.
+
+.. list-table:: Floorplan findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The macro section still gave a 200 um spine and a column edge 55.60 um
+       inside the core. With 200 um the band is 1,788.96 um wide against a
+       core of 1,743.84 um, and the east column would end 80.72 um outside
+       the core.
+     - high
+     - Text corrected to the derived 120 um spine and 27.44 um offset, which
+       the script uses. The band width and side rows are in the floorplan
+       report.
+     - ``make check-floorplan``: 12 macros inside the core.
+   * - F2
+     - The stated keep-out box (381.12, 2,060.44) to (581.12, 2,260.44) um is
+       not at the core's northwest corner. 132 um of it would lie outside
+       the core, under the north pads.
+     - high
+     - The box is derived from the core corner in the script and written to
+       the floorplan report, and the text gives the derived box.
+     - ``make check-floorplan``: keep-out at the corner and empty.
+   * - F3
+     - The TopMetal1 straps start 18.9 um inside the core edge, so the rails
+       of the 17.44 um side rows beside the band would float.
+     - high
+     - None needed. The grid generator lays a short strap over each side
+       row, 6.5 um and 12.0 um inside the west and east core edges, which
+       the review could not see from the text. The text now says so.
+     - ``check_power_grid`` after the grid and after placement: every VDD
+       and VSS shape connected.
+   * - F4
+     - The stated pad gaps (10.6 um) do not fit 1,875 um of pad row. With
+       the real 5 um gaps DQ[3:0] lie beside the band, not between the band
+       and the keep-out, and ``host_out_stop`` lies beside the keep-out.
+     - medium
+     - Gaps corrected (5, 8 or 9, and 28 or 29 um). DQ[3:0] stay beside the
+       band with their muxes on the side rows, since the 561 um between the
+       band and the keep-out holds only seven of the ten CLK, DQS and DQ
+       pads. ``host_out_stop`` detours about 45 um in the ring zone.
+     - Sign-off timing of ``onfi_dq[3:0]`` and ``host_out_stop`` at the
+       slow corner.
+   * - F5
+     - The channel count took 128 read wires a channel side from the select
+       that synthesis had built. With the capacity that global routing keeps
+       back, one channel side would need 93 % of Metal3 and Metal5, over
+       100 % beside the strap via stacks.
+     - high
+     - The pair select of facing banks is its own module of kit muxes in
+       the RTL and stays in the channel, so a side carries 169 wires, 53 %.
+     - Global route of ``place_04``: overflow and worst gcell in the
+       channels.
+   * - F6
+     - The spine count left out the ten south signal pads that face the
+       band and the tracks under the TopMetal1 straps' via stacks: about 200
+       wires on 268 tracks (75 %), not 63 %.
+     - low
+     - Spine table corrected.
+     - Global route of ``place_04`` over the spine.
+   * - F7
+     - A ring zone of 65 um on every side is impossible: north and south
+       share 128.64 um.
+     - low
+     - Text gives the four depths (61.78 um to 66.86 um), and the floorplan
+       report prints them.
+     - ``build/pnr/1_floorplan.rpt``.
+   * - F8
+     - The core was centred in the pad-limited die, so a netlist 1 % larger
+       moves the process monitor by about 2 and 4 um, and the probe card no
+       longer carries over.
+     - medium
+     - The core's northwest corner is fixed on the die at (385.44,
+       2,128.14) um, and the core grows south and east. The script stops
+       when a ring zone would fall under 60 um.
+     - ``make check-floorplan``: core corner at the monitor's place.
+   * - F9
+     - The band's halo was given as 10 um on its north side against 5 um in
+       the area sum, and "strips" meant the SRAMs in the requirements but
+       rows beside the band here.
+     - low
+     - Wording corrected, the rows are called side rows.
+     - None beyond this document.

@@ -14,7 +14,7 @@ Die and core
 The chip is a square die of 2,515 um with a core of 1,743.84 x 1,746.36 um.
 The core is sized so that standard cells fill 52 % of the core area that the
 SRAMs, their halos and the keep-out leave free. The channels, the spine and
-the strips beside the band hold rows and cells, so they count as free area.
+the rows beside the band hold cells, so they count as free area.
 Every flop is counted at the size of the scan flop that replaces it. The die
 is then the larger of two lengths, the core with the pad ring around it and
 the west side's row of 22 pads.
@@ -60,24 +60,29 @@ Starting utilization                772,582 / (core area - blocked area)        
 Starting utilization, rows          772,582 / area of the rows                        52.47 %
 ==================================  ================================================  ==============
 
-The west pads set the die, and the core is centred in it with a ring zone of
-65 um or more on every side. Its origin is (385.44, 381.78) um, on the
-0.48 um site grid and the 3.78 um row grid, so that the Metal1 to Metal5
-tracks (0.48 um across, 0.42 um up) meet the cell pins. The rows lose a
-little more than the halo boxes, because a row that a halo cuts loses its
-whole height, so utilization measured on the rows is 0.6 % higher.
+The west pads set the die. The core's northwest corner, which holds the
+process monitor's keep-out, is fixed on the die at (385.44, 2,128.14) um, on
+the 0.48 um site grid and the 3.78 um row grid, so that the monitor keeps its
+place for the probe card whatever the netlist's size, and the core grows
+south and east from it. The core's origin is then (385.44, 381.78) um, which
+leaves a ring zone of 65.44 um on the west, 65.72 um on the east, 61.78 um
+on the south and 66.86 um on the north side. The Metal1 to Metal5 tracks
+(0.48 um across, 0.42 um up) meet the cell pins. The rows lose a little more
+than the halo boxes, because a row that a halo cuts loses its whole height,
+so utilization measured on the rows is 0.6 % higher.
 
-Band, spine and strips
-======================
+Band, spine and side rows
+=========================
 
 The band is two macros, the spine and two halos wide, 2 x 784.48 + 120 +
-2 x 10 = 1,708.96 um, and is centred across the core. A strip of rows 17.44 um
-wide runs beside it on the west and east sides, 27.44 um from the core edge
-to the macro edge with the halo. The band is 4 x 191.34 + 2 x 100 + 10 =
+2 x 10 = 1,708.96 um, and is centred across the core. Rows 17.44 um wide run
+beside it on the west and east sides, 27.44 um from the core edge to the
+macro edge with the halo. These side rows hold the cells that time the ports
+of the pads beside the band. The band is 4 x 191.34 + 2 x 100 + 10 =
 975.36 um high.
 
-The spine between the columns is 120 um wide and carries these vertical
-wires between the channels and the merge region.
+The spine between the columns is 120 um wide and carries the vertical wires
+below.
 
 ==================================  =========  ========================================
 Wires                               Count      Path
@@ -87,34 +92,45 @@ Write data and byte enables         72         merge region to both channels
 Registered access copies            2 x 21     one copy a channel: enables, bank bits,
                                                word address
 BIST controls                       about 12   to the BIST lanes of both channels
-**Total below C2**                  **about
-                                    190**
+South pad signals                   about 10   rst_n, SPI and test pins, from the south
+                                               ring zone to the logic above the band
+**Total between C1 and C2**         **about
+                                    200**
 ==================================  =========  ========================================
 
 Metal2 and Metal4 run vertically at 0.48 um, 250 tracks each across the
-spine. After the capacity that global routing keeps back (65 % of Metal2,
-15 % of Metal4) 300 tracks remain, which the 190 wires fill to 63 %. The
-read data of a channel side enters the spine as 64 wires, because the 2:1
-select of each facing pair sits at the macro pins in the channel. Each channel
-is 100 um high and holds the macro input and output registers of its four
-SRAMs, the two pair selects and the BIST lanes. Metal3 and Metal5 run
-horizontally, 238 tracks each over the channel's height, of which the 2 x 64
-read wires and the 2 x 85 input wires of one side take about half.
+spine. Two TopMetal1 straps cross the spine, and the rail via stacks under
+them take about 13 tracks of each layer. After the capacity that global
+routing keeps back (65 % of Metal2, 15 % of Metal4) about 268 tracks remain,
+which the 200 wires fill to 75 %. Below C1 the access copies of C2 and the
+read bus of C1 are not in the spine, and above C2 only the read bus and the
+write bus remain.
 
-The strips carry the pad routes of the west and east signals beside the band
-on Metal2 and Metal4, 57 tracks of each across the strip and its halo, for
-the eleven west and eleven east signal pads that lie south of the band top.
+The read data of a channel side enters the spine as 64 wires, because the
+2:1 select of each facing pair sits at the macro pins in the channel. Each
+channel is 100 um high and holds the macro input and output registers of its
+four SRAMs, the two pair selects and the BIST lanes. Metal3 and Metal5 run
+horizontally, 238 tracks each over the channel's height, 321 after the
+capacity kept back. At the spine end of one side the channel carries the
+64 select outputs, the 72 write wires, 21 access wires and about 12 BIST
+wires, 169 in all, or 53 % of what remains.
+
+The side rows and halos carry the pad routes of the west and east signals
+beside the band on Metal2 and Metal4, 57 tracks of each, for the eleven west
+and eleven east signal pads that lie south of the band top: about 25 west
+wires (the command pins, R/B#, four wires for each of DQ[3:0] and the select
+clock) and about 14 east wires.
 
 Pad ring
 ========
 
 The 81 pads stand on their sides in the order below, west and east from
 south to north, north and south from west to east. The gaps between the
-pads and at both corners of a side are equal, and every gap holds I/O
-fillers, since some of the kit's supply pads break its rules where they
-abut another pad. The gaps are 10.6 um on the west side, 14.7 um on the
-north and east sides and 35.7 um on the south side, rounded to the 1 um
-pad site, so none is below the 5 um that the die derivation allows.
+pads and at both corners of a side are equal up to the 1 um pad site, and
+every gap holds I/O fillers, since some of the kit's supply pads break its
+rules where they abut another pad. The gaps are 5 um on the west side, 8 or
+9 um on the north and east sides and 28 or 29 um on the south side, so none
+is below the 5 um that the die derivation allows.
 
 ======  =====================================================================
 Side    Pads in order
@@ -134,14 +150,19 @@ South   VDD, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VSS,
 ======  =====================================================================
 
 The ONFI clock sits among the data pads, so that the DDR output muxes beside
-them take it on a short branch, and the data pads face the front end
-between the band and the keep-out. Supply pads and ``onfi_wp_n`` take the
-west places beside the keep-out, and two supply pads the north places, where
-a signal would have to detour around it. ``core_clk`` is the middle south
-pad, under the spine. Each pad carries a bond pad outside it, between the
-pad row and the seal ring. Each signal port is drawn on its bond pad's
-Metal5, so that no signal shape lies above Metal5, and each supply port on
-its TopMetal2.
+them take it on a short branch. The west edge between the band and the
+keep-out is 561 um long, which holds only seven of the ten CLK, DQS and DQ
+pads, so DQ[3:0] lie beside the band with their muxes on the side rows, and
+their data reach the front end above the band over about 320 um. Supply pads
+and ``onfi_wp_n`` take the west places beside the keep-out. On the north
+side the keep-out reaches over the first three pads, two supplies and
+``host_out_stop``, whose input runs about 45 um east in the ring zone before
+it enters the core. ``core_clk`` is the middle south pad, under the spine.
+The other ten south signal pads face the band, so their signals run in the
+south ring zone to the side rows or the spine. Each pad carries a bond pad
+outside it, between the pad row and the seal ring. Each signal port is drawn
+on its bond pad's Metal5, so that no signal shape lies above Metal5, and each
+supply port on its TopMetal2.
 
 The cells that time the ports are fixed on the core edge in front of their
 pads before placement: the DDR output mux of each ``onfi_dq`` bit and of
@@ -168,9 +189,9 @@ Row       Banks         Orient  Pins face    Lower edge above core, um
 ========  ============  ======  ===========  =========================
 
 Channels C1 and C2 are 100 um high, rows 2 and 3 stand back to back 10 um
-apart, and a 10 um halo separates the band from the free area on its west,
-east and north sides. The west column's left edge lies 55.60 um inside the
-core, so a strip of rows runs beside each side of the band.
+apart, and a halo of 10 um on the west and east sides and 5 um above
+separates the band from the rows beside and above it. The spine is 120 um
+wide, and the west column's left edge lies 27.44 um inside the core.
 
 The four 256x32 SRAMs stand in two stacks on the band, beside the spine
 exit: LUN 0 west and LUN 1 east, each stack's inner edge in line with the
@@ -180,25 +201,27 @@ region over the spine.
 
 Rows are cut 10 um beside and 5 um above and below each macro.
 
-The bank select that synthesis builds pairs a west bank with an east bank
-in its first gates, so every output register of a channel has a wire into
-the spine, 128 of them from each side of a channel. Placement regions
-therefore hold that logic in the spine beside its channel, and the spine
-and channels are wider than the plan's 120 um and 80 um. The regions and a
-40 % density limit over the spine act on global placement only, because the
-legalizer fails on the regions and takes the partial blockage for a full
-one.
+The bank select pairs the facing banks of one column first, in a 2:1 select
+of kit muxes that synthesis keeps, so each channel side sends 64 wires into
+the spine. Placement regions hold each pair select in the channel between
+its two banks, and the later select stages in the spine beside their
+channel. The regions and a 40 % density limit over the spine act on global
+placement only, because the legalizer fails on the regions and takes the
+partial blockage for a full one.
 
 The following regions are used.
 
 ==============  ==============================  ===============================
 Region          Area                            Contents
 ==============  ==============================  ===============================
-Select C1       spine, core edge to the middle  select gates that banks 0, 1, 4
-                of rows 2 and 3                 and 5 alone reach
-Select C2       spine, from there to the band   select gates that banks 2, 3,
-                top                             6 and 7 reach, and those that
-                                                both channels reach
+Pair 0 to 3     the channel rows between banks  the 64 muxes and the select
+                2k and 2k + 1, across their     register of pair k
+                column
+Select C1       spine, core edge to the middle  select gates that pairs 0 and 2
+                of rows 2 and 3                 alone reach
+Select C2       spine, from there to the band   select gates that pairs 1 and 3
+                top                             reach, and those that both
+                                                channels reach
 Merge           over both small macro stacks,   merge, mask, ROM and spare word
                 and 200 um above them           registers, with the logic that
                                                 only they drive
@@ -208,7 +231,8 @@ Keep-out
 ========
 
 The process monitor's keep-out covers 200 x 200 um at the core's northwest
-corner, from (381.12, 2060.44) to (581.12, 2260.44) um. It holds a
+corner, from (385.44, 1,928.14) to (585.44, 2,128.14) um on the die, a place
+that is fixed for the probe card. It holds a
 placement blockage and routing obstructions on Metal1 to Metal5, and the
 rows stop 5 um short of it, because the grid trims the rails back from an
 obstruction. Only the TopMetal1 and TopMetal2 straps cross it.
@@ -231,7 +255,11 @@ Rails             Metal1        0.44       3.78       on every row
 SRAM straps       Metal5        3          30         over every SRAM, offset 6
 ================  ============  =========  =========  ===========================
 
-The rails reach TopMetal1 by via stacks, and the SRAM straps join the
+The side rows beside the band lie outside the regular straps' pitch. The
+grid generator lays a short TopMetal1 strap over each of them (6.5 um inside
+the west core edge and 12.0 um inside the east one), and the grid check
+(``check_power_grid`` after the grid and after placement) finds every rail
+shape connected. The rails reach TopMetal1 by via stacks, and the SRAM straps join the
 Metal4 supply pins (VDD!, VDDARRAY! and VSS!) below and the TopMetal1
 straps above. TopMetal2 lines wider than 5 um need 5 um to a parallel line
 over 50 um long, so the ring keeps 6 um between its nets and the straps

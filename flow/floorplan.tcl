@@ -165,9 +165,21 @@ set pad_die    [expr {2 * ($seal_zone + $bond_pad + $corner_size) \
                           + $west_pads * $pad_width + ($west_pads + 1) * $pad_gap_min}]
 set die_size   [expr {ceil(max($core_die, $pad_die))}]
 
-# Core origin on the site grid, which the tracks of Metal1 to Metal5 share.
-set core_x [expr {floor(($die_size - $core_w) / 2.0 / $site_w) * $site_w}]
-set core_y [expr {floor(($die_size - $core_h) / 2.0 / $row_h) * $row_h}]
+# The process monitor keeps its place on the die from one netlist to the
+# next, so the probe card carries over. The core's northwest corner, which
+# holds the keep-out, is therefore fixed on the die, on the site and row
+# grids, and the core grows south and east from it.
+set monitor_x    385.44
+set monitor_top  2128.14
+set core_x $monitor_x
+set core_y [expr {$monitor_top - $core_h}]
+foreach {side depth} [list west $core_x south $core_y \
+                           east [expr {$die_size - $core_x - $core_w}] \
+                           north [expr {$die_size - $monitor_top}]] {
+  if {$depth < $margin_min} {
+    error [format "the core leaves %.2f um to the %s die edge, under %.0f um" $depth $side $margin_min]
+  }
+}
 
 set free_area [expr {$core_w * $core_h - $blocked_area}]
 
@@ -315,6 +327,13 @@ foreach {name value} [list \
     strip_um         [format %.2f [expr {($core_w - $band_w) / 2.0}]] \
     core_um          [format "%.2f x %.2f" $core_w $core_h] \
     core_origin_um   [format "%.2f %.2f" $core_x $core_y] \
+    keepout_um       [format "%.2f %.2f %.2f %.2f" $core_x [expr {$monitor_top - $keepout_size}] \
+                        [expr {$core_x + $keepout_size}] $monitor_top] \
+    ring_zone_um     [format "west %.2f east %.2f south %.2f north %.2f" \
+                        [expr {$core_x - $margin_min + $ring_zone}] \
+                        [expr {$die_size - $core_x - $core_w - $margin_min + $ring_zone}] \
+                        [expr {$core_y - $margin_min + $ring_zone}] \
+                        [expr {$die_size - $monitor_top - $margin_min + $ring_zone}]] \
     die_from_core_um [format %.2f $core_die] \
     die_from_pads_um [format %.2f $pad_die] \
     die_um           [format %.0f $die_size] \

@@ -33,6 +33,7 @@ set keepout_rows       5.0
 set macro_halo         10.0
 set macro_row_cut      5.0
 set die_area_max_um2   6325225.0
+set monitor_corner     {385.44 2128.14}
 set pad_gap_min        5.0
 set chain_count        8
 set signal_layers      {Metal1 Metal5}
@@ -278,6 +279,13 @@ foreach net [$block getNets] {
       }
     }
   }
+}
+
+# The process monitor's place on the die is fixed for the probe card.
+lassign $monitor_corner monitor_x monitor_top
+if {abs([um $core_x0] - $monitor_x) > 0.001 || abs([um $core_y1] - $monitor_top) > 0.001} {
+  lappend keepout_faults [format "core northwest corner at %.2f %.2f um, the monitor's place is %.2f %.2f um" \
+                            [um $core_x0] [um $core_y1] $monitor_x $monitor_top]
 }
 
 # Signal wires are not traced by this script, so a routed design fails here
