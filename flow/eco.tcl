@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl  Routed-database ECO for the last sign-off misses
+# eco.tcl  Repair on the routed database with extracted wires
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -10,54 +10,33 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] routing_layers.tcl]
 
-# The fill cells near an edit give their sites back and are placed again at
-# the end. Every other cell stays where it is.
-
-proc free_sites_near {inst reach_um} {
-  set block [ord::get_db_block]
-  set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
-  lassign [$inst getLocation] x y
-  set freed 0
-  foreach other [$block getInsts] {
-    set master [[$other getMaster] getName]
-    if {![string match sg13g2_fill_* $master] && ![string match sg13g2_decap_* $master]} {
-      continue
-    }
-    lassign [$other getLocation] ox oy
-    if {abs($ox - $x) <= $reach && abs($oy - $y) <= $reach} {
-      odb::dbInst_destroy $other
-      incr freed
-    }
-  }
-  return $freed
-}
-
 # ==============================================================================
-# host_in_stop flop clock
+# Timing on extracted wires
 # ==============================================================================
 
-# The flop takes host_clk from the pad net, about 900 um of wire from the
-# clock pad, and sign-off read 219 ps of slew at its clock pin against 150.
-# A buffer beside the flop drives the pin alone.
-set stop_flop ""
+# The routed stages repaired on estimates. What still misses with the
+# extracted wires is repaired here, and only the nets that the repair
+# touches are routed again.
+set_extraction_rules_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+set masters [dict create]
 foreach inst [$block getInsts] {
-  if {[string match {u_stop_out.*} [string map {\\ ""} [$inst getName]]]
-      && [$inst findITerm CLK] ne "NULL"} {
-    set stop_flop $inst
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {$stop_flop eq ""} {
-  error "eco: no host_in_stop flop"
-}
-set clock_pin [$stop_flop findITerm CLK]
-set clock_net [$clock_pin getNet]
-lassign [$stop_flop getLocation] flop_x flop_y
-puts "eco: [free_sites_near $stop_flop 20.0] fill cells taken out beside [$stop_flop getName]"
 
+# ==============================================================================
+# Repair in place
+# ==============================================================================
+
+# Fill and decap give their sites back, and every other cell is locked, so
+# that only new and resized cells move in legalization.
+remove_fillers
 set standing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -67,27 +46,38 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-$stop_flop setDoNotTouch 0
-set stop_buffer [insert_buffer -buffer_cell sg13g2_buf_4 \
-  -load_pins [get_pins -of_objects [get_cells [$stop_flop getName]] -filter "name == CLK"] \
-  -location [list [expr {double($flop_x) / $dbu}] [expr {double($flop_y) / $dbu}]] \
-  -buffer_name stop_clock_buffer -net_name stop_clock]
-$stop_flop setDoNotTouch 1
-set touched [list $clock_net [$clock_pin getNet]]
-
-# ==============================================================================
-# Legalize, route the touched nets again
-# ==============================================================================
+repair_design_all_modes
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05
 
 detailed_placement
 foreach inst $standing {
-  $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
-foreach net $touched {
+
+# Nets of new and resized cells lose their wires and are routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+puts "eco: $changed new or resized cells, [dict size $touched] nets routed again"
 global_route -end_incremental
 
 filler_placement -prefix ECO_FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -113,7 +103,6 @@ write_db      $pnr_dir/7_eco.odb
 write_def     $pnr_dir/7_eco.def
 write_verilog $pnr_dir/7_eco.v
 
-set_extraction_rules_file $rcx_rules
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_clock_properties
 report_worst_slack -max -digits 3

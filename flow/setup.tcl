@@ -25,12 +25,18 @@ set sram_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
 
+# The cells and the 512x64 SRAM are read from the platform's copies, which
+# are the views that sign-off times with.
 foreach {corner files} $corner_libs {
   lassign $files cell_lib io_lib sram_suffix
-  read_liberty -corner $corner $pdk_ref/sg13g2_stdcell/lib/$cell_lib.lib
+  read_liberty -corner $corner $platform/lib/$cell_lib.lib
   read_liberty -corner $corner $pdk_ref/sg13g2_io/lib/$io_lib.lib
   foreach master $sram_masters {
-    read_liberty -corner $corner $pdk_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
+    set sram_lib $platform/lib/${master}_$sram_suffix.lib
+    if {![file exists $sram_lib]} {
+      set sram_lib $pdk_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
+    }
+    read_liberty -corner $corner $sram_lib
   }
 }
 
