@@ -74,7 +74,9 @@ set_dont_use $dont_use_cells
 # ------------------------------------------------------------------------------
 
 source $platform/setRC.tcl
-set rcx_rules $platform/IHP_rcx_patterns.rules
+# The kit's extraction rules, which sign-off extracts with. The platform's
+# copy gave about 1.6 pF on each pad net from the bond pad to the pad.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
 # Constraints
