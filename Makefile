@@ -157,10 +157,11 @@ eco: $(PNR_DIR)/7_eco.odb
 gds: $(PNR_DIR)/7_eco.gds
 
 # The sign-off command first, then the project's own checks, which read its
-# parasitics and report.
+# parasitics and report, and the hand-off views of the layout it judged.
 signoff: gds
 	signoff run $(SIGNOFF_TOML) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $${status:-0}
 
 # ==============================================================================

@@ -22,11 +22,11 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
         check-reset-x-selftest
 
 checks: check-clock-slew check-tm2 check-ir-margin check-spares check-decap \
-        check-scan-shift check-reset-x
+        check-scan-shift check-reset-x check-bist-netlist
 
 checks-selftest: check-clock-slew-selftest check-tm2-selftest check-ir-margin-selftest \
                  check-spares-selftest check-decap-selftest check-scan-shift-selftest \
-                 check-reset-x-selftest
+                 check-reset-x-selftest check-bist-netlist-selftest views-check-selftest
 
 # A selftest passes only when the check fails on its case and prints every
 # pattern of the case's expected_faults.
