@@ -15,6 +15,7 @@ NETLIST      ?= $(SYNTH_DIR)/nfe_chip.v
 SDC          ?= constraints/func.sdc
 SHIFT_SDC    ?= constraints/shift.sdc
 SIGNOFF_TOML := signoff/nfe_chip.toml
+SIGNOFF_FLAGS ?=
 
 PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
@@ -159,7 +160,7 @@ gds: $(PNR_DIR)/7_eco.gds
 # The sign-off command first, then the project's own checks, which read its
 # parasitics and report, and the hand-off views of the layout it judged.
 signoff: gds
-	signoff run $(SIGNOFF_TOML) || status=$$?; \
+	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $${status:-0}
