@@ -3,6 +3,7 @@
  "files": [
   "rtl/nfe_pkg.sv",
   "rtl/async_fifo.sv",
+  "rtl/bank_pair_select.sv",
   "rtl/bist_lane.sv",
   "rtl/busy_timer.sv",
   "rtl/cdc_mirror.sv",

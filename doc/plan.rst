@@ -262,9 +262,28 @@ the program read. A spare word holds the port for two cycles, so any
 requester waits at most 10 cycles.
 
 The select is spread along the path so that the spine carries one read bus.
-Facing SRAMs share bit positions, so their 2:1 select sits at the pins in the
-channel. Each channel then merges its west and east halves at the spine, and
+Facing SRAMs of one column share bit positions, so their 2:1 select sits at
+the pins in the channel, and each side of a channel sends 64 wires into the
+spine. Each channel then merges its west and east halves at the spine, and
 channel C1's result meets C2's at the spine junction of C2.
+
+The 2:1 select of each pair is a module of its own, bank_pair_select, made
+of one sg13g2_mux2_1 per bit. Synthesis keeps library cells that the RTL
+places, so the pairs survive as written. Left to synthesis, the select
+paired a west bank with an east bank in its first gates and took 128 wires
+from each side of a channel into the spine (run place_03). Each pair select
+has its own register, which takes the read enable of the pair's odd bank
+one cycle later, so the select net stays in the channel. The pairs are
+listed below with their cells.
+
+==== ===== ======= ============================================
+Pair Banks Place   Cells
+==== ===== ======= ============================================
+0    0, 1  C1 west u_core.u_page_store.g_pair[0].u_select.g_bit[0..63].u_mux
+1    2, 3  C2 west u_core.u_page_store.g_pair[1].u_select.g_bit[0..63].u_mux
+2    4, 5  C1 east u_core.u_page_store.g_pair[2].u_select.g_bit[0..63].u_mux
+3    6, 7  C2 east u_core.u_page_store.g_pair[3].u_select.g_bit[0..63].u_mux
+==== ===== ======= ============================================
 
 4.4 Streams, head registers and credits
 ---------------------------------------

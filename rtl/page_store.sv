@@ -639,9 +639,10 @@ module page_store
   // ==========================================================================
   // S2: bank select, spare assembly and mask merge
   // ==========================================================================
-  // Facing macros share a 2:1 select in their channel, the two columns meet
-  // at the spine and channel C1 meets C2 at the spine junction.
-  logic [1:0][1:0][63:0] pair_data;
+  // Facing banks of one column share bit positions, so their 2:1 select sits
+  // at the pins in the channel. The columns meet at the spine and channel C1
+  // meets C2 at the spine junction.
+  logic [3:0][63:0]      pair_data;
   logic [1:0][63:0]      channel_data;
   logic [63:0]           page_data;
   logic [1:0][31:0]      spare_low_q;
@@ -651,15 +652,21 @@ module page_store
   logic                  slot2_final;
   output_slot_t          slot3_q;
 
+  // pair k holds banks 2k and 2k + 1, {LUN, plane} = k
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    bank_pair_select u_select (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .odd_read (page_read_q[2*pair + 1]),
+      .even_data(page_q[2*pair]),
+      .odd_data (page_q[2*pair + 1]),
+      .data     (pair_data[pair])
+    );
+  end
+
   always_comb begin
-    for (int lun = 0; lun < 2; lun++) begin
-      for (int plane = 0; plane < 2; plane++) begin
-        pair_data[lun][plane] = slot2_q.buffer[0] ? page_q[4*lun + 2*plane + 1]
-                                                  : page_q[4*lun + 2*plane];
-      end
-    end
     for (int plane = 0; plane < 2; plane++) begin
-      channel_data[plane] = slot2_q.buffer[2] ? pair_data[1][plane] : pair_data[0][plane];
+      channel_data[plane] = slot2_q.buffer[2] ? pair_data[2 + plane] : pair_data[plane];
     end
     page_data  = slot2_q.buffer[1] ? channel_data[1] : channel_data[0];
     spare_data = slot2_q.buffer[2] ? {spare_q[1], spare_low_q[1]} : {spare_q[0], spare_low_q[0]};
