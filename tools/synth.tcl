@@ -67,6 +67,7 @@ set_dont_touch [get_cells {u_pad_* u_ddr_out.u_ddr_* u_scan_out_* u_stop_out.*}]
 set_dont_touch [get_cells *gate.u_cell]
 set_dont_touch [get_cells {*.stage1* *.stage2*}]
 set_dont_touch [get_cells {*.u_clear_mux *.u_bypass_mux}]
+set_dont_touch [get_cells {*.u_select.g_bit*.u_mux}]
 
 # ------------------------------------------------------------------------------
 # Constraints and build
