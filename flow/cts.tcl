@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_db $pnr_dir/3_place.odb
 read_constraints $::env(SDC)
@@ -118,13 +119,15 @@ proc root_net {clock} {
   return [[[dict get $::clock_roots $clock] findITerm X] getNet]
 }
 
-# One buffer drives a group of sinks from the root, placed at their centre.
+# One buffer, or an inverter for falling-edge sinks, drives a group of sinks
+# from the root, placed at their centre.
 proc branch {name master clock sinks} {
   set block [ord::get_db_block]
   set net [odb::dbNet_create $block $name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   [$buffer findITerm A] connect [root_net $clock]
-  [$buffer findITerm X] connect $net
+  set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
+  [$buffer findITerm $output] connect $net
   set sum_x 0
   set sum_y 0
   foreach {inst pin} $sinks {
@@ -212,17 +215,30 @@ if {[llength $port_registers] < 22} {
   error "only [llength $port_registers] ONFI port registers found"
 }
 
-set by_height [lsort -command {apply {{a b} {
-  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
-}}} $port_registers]
-set groups [expr {([llength $by_height] + 7) / 8}]
-set per_group [expr {([llength $by_height] + $groups - 1) / $groups}]
-for {set group 0} {$group < $groups} {incr group} {
-  set sinks {}
-  foreach inst [lrange $by_height [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
-    lappend sinks $inst CLK
+# Falling-edge registers take their clock through an inverter of the tree,
+# so their branches start with an inverter in place of the buffer.
+set edge_registers [dict create rise {} fall {}]
+foreach inst $port_registers {
+  lassign [flop_clock $inst] domain inverted
+  dict lappend edge_registers [expr {$inverted ? "fall" : "rise"}] $inst
+}
+set branch_cells {rise sg13g2_buf_8 fall sg13g2_inv_8}
+dict for {edge registers} $edge_registers {
+  set by_height [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+  }}} $registers]
+  set groups [expr {([llength $by_height] + 7) / 8}]
+  if {$groups == 0} {
+    continue
   }
-  branch onfi_port_$group sg13g2_buf_8 onfi $sinks
+  set per_group [expr {([llength $by_height] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set sinks {}
+    foreach inst [lrange $by_height [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
+      lappend sinks $inst CLK
+    }
+    branch onfi_port_${edge}_$group [dict get $branch_cells $edge] onfi $sinks
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -236,6 +252,9 @@ set stop_sinks {}
 foreach inst [$block getInsts] {
   if {[string match {u_stop_out.*} [string map {\\ ""} [$inst getName]]]
       && [$inst findITerm CLK] ne "NULL"} {
+    if {[lindex [flop_clock $inst] 1]} {
+      error "the host_in_stop flop [$inst getName] is clocked on the falling edge"
+    }
     lappend stop_sinks $inst CLK
   }
 }
