@@ -2,12 +2,10 @@
 # regions.tcl  Placement regions for the bank select and merge logic
 # ==============================================================================
 
-# Synthesis pairs banks of the west and east columns in its select gates, so
-# every output register of a channel has a wire to the spine. Left free, the
-# placer packed those gates into the channel mouths beside the spine, where
-# 256 horizontal wires a channel then met in 80 um. Held in the spine along
-# the full height of their macro rows, the wires reach them on Metal5 over
-# the macros as well as through the channel.
+# Facing banks of one column meet first in a 2:1 select of kit muxes, which
+# is held in the channel between them. The next stages, the two columns of a
+# channel and then C1 with C2, are held in the spine beside their channel, so
+# that each channel side sends 64 wires into the spine.
 
 proc is_register {inst} {
   return [regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]
@@ -18,18 +16,68 @@ proc plain_name {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Logic between the bank output registers and the merge register
+# Pair selects in their channel
 # ------------------------------------------------------------------------------
 
-# Forward from the output registers, each gate collects the banks that reach it.
+# Pair k holds banks 2k and 2k + 1, which face each other across one channel
+# in the west column (LUN 0) or the east column (LUN 1).
+# The region also holds the output registers and BIST lanes of both banks,
+# whose 64-bit read words otherwise leave the band for the lane logic.
+proc pair_members {pair} {
+  set patterns [list \
+    "u_core.u_page_store.g_pair\\\[$pair\\\].u_select.*" \
+    "u_core.u_page_store.g_bank\\\[[expr {2 * $pair}]\\\].*" \
+    "u_core.u_page_store.g_bank\\\[[expr {2 * $pair + 1}]\\\].*"]
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [plain_name $inst]]} {
+        lappend members $inst
+        break
+      }
+    }
+  }
+  return $members
+}
+
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [dict get $places bank[expr {2 * $pair}]] x0 y_low
+  set y_high [lindex [dict get $places bank[expr {2 * $pair + 1}]] 1]
+  set y0 [expr {$core_y + ceil(($y_low + $big_h + $row_cut_y - $core_y) / $row_h) * $row_h}]
+  set y1 [expr {$core_y + floor(($y_high - $row_cut_y - $core_y) / $row_h) * $row_h}]
+  set region [odb::dbRegion_create $block pair_$pair]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x0 + $big_w) * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region pair_$pair]
+  set members [pair_members $pair]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "pair region %d: channel from %.2f to %.2f um, %d cells" $pair $y0 $y1 [llength $members]]
+  if {[llength $members] < 65} {
+    error "pair region $pair holds only [llength $members] cells"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Logic between the pair selects and the merge register
+# ------------------------------------------------------------------------------
+
+# Forward from the pair muxes, each gate collects the pairs that reach it.
 set reach [dict create]
 set work {}
 foreach inst [$block getInsts] {
-  if {[regexp {u_page_store\.g_bank\[(\d)\]\.out_q} [plain_name $inst] -> bank] && [is_register $inst]} {
-    dict set reach [$inst getName] [list $bank]
+  if {[regexp {u_page_store\.g_pair\[(\d)\]\.u_select\.g_bit} [plain_name $inst] -> pair]} {
+    dict set reach [$inst getName] [list $pair]
     lappend work $inst
   }
 }
+set seeds [dict size $reach]
 while {[llength $work] > 0} {
   set work [lassign $work inst]
   set banks [dict get $reach [$inst getName]]
@@ -50,6 +98,11 @@ while {[llength $work] > 0} {
         lappend work $gate
       }
     }
+  }
+}
+foreach key [dict keys $reach] {
+  if {[string match "*g_pair*u_select*" $key]} {
+    dict unset reach $key
   }
 }
 
@@ -84,11 +137,11 @@ while {[llength $work] > 0} {
 # One region a channel, in the spine
 # ------------------------------------------------------------------------------
 
-# Banks 0, 1, 4 and 5 face channel C1, banks 2, 3, 6 and 7 channel C2. Gates
-# that both channels reach join the C2 junction.
+# Pairs 0 and 2 face channel C1, pairs 1 and 3 channel C2. Gates that both
+# channels reach join the C2 junction.
 set channel_banks {
-  C1 {0 1 4 5}
-  C2 {0 1 2 3 4 5 6 7}
+  C1 {0 2}
+  C2 {0 1 2 3}
 }
 # The regions keep to the rows between the macro halos and end on row edges,
 # since the legalizer fails on a region that cuts a row or holds none.
@@ -123,7 +176,7 @@ foreach {channel banks} $channel_banks {
   }
   puts [format "select region %s: spine from %.2f to %.2f um, %d gates" $channel $y0 $y1 $members]
   if {$members < 64} {
-    error "select region $channel holds only $members gates"
+    error "select region $channel holds only $members gates of $seeds pair muxes' fanout"
   }
 }
 
