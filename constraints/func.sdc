@@ -25,6 +25,8 @@ source constraints/electrical.tcl
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_mode]
+
+set scan_shifting 0
 source constraints/scan_data.tcl
 
 # ----------------------------------------------------------------------------

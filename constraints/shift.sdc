@@ -27,6 +27,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports bist_mode]
 
+set scan_shifting 1
+source constraints/scan_data.tcl
+
 # ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
