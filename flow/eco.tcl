@@ -20,8 +20,7 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 # The routed stages repaired on estimates. What still misses with the
 # extracted wires is repaired here, and only the nets that the repair
 # touches are routed again.
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted_parasitics $pnr_dir/7_eco_before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -103,7 +102,7 @@ write_db      $pnr_dir/7_eco.odb
 write_def     $pnr_dir/7_eco.def
 write_verilog $pnr_dir/7_eco.v
 
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted_parasitics $pnr_dir/7_eco.spef
 report_clock_properties
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

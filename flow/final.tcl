@@ -35,8 +35,7 @@ write_verilog $pnr_dir/6_final.v
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_extracted_parasitics $pnr_dir/6_final.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

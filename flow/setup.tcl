@@ -152,3 +152,44 @@ proc repair_design_all_modes {} {
   repair_design
   set_case_analysis 0 [get_ports $::mode_ports]
 }
+
+# ==============================================================================
+# Extracted parasitics
+# ==============================================================================
+
+# The wires are extracted with the kit's rules and read back from SPEF, as
+# sign-off reads them. The extraction takes the bond pad's and the pad's own
+# metal for wire on each net from a port to its pad, about 1.6 pF, where
+# sign-off's parasitics hold none, so those nets are left out of the SPEF.
+proc read_extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef.raw
+  set raw [open $spef.raw]
+  set out [open $spef w]
+  set section {}
+  set dropped 0
+  while {[gets $raw line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set section [list $line]
+      continue
+    }
+    if {[llength $section] == 0} {
+      puts $out $line
+      continue
+    }
+    lappend section $line
+    if {$line eq "*END"} {
+      if {[lsearch -glob $section {\*P *}] >= 0} {
+        incr dropped
+      } else {
+        puts $out [join $section \n]
+      }
+      set section {}
+    }
+  }
+  close $raw
+  close $out
+  file delete $spef.raw
+  puts "parasitics: $dropped port nets left out of $spef"
+  read_spef $spef
+}
