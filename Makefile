@@ -104,7 +104,8 @@ $(PNR_DIR)/5_route.odb: $(STAMP_DIR)/5_route.sha | $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,5_route,flow/route.tcl)
 
 $(PNR_DIR)/3_place.png: $(STAMP_DIR)/3_place_picture.sha | $(PNR_DIR)/3_place.odb
-	LAYOUT_DEF=$(PNR_DIR)/3_place.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,3_place_picture)
+	LAYOUT_DEF=$(PNR_DIR)/3_place.def LAYOUT_REGIONS=$(PNR_DIR)/3_place_regions.txt LAYOUT_PNG=$@ \
+	  $(call image_run,flow/picture.tcl,3_place_picture)
 
 # Global route of the placed design, to judge congestion before the tree
 $(PNR_DIR)/3_place_congestion.rpt: $(STAMP_DIR)/3_place_congestion.sha | $(PNR_DIR)/3_place.odb

@@ -51,6 +51,13 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+set region_list [open $pnr_dir/3_place_regions.txt w]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $region_list [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+close $region_list
 foreach group [$block getGroups] {
   set region [$group getRegion]
   foreach inst [$group getInsts] {
