@@ -236,30 +236,64 @@ targets and 0.21 of program read-out, which leaves ample margin.
 4.3 Read path
 -------------
 
-The read path has four stages over five core cycles. The SRAM's
-clock-to-output is 6.4 ns at the slow corner, so its output register sits at
-the macro pins and nothing else shares that cycle. The macro registers its
-own inputs as well, so the access stage S1 takes two cycles: the macro's own
-input register, then the output register.
+The read path has a grant stage and four stages over six core cycles. The
+SRAM's clock-to-output is 6.4 ns at the slow corner, so its output register
+sits at the macro pins and nothing else shares that cycle. The macro
+registers its own inputs as well, so the access stage S1 takes two cycles:
+the macro's own input register, then the output register. The stages are
+given below.
 
-===== ====== =============================================================== ==========================
-Stage Cycles Work                                                            Place
-===== ====== =============================================================== ==========================
-S0    1      arbitration; address and control registered at the macro       channel
-             inputs
-S1    2      SRAM access, then the per-macro output register; flip mask of   channel; merge region
-             the word computed and registered
-S2    1      bank select over the eight page SRAMs, the two spare            channel, spine, merge
-             assemblers and the parameter page, and XOR with the mask, into  region
-             the merge register
-S3    1      write into the head registers or the staging FIFO of the        west, beside the front end
+===== ====== ================================================================ ===========================
+Stage Cycles Work                                                             Place
+===== ====== ================================================================ ===========================
+G     1      arbitration; the grant and its access fields registered in one   arbiter in the merge
+             copy for each channel, one for the spare macros and one for the  region, copies at the spine
+             merge region; write data and byte enables registered             exit
+S0    1      address and control registered at the macro inputs from the      channel
+             channel's copy; flip mask of the word taken from the injector
+S1    2      SRAM access, then the per-macro output register; flip mask       channel; merge region
+             carried along
+S2    1      2:1 select of each facing pair, bank select over the pairs, the  channel, spine, merge
+             two spare assemblers and the parameter page, and XOR with the    region
+             mask, into the merge register
+S3    1      write into the head registers or the staging FIFO of the         west, beside the front end
              target, or into the link's program read buffer
-===== ====== =============================================================== ==========================
+===== ====== ================================================================ ===========================
 
 One round-robin arbiter grants one SRAM access per core cycle among six
 requesters: program data of each LUN, page fills, the two targets' streams and
-the program read. A spare word holds the port for two cycles, so any
-requester waits at most 10 cycles.
+the program read. A requester sees its grant as ready in the same cycle, and
+the grant of a stream is the issue of its injector. A spare word holds the
+port for two cycles, so any requester waits at most 10 cycles.
+
+The grant is registered before it goes down the spine. Each channel, the
+spare macros and the merge region have their own copy of it, and the
+registers at the macro inputs load from their own channel's copy alone, so
+the spine carries only registered signals. Without the copies the arbiter's
+decode reached all ten page and spare macros over about 1,000 um of spine in
+the same cycle, and the placed design missed the core clock by 0.97 ns (run
+place_03). The copies add one core cycle between grant and access. The
+placed timing with the copies has not been measured yet. The grant
+registers are listed below (registers of u_core.u_page_store).
+
+============ ============================================ ===================================
+Group        Registers                                    Loads
+============ ============================================ ===================================
+channel C1   g_channel[0].enable_q (one bit a bank),      page macro inputs of banks 0, 1, 4
+             g_channel[0].write_q, g_channel[0].address_q and 5
+channel C2   g_channel[1].enable_q, g_channel[1].write_q, page macro inputs of banks 2, 3, 6
+             g_channel[1].address_q                       and 7
+spare        spare_enable_q, spare_write_q,               spare macro inputs of both LUNs
+             spare_address_q
+merge region slot0_q, slot0_inject_q, slot0_rom_index_q   read slot, flip mask and ROM index
+write bus    write_grant_q, write_data_q, write_be_q      din_q and be_q at the macro inputs
+============ ============================================ ===================================
+
+A spare word is two accesses of the spare macro in consecutive cycles, the
+second made by the spare macros' own registers from the first. The arbiter
+grants nothing in the cycle after a spare word, so every copy is empty while
+the second access is set up, and the injector's mask, taken in S0 with the
+lower half, is still that of the spare word.
 
 The select is spread along the path so that the spine carries one read bus.
 Facing SRAMs of one column share bit positions, so their 2:1 select sits at
@@ -310,13 +344,13 @@ underrun while the write pointer is still being synchronized. The head
 registers hold 16 CLK cycles of data, which covers the drain of eight stale
 entries and the pointer synchronization.
 
-S0 issues a staging word for a target only against a credit, which is the
-target's free staging entries less its words in flight, so one target never
-blocks the other. Head words need no credit. R/B# rises after a read only
+A staging word of a target is granted only against a credit, which is the
+target's free staging entries less its words in flight from grant to S3, so
+one target never blocks the other. Head words need no credit. R/B# rises after a read only
 when the busy timer has expired, every page fill of the operation (both
 planes of a two-plane read) has been accepted with a good payload CRC, and
-the head registers hold the stream's first words. S0 starts and roles swap
-only after those fills too.
+the head registers hold the stream's first words. Reads are granted and
+roles swap only after those fills too.
 
 A page streams out in 2,176 ONFI clocks without a pause. An underrun is a
 failure, since the controller sets the byte count by the clocks it gives. The
@@ -328,7 +362,7 @@ counts it in the UNDERRUN register.
 
 Each injector keeps a window of the next INJ_COMPARATORS positions of its
 list. Each comparator matches position[15:6] against the word index and sets
-mask bit position[5:0]. S0 may issue word w once the window, after dropping
+mask bit position[5:0]. Word w may be granted once the window, after dropping
 positions of earlier words, holds a position past word w, holds the list's
 end, or is full. A full window holds every position of word w, because the
 loader rejects a list with more than INJ_COMPARATORS positions in one word.

@@ -1,5 +1,5 @@
 // ============================================================================
-// page_store.sv  Page SRAMs, write bus and four-stage read path
+// page_store.sv  Page SRAMs, write bus and read pipeline
 // ============================================================================
 
 module page_store
@@ -183,7 +183,7 @@ module page_store
   logic [REQUESTERS-1:0] request;
   logic [REQUESTERS-1:0] grant;
   logic [2:0]            pointer;
-  logic                  second_half;
+  logic                  grant_hold;
 
   assign request[WRITE0]  = wr_valid[0];
   assign request[WRITE1]  = wr_valid[1];
@@ -196,7 +196,7 @@ module page_store
     logic [3:0] candidate;
     logic       found;
     grant = '0;
-    found = second_half;
+    found = grant_hold;
     for (int offset = 0; offset < REQUESTERS; offset++) begin
       candidate = 4'(offset) + {1'b0, pointer};
       if (candidate >= 4'(REQUESTERS)) begin
@@ -229,7 +229,7 @@ module page_store
   assign prog_grant      = grant[PROGRAM];
 
   // ==========================================================================
-  // S0: access of the granted requester
+  // G: access of the granted requester
   // ==========================================================================
   buf_id_t     access_buf;
   word_idx_t   access_word;
@@ -298,10 +298,109 @@ module page_store
   end
 
   // ==========================================================================
+  // G registers: the grant, one copy per channel
+  // ==========================================================================
+  // The decision is registered once for each channel, for the spare macros
+  // and for the merge region, so that the spine carries only registered
+  // signals and each copy loads the macro inputs of its own region alone.
+  // This costs one cycle between grant and access.
+  logic             page_access;
+  logic             spare_access;
+  logic [1:0][3:0]  channel_enable;
+  logic [1:0]       channel_write;
+  logic [1:0][8:0]  channel_address;
+  logic [1:0]       spare_enable_q;
+  logic             spare_write_q;
+  logic [6:0]       spare_address_q;
+  logic             write_grant_q;
+  logic [63:0]      write_data_q;
+  logic [7:0]       write_be_q;
+  logic             write_grant_gclk;
+  slot_t            slot0_q;
+  logic             slot0_inject_q;
+  logic [4:0]       slot0_rom_index_q;
+
+  assign page_access  = access_valid && !access_rom && !access_spare;
+  assign spare_access = access_valid && access_spare;
+
+  // channel C1 serves plane 0 and C2 plane 1, one enable bit a bank {lun, phys}
+  for (genvar plane = 0; plane < 2; plane++) begin : g_channel
+    logic [3:0] enable_q;
+    logic       write_q;
+    logic [8:0] address_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable_q <= '0;
+        write_q  <= 1'b0;
+      end else begin
+        for (int lun = 0; lun < 2; lun++) begin
+          for (int phys = 0; phys < 2; phys++) begin
+            enable_q[2*lun + phys] <= page_access
+                                   && (access_buf == buf_id_t'(4*lun + 2*plane + phys));
+          end
+        end
+        write_q <= access_write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (page_access && (access_buf[1] == 1'(plane))) begin
+        address_q <= access_word[8:0];
+      end
+    end
+
+    assign channel_enable[plane]  = enable_q;
+    assign channel_write[plane]   = write_q;
+    assign channel_address[plane] = address_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_hold     <= 1'b0;
+      spare_enable_q <= '0;
+      spare_write_q  <= 1'b0;
+      write_grant_q  <= 1'b0;
+      slot0_q        <= '0;
+      slot0_inject_q <= 1'b0;
+    end else begin
+      grant_hold <= spare_access;
+      for (int lun = 0; lun < 2; lun++) begin
+        spare_enable_q[lun] <= spare_access && (access_buf[2] == 1'(lun));
+      end
+      spare_write_q  <= access_write;
+      write_grant_q  <= access_valid && access_write;
+      slot0_q        <= access_slot;
+      slot0_inject_q <= access_inject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_access) begin
+      spare_address_q <= {access_buf[1:0], access_word[4:0]};
+    end
+    slot0_rom_index_q <= access_word[4:0];
+  end
+
+  clock_gate u_write_grant_gate (
+    .clk      (clk),
+    .enable   (access_valid && access_write),
+    .test_en  (scan_en),
+    .gated_clk(write_grant_gclk)
+  );
+
+  always_ff @(posedge write_grant_gclk) begin
+    write_data_q <= access_data;
+    write_be_q   <= access_be;
+  end
+
+  // ==========================================================================
   // S0 registers at the macro inputs
   // ==========================================================================
   // A spare word is two accesses in consecutive cycles, lower half first.
-  // The second reuses the registered address, data and byte enables.
+  // The second reuses the registered address, data and byte enables. The
+  // arbiter grants nothing in the cycle after a spare word, so every copy is
+  // empty while the second access is set up.
   logic [7:0]       page_men_q;
   logic [7:0]       page_wen_q;
   logic [7:0]       page_ren_q;
@@ -310,88 +409,82 @@ module page_store
   logic [1:0]       spare_wen_q;
   logic [1:0]       spare_ren_q;
   logic [1:0][7:0]  spare_addr_q;
+  logic             second_half;
   logic [7:0]       page_read_q;
   logic [1:0]       spare_read_q;
   logic [63:0]      din_q;
   logic [7:0]       be_q;
-  slot_t            upper_slot_q;
-  logic             upper_inject_q;
   slot_t            slot1_q;
-  logic             slot1_inject_q;
   logic [4:0]       slot1_rom_index_q;
   logic             write_gclk;
-  logic             page_access;
-  logic             spare_access;
-
-  assign page_access  = access_valid && !access_rom && !access_spare;
-  assign spare_access = access_valid && access_spare;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      page_men_q   <= '0;
-      page_wen_q   <= '0;
-      page_ren_q   <= '0;
-      spare_men_q  <= '0;
-      spare_wen_q  <= '0;
-      spare_ren_q  <= '0;
-      second_half    <= 1'b0;
-      upper_slot_q   <= '0;
-      upper_inject_q <= 1'b0;
-      slot1_q        <= '0;
-      slot1_inject_q <= 1'b0;
-    end else if (second_half) begin
-      page_men_q     <= '0;
-      page_wen_q     <= '0;
-      page_ren_q     <= '0;
-      second_half    <= 1'b0;
-      slot1_q        <= upper_slot_q;
-      slot1_inject_q <= upper_inject_q;
+      page_men_q  <= '0;
+      page_wen_q  <= '0;
+      page_ren_q  <= '0;
+      spare_men_q <= '0;
+      spare_wen_q <= '0;
+      spare_ren_q <= '0;
+      second_half <= 1'b0;
+      slot1_q     <= '0;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        page_men_q[bank] <= page_access && (access_buf == buf_id_t'(bank));
-        page_wen_q[bank] <= page_access && (access_buf == buf_id_t'(bank)) && access_write;
-        page_ren_q[bank] <= page_access && (access_buf == buf_id_t'(bank)) && !access_write;
-      end
       for (int lun = 0; lun < 2; lun++) begin
-        spare_men_q[lun] <= spare_access && (access_buf[2] == 1'(lun));
-        spare_wen_q[lun] <= spare_access && (access_buf[2] == 1'(lun)) && access_write;
-        spare_ren_q[lun] <= spare_access && (access_buf[2] == 1'(lun)) && !access_write;
+        for (int plane = 0; plane < 2; plane++) begin
+          for (int phys = 0; phys < 2; phys++) begin
+            page_men_q[4*lun + 2*plane + phys] <= channel_enable[plane][2*lun + phys];
+            page_wen_q[4*lun + 2*plane + phys] <= channel_enable[plane][2*lun + phys]
+                                                && channel_write[plane];
+            page_ren_q[4*lun + 2*plane + phys] <= channel_enable[plane][2*lun + phys]
+                                                && !channel_write[plane];
+          end
+        end
       end
-      second_half           <= spare_access;
-      upper_slot_q          <= access_slot;
-      upper_slot_q.low_half <= 1'b0;
-      upper_inject_q        <= access_inject;
-      slot1_q               <= access_slot;
-      slot1_inject_q        <= access_inject && !access_spare;
+
+      second_half <= |spare_enable_q;
+      if (second_half) begin
+        slot1_q.low_half <= 1'b0;
+      end else begin
+        for (int lun = 0; lun < 2; lun++) begin
+          spare_men_q[lun] <= spare_enable_q[lun];
+          spare_wen_q[lun] <= spare_enable_q[lun] && spare_write_q;
+          spare_ren_q[lun] <= spare_enable_q[lun] && !spare_write_q;
+        end
+        slot1_q <= slot0_q;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
-      if (page_access && (access_buf == buf_id_t'(bank)) && !second_half) begin
-        page_addr_q[bank] <= access_word[8:0];
+    for (int lun = 0; lun < 2; lun++) begin
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int phys = 0; phys < 2; phys++) begin
+          if (channel_enable[plane][2*lun + phys]) begin
+            page_addr_q[4*lun + 2*plane + phys] <= channel_address[plane];
+          end
+        end
       end
     end
     for (int lun = 0; lun < 2; lun++) begin
       if (second_half) begin
         spare_addr_q[lun][0] <= 1'b1;
-      end else if (spare_access && (access_buf[2] == 1'(lun))) begin
-        spare_addr_q[lun] <= {access_buf[1:0], access_word[4:0], 1'b0};
+      end else if (spare_enable_q[lun]) begin
+        spare_addr_q[lun] <= {spare_address_q, 1'b0};
       end
     end
     if (!second_half) begin
-      slot1_rom_index_q <= access_word[4:0];
+      slot1_rom_index_q <= slot0_rom_index_q;
     end
     if (second_half) begin
       be_q[3:0] <= be_q[7:4];
-    end else if (access_valid && access_write) begin
-      be_q <= access_be;
+    end else if (write_grant_q) begin
+      be_q <= write_be_q;
     end
   end
 
   clock_gate u_write_gate (
     .clk      (clk),
-    .enable   ((access_valid && access_write && !second_half) || second_half),
+    .enable   (write_grant_q || second_half),
     .test_en  (scan_en),
     .gated_clk(write_gclk)
   );
@@ -400,7 +493,7 @@ module page_store
     if (second_half) begin
       din_q[31:0] <= din_q[63:32];
     end else begin
-      din_q <= access_data;
+      din_q <= write_data_q;
     end
   end
 
@@ -566,14 +659,17 @@ module page_store
   // S1: flip mask, parameter ROM and read capture
   // ==========================================================================
   // S1 spans two cycles because the macro registers the S0 address itself:
-  // the access cycle, in which the injector's mask arrives, and the output
-  // register cycle. The mask and the ROM word follow the read data.
+  // the access cycle and the output register cycle. The injector's mask
+  // arrives in the S0 cycle, and from there the mask and the ROM word follow
+  // the read data.
   slot_t       slot_out_q;
   logic [4:0]  slot_out_rom_index_q;
+  logic [63:0] issue_mask_q;
   logic [63:0] access_mask_q;
   logic [63:0] rom_word;
   logic [63:0] rom_q;
   logic [63:0] mask_q;
+  logic        issue_mask_gclk;
   logic        access_mask_gclk;
   logic        rom_gclk;
   logic        mask_gclk;
@@ -597,7 +693,20 @@ module page_store
     slot_out_rom_index_q <= slot1_rom_index_q;
   end
 
-  // the injector's mask is valid from the cycle after issue until the next
+  // The injector's mask is valid from the cycle after issue until the next
+  // issue. A spare word takes it with its lower half, since no word is
+  // granted in the cycle after a spare word.
+  clock_gate u_issue_mask_gate (
+    .clk      (clk),
+    .enable   (slot0_q.valid),
+    .test_en  (scan_en),
+    .gated_clk(issue_mask_gclk)
+  );
+
+  always_ff @(posedge issue_mask_gclk) begin
+    issue_mask_q <= slot0_inject_q ? inj_mask[slot0_q.dest[0]] : '0;
+  end
+
   clock_gate u_access_mask_gate (
     .clk      (clk),
     .enable   (slot1_q.valid && !slot1_q.low_half),
@@ -606,7 +715,7 @@ module page_store
   );
 
   always_ff @(posedge access_mask_gclk) begin
-    access_mask_q <= slot1_inject_q ? inj_mask[slot1_q.dest[0]] : '0;
+    access_mask_q <= issue_mask_q;
   end
 
   clock_gate u_mask_gate (
