@@ -30,7 +30,8 @@ set macro_halo    10.0
 set row_cut_y     5.0
 set channel       100.0
 set spine         120.0
-set short_channel 40.0
+set short_channel 60.0
+set stack_setback 40.0
 set keepout_size  200.0
 set keepout_rows  5.0
 
@@ -51,12 +52,14 @@ set small_h [expr {[$small_master getHeight] / double($dbu)}]
 # Band rows from south: row 1 MX, C1, row 2 R0, back to back, row 3 MX, C2,
 # row 4 R0. The macros' pins are on their bottom edge, so MX turns them up
 # into the channel above and every channel sees the pins of the rows on both
-# sides. The small stacks stand on the band beside the spine exit, spare SRAM
-# below and position list above, facing each other across the short channel.
+# sides. The small stacks stand on the band on either side of the spine exit,
+# set back from the spine's edges so that the buses leaving the spine have
+# room to turn, spare SRAM below and position list above, facing each other
+# across the short channel.
 set band_w [expr {2 * $macro_halo + 2 * $big_w + $spine}]
 
 proc macro_places {band_x band_y} {
-  global macro_halo channel spine short_channel big_w big_h small_w small_h
+  global macro_halo channel spine short_channel stack_setback big_w big_h small_w small_h
   set spine_x  [expr {$band_x + $macro_halo + $big_w}]
   set band_top [expr {$band_y + 4 * $big_h + 2 * $channel + $macro_halo}]
   set row_y [list \
@@ -73,7 +76,7 @@ proc macro_places {band_x band_y} {
     lappend places [list bank $bank $x [lindex $row_y $row] $big_w $big_h [lindex $row_orient $row]]
   }
   for {set lun 0} {$lun < 2} {incr lun} {
-    set x [expr {$lun ? $spine_x + $spine : $spine_x - $small_w}]
+    set x [expr {$lun ? $spine_x + $spine + $stack_setback : $spine_x - $small_w - $stack_setback}]
     set y [expr {$band_top + $macro_halo}]
     lappend places [list spare $lun $x $y $small_w $small_h MX]
     lappend places [list list $lun $x [expr {$y + $small_h + $short_channel}] $small_w $small_h R0]
@@ -167,10 +170,19 @@ set die_size   [expr {ceil(max($core_die, $pad_die))}]
 
 # The process monitor keeps its place on the die from one netlist to the
 # next, so the probe card carries over. The core's northwest corner, which
-# holds the keep-out, is therefore fixed on the die, on the site and row
-# grids, and the core grows south and east from it.
-set monitor_x    385.44
-set monitor_top  2128.14
+# holds the keep-out, is therefore fixed on the die, as far northwest as the
+# pad ring allows on the site and row grids, and the core grows south and
+# east from it.
+set monitor_x    380.16
+set monitor_top  2131.92
+
+# Where the pad ring sets the die, the core takes at most the room that the
+# fixed corner leaves to the south and east, and utilization then rises a
+# little above its target.
+set room_w [expr {floor(($die_size - $margin_min - $monitor_x) / $site_w + 1e-6) * $site_w}]
+set room_h [expr {floor(($monitor_top - $margin_min) / $row_h + 1e-6) * $row_h}]
+set core_w [expr {min($core_w, $room_w)}]
+set core_h [expr {min($core_h, $room_h)}]
 set core_x $monitor_x
 set core_y [expr {$monitor_top - $core_h}]
 foreach {side depth} [list west $core_x south $core_y \

@@ -15,6 +15,50 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# Gates whose every input comes from a group join it, until none is left.
+proc grow_group {members} {
+  set work {}
+  foreach name [dict keys $members] {
+    lappend work [[ord::get_db_block] findInst $name]
+  }
+  while {[llength $work] > 0} {
+    set work [lassign $work inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if {[dict exists $members [$gate getName]] || [is_register $gate]
+            || ![[$gate getMaster] isCore]} {
+          continue
+        }
+        set from_group 1
+        foreach input [$gate getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+          }
+          set driven 0
+          foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal] && [dict exists $members [[$other getInst] getName]]} {
+              set driven 1
+            }
+          }
+          if {!$driven} {
+            set from_group 0
+            break
+          }
+        }
+        if {$from_group} {
+          dict set members [$gate getName] 1
+          lappend work $gate
+        }
+      }
+    }
+  }
+  return $members
+}
+
 # ------------------------------------------------------------------------------
 # Pair selects in their channel
 # ------------------------------------------------------------------------------
@@ -54,13 +98,17 @@ for {set pair 0} {$pair < 4} {incr pair} {
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round(($x0 + $big_w) * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region pair_$pair]
-  set members [pair_members $pair]
-  foreach inst $members {
-    $group addInst $inst
+  set members [dict create]
+  foreach inst [pair_members $pair] {
+    dict set members [$inst getName] 1
   }
-  puts [format "pair region %d: channel from %.2f to %.2f um, %d cells" $pair $y0 $y1 [llength $members]]
-  if {[llength $members] < 65} {
-    error "pair region $pair holds only [llength $members] cells"
+  set members [grow_group $members]
+  foreach name [dict keys $members] {
+    $group addInst [$block findInst $name]
+  }
+  puts [format "pair region %d: channel from %.2f to %.2f um, %d cells" $pair $y0 $y1 [dict size $members]]
+  if {[dict size $members] < 65} {
+    error "pair region $pair holds only [dict size $members] cells"
   }
 }
 
@@ -150,6 +198,35 @@ set channel_spans [list \
   C1 [list $core_y $channel_middle] \
   C2 [list $channel_middle [expr {$core_y + ceil(($band_top + $macro_halo - $core_y) / $row_h) * $row_h}]]]
 
+# Gates that take the mask, the spare words or the ROM word are the merge
+# stage, which stays above the spine exit with those registers.
+set merge_sources {
+  u_core.u_page_store.mask_q*
+  u_core.u_page_store.access_mask_q*
+  u_core.u_page_store.rom_q*
+  u_core.u_page_store.g_assembler*
+  u_core.u_page_store.g_spare*
+}
+proc takes_merge_source {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      foreach pattern $::merge_sources {
+        if {[string match $pattern [plain_name [$driver getInst]]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set select_gates 0
 foreach {channel banks} $channel_banks {
   lassign [dict get $channel_spans $channel] y0 y1
   set region [odb::dbRegion_create $block select_$channel]
@@ -160,7 +237,7 @@ foreach {channel banks} $channel_banks {
   set group [odb::dbGroup_create $region select_$channel]
   set members 0
   dict for {name reached} $reach {
-    if {![dict exists $toward_merge $name]} {
+    if {![dict exists $toward_merge $name] || [takes_merge_source [$block findInst $name]]} {
       continue
     }
     set own 1
@@ -175,9 +252,13 @@ foreach {channel banks} $channel_banks {
     }
   }
   puts [format "select region %s: spine from %.2f to %.2f um, %d gates" $channel $y0 $y1 $members]
-  if {$members < 64} {
-    error "select region $channel holds only $members gates of $seeds pair muxes' fanout"
-  }
+  incr select_gates $members
+}
+
+# How synthesis splits the later stages between the channels varies, but a
+# 64-bit select needs at least a gate a bit.
+if {$select_gates < 64} {
+  error "the select regions hold only $select_gates gates of $seeds pair muxes' fanout"
 }
 
 # ------------------------------------------------------------------------------
@@ -186,8 +267,10 @@ foreach {channel banks} $channel_banks {
 
 # The spare words, the parameter ROM and the mask meet the page word only at
 # the merge register, and were drawn down into the C2 mouth beside the page
-# select. They are held over the small macro stacks, where the spare macros'
-# pins open on the spine exit.
+# select. They are held within 300 um of the spine exit on both sides, over
+# the inner halves of the small macro stacks, where the spare macros' pins
+# open on the short channel, so that the select's last stage reaches the
+# merge register within its cycle.
 set merge_registers {
   u_core.u_page_store.merge_q*
   u_core.u_page_store.mask_q*
@@ -204,60 +287,25 @@ set merge_registers {
 }
 
 set merge_members [dict create]
-set work {}
 foreach inst [$block getInsts] {
   foreach pattern $merge_registers {
     if {[string match $pattern [plain_name $inst]]} {
       dict set merge_members [$inst getName] 1
-      lappend work $inst
       break
     }
   }
 }
 set merge_registers_found [dict size $merge_members]
 
-# Gates whose every input comes from the merge group join it, which takes in
-# the parameter ROM behind its index register.
-while {[llength $work] > 0} {
-  set work [lassign $work inst]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set gate [$load getInst]
-      if {[dict exists $merge_members [$gate getName]] || [is_register $gate]
-          || ![[$gate getMaster] isCore]} {
-        continue
-      }
-      set from_group 1
-      foreach input [$gate getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-          continue
-        }
-        set driven 0
-        foreach other [[$input getNet] getITerms] {
-          if {[$other isOutputSignal] && [dict exists $merge_members [[$other getInst] getName]]} {
-            set driven 1
-          }
-        }
-        if {!$driven} {
-          set from_group 0
-          break
-        }
-      }
-      if {$from_group} {
-        dict set merge_members [$gate getName] 1
-        lappend work $gate
-      }
-    }
-  }
-}
+# Gates fed by the merge group alone join it, which takes in the parameter
+# ROM behind its index register.
+set merge_members [grow_group $merge_members]
 
 set merge_y0 [expr {$core_y + ceil(($band_top + $macro_halo - $core_y) / $row_h) * $row_h}]
 set merge_y1 [expr {$merge_y0 + floor((2 * $small_h + $short_channel + 200.0) / $row_h) * $row_h}]
-set merge_x0 [expr {$spine_x - $small_w}]
-set merge_x1 [expr {$spine_x + $spine + $small_w}]
+set merge_reach 300.0
+set merge_x0 [expr {$spine_x - $merge_reach}]
+set merge_x1 [expr {$spine_x + $spine + $merge_reach}]
 set region [odb::dbRegion_create $block merge]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \

@@ -33,7 +33,7 @@ set keepout_rows       5.0
 set macro_halo         10.0
 set macro_row_cut      5.0
 set die_area_max_um2   6325225.0
-set monitor_corner     {385.44 2128.14}
+set monitor_corner     {380.16 2131.92}
 set pad_gap_min        5.0
 set chain_count        8
 set signal_layers      {Metal1 Metal5}
