@@ -320,9 +320,10 @@ pair select.
        moves the process monitor by about 2 and 4 um, and the probe card no
        longer carries over.
      - medium
-     - The core's northwest corner is fixed on the die at (385.44,
-       2,128.14) um, and the core grows south and east. The script stops
-       when a ring zone would fall under 60 um.
+     - The core's northwest corner is fixed on the die at (380.16,
+       2,131.92) um, as far northwest as the pad ring allows, and the core
+       grows south and east into the room the ring leaves. The script
+       stops when a ring zone would fall under 60 um.
      - ``make check-floorplan``: core corner at the monitor's place.
    * - F9
      - The band's halo was given as 10 um on its north side against 5 um in

@@ -11,7 +11,7 @@ NFE-1 Floorplan
 Die and core
 ============
 
-The chip is a square die of 2,515 um with a core of 1,743.84 x 1,746.36 um.
+The chip is a square die of 2,515 um with a core of 1,752.48 x 1,750.14 um.
 The core is sized so that standard cells fill 52 % of the core area that the
 SRAMs, their halos and the keep-out leave free. The channels, the spine and
 the rows beside the band hold cells, so they count as free area.
@@ -38,8 +38,8 @@ The band's lowest row stands on the core edge, so its halo stops there, and
 the halos of rows 2 and 3, which stand back to back 10 um apart, cover that
 gap once. The floorplan script computes the halo area as the union of the
 halo boxes and writes every figure below to ``build/pnr/1_floorplan.rpt``.
-The figures are those of the netlist with ``INJ_COMPARATORS`` = 15 at the
-first layout of this outline.
+The figures are those of the netlist with ``INJ_COMPARATORS`` = 15 and the
+per-channel grant copies (commit 0f8db2c).
 
 ==================================  ================================================  ==============
 Quantity                            Derivation                                        Value
@@ -48,35 +48,38 @@ SRAMs                               8 x 784.48 x 191.34 + 4 x 416.64 x 118.78   
 Halos                               union of the halo boxes less the SRAMs            113,896 um2
 Keep-out                            (200 + 5) x (200 + 5), with its row margin        42,025 um2
 Blocked area                        SRAMs + halos + keep-out                          1,554,694 um2
-Cell area, flops at scan size       30,704 cells                                      772,582 um2
-Free area needed                    772,582 / 0.52                                    1,485,735 um2
-Core side                           sqrt(1,485,735 + 1,554,694)                       1,743.7 um
-Core, on the site and row grid      multiples of 0.48 and 3.78 um                     1,743.84 x
-                                                                                      1,746.36 um
-Die from the core                   1,746.36 + 2 x 380                                2,506.4 um
+Cell area, flops at scan size       31,148 cells                                      788,330 um2
+Free area needed                    788,330 / 0.52                                    1,516,019 um2
+Core side                           sqrt(1,516,019 + 1,554,694)                       1,752.3 um
+Core, on the site and row grid      multiples of 0.48 and 3.78 um, at most the room    1,752.48 x
+                                    that the pad ring leaves                          1,750.14 um
+Die from the core                   1,753.92 + 2 x 380                                2,513.9 um
 Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
 Die                                 larger of the two, rounded up                     2,515 um
-Starting utilization                772,582 / (core area - blocked area)              51.83 %
-Starting utilization, rows          772,582 / area of the rows                        52.47 %
+Starting utilization                788,330 / (core area - blocked area)              52.12 %
+Starting utilization, rows          788,330 / area of the rows                        52.76 %
 ==================================  ================================================  ==============
 
 The west pads set the die. The core's northwest corner, which holds the
-process monitor's keep-out, is fixed on the die at (385.44, 2,128.14) um, on
-the 0.48 um site grid and the 3.78 um row grid, so that the monitor keeps its
-place for the probe card whatever the netlist's size, and the core grows
-south and east from it. The core's origin is then (385.44, 381.78) um, which
-leaves a ring zone of 65.44 um on the west, 65.72 um on the east, 61.78 um
-on the south and 66.86 um on the north side. The Metal1 to Metal5 tracks
-(0.48 um across, 0.42 um up) meet the cell pins. The rows lose a little more
-than the halo boxes, because a row that a halo cuts loses its whole height,
-so utilization measured on the rows is 0.6 % higher.
+process monitor's keep-out, is fixed on the die at (380.16, 2,131.92) um, as
+far northwest as the 380 um pad ring allows on the 0.48 um site grid and the
+3.78 um row grid, so that the monitor keeps its place for the probe card
+whatever the netlist's size, and the core grows south and east from it. The
+core needs 464 rows, but the ring leaves room for 463 below the fixed corner,
+so it is 1,750.14 um high and utilization rises from 52 % to 52.12 %. The
+core's origin is (380.16, 381.78) um, which leaves a ring zone of 60.16 um on
+the west, 62.36 um on the east, 61.78 um on the south and 63.08 um on the
+north side. The Metal1 to Metal5 tracks (0.48 um across, 0.42 um up) meet the
+cell pins. The rows lose a little more than the halo boxes, because a row
+that a halo cuts loses its whole height, so utilization measured on the rows
+is 0.6 % higher.
 
 Band, spine and side rows
 =========================
 
 The band is two macros, the spine and two halos wide, 2 x 784.48 + 120 +
-2 x 10 = 1,708.96 um, and is centred across the core. Rows 17.44 um wide run
-beside it on the west and east sides, 27.44 um from the core edge to the
+2 x 10 = 1,708.96 um, and is centred across the core. Rows 21.76 um wide run
+beside it on the west and east sides, 31.76 um from the core edge to the
 macro edge with the halo. These side rows hold the cells that time the ports
 of the pads beside the band. The band is 4 x 191.34 + 2 x 100 + 10 =
 975.36 um high.
@@ -116,7 +119,7 @@ capacity kept back. At the spine end of one side the channel carries the
 wires, 169 in all, or 53 % of what remains.
 
 The side rows and halos carry the pad routes of the west and east signals
-beside the band on Metal2 and Metal4, 57 tracks of each, for the eleven west
+beside the band on Metal2 and Metal4, 66 tracks of each, for the eleven west
 and eleven east signal pads that lie south of the band top: about 25 west
 wires (the command pins, R/B#, four wires for each of DQ[3:0] and the select
 clock) and about 14 east wires.
@@ -191,13 +194,16 @@ Row       Banks         Orient  Pins face    Lower edge above core, um
 Channels C1 and C2 are 100 um high, rows 2 and 3 stand back to back 10 um
 apart, and a halo of 10 um on the west and east sides and 5 um above
 separates the band from the rows beside and above it. The spine is 120 um
-wide, and the west column's left edge lies 27.44 um inside the core.
+wide, and the west column's left edge lies 31.76 um inside the core.
 
-The four 256x32 SRAMs stand in two stacks on the band, beside the spine
-exit: LUN 0 west and LUN 1 east, each stack's inner edge in line with the
-spine. In each stack the spare SRAM (MX) lies below and the position list
-(R0) above, so that both face a 40 um channel that opens on the merge
-region over the spine.
+The four 256x32 SRAMs stand in two stacks on the band, on either side of
+the spine exit: LUN 0 west and LUN 1 east, each stack's inner edge 40 um
+back from the spine's edge, so that the 200 um gap gives the buses leaving
+the spine room to turn. In each stack the spare SRAM (MX) lies below and the
+position list (R0) above, so that both face a 60 um channel that opens on
+the merge region over the spine. With a 40 um channel the east stack's
+channel end was the worst gcell of placement (123 %), and with the stacks in
+line with the spine its exit (120 %), in run place_04.
 
 Rows are cut 10 um beside and 5 um above and below each macro.
 
@@ -215,23 +221,28 @@ The following regions are used.
 Region          Area                            Contents
 ==============  ==============================  ===============================
 Pair 0 to 3     the channel rows between banks  the 64 muxes and the select
-                2k and 2k + 1, across their     register of pair k
-                column
+                2k and 2k + 1, across their     register of pair k, both banks'
+                column                          output registers and BIST
+                                                lanes, and the logic that only
+                                                they drive
 Select C1       spine, core edge to the middle  select gates that pairs 0 and 2
                 of rows 2 and 3                 alone reach
 Select C2       spine, from there to the band   select gates that pairs 1 and 3
                 top                             reach, and those that both
-                                                channels reach
-Merge           over both small macro stacks,   merge, mask, ROM and spare word
-                and 200 um above them           registers, with the logic that
-                                                only they drive
+                                                channels reach, except those
+                                                that take the mask, spare or
+                                                ROM word
+Merge           300 um either side of the       merge, mask, ROM and spare word
+                spine exit, from the band top   registers, with the logic that
+                to 200 um above the small       only they drive
+                stacks
 ==============  ==============================  ===============================
 
 Keep-out
 ========
 
 The process monitor's keep-out covers 200 x 200 um at the core's northwest
-corner, from (385.44, 1,928.14) to (585.44, 2,128.14) um on the die, a place
+corner, from (380.16, 1,931.92) to (580.16, 2,131.92) um on the die, a place
 that is fixed for the probe card. It holds a
 placement blockage and routing obstructions on Metal1 to Metal5, and the
 rows stop 5 um short of it, because the grid trims the rails back from an
