@@ -51,7 +51,7 @@ Blocked area                        SRAMs + halos + keep-out                    
 Cell area, flops at scan size       31,148 cells                                      788,330 um2
 Free area needed                    788,330 / 0.52                                    1,516,019 um2
 Core side                           sqrt(1,516,019 + 1,554,694)                       1,752.3 um
-Core, on the site and row grid      multiples of 0.48 and 3.78 um, at most the room    1,752.48 x
+Core, on the site and row grid      multiples of 0.48 and 3.78 um, within the room    1,752.48 x
                                     that the pad ring leaves                          1,750.14 um
 Die from the core                   1,753.92 + 2 x 380                                2,513.9 um
 Die from the west pads              2 x (70 + 70 + 180) + 22 x 80 + 23 x 5            2,515 um
@@ -257,9 +257,8 @@ SRAM straps below.
 ================  ============  =========  =========  ===========================
 Part              Layer         Width, um  Pitch, um  Placement
 ================  ============  =========  =========  ===========================
-Core ring         TopMetal2 (horizontal), TopMetal1 (vertical)
-                                10         6 apart    20 um outside the core,
-                                                      wired to the supply pads
+Core ring         TopMetal1,    10         6 apart    20 um outside the core,
+                  TopMetal2                           wired to the supply pads
 Straps            TopMetal1     6          75.6       offset 18.9 from the core
 Straps            TopMetal2     6          75.6       offset 18.9 from the core
 Rails             Metal1        0.44       3.78       on every row

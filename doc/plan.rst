@@ -179,7 +179,7 @@ onfi_cdc           onfi/core command FIFO, two staging FIFOs (8 x 64 bits), head
                              status and ID mirrors
 lun_engine x2      core      command sequencer, addresses, busy timers, status, buffer roles,       5,000
                              link requests
-page_store         core      ten SRAMs, write arbitration, read path S0 to S3, parameter page       6,000
+page_store         core      ten SRAMs, write arbitration, read path G, S0 to S3, parameter page   6,000
 error_injector x2  core      position list SRAM, window of INJ_COMPARATORS positions, flip mask     5,000
 host_link          host/core framing, CRC-16, ACK and NAK with replay, tags, async FIFOs            5,000
 spi_regs           core      SPI slave oversampled in core_clk, register file                       2,500
@@ -419,8 +419,8 @@ page store band    south, full width                      eight 512x64 SRAMs, ch
 merge region       above the spine exit                   merge and mask registers, comparators, arbiter
 small macros       above the band, a stack of two on each spare and position SRAMs, facing across a short
                    side of the spine exit                 channel that opens toward the merge region
-ONFI front end     west, between the band and the keep-out front end, head registers, FIFOs
-host link          east (receiver), northeast (transmitter) link, CRC, FIFOs
+ONFI front end     west, between band and keep-out        front end, head registers, FIFOs
+host link          east (receiver), northeast (sender)    link, CRC, FIFOs
 control            centre north                           LUN engines, SPI, BIST, reset synchronizers
 ================== ====================================== =================================================
 

@@ -127,6 +127,12 @@ R/B#. One ONFI cycle drops one stale staging entry per target and carries
 one controller action. The pop count of each staging FIFO reaches the core
 after any delay.
 
+The model has the read path as it stood before the grant stage (G) was put
+ahead of S0. That stage moves every access one core cycle later and adds one
+word in flight, which the credit counts from the grant on, so the model's
+words in flight (S1 to S3) are one stage short of the RTL's (G to S3). The
+model was not run again after that change.
+
 .. table:: Parts of the read pipeline model
 
    ======================  =====================================================

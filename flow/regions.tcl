@@ -284,6 +284,9 @@ set merge_registers {
   u_core.u_page_store.u_mask_gate.*
   u_core.u_page_store.u_access_mask_gate.*
   u_core.u_page_store.u_rom_gate.*
+  u_core.u_page_store.issue_mask_q*
+  u_core.u_page_store.u_issue_mask_gate.*
+  u_core.u_page_store.slot0_*
 }
 
 set merge_members [dict create]
