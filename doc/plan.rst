@@ -474,3 +474,25 @@ clock-tree slew, TopMetal2 spacing and the 1.25 times IR margin. A scan shift
 simulation loads and unloads an independent value in every flop of every
 chain, a four-state simulation shows no unknown control output after reset,
 and a BIST pass is simulated on the final netlist.
+
+8.1 RTL freeze
+--------------
+
+The RTL was frozen at commit 911245e. A change after it names its reason
+from a sign-off report, a run record or a review finding, in its commit
+message and in the run record that follows it. The changes since the freeze
+are listed below.
+
+========  ===============================================  ============================================
+Commit    Change                                           Reason
+========  ===============================================  ============================================
+990647c   DQS leaves through a tri-state output pad, and   sign-off run 4: DQ to DQS window -4.114 ns,
+          ``onfi_dqs`` is an output                        no clock traced through the bidirectional
+                                                           DQS pad, whose receive side was unused
+a433998   the first read select pairs the facing banks     run place_03: 128 wires from each channel
+          of one column in kit muxes that synthesis keeps  side entered the spine
+0f8db2c   the read grant is registered once per channel,   run place_03: core_clk -0.97 ns at
+          so the spine carries registered signals          placement, from the arbiter's decode down
+                                                           the spine
+========  ===============================================  ============================================
+
