@@ -121,11 +121,11 @@ proc root_net {clock} {
 
 # One buffer, or an inverter for falling-edge sinks, drives a group of sinks
 # from the root, placed at their centre.
-proc branch {name master clock sinks} {
+proc branch {name master source sinks} {
   set block [ord::get_db_block]
   set net [odb::dbNet_create $block $name]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  [$buffer findITerm A] connect [root_net $clock]
+  [$buffer findITerm A] connect $source
   set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
   [$buffer findITerm $output] connect $net
   set sum_x 0
@@ -164,7 +164,7 @@ foreach {group names} $select_groups {
     }
     lappend sinks $inst S
   }
-  branch ddr_select_$group sg13g2_buf_8 onfi $sinks
+  branch ddr_select_$group sg13g2_buf_8 [root_net onfi] $sinks
 }
 
 # ------------------------------------------------------------------------------
@@ -211,6 +211,40 @@ while {[llength $work] > 0} {
     }
   }
 }
+# The DQ drivers' enable register times the DQ outputs and joins them.
+set work {}
+foreach pad $port_pads {
+  set enable [$pad findITerm c2p_en]
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    lappend work [$enable getNet]
+  }
+}
+set seen_nets [dict create]
+while {[llength $work] > 0} {
+  set work [lassign $work net]
+  if {[dict exists $seen_nets [$net getName]]} {
+    continue
+  }
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+      if {$inst ni $port_registers} {
+        lappend port_registers $inst
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend work [$input getNet]
+      }
+    }
+  }
+}
+
 if {[llength $port_registers] < 22} {
   error "only [llength $port_registers] ONFI port registers found"
 }
@@ -223,6 +257,30 @@ foreach inst $port_registers {
   dict lappend edge_registers [expr {$inverted ? "fall" : "rise"}] $inst
 }
 set branch_cells {rise sg13g2_buf_8 fall sg13g2_inv_8}
+
+# The input pad passes the falling CLK edge later than the rising one: sign-off
+# run 5 read the falling-edge registers 1.81 ns after the rising-edge ones at
+# the slow corner, against 0.6 ns of port skew. The rising-edge branches take
+# two delay cells ahead of them, about 1.1 ns at the slow corner, which sets
+# the falling-edge registers within a third of the limit of the mean.
+set edge_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set edge_delay_source [root_net onfi]
+set edge_delay_nets {}
+set index 0
+foreach master $edge_delay_cells {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] onfi_port_rise_delay_$index]
+  set net [odb::dbNet_create $block onfi_port_rise_delay_$index]
+  [$cell findITerm A] connect $edge_delay_source
+  [$cell findITerm X] connect $net
+  $cell setLocation {*}[[dict get $clock_roots onfi] getLocation]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  lappend edge_delay_nets $net
+  set edge_delay_source $net
+  incr index
+}
+set branch_sources [dict create rise $edge_delay_source fall [root_net onfi]]
+
 dict for {edge registers} $edge_registers {
   set by_height [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
@@ -237,8 +295,11 @@ dict for {edge registers} $edge_registers {
     foreach inst [lrange $by_height [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
       lappend sinks $inst CLK
     }
-    branch onfi_port_${edge}_$group [dict get $branch_cells $edge] onfi $sinks
+    branch onfi_port_${edge}_$group [dict get $branch_cells $edge] [dict get $branch_sources $edge] $sinks
   }
+}
+foreach net $edge_delay_nets {
+  $net setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------
@@ -258,7 +319,7 @@ foreach inst [$block getInsts] {
     lappend stop_sinks $inst CLK
   }
 }
-branch host_stop sg13g2_buf_4 host $stop_sinks
+branch host_stop sg13g2_buf_4 [root_net host] $stop_sinks
 detailed_placement
 
 # ==============================================================================

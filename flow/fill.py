@@ -17,7 +17,9 @@ def_file = os.environ["LAYOUT_DEF"]
 
 # Activ and GatPoly fill go in separate tiles 1.2 um apart, so neither comes
 # near the other. GatPoly lies further below its global minimum and takes
-# five tiles in nine. The clearance to cells covers the spacing of either
+# eleven tiles in eighteen. The shapes are as wide as the rules allow
+# (AFil.a and GFil.a, 5 um) at the smallest spacing they allow with some
+# room (AFil.b 0.42 um, GFil.c 0.8 um). The clearance to cells covers the spacing of either
 # fill to the wells and gates inside a cell (GFil.d, GFil.e, 1.1 um).
 tile_size = 96.0
 tile_margin = 0.6
@@ -26,8 +28,18 @@ seal_zone = 70.0
 seal_clearance = 5.0
 
 patterns = {
-    "activ":   {"layer": (1, 22), "width": 4.8, "height": 4.8, "pitch_x": 5.6, "pitch_y": 5.6},
-    "gatpoly": {"layer": (5, 22), "width": 5.0, "height": 3.4, "pitch_x": 5.8, "pitch_y": 4.2},
+    "activ":   {"layer": (1, 22), "width": 5.0, "height": 5.0, "pitch_x": 5.45, "pitch_y": 5.45},
+    "gatpoly": {"layer": (5, 22), "width": 5.0, "height": 5.0, "pitch_x": 5.8, "pitch_y": 5.8},
+}
+
+# The 2,515 um die leaves less room outside the cells than the larger one
+# did, and the large shapes alone left Activ at 34.7 % and GatPoly at 14.0 %
+# (sign-off run 5). Strips too narrow for them, the halos above and below the
+# macros among them, take small shapes at the rules' spacing to the large
+# ones (AFil.b 0.42 um, GFil.c 0.8 um).
+small_patterns = {
+    "activ":   {"width": 2.0, "height": 2.0, "pitch_x": 2.45, "pitch_y": 2.45, "space": 0.45},
+    "gatpoly": {"width": 2.0, "height": 2.0, "pitch_x": 2.8, "pitch_y": 2.8, "space": 0.8},
 }
 
 # The kit's metal fill keeps 1.5 to 2 um from every wire and left Metal2 to
@@ -69,6 +81,15 @@ def fill(region, name, layer, width, height, pitch_x, pitch_y, origin):
     fill_cell.shapes(layout.layer(*layer)).insert(db.Box(0, 0, um(width), um(height)))
     top.fill_region(region, fill_cell.cell_index(), db.Box(0, 0, um(width), um(height)),
                     db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)), origin)
+    return fill_cell
+
+
+def placed_boxes(cell):
+    boxes = db.Region()
+    for instance in top.each_inst():
+        if instance.cell_index == cell.cell_index():
+            boxes.insert(instance.bbox())
+    return boxes
 
 
 # ------------------------------------------------------------------------------
@@ -114,15 +135,22 @@ step = um(tile_size)
 margin = um(tile_margin)
 for column, x in enumerate(range(box.left, box.right, step)):
     for row, y in enumerate(range(box.bottom, box.top, step)):
-        kind = "activ" if (column + 2 * row) % 9 in (0, 2, 4, 6) else "gatpoly"
+        kind = "activ" if (column + 4 * row) % 18 in (0, 3, 5, 8, 10, 13, 15) else "gatpoly"
         tiles[kind].insert(db.Box(x + margin, y + margin, x + step - margin, y + step - margin))
 
 for kind, pattern in patterns.items():
     region = free & tiles[kind]
-    fill(region, f"fill_{kind}", pattern["layer"], pattern["width"], pattern["height"],
-         pattern["pitch_x"], pattern["pitch_y"], origin)
+    large_cell = fill(region, f"fill_{kind}", pattern["layer"], pattern["width"], pattern["height"],
+                      pattern["pitch_x"], pattern["pitch_y"], origin)
     print(f"fill {kind}: {region.area() * dbu * dbu / 1e6:.3f} mm2 offered to "
           f"{pattern['width']} x {pattern['height']} um shapes")
+
+    small = small_patterns[kind]
+    rest = region - placed_boxes(large_cell).sized(um(small["space"]))
+    fill(rest, f"fill_{kind}_small", pattern["layer"], small["width"], small["height"],
+         small["pitch_x"], small["pitch_y"], origin)
+    print(f"fill {kind}: {rest.area() * dbu * dbu / 1e6:.3f} mm2 left to "
+          f"{small['width']} x {small['height']} um shapes")
 
 # ------------------------------------------------------------------------------
 # Metal2 to Metal5 in thin windows
