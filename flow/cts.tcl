@@ -88,7 +88,7 @@ dict for {clock root} $clock_roots {
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold
 # eight sinks at most. The leaves aim below the constraints' clock-path slew
 # limit, which leaves room for the routed wires.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
   -buf_list                     $clock_buffers \
@@ -165,6 +165,28 @@ foreach {group names} $select_groups {
     lappend sinks $inst S
   }
   branch ddr_select_$group sg13g2_buf_8 [root_net onfi] $sinks
+}
+
+# The DDR muxes drive their pads' inputs over the ring zone, and the weakest
+# reached 239 ps of slew there at the slow corner (run 5). A buffer beside
+# each mux drives the pad instead, the same for DQ and DQS, so the DQ to DQS
+# window keeps its balance.
+foreach name [concat {*}[dict values $select_groups]] {
+  set mux [$block findInst $name]
+  set pad_input [lindex [lmap iterm [[[$mux findITerm X] getNet] getITerms] {
+    expr {[[$iterm getInst] getName] ne $name ? $iterm : [continue]}
+  }] 0]
+  set pad [$pad_input getInst]
+  $mux setDoNotTouch 0
+  $pad setDoNotTouch 0
+  lassign [$mux getLocation] mux_x mux_y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 \
+                -load_pins [get_pins "[$pad getName]/[[$pad_input getMTerm] getName]"] \
+                -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+                -buffer_name ${name}_drive -net_name ${name}_pad]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  $mux setDoNotTouch 1
+  $pad setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------
@@ -333,6 +355,50 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+
+# ==============================================================================
+# Clock-path slew
+# ==============================================================================
+
+# The tree builder aims its leaves at the slew limit, but a small buffer on a
+# long trunk wire still missed it
+# (run 5: 430 ps at the input of a core trunk buffer at the slow corner).
+# Every tree buffer whose loads see more than three quarters of the limit,
+# which leaves room for the routed wires, is sized up, a few passes over
+# the tree. The tree builds from sg13g2_buf_4 upwards for the same reason.
+
+set clock_slew_aim [expr {0.75 * $clock_slew_limit}]
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set resized 0
+  foreach net [sta::find_all_clk_nets] {
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver [get_cells -of_objects $pin]
+      } else {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $clock_slew_aim} {
+      continue
+    }
+    set master [get_property $driver ref_name]
+    set index [lsearch $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      continue
+    }
+    replace_cell $driver [lindex $sizes [expr {$index + 1}]]
+    incr resized
+  }
+  puts "clock slew pass $pass: $resized buffers sized up"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 repair_design_all_modes
 
 # Hold into the SRAMs needs a margin of 0.1 ns to survive extraction.

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_db $pnr_dir/4_1_cts.odb
 
@@ -22,13 +23,44 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-# The shift paths get no repair after this one, while the routed wires and
-# the later functional repairs moved their hold by up to 0.17 ns at the fast
-# corner in sign-off run 5, so they keep a wider margin than the functional
-# paths. Only scan paths are left to repair here, since the D checks are off
-# in shift mode, so the margin costs no functional path any delay.
-set shift_hold_margin 0.25
+# The scan-in pins reach the chain heads over long pad nets, whose hold moved
+# by up to 0.17 ns at the fast corner between this repair and sign-off in run
+# 5, more than the margin. Each chain head therefore takes one delay cell
+# ahead of its scan input before the repair. A wider margin for every scan
+# path would pad nearly every chain link, since consecutive flops sit on
+# different leaves of the tree.
+set shift_hold_margin 0.10
+set block [ord::get_db_block]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set pad [$block findInst [format $scan_in_pad $chain]]
+  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SCD"} {
+      continue
+    }
+    set head [$iterm getInst]
+    lassign [$head getLocation] head_x head_y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+      -load_pins [get_pins "[$head getName]/SCD"] \
+      -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name scan_in_delay_$chain -net_name scan_in_delay_$chain
+  }
+}
+
+# The host_in_stop flop's output also starts a chain link, and a hold buffer
+# there would delay the port, so its output net is left alone.
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[string match {u_stop_out.*} [string map {\\ ""} [$inst getName]]] && [$inst findITerm Q] ne "NULL"} {
+    set net [[$inst findITerm Q] getNet]
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_timing -hold -hold_margin $shift_hold_margin
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # The functional repairs that follow see no hold check on these paths and
 # would take the new buffers out again.
