@@ -11,4 +11,5 @@
 # shift simulation loads and unloads every flop through SCD alone.
 set unused_data_pin [expr {$scan_shifting ? "D" : "SCD"}]
 
+# scan_en holds the scan flops away from this pin in the mode
 set_disable_timing -from CLK -to $unused_data_pin [get_cells -of_objects [get_pins -hierarchical */SCD]]

@@ -1,13 +1,18 @@
-run,stage,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2
-place_01_core_size_a,place,,,,,,813253
-place_01_core_size_b,place,-6.210,-163.510,-0.548,14147,,813353
-place_02_spine_160,place,-6.210,-174.777,-0.676,12927,,814260
-place_02_spine_channels,place,-6.223,-801.538,-0.507,68457,,814659
-place_02_spine_density,place,-6.210,-161.651,-0.665,8058,,811192
-place_03_select_regions,place,-6.210,-152.625,-0.520,8432,,816602
-place_03_select_regions_final,place,-6.210,-367.209,-0.552,4404,,825746
-route_01_first_layout,route,-4.728,-70.420,-1.717,,0,
-route_02_signoff_run1,signoff,-4.436,-67.620,0.075,6739,268,898550
-route_02_signoff_run2,signoff,-4.517,-70.810,0.072,4790,3,913580
-route_02_signoff_run3,signoff,-4.496,-70.360,0.069,4790,0,913650
-route_02_signoff_run4,signoff,-4.800,-73.610,0.011,,0,915170
+run,stage,wns_ns,core_clk_wns_ns,onfi_clk_wns_ns,host_clk_wns_ns,tns_ns,hold_ns,overflow_tracks,drc,area_um2
+place_01_core_size_a,place,,,,,,,,,813253
+place_01_core_size_b,place,-6.210,,,,-163.510,-0.548,14147,,813353
+place_02_spine_160,place,-6.210,,,,-174.777,-0.676,12927,,814260
+place_02_spine_channels,place,-6.223,,,,-801.538,-0.507,68457,,814659
+place_02_spine_density,place,-6.210,,,,-161.651,-0.665,8058,,811192
+place_03_select_regions,place,-6.210,,,,-152.625,-0.520,8432,,816602
+place_03_select_regions_final,place,-6.210,,,,-367.209,-0.552,4404,,825746
+route_01_first_layout,route,-4.728,,,,-70.420,-1.717,,0,
+route_02_signoff_run1,signoff,-4.436,,,,-67.620,0.075,6739,268,898550
+route_02_signoff_run2,signoff,-4.517,,,,-70.810,0.072,4790,3,913580
+route_02_signoff_run3,signoff,-4.496,,,,-70.360,0.069,4790,0,913650
+route_02_signoff_run4,signoff,-4.800,,,,-73.610,0.011,,0,915170
+place_04_old_select,place,,-1.850,,,,,24881,,
+place_04_pair_select,place,,-0.830,,,,,24090,,
+place_04_pair_regions,place,,-0.880,,,,,6148,,
+place_04_grant_copies,place,,0.280,,,,,3072,,
+route_03_signoff_run5,signoff,0.259,0.687,0.400,0.259,0.000,-0.118,5067,2,911371

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. route_03_signoff.rst  Sign-off runs at the 2,515 um outline
+.. ============================================================================
+
+====================================================
+Runs route_03: sign-off at the 2,515 um outline
+====================================================
+
+Run 5 was a whole run of the sign-off command on the layout of commit
+50f6f79: the new outline, the pair select (a433998), the changed board model
+of the ONFI data lines, DQS as a tri-state output pad, the scan data checks,
+the clock roots and port branches, and the mode pins freed for design
+repair. The per-channel grant copies came after it. It took 48 minutes at
+8 threads beside other work.
+
+Run 5
+=====
+
+Run 5 ended in SIGNOFF FAIL with 24 checks passed. The misses of run 4 on
+DQ input setup, the DQ to DQS window, the inout capacitance and the scan
+enable slew were gone, so their pending rows failed as stale. The report's
+lines for what still failed follow.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed
+         fail rule/AFil.g: Min. global Activ density 35.00 %
+         fail rule/GFil.g: Min. global GatPoly density 15.00 %
+   FAIL  slack        58 of 62 items passed
+         fail hold/shift/fast_1p32V_m40C: -0.11784 ns, host_in_data[1] to
+              u_core.u_mbist.address[0]/SCD; 14 of 11233 endpoints miss
+   OPEN  clocks       port_skew/func/slow_1p08V_125C/onfi_clk: 0.66048 ns
+              (at most 0.6), dq_rise[2]/CLK at 0.7832, mean 1.444;
+              14 of 22 port registers over
+   FAIL  exceptions   set_disable_timing at constraints/scan_data.tcl:14
+              has no reason right above it
+
+The figures against run 4 are below.
+
+==============================  ===============  ===============
+Figure                          Run 4            Run 5
+==============================  ===============  ===============
+Die                             2,643 um         2,515 um
+Setup, slow corner, func        -4.800 ns        +0.259 ns
+DQ to DQS window, slow          -4.114 ns        met
+Hold, fast corner, func         +0.011 ns        +0.088 ns
+Hold, fast corner, shift        met              -0.118 ns
+Port skew, ONFI, slow           0.6009 ns        0.6605 ns
+Inout port capacitance          5,292 fF         met
+Scan enable slew                3.437 ns         met
+Global Activ, GatPoly density   35.5 %, 15.5 %   34.68 %, 14.00 %
+Static IR drop at the workload  0.217 %          0.236 %
+Power over the peak window      56.0 mW          45.1 mW
+Router violations, DRC markers  0, 0             0, 2
+==============================  ===============  ===============
+
+The project's own clock slew check read 430 ps at the slow corner at the
+input of a core trunk buffer, behind a small buffer on a long trunk wire,
+with 25 of 14,969 clock pins over the 230 ps limit.
+
+Causes and fixes
+================
+
+The smaller die leaves less room outside the cells for Activ and GatPoly
+fill. The fill shapes are now as wide as the rules allow, GatPoly takes
+more of the tiles, and small shapes fill the strips where large ones do
+not fit (commit 8ebda42).
+
+The shift-mode hold misses drifted after the one shift repair ahead of
+routing. Each chain head now takes a delay cell ahead of its scan input.
+
+The ONFI port registers sat on balanced branches, but the clock input pad
+passes the falling edge later than the rising one, so the eight
+falling-edge DQ capture registers were read 1.81 ns after the fourteen
+rising-edge ones. The rising-edge branches now take about 1.1 ns of delay
+cells.
+
+The clock trees are built from sg13g2_buf_4 upwards and every tree buffer
+whose loads see over three quarters of the limit is sized up. On the
+netlist with the grant copies this met the limit at every corner in func,
+worst 210 ps at the ONFI clock pad, with the project's parasitics.
+
+The scan data exception's reason now stands right above it.
