@@ -4,7 +4,8 @@
 #
 # Sourced by the bench scripts. The design's and the bench's sources come
 # from design.json. The kit's pad and cell models are added because the
-# simulator has no built-in view of them.
+# simulator has no built-in view of them, and the probes that look inside
+# the RTL because only these runs may hold them.
 
 bench_file_list() {
   kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
@@ -14,4 +15,5 @@ bench_file_list() {
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  echo tb/exception_probes.sv
 }
