@@ -37,18 +37,20 @@ set_output_delay -clock onfi_dqs -min  $dqs_skew $dq_ports -clock_fall -add_dela
 # ----------------------------------------------------------------------------
 
 # DQ and DQS move on the same CLK edge, so setup is checked at the launching
-# edge itself and hold with it.
+# edge itself and hold with it. The bench assertions dq_moves_with_dqs and
+# dqs_moves_with_clk hold that at the pins.
 set_multicycle_path  0 -setup -from [get_clocks onfi_clk] -to [get_clocks onfi_dqs]
 set_multicycle_path -1 -hold  -from [get_clocks onfi_clk] -to [get_clocks onfi_dqs]
 
 # A DQ change on one CLK edge is framed by the DQS edge of that CLK edge alone,
-# never by the opposite one.
+# never by the opposite one, as dq_moves_with_dqs asserts in the bench.
 set_false_path -rise_from [get_clocks onfi_clk] -fall_to [get_clocks onfi_dqs]
 set_false_path -fall_from [get_clocks onfi_clk] -rise_to [get_clocks onfi_dqs]
 
 # The mux data pins and the pad enables set DQ before the select moves it, so
 # only the path through the select is held to the strobe. Their own budgets
-# against CLK stay.
+# against CLK stay. The bench assertions ddr_mux_a0_stable, ddr_mux_a1_stable
+# and dq_enable_turn_on hold the order.
 set_false_path -through [get_pins {u_ddr_out.u_ddr_dq_*/A0 u_ddr_out.u_ddr_dq_*/A1}] \
   -to [get_clocks onfi_dqs]
 set_false_path -through [get_pins u_pad_onfi_dq_*/c2p_en] -to [get_clocks onfi_dqs]

@@ -50,11 +50,14 @@ set_input_delay -clock onfi_clk -min 0.0            $command_ports
 # The muxes pass A0 while CLK is low and A1 while it is high. A0 is loaded on
 # the rising edge and A1 on the falling edge, so a byte reaches the pin through
 # the select at the next edge. Its check against that nearer edge is cut; the
-# check against the edge after it, which closes the byte's window, stays.
+# check against the edge after it, which closes the byte's window, stays. The
+# bench assertions ddr_mux_a0_stable and ddr_mux_a1_stable hold that each
+# data pin changes only while the select passes the other one.
 set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A0] -fall_to [get_clocks onfi_clk]
 set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A1] -rise_to [get_clocks onfi_clk]
 
 # The DQ drivers turn on and off only in idle cycles that the controller does
 # not sample (tDQSD, tDQSHZ), so the enable gets one CLK period in place of the
-# data window.
+# data window. The bench assertions dq_enable_turn_on, dq_enable_turn_off and
+# dq_enables_agree hold it at the pins.
 set_max_delay $onfi_period -through [get_pins u_pad_onfi_dq_*/c2p_en] -to $data_ports

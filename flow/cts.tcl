@@ -291,7 +291,7 @@ set edge_delay_nets {}
 set index 0
 foreach master $edge_delay_cells {
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] onfi_port_rise_delay_$index]
-  set net [odb::dbNet_create $block onfi_port_rise_delay_$index]
+  set net [odb::dbNet_create $block onfi_port_rise_delayed_$index]
   [$cell findITerm A] connect $edge_delay_source
   [$cell findITerm X] connect $net
   $cell setLocation {*}[[dict get $clock_roots onfi] getLocation]

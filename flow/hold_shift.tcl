@@ -43,7 +43,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       -load_pins [get_pins "[$head getName]/SCD"] \
       -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
                       [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name scan_in_delay_$chain -net_name scan_in_delay_$chain
+      -buffer_name scan_in_delay_$chain -net_name scan_in_delayed_$chain
   }
 }
 
