@@ -81,3 +81,9 @@ netlist with the grant copies this met the limit at every corner in func,
 worst 210 ps at the ONFI clock pad, with the project's parasitics.
 
 The scan data exception's reason now stands right above it.
+
+The layout's own timing after routing is read from extracted wires through
+SPEF with the nets from the ports to their pads left out, as sign-off's
+parasitics hold no wire there (commit 6e648c4). The message of commit
+58f5e07 gives +0.61 ns for the DQ outputs with the kit's rules; that figure
+was read without the extraction reaching the timer, and is not a result.
