@@ -144,6 +144,16 @@ proc branch {name master source sinks} {
   puts "port branch $name: $count sinks"
 }
 
+# The ONFI root also drives the top of its tree, so the ONFI branches share
+# one buffer below it, which keeps the root within the fanout limit of 8.
+set onfi_branch_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] onfi_port_root]
+set onfi_branch_net [odb::dbNet_create $block onfi_port_trunk]
+[$onfi_branch_root findITerm A] connect [root_net onfi]
+[$onfi_branch_root findITerm X] connect $onfi_branch_net
+$onfi_branch_root setLocation {*}[[dict get $clock_roots onfi] getLocation]
+$onfi_branch_root setPlacementStatus PLACED
+$onfi_branch_root setDoNotTouch 1
+
 # ------------------------------------------------------------------------------
 # DDR output mux selects
 # ------------------------------------------------------------------------------
@@ -164,7 +174,7 @@ foreach {group names} $select_groups {
     }
     lappend sinks $inst S
   }
-  branch ddr_select_$group sg13g2_buf_8 [root_net onfi] $sinks
+  branch ddr_select_$group sg13g2_buf_8 $onfi_branch_net $sinks
 }
 
 # The DDR muxes drive their pads' inputs over the ring zone, and the weakest
@@ -286,7 +296,7 @@ set branch_cells {rise sg13g2_buf_8 fall sg13g2_inv_8}
 # two delay cells ahead of them, about 1.1 ns at the slow corner, which sets
 # the falling-edge registers within a third of the limit of the mean.
 set edge_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set edge_delay_source [root_net onfi]
+set edge_delay_source $onfi_branch_net
 set edge_delay_nets {}
 set index 0
 foreach master $edge_delay_cells {
@@ -301,7 +311,7 @@ foreach master $edge_delay_cells {
   set edge_delay_source $net
   incr index
 }
-set branch_sources [dict create rise $edge_delay_source fall [root_net onfi]]
+set branch_sources [dict create rise $edge_delay_source fall $onfi_branch_net]
 
 dict for {edge registers} $edge_registers {
   set by_height [lsort -command {apply {{a b} {
@@ -320,7 +330,7 @@ dict for {edge registers} $edge_registers {
     branch onfi_port_${edge}_$group [dict get $branch_cells $edge] [dict get $branch_sources $edge] $sinks
   }
 }
-foreach net $edge_delay_nets {
+foreach net [concat $edge_delay_nets [list $onfi_branch_net]] {
   $net setDoNotTouch 1
 }
 

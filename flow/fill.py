@@ -19,11 +19,15 @@ def_file = os.environ["LAYOUT_DEF"]
 # near the other. GatPoly lies further below its global minimum and takes
 # eleven tiles in eighteen. The shapes are as wide as the rules allow
 # (AFil.a and GFil.a, 5 um) at the smallest spacing they allow with some
-# room (AFil.b 0.42 um, GFil.c 0.8 um). The clearance to cells covers the spacing of either
+# room (AFil.b 0.42 um, GFil.c 0.8 um). Tiles of one kind join without a gap,
+# the clearance to cells is the rules' 1.1 um, and each free polygon takes
+# the pattern at the offset that fits it best, since a pattern fixed to the
+# die, 1.2 um of clearance and a gap round every tile left GatPoly at
+# 14.61 % (sign-off run 6). The clearance to cells covers the spacing of either
 # fill to the wells and gates inside a cell (GFil.d, GFil.e, 1.1 um).
 tile_size = 96.0
 tile_margin = 0.6
-cell_clearance = 1.2
+cell_clearance = 1.1
 seal_zone = 70.0
 seal_clearance = 5.0
 
@@ -130,25 +134,29 @@ origin = db.Point(box.left, box.bottom)
 # Activ and GatPoly
 # ------------------------------------------------------------------------------
 
-tiles = {"activ": db.Region(), "gatpoly": db.Region()}
+whole = {"activ": db.Region(), "gatpoly": db.Region()}
 step = um(tile_size)
 margin = um(tile_margin)
 for column, x in enumerate(range(box.left, box.right, step)):
     for row, y in enumerate(range(box.bottom, box.top, step)):
         kind = "activ" if (column + 4 * row) % 18 in (0, 3, 5, 8, 10, 13, 15) else "gatpoly"
-        tiles[kind].insert(db.Box(x + margin, y + margin, x + step - margin, y + step - margin))
+        whole[kind].insert(db.Box(x, y, x + step, y + step))
+tiles = {
+    "activ": whole["activ"].merged() - whole["gatpoly"].sized(margin),
+    "gatpoly": whole["gatpoly"].merged() - whole["activ"].sized(margin),
+}
 
 for kind, pattern in patterns.items():
     region = free & tiles[kind]
     large_cell = fill(region, f"fill_{kind}", pattern["layer"], pattern["width"], pattern["height"],
-                      pattern["pitch_x"], pattern["pitch_y"], origin)
+                      pattern["pitch_x"], pattern["pitch_y"], None)
     print(f"fill {kind}: {region.area() * dbu * dbu / 1e6:.3f} mm2 offered to "
           f"{pattern['width']} x {pattern['height']} um shapes")
 
     small = small_patterns[kind]
     rest = region - placed_boxes(large_cell).sized(um(small["space"]))
     fill(rest, f"fill_{kind}_small", pattern["layer"], small["width"], small["height"],
-         small["pitch_x"], small["pitch_y"], origin)
+         small["pitch_x"], small["pitch_y"], None)
     print(f"fill {kind}: {rest.area() * dbu * dbu / 1e6:.3f} mm2 left to "
           f"{small['width']} x {small['height']} um shapes")
 
