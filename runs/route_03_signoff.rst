@@ -87,3 +87,36 @@ SPEF with the nets from the ports to their pads left out, as sign-off's
 parasitics hold no wire there (commit 6e648c4). The message of commit
 58f5e07 gives +0.61 ns for the DQ outputs with the kit's rules; that figure
 was read without the extraction reaching the timer, and is not a result.
+
+Run 6
+=====
+
+Run 6 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 6655775, with the grant copies, the relieved spine exit, the edge
+delay of the ONFI port branches, the denser fill, the sized-up clock trees
+and the bench's new link, injector and exception tests. It ended in SIGNOFF
+FAIL with 27 checks passed and two failed.
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 28 items passed
+         fail fanout/func/slow_1p08V_125C: 1 pins over; worst
+              onfi_clock_root11546/X 10 (at most 8)
+   FAIL  drc          3 of 4 items passed
+         fail rule/GFil.g: Min. global GatPoly density 15.00 %
+   PASS  slack        60 of 60 items passed
+   PASS  clocks       27 of 27 items passed
+   PASS  exceptions   3 of 3 items passed
+
+Setup was met in every mode and corner (worst +0.243 ns, host_in_stop at
+the slow corner), hold too (worst +0.017 ns), and the ONFI port skew was
+within its limit. Activ reached 35.15 % and GatPoly 14.61 %. Power over the
+bench's peak window was 46.5 mW. The run's folder was emptied before its
+other figures were copied, so only the lines of its log are kept here.
+
+The ONFI clock root drove the top of its tree and the four port branches.
+The branches now share one buffer below the root (commit bf1842b). The
+GatPoly fill now joins the tiles of one kind, keeps the rules' 1.1 um from
+the cells and fits its pattern to each free polygon, which gives 15.47 %
+GatPoly and 35.54 % Activ on the layout of run 6, measured by merging the
+layers' shapes over the die with KLayout.
