@@ -120,3 +120,55 @@ GatPoly fill now joins the tiles of one kind, keeps the rules' 1.1 um from
 the cells and fits its pattern to each free polygon, which gives 15.47 %
 GatPoly and 35.54 % Activ on the layout of run 6, measured by merging the
 layers' shapes over the die with KLayout.
+
+Run 7
+=====
+
+Run 7 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit bf1842b, which differs from run 6 by the shared buffer below the ONFI
+clock root and the fill. It recorded its figures in ``runs/signoff.csv`` and
+ended in SIGNOFF FAIL with 26 checks passed, DRC among them (0 markers,
+Activ and GatPoly over their minima), and three failed.
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+              rebuffer5873/Y 312.3 fF (at most 300)
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 44176 loaded nets have no or partial
+              parasitics (unrouted or open?): spare_39_low
+   FAIL  clocks       25 of 27 items passed
+         fail port_skew/func/slow_1p08V_125C/onfi_clk: 0.61232 ns (at most
+              0.6), dq_rise[1]/CLK at 1.913, mean 1.301; 7 of 22 over
+   PASS  slack        60 of 60 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          25 of 25 items passed
+
+==============================  ===============  ===============
+Figure                          Run 6            Run 7
+==============================  ===============  ===============
+Setup, worst of all modes       +0.243 ns        +0.242 ns
+Hold, worst of all modes        +0.017 ns        +0.014 ns
+Port skew, ONFI, slow           met              0.6123 ns
+Global GatPoly density          14.61 %          15.48 %
+Static IR drop, VDD, workload   not kept         0.238 %
+Power over the peak window      46.5 mW          46.4 mW
+==============================  ===============  ===============
+
+The shared buffer moved the rising-edge ONFI port registers 0.61 ns past
+the mean of the 22, where run 6 had met the limit without it. The
+capacitance miss is one repair buffer. The tie-low net of one spare group
+is routed in the DEF, with no router violation, but sign-off's extraction
+finds it partly unconnected; it is not yet traced.
+
+Of the project's own checks, TopMetal2 spacing, the IR margin (0.297 % at
+1.25 times the peak), spare reach (198 groups), scan shift, the four-state
+reset and, with the simulator's file list mended (the netlist run had not
+been given the bench's new exception checks), BIST on the routed netlist
+(10,250 core clocks) pass. The clock slew check finds 3 pins over, worst
+575 ps at the slow corner at the input of a rising-edge ONFI port branch
+buffer, driven by the delay cells ahead of it, and the decap check 2 row
+gaps of 1.92 um with fill cells in place of decap after the ECO stage. All
+five misses stand in ``signoff/pending``. The hand-off views were built
+from this run and their check passed on 14 views.

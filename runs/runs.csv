@@ -17,3 +17,4 @@ place_04_pair_regions,place,,-0.880,,,,,6148,,
 place_04_grant_copies,place,,0.280,,,,,3072,,
 route_03_signoff_run5,signoff,0.259,0.687,0.400,0.259,0.000,-0.118,5067,2,911371
 route_03_signoff_run6,signoff,0.243,0.780,0.308,0.243,0.000,0.017,,1,927620
+route_03_signoff_run7,signoff,0.242,0.786,0.242,0.259,0.000,0.014,,0,926266
