@@ -25,12 +25,12 @@ and the power grid uses Metal5, TopMetal1 and TopMetal2. A 200 x 200 um
 keep-out at the core's northwest corner holds the process monitor of the
 previous part, which only the TopMetal1 and TopMetal2 grid crosses.
 
-The die of the current routed layout (sign-off run 4 in the run record
-route_02) is 2,643 x 2,643 um. The floorplan is being revised, so the die
-size and the pad places are not given here. They are taken from the
-layout by ``make views`` (section 9), as the LEF view and the pin table
-``nfe_chip_pins.csv``, which lists every bond pad with its side, centre
-and layer.
+The die is 2,515 x 2,515 um, with a core of 1,752.48 x 1,750.14 um whose
+northwest corner, and the process monitor's keep-out with it, stand at
+(380.16, 2,131.92) um. The pad places are taken from the layout by ``make
+views`` (section 9), as the LEF view and the pin table
+``nfe_chip_pins.csv``, which lists every bond pad with its side, centre and
+layer.
 
 Pins
 ====
@@ -58,9 +58,7 @@ South   VDD, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VSS,
 ======  =====================================================================
 
 ``onfi_dqs`` is an output on a tri-state output pad. The chip drives DQS
-only while the bus is turned to it and never samples it. The layout of
-sign-off run 4 still carries the earlier bidirectional DQS pad, so its
-views list ``onfi_dqs`` as an inout.
+only while the bus is turned to it and never samples it.
 
 R/B# (``onfi_rb_n[1:0]``) uses a tri-state output that drives low while a
 target is busy and is off otherwise. Each R/B# line needs a pull-up on the
@@ -82,13 +80,11 @@ South  2    2    1      1      17
 =====  ===  ===  =====  =====  =====
 
 The specification bounds the static IR drop to 2 % per core rail at 1.25
-times the peak workload. The record ``runs/handoff_01_ir_density.rst``
-gives the drop of sign-off run 4 with a map of the core, and the density of
-every layer of the filled GDS. Its figures are 0.272 % on VDD and 0.238 %
+times the peak workload. The record ``runs/handoff_02_ir_density.rst``
+gives the drop of sign-off run 7 with a map of the core, and the density of
+every layer of the filled GDS. Its figures are 0.297 % on VDD and 0.280 %
 on VSS at 1.25 times the peak. The pads' own current is left out of that
 analysis, and IOVDD and IOVSS, which feed no core cell, are not analysed.
-The record of the final layout is written the same way from its sign-off
-run.
 
 Clocks
 ======
@@ -265,7 +261,7 @@ The test is run as follows.
 
 The time in step 3 counts from the pin, the ``bist_mode`` synchronizer
 included. It was measured with ``make check-bist-netlist`` on the routed
-netlist of sign-off run 4 (``build/pnr/7_eco.v``), which runs the bench's
+netlist of sign-off run 7 (``build/pnr/7_eco.v``), which runs the bench's
 ``bist_pass`` run and its ``bist_fault`` run with a stuck bit planted in
 the spare SRAM ``u_spare1``. Both runs took 10,250 core clocks, the fault
 run ended with ``bist_fail`` high, and the pass run then read a page with
@@ -318,7 +314,7 @@ present and not empty, the LEF, the Liberty files and the pin table match
 the netlist's ports by name and direction, each Liberty file is written at
 its corner's voltage and temperature, the GDS is the one that the sign-off
 run read, and the SPEF files come from a run that read this layout's DEF.
-On the layout of sign-off run 4 all 14 views passed. ``make
+On the layout of sign-off run 7 all 14 views passed. ``make
 views-check-selftest`` runs the check on a copy with one LEF pin removed
 and a fast Liberty file of the slow corner, and passes only when both
 faults are reported.
@@ -326,12 +322,23 @@ faults are reported.
 Open items
 ==========
 
-The items below are open at hand-off, each with its figure from the final
-sign-off run. Until then ``signoff/pending`` lists every open miss with its
-figure, and the design is not signed off.
+The items below are open at hand-off, each with its figure from sign-off run
+7 (``make signoff`` from a clean checkout of commit bf1842b). They stand in
+``signoff/pending``, and the design is not signed off. Release 1.0 is not
+marked.
 
-============================  ==========  ======  ==============================
-Item                          Figure      Run     Effect on integration
-============================  ==========  ======  ==============================
-(entered from the final run)
-============================  ==========  ======  ==============================
+============================  ==================  ======================================
+Item                          Figure              Effect on integration
+============================  ==================  ======================================
+ONFI port register skew       0.612 ns against    The DQ capture registers of the two
+                              0.6 ns, slow        CLK edges are 0.61 ns apart at the slow
+                                                  corner; the input budget holds (setup
+                                                  and hold met)
+Clock-path slew               575 ps against      Three pins of the ONFI port branches;
+                              230 ps, slow        timing of the branch is met
+Pin capacitance               312 fF against      One repair buffer over the Liberty
+                              300 fF, slow        limit; its timing is met
+Parasitics of one net         partial             The tie-low net of one spare group;
+                                                  no functional net is affected
+Decap in row gaps             2 of 9,163 gaps     Two 1.92 um gaps hold fill cells
+============================  ==================  ======================================

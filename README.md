@@ -7,34 +7,51 @@ with the chip over a framed 16-bit host link. The chip keeps the page and
 cache registers of both targets in twelve SRAMs, runs the command set, drives
 R/B# from programmable busy timers and flips programmed bits on data output.
 It is one flat core of about 31,000 cell instances at a 120 MHz core clock,
-inside a ring of 81 pads with seal ring and fill.
+inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
-![Routed layout of sign-off run 4](runs/route_02_signoff_run4.png)
+![Placement with its regions, pads, SRAMs and keep-out](runs/place_04_outline.png)
 
-The design is **not signed off**: the last whole run of the sign-off command
-(run 4 of `runs/route_02_signoff.rst`, on the RTL of commit a03e176) ends in SIGNOFF
-FAIL. The table gives each target against its measured figure and the run
-that made it. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last whole run of the sign-off command,
+run 7 (`make signoff` from a clean checkout of commit bf1842b), ended in
+SIGNOFF FAIL with 26 checks passed: setup, hold, DRC, LVS, density, antennas,
+IR drop, crossings and equivalence among them. Three of its checks and two
+of the project's own checks still miss, each by a small margin, and each
+stands in `signoff/pending` with its figure and cause. Release 1.0 has not
+been marked, since it waits for closure.
 
-| Target | Bound | Measured | Run |
+The RTL was frozen at commit 911245e. Three RTL changes came after it, each
+with its reason from a report, as the design specification lists in its
+section on the freeze.
+
+The table gives each target with its bound, the measured figure, and the run
+and commit that made it. Run 7's records are `runs/route_03_signoff.rst`
+and `runs/handoff_02_ir_density.rst`; later commits change the records,
+the documents and the BIST simulation's file list, not the layout.
+
+| Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Page out, ONFI clocks | 2,176 | 2,176 | bench workload, sign-off run 4 |
-| Page fill, host clocks | 2,300 | 2,181 | bench workload, sign-off run 4 |
-| First data after 00h, ONFI clocks | 5 | 2 | bench workload, sign-off run 4 |
-| Instances at synthesis | about 31,000 | 30,698 at INJ_COMPARATORS 15 | synth_01 |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.272 % | sign-off run 4, `make check-ir-margin` |
-| DRC, LVS, density, antennas, routing | clean | clean | sign-off run 4 |
-| Setup, every mode, slow corner | 0 ns | -4.80 ns (DQ inputs) | sign-off run 4 |
-| Hold, every mode, fast corner | 0 ns | +0.011 ns | sign-off run 4 |
-| DQ to DQS output window | 0 ns | -4.11 ns | sign-off run 4 |
-| Clock-tree slew, every pin, typical | 150 ps | 294 ps | `make check-clock-slew`, run 4 |
-| Decap, spare cells within 150 um, TopMetal2 spacing, scan shift | met | met | own checks, run 4 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29, 17 | bench, sign-off front checks |
-| Coverage, lines / branches | 90 % | 98.4 %, 97.1 % | sign-off run 4 |
-
-The DQ misses come from the board model of the sign-off limits, which puts
-an sg13g2_buf_4 driver and a 5 pF load on the bidirectional DQ pins, and
-from the bidirectional DQS pad, through which the timer traces no clock.
+| Page out, ONFI clocks | 2,176 | 2,176 | run 7, bf1842b |
+| Page fill, host clocks | 2,300 | 2,181 | run 7, bf1842b |
+| First data after 00h, ONFI clocks | 5 | 2 | run 7, bf1842b |
+| Instances at synthesis | about 31,000 | 31,148 at INJ_COMPARATORS 15 | run 7, bf1842b |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 7, bf1842b |
+| Starting utilization of the free area | 52 % | 52.12 % | run 7, bf1842b |
+| Setup, every mode and corner | 0 ns | +0.242 ns | run 7, bf1842b |
+| Hold, every mode and corner | 0 ns | +0.014 ns | run 7, bf1842b |
+| DQ to DQS window, slow corner | 0 ns | +0.804 ns | run 7, bf1842b |
+| ONFI port register skew, slow corner | 0.6 ns | 0.612 ns (open) | run 7, bf1842b |
+| Clock-path slew, every pin, every corner | 230 ps | 575 ps at 3 pins (open) | run 7, bf1842b |
+| Pin capacitance | 300 fF | 312 fF at one buffer (open) | run 7, bf1842b |
+| Parasitics of every net | all | one spare tie net partial (open) | run 7, bf1842b |
+| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.297 % VDD, 0.280 % VSS | run 7, bf1842b |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 7, bf1842b |
+| Layer density windows | kit's windows | met, see `runs/handoff_02_ir_density.rst` | run 7, bf1842b |
+| Decap in every row gap | every gap | 2 of 9,163 gaps without (open) | run 7, bf1842b |
+| Spare cells within 150 um, TopMetal2 spacing | met | met | run 7, bf1842b |
+| Scan shift, four-state reset | pass | pass | run 7, bf1842b |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 7, bf1842b |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29, 17 | run 7, bf1842b |
+| Coverage, lines / branches | 90 % | 99.1 %, 98.2 % | run 7, bf1842b |
 
 ## Documents
 
@@ -45,7 +62,7 @@ from the bidirectional DQS pad, through which the timer traces no clock.
 | `doc/floorplan.rst` | die, pad ring, macros, grid and scan, with the derivation of the sizes |
 | `doc/protocol_models.rst` | the Murphi models of the link and the read pipeline |
 | `doc/design_review.rst` | review findings with their fixes and covering runs |
-| `doc/integration.rst` | board connection, bring-up and hand-off views |
+| `doc/integration.rst` | board connection, bring-up, BIST, hand-off views and open items |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
 
 ## Build and test
@@ -63,15 +80,16 @@ faulty case. Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist, `build/synth/nfe_chip.v` |
-| `make place` | placed design and its picture, `build/pnr/3_place.*` |
+| `make place` | placed design and its picture with the regions, `build/pnr/3_place.*` |
 | `make final` | routed design and netlist, `build/pnr/6_final.*` |
 | `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` |
-| `make signoff` | the whole flow from a clean checkout, the sign-off run and the project's own checks |
-| `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset |
+| `make signoff` | the whole flow, the sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
+| `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make ir-density-record` | the IR drop and density record of a sign-off run |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
 
-`build/` is a link to a folder outside the checkout, which the build makes
-where it is missing.
+`build/` may be a link to a folder outside the checkout; CI makes it one.
 
 ## Tools
 
