@@ -49,7 +49,7 @@ the documents and the BIST simulation's file list, not the layout.
 | Decap in every row gap | every gap | 2 of 9,163 gaps without (open) | run 7, bf1842b |
 | Spare cells within 150 um, TopMetal2 spacing | met | met | run 7, bf1842b |
 | Scan shift, four-state reset | pass | pass | run 7, bf1842b |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 7, bf1842b |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 7's netlist, simulated with the file list of 71edd15 |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 29, 17 | run 7, bf1842b |
 | Coverage, lines / branches | 90 % | 99.1 %, 98.2 % | run 7, bf1842b |
 
