@@ -15,6 +15,26 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# Logic gates one step from a cell: the loads of its outputs, or the drivers
+# of its inputs. Registers, pads and macros end every walk.
+proc next_gates {inst toward} {
+  set near [expr {$toward eq "loads" ? "isOutputSignal" : "isInputSignal"}]
+  set far  [expr {$toward eq "loads" ? "isInputSignal" : "isOutputSignal"}]
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm $near] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set gate [$other getInst]
+      if {[$other $far] && [[$gate getMaster] isCore] && ![is_register $gate]} {
+        lappend gates $gate
+      }
+    }
+  }
+  return $gates
+}
+
 # Gates whose every input comes from a group join it, until none is left.
 proc grow_group {members} {
   set work {}
@@ -23,36 +43,29 @@ proc grow_group {members} {
   }
   while {[llength $work] > 0} {
     set work [lassign $work inst]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    foreach gate [next_gates $inst loads] {
+      if {[dict exists $members [$gate getName]]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        set gate [$load getInst]
-        if {[dict exists $members [$gate getName]] || [is_register $gate]
-            || ![[$gate getMaster] isCore]} {
+      set from_group 1
+      foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
           continue
         }
-        set from_group 1
-        foreach input [$gate getITerms] {
-          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-            continue
-          }
-          set driven 0
-          foreach other [[$input getNet] getITerms] {
-            if {[$other isOutputSignal] && [dict exists $members [[$other getInst] getName]]} {
-              set driven 1
-            }
-          }
-          if {!$driven} {
-            set from_group 0
-            break
+        set driven 0
+        foreach other [[$input getNet] getITerms] {
+          if {[$other isOutputSignal] && [dict exists $members [[$other getInst] getName]]} {
+            set driven 1
           }
         }
-        if {$from_group} {
-          dict set members [$gate getName] 1
-          lappend work $gate
+        if {!$driven} {
+          set from_group 0
+          break
         }
+      }
+      if {$from_group} {
+        dict set members [$gate getName] 1
+        lappend work $gate
       }
     }
   }
@@ -129,22 +142,13 @@ set seeds [dict size $reach]
 while {[llength $work] > 0} {
   set work [lassign $work inst]
   set banks [dict get $reach [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set gate [$load getInst]
-      if {![[$gate getMaster] isCore] || [is_register $gate]} {
-        continue
-      }
-      set name [$gate getName]
-      set known [expr {[dict exists $reach $name] ? [dict get $reach $name] : {}}]
-      set merged [lsort -unique [concat $known $banks]]
-      if {$merged ne $known} {
-        dict set reach $name $merged
-        lappend work $gate
-      }
+  foreach gate [next_gates $inst loads] {
+    set name [$gate getName]
+    set known [expr {[dict exists $reach $name] ? [dict get $reach $name] : {}}]
+    set merged [lsort -unique [concat $known $banks]]
+    if {$merged ne $known} {
+      dict set reach $name $merged
+      lappend work $gate
     }
   }
 }
@@ -164,19 +168,10 @@ foreach inst [$block getInsts] {
 }
 while {[llength $work] > 0} {
   set work [lassign $work inst]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      set gate [$driver getInst]
-      if {![$driver isOutputSignal] || [is_register $gate] || ![[$gate getMaster] isCore]} {
-        continue
-      }
-      if {![dict exists $toward_merge [$gate getName]]} {
-        dict set toward_merge [$gate getName] 1
-        lappend work $gate
-      }
+  foreach gate [next_gates $inst drivers] {
+    if {![dict exists $toward_merge [$gate getName]]} {
+      dict set toward_merge [$gate getName] 1
+      lappend work $gate
     }
   }
 }
