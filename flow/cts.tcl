@@ -119,40 +119,52 @@ proc root_net {clock} {
   return [[[dict get $::clock_roots $clock] findITerm X] getNet]
 }
 
-# One buffer, or an inverter for falling-edge sinks, drives a group of sinks
-# from the root, placed at their centre.
-proc branch {name master source sinks} {
+# A cell of the port branches is created from its input net, placed, and kept
+# out of repair; its output net is returned. The nets are kept out of repair
+# only once every branch is connected, since a held net takes no new pins.
+set branch_nets {}
+proc branch_cell {master name source location} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
-  [$buffer findITerm A] connect $source
-  set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
-  [$buffer findITerm $output] connect $net
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$cell findITerm A] connect $source
+  [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] connect $net
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  lappend ::branch_nets $net
+  return $net
+}
+
+# One buffer, or an inverter for falling-edge sinks, drives a group of sinks
+# from the root, placed at their centre, behind an optional chain of delay
+# buffers beside it.
+proc branch {name master source sinks {delay_cells {}}} {
   set sum_x 0
   set sum_y 0
   foreach {inst pin} $sinks {
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
-    move_to_net $inst $pin $net
   }
   set count [expr {[llength $sinks] / 2}]
-  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
-  puts "port branch $name: $count sinks"
+  set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set index 0
+  foreach delay_master $delay_cells {
+    set source [branch_cell $delay_master ${name}_delay_$index $source $centre]
+    incr index
+  }
+  set net [branch_cell $master ${name}_buffer $source $centre]
+  foreach {inst pin} $sinks {
+    move_to_net $inst $pin $net
+  }
+  puts "port branch $name: $count sinks, [llength $delay_cells] delay cells"
 }
 
 # The ONFI root also drives the top of its tree, so the ONFI branches share
 # one buffer below it, which keeps the root within the fanout limit of 8.
-set onfi_branch_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] onfi_port_root]
-set onfi_branch_net [odb::dbNet_create $block onfi_port_trunk]
-[$onfi_branch_root findITerm A] connect [root_net onfi]
-[$onfi_branch_root findITerm X] connect $onfi_branch_net
-$onfi_branch_root setLocation {*}[[dict get $clock_roots onfi] getLocation]
-$onfi_branch_root setPlacementStatus PLACED
-$onfi_branch_root setDoNotTouch 1
+set onfi_branch_net [branch_cell sg13g2_buf_16 onfi_port_root [root_net onfi] \
+                       [[dict get $clock_roots onfi] getLocation]]
 
 # ------------------------------------------------------------------------------
 # DDR output mux selects
@@ -212,68 +224,57 @@ foreach inst [$block getInsts] {
     lappend port_pads $inst
   }
 }
-set seen [dict create]
-set port_registers {}
-set work {}
-foreach pad $port_pads {
-  lappend work [[$pad findITerm p2c] getNet]
+# Registers are found from a net through logic alone: forward to the data
+# pins that it reaches, or backward to the registers that drive it.
+proc registers_through_logic {nets direction} {
+  set found {}
+  set seen [dict create]
+  set work $nets
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isCore]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+        if {($direction eq "backward" || [[$iterm getMTerm] getName] eq "D") && $inst ni $found} {
+          lappend found $inst
+        }
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal])
+            && [$next getNet] ne "NULL"} {
+          lappend work [$next getNet]
+        }
+      }
+    }
+  }
+  return $found
 }
-while {[llength $work] > 0} {
-  set work [lassign $work net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {![[$inst getMaster] isCore] || [dict exists $seen "[$inst getName]/$pin"]} {
-      continue
-    }
-    dict set seen "[$inst getName]/$pin" 1
-    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-      if {$pin eq "D" && $inst ni $port_registers} {
-        lappend port_registers $inst
-      }
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend work [$output getNet]
-      }
-    }
+
+set pad_nets {}
+set enable_nets {}
+foreach pad $port_pads {
+  lappend pad_nets [[$pad findITerm p2c] getNet]
+  set enable [$pad findITerm c2p_en]
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    lappend enable_nets [$enable getNet]
   }
 }
 # The DQ drivers' enable register times the DQ outputs and joins them.
-set work {}
-foreach pad $port_pads {
-  set enable [$pad findITerm c2p_en]
-  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
-    lappend work [$enable getNet]
-  }
-}
-set seen_nets [dict create]
-while {[llength $work] > 0} {
-  set work [lassign $work net]
-  if {[dict exists $seen_nets [$net getName]]} {
-    continue
-  }
-  dict set seen_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-      if {$inst ni $port_registers} {
-        lappend port_registers $inst
-      }
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend work [$input getNet]
-      }
-    }
+set port_registers [registers_through_logic $pad_nets forward]
+foreach inst [registers_through_logic $enable_nets backward] {
+  if {$inst ni $port_registers} {
+    lappend port_registers $inst
   }
 }
 
@@ -290,28 +291,14 @@ foreach inst $port_registers {
 }
 set branch_cells {rise sg13g2_buf_8 fall sg13g2_inv_8}
 
-# The input pad passes the falling CLK edge later than the rising one: sign-off
-# run 5 read the falling-edge registers 1.81 ns after the rising-edge ones at
-# the slow corner, against 0.6 ns of port skew. The rising-edge branches take
-# two delay cells ahead of them, about 1.1 ns at the slow corner, which sets
-# the falling-edge registers within a third of the limit of the mean.
-set edge_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set edge_delay_source $onfi_branch_net
-set edge_delay_nets {}
-set index 0
-foreach master $edge_delay_cells {
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] onfi_port_rise_delay_$index]
-  set net [odb::dbNet_create $block onfi_port_rise_delayed_$index]
-  [$cell findITerm A] connect $edge_delay_source
-  [$cell findITerm X] connect $net
-  $cell setLocation {*}[[dict get $clock_roots onfi] getLocation]
-  $cell setPlacementStatus PLACED
-  $cell setDoNotTouch 1
-  lappend edge_delay_nets $net
-  set edge_delay_source $net
-  incr index
-}
-set branch_sources [dict create rise $edge_delay_source fall $onfi_branch_net]
+# The input pad passes the falling CLK edge later than the rising one, 0.72
+# against 0.13 ns at the slow corner with the board's driver, so the
+# falling-edge registers stand about 0.6 ns behind balanced rising-edge ones.
+# Both sit near the mean of the domain's tree once the rising-edge branches
+# start with four lightly loaded sg13g2_buf_1, about 0.43 ns at the slow
+# corner, placed with their branch buffer. Each edge of that chain stays
+# near 50 ps, far inside the clock-path slew limit.
+set branch_delays {rise {sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_1} fall {}}
 
 dict for {edge registers} $edge_registers {
   set by_height [lsort -command {apply {{a b} {
@@ -327,11 +314,9 @@ dict for {edge registers} $edge_registers {
     foreach inst [lrange $by_height [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
       lappend sinks $inst CLK
     }
-    branch onfi_port_${edge}_$group [dict get $branch_cells $edge] [dict get $branch_sources $edge] $sinks
+    branch onfi_port_${edge}_$group [dict get $branch_cells $edge] $onfi_branch_net $sinks \
+      [dict get $branch_delays $edge]
   }
-}
-foreach net [concat $edge_delay_nets [list $onfi_branch_net]] {
-  $net setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------
@@ -352,6 +337,9 @@ foreach inst [$block getInsts] {
   }
 }
 branch host_stop sg13g2_buf_4 [root_net host] $stop_sinks
+foreach net $branch_nets {
+  $net setDoNotTouch 1
+}
 detailed_placement
 
 # ==============================================================================
