@@ -31,21 +31,43 @@ foreach inst [[ord::get_db_block] getInsts] {
 # different leaves of the tree.
 set shift_hold_margin 0.10
 set block [ord::get_db_block]
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set pad [$block findInst [format $scan_in_pad $chain]]
-  foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] ne "SCD"} {
-      continue
+
+# Repair buffers may stand between a scan-in pad and its chain head, so the
+# head is found forward from the pad through buffers and delay cells.
+proc chain_head {pad} {
+  set work [list [[$pad findITerm p2c] getNet]]
+  set heads {}
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend heads $inst
+      } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+        lappend work [[$inst findITerm X] getNet]
+      }
     }
-    set head [$iterm getInst]
-    lassign [$head getLocation] head_x head_y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
-      -load_pins [get_pins "[$head getName]/SCD"] \
-      -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
-                      [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name scan_in_delay_$chain -net_name scan_in_delayed_$chain
   }
+  if {[llength $heads] != 1} {
+    error "scan-in pad [$pad getName] reaches [llength $heads] chain heads"
+  }
+  return [lindex $heads 0]
 }
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set head [chain_head [$block findInst [format $scan_in_pad $chain]]]
+  lassign [$head getLocation] head_x head_y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+    -load_pins [get_pins "[$head getName]/SCD"] \
+    -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
+                    [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name scan_in_delay_$chain -net_name scan_in_delayed_$chain
+}
+puts "shift hold: a delay cell ahead of each of $scan_chain_count chain heads"
 
 # The host_in_stop flop's output also starts a chain link, and a hold buffer
 # there would delay the port, so its output net is left alone.
