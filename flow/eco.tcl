@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_design_all_modes
+# Sign-off's extraction read the worst nets up to 7 % above this one at the
+# same corner scaling (run 7), so capacitance and slew are repaired with 10 %
+# to spare.
+repair_design_all_modes -cap_margin 10 -slew_margin 10
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05
 
 detailed_placement
@@ -79,7 +82,7 @@ dict for {name net} $touched {
 puts "eco: $changed new or resized cells, [dict size $touched] nets routed again"
 global_route -end_incremental
 
-filler_placement -prefix ECO_FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+place_decap_and_fill ECO_
 global_connect
 check_supply_pins
 

@@ -48,10 +48,8 @@ check_antennas
 # Decap, then detailed route
 # ==============================================================================
 
-# Decap goes into every row gap that takes one before the wires go in, which
-# keeps Metal1 spacing clean. The fill cells close what is narrower than the
-# smallest decap, since the placer takes the largest cell that fits first.
-filler_placement -prefix FILLER_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap and fill go in before the wires, which keeps Metal1 spacing clean.
+place_decap_and_fill ""
 global_connect
 
 detailed_route \

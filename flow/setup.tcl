@@ -147,10 +147,75 @@ proc check_supply_pins {} {
 # the flow runs under.
 set mode_ports {test_mode scan_en bist_mode}
 
-proc repair_design_all_modes {} {
+proc repair_design_all_modes {args} {
   unset_case_analysis [get_ports $::mode_ports]
-  repair_design
+  repair_design {*}$args
   set_case_analysis 0 [get_ports $::mode_ports]
+}
+
+# ==============================================================================
+# Decap and fill
+# ==============================================================================
+
+# Decap and fill go into every row gap, decap first where it fits. The
+# placer filled one gap of four sites with two sg13g2_fill_2 in the ECO of
+# run 7, so each run of adjacent fill cells is then laid again, largest cell
+# first.
+proc place_decap_and_fill {prefix} {
+  set masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement -prefix ${prefix}FILLER_ $masters
+  set block [ord::get_db_block]
+  set runs [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend runs [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set laid 0
+  dict for {y cells} $runs {
+    set run {}
+    foreach cell [concat [lsort -integer -index 0 $cells] {{-1 -1 {}}}] {
+      lassign $cell x0 x1 inst
+      if {[llength $run] > 0 && $x0 != [lindex $run end 1]} {
+        incr laid [lay_fill_run $run $masters]
+        set run {}
+      }
+      lappend run $cell
+    }
+  }
+  puts "decap and fill: $laid runs of fill cells laid again with decap"
+}
+
+proc lay_fill_run {run masters} {
+  set block [ord::get_db_block]
+  set x0 [lindex $run 0 0]
+  set x1 [lindex $run end 1]
+  set decap_width [[[ord::get_db] findMaster sg13g2_decap_4] getWidth]
+  if {$x1 - $x0 < $decap_width} {
+    return 0
+  }
+  set first [lindex $run 0 2]
+  set y [lindex [$first getLocation] 1]
+  set orient [$first getOrient]
+  set name [$first getName]
+  foreach cell $run {
+    odb::dbInst_destroy [lindex $cell 2]
+  }
+  set x $x0
+  set index 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    while {$x + [$master getWidth] <= $x1} {
+      set inst [odb::dbInst_create $block $master ${name}_$index]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set x [expr {$x + [$master getWidth]}]
+      incr index
+    }
+  }
+  return 1
 }
 
 # ==============================================================================
@@ -191,5 +256,21 @@ proc read_extracted_parasitics {spef} {
   close $out
   file delete $spef.raw
   puts "parasitics: $dropped port nets left out of $spef"
-  read_spef $spef
+
+  # Sign-off scales the extracted capacitance by corner, 1.12 at the slow and
+  # 0.88 at the fast one (the C_UNIT of its SPEF), so each corner reads a copy
+  # with the same unit.
+  foreach {corner unit} {slow 1.12 typ 1 fast 0.88} {
+    set source [open $spef]
+    set copy [open $spef.$corner w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $unit PF"
+      }
+      puts $copy $line
+    }
+    close $source
+    close $copy
+    read_spef -corner $corner $spef.$corner
+  }
 }
