@@ -54,7 +54,7 @@ PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl flow/spares.tcl flow/hold_shift.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/spares.tcl
 FINAL_INPUTS     := $(COMMON_INPUTS) flow/final.tcl flow/gds.py flow/fill.py
-ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl
+ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/def_junctions.py
 
 $(STAMP_DIR)/1_floorplan.sha: FORCE $(NETLIST)
 	$(call stamp,1_floorplan,$(FLOORPLAN_INPUTS),)
@@ -197,8 +197,12 @@ $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb
 	LAYOUT_DEF=$(PNR_DIR)/6_final.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,6_final_picture)
 
 # The last sign-off misses are mended on the routed database.
+# Its DEF, which the GDS and sign-off read, gets its crowded junctions joined.
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha | $(PNR_DIR)/6_final.odb
 	$(call pnr_stage,7_eco,flow/eco.tcl)
+	python3 flow/def_junctions.py $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco_joined.def \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef > $(PNR_DIR)/logs/7_eco_joined.out
+	mv $(PNR_DIR)/7_eco_joined.def $(PNR_DIR)/7_eco.def
 
 # Cell layouts are merged into the routed DEF, then the kit's seal ring and
 # metal fill are added, and the project's Activ and GatPoly fill last. Every
