@@ -365,37 +365,7 @@ estimate_parasitics -placement
 # which leaves room for the routed wires, is sized up, a few passes over
 # the tree. The tree builds from sg13g2_buf_4 upwards for the same reason.
 
-set clock_slew_aim [expr {0.75 * $clock_slew_limit}]
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set resized 0
-  foreach net [sta::find_all_clk_nets] {
-    set driver ""
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] eq "output"} {
-        set driver [get_cells -of_objects $pin]
-      } else {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    if {$driver eq "" || $worst <= $clock_slew_aim} {
-      continue
-    }
-    set master [get_property $driver ref_name]
-    set index [lsearch $sizes $master]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-      continue
-    }
-    replace_cell $driver [lindex $sizes [expr {$index + 1}]]
-    incr resized
-  }
-  puts "clock slew pass $pass: $resized buffers sized up"
-  if {$resized == 0} {
-    break
-  }
-  estimate_parasitics -placement
-}
+size_clock_drivers [expr {0.75 * $clock_slew_limit}] {estimate_parasitics -placement}
 
 repair_design_all_modes
 

@@ -49,6 +49,12 @@ global_route -start_incremental
 # same corner scaling (run 7), so capacitance and slew are repaired with 10 %
 # to spare.
 repair_design_all_modes -cap_margin 10 -slew_margin 10
+
+# The routed tree read 232 ps at one leaf buffer's input at the slow corner
+# (first trial of this ECO), against the 230 ps clock-path limit, 350 um
+# from its sg13g2_buf_16, so the tree is mended once more on the extracted
+# wires, aiming 15 % under the limit.
+size_clock_drivers [expr {0.85 * $clock_slew_limit}] {} 1
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05
 
 detailed_placement

@@ -154,6 +154,75 @@ proc repair_design_all_modes {args} {
 }
 
 # ==============================================================================
+# Clock-path slew
+# ==============================================================================
+
+# Every tree buffer whose loads see more than the aim is sized up, a few
+# passes over the tree, with the parasitics brought up to date after each.
+# Where the driver is already the strongest buffer, a long wire is to blame,
+# and with repeat set a repeater halfway to the loads over the aim takes them
+# over, on nets outside the held port branches.
+proc size_clock_drivers {aim refresh {repeat 0}} {
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set repeaters 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set resized 0
+    foreach net [sta::find_all_clk_nets] {
+      set driver ""
+      set worst 0.0
+      set slow_loads {}
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "output"} {
+          set driver $pin
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $aim} {
+          lappend slow_loads $pin
+        }
+      }
+      if {$driver eq "" || $worst <= $aim} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set index [lsearch $sizes [get_property $cell ref_name]]
+      if {$index < 0 || ($index == [llength $sizes] - 1 && (!$repeat || [$net isDoNotTouch]))} {
+        continue
+      }
+      if {$index < [llength $sizes] - 1} {
+        replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+      } else {
+        lassign [pin_location $driver] x y
+        foreach pin $slow_loads {
+          lassign [pin_location $pin] load_x load_y
+          set x [expr {$x + ($load_x - $x) / (2.0 * [llength $slow_loads])}]
+          set y [expr {$y + ($load_y - $y) / (2.0 * [llength $slow_loads])}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $slow_loads -location [list $x $y] \
+          -buffer_name clock_repeater_$repeaters -net_name clock_repeated_$repeaters
+        incr repeaters
+      }
+      puts [format "clock slew %.0f ps at %s: %s" [expr {$worst * 1000}] [get_full_name $driver] \
+              [expr {$index < [llength $sizes] - 1 ? "sized up" : "repeater"}]]
+      incr resized
+    }
+    puts [format "clock slew pass %d: %d drivers mended, aim %.0f ps" $pass $resized [expr {$aim * 1000}]]
+    if {$resized == 0} {
+      break
+    }
+    eval $refresh
+  }
+}
+
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# ==============================================================================
 # Decap and fill
 # ==============================================================================
 
@@ -226,7 +295,38 @@ proc lay_fill_run {run masters} {
 # sign-off reads them. The extraction takes the bond pad's and the pad's own
 # metal for wire on each net from a port to its pad, about 1.6 pF, where
 # sign-off's parasitics hold none, so those nets are left out of the SPEF.
+# The platform's RC settings give each via 2 ohm for the estimates, which the
+# extraction would take as well. It gets the technology LEF's cut resistances
+# instead (20 ohm for Via1 to Via4), as sign-off extracts with: run 7's trial
+# ECO read a 350 um clock net at 632 ohm from driver to load where sign-off
+# read 1,068 ohm, and the load's slew at 154 against 232 ps.
+proc cut_resistances {lef} {
+  set found {}
+  set layer ""
+  set cut 0
+  set file [open $lef]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $file
+  return $found
+}
+
 proc read_extracted_parasitics {spef} {
+  set cuts [cut_resistances $::platform/lef/sg13g2_tech.lef]
+  if {[dict size $cuts] < 6} {
+    error "only [dict size $cuts] cut resistances in the technology LEF"
+  }
+  dict for {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef.raw
   set raw [open $spef.raw]
