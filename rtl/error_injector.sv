@@ -19,6 +19,7 @@ module error_injector
   input  logic        load_start,
   input  logic        load_valid,
   input  logic [15:0] load_position,
+  output logic        loading,
   output logic        loaded,
   output logic        rejected,
 
@@ -118,7 +119,6 @@ module error_injector
   // ==========================================================================
   // Loader
   // ==========================================================================
-  logic        loading;
   logic        load_error;
   logic [8:0]  load_count;
   logic [15:0] last_position;

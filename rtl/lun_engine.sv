@@ -39,6 +39,8 @@ module lun_engine
   output logic                            rd_source,
   output logic                            rd_stop,
   input  logic                            head_done,
+  input  logic                            list_loading,
+  output logic                            head_hold,
 
   // link requests
   output logic                            req_valid,
@@ -689,6 +691,38 @@ module lun_engine
   end
 
   assign rd_stream = stream;
+
+  // ==========================================================================
+  // Head hold
+  // ==========================================================================
+  // A column change raises no R/B#, so a list load that holds back its head
+  // words must stop the front end instead. The hold reaches it through a
+  // synchronizer and falls only after head_done, once every head word is
+  // written.
+  logic       column_stream;
+  logic [1:0] column_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_stream <= 1'b0;
+      column_wait   <= '0;
+      head_hold     <= 1'b0;
+    end else begin
+      if (onfi_reset) begin
+        column_stream <= 1'b0;
+      end else if (column_confirm) begin
+        column_stream <= 1'b1;
+        column_wait   <= '0;
+      end else if (advance) begin
+        column_stream <= 1'b0;
+      end else if (column_wait != 2'd2) begin
+        column_wait <= column_wait + 2'd1;
+      end else if (head_done) begin
+        column_stream <= 1'b0;
+      end
+      head_hold <= column_stream && (head_hold || list_loading);
+    end
+  end
 
   // ==========================================================================
   // Status

@@ -87,6 +87,8 @@ module nfe_core
   logic [1:0][3:0]       stage_stream;
   logic [1:0]            stage_pop;
   logic [1:0][3:0][63:0] head_word;
+  logic [1:0]            head_hold;
+  logic [1:0]            head_held;
   logic [1:0][7:0]       status_byte;
   logic [39:0]           id_mirror;
   logic [1:0]            underrun_pulse;
@@ -121,6 +123,7 @@ module nfe_core
     .stage_stream  (stage_stream),
     .stage_pop     (stage_pop),
     .head_word     (head_word),
+    .head_held     (head_held),
     .status_byte   (status_byte),
     .id_bytes      (id_mirror),
     .underrun_pulse(underrun_pulse)
@@ -149,6 +152,8 @@ module nfe_core
     .head_index     (head_index),
     .head_data      (head_data),
     .head_word      (head_word),
+    .head_hold      (head_hold),
+    .head_held      (head_held),
     .status_in      (lun_status),
     .id_in          (id_bytes),
     .status_byte    (status_byte),
@@ -176,6 +181,7 @@ module nfe_core
   logic [1:0]                        rd_source;
   logic [1:0]                        rd_stop;
   logic [1:0]                        head_done;
+  logic [1:0]                        list_loading;
   logic [1:0]                        req_valid;
   logic [1:0]                        req_ready;
   logic [1:0][1:0]                   req_type;
@@ -233,6 +239,8 @@ module nfe_core
       .rd_source      (rd_source[lun]),
       .rd_stop        (rd_stop[lun]),
       .head_done      (head_done[lun]),
+      .list_loading   (list_loading[lun]),
+      .head_hold      (head_hold[lun]),
       .req_valid      (req_valid[lun]),
       .req_ready      (req_ready[lun]),
       .req_type       (req_type[lun]),
@@ -340,6 +348,7 @@ module nfe_core
       .load_start   (load_start[lun]),
       .load_valid   (load_valid[lun]),
       .load_position(load_position[lun]),
+      .loading      (list_loading[lun]),
       .loaded       (list_loaded[lun]),
       .rejected     (list_rejected[lun]),
       .seek         (inj_seek[lun]),

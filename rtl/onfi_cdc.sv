@@ -35,6 +35,8 @@ module onfi_cdc
   input  logic [1:0][1:0]       head_index,
   input  logic [1:0][63:0]      head_data,
   output logic [1:0][3:0][63:0] head_word,
+  input  logic [1:0]            head_hold,
+  output logic [1:0]            head_held,
 
   // mirrors
   input  logic [1:0][7:0]       status_in,
@@ -113,7 +115,8 @@ module onfi_cdc
   // Head registers
   // ==========================================================================
   // The front end reads these without a synchronizer. The core writes them
-  // only while R/B# is low or within tCCS, so they are static when read.
+  // only while R/B# is low, within tCCS, or while the target's head hold is
+  // set, which the front end sees through its own synchronizer.
   for (genvar target = 0; target < 2; target++) begin : g_head
     for (genvar word = 0; word < HEAD_WORDS; word++) begin : g_word
       logic        load;
@@ -139,6 +142,13 @@ module onfi_cdc
 
       assign head_word[target][word] = head_register;
     end
+
+    sync_bit u_hold_sync (
+      .clk  (onfi_clk),
+      .rst_n(onfi_rst_n),
+      .d    (head_hold[target]),
+      .q    (head_held[target])
+    );
   end
 
   // ==========================================================================

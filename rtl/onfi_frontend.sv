@@ -30,8 +30,9 @@ module onfi_frontend
   input  logic [1:0][3:0]       stage_stream,
   output logic [1:0]            stage_pop,
 
-  // head registers, static while read
+  // head registers, static while read unless held
   input  logic [1:0][3:0][63:0] head_word,
+  input  logic [1:0]            head_held,
 
   // mirrors
   input  logic [1:0][7:0]       status_byte,
@@ -216,9 +217,10 @@ module onfi_frontend
     // stream source of the current word
     assign word = from_staging[t] ? stage_word[t] : head_word[t][head_number[t]];
 
-    // a head word past the page end was never written, so it underruns
+    // a head word past the page end was never written, and a held one not yet
     assign head_exists   = endless[t] || ((11'(first_word[t]) + 11'(head_number[t])) < 11'(PAGE_WORDS));
-    assign word_ready[t] = from_staging[t] ? (stage_valid[t] && (stage_stream[t] == stream[t])) : head_exists;
+    assign word_ready[t] = from_staging[t] ? (stage_valid[t] && (stage_stream[t] == stream[t]))
+                                           : (head_exists && !head_held[t]);
     assign page_pair[t]  = word[16*pair[t] +: 16];
     assign page_out[t]   = data_out_for[t] && (output_mode[t] == OUTPUT_PAGE);
     assign last_pair     = (pair[t] == 2'd3);
