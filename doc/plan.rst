@@ -57,7 +57,9 @@ Crossing                        From          To                   Structure
 command, address, data-in       onfi_clk      core_clk             async FIFO, 16 x 19 bits
 staging words, per target       core_clk      onfi_clk             async FIFO, 8 x 68 bits
 head words, per target          core_clk      onfi_clk             static registers, read only after R/B#
-                                                                   rises or tCCS has passed
+                                                                   rises, tCCS has passed or the head
+                                                                   hold has fallen
+head hold, per target           core_clk      onfi_clk             two-stage synchronizer
 status bytes of both LUNs       core_clk      onfi_clk             whole-value handshake, 16 bits
 read ID bytes                   core_clk      onfi_clk             whole-value handshake, 40 bits
 underrun events                 onfi_clk      core_clk             toggle and synchronizer
@@ -69,9 +71,11 @@ resets                          rst_n, soft   each domain          asynchronous 
 =============================== ============= ==================== ========================================
 
 The head words are the only data read across clocks without a pointer.
-They are written only while the target's R/B# is low or within tCCS of a
-column change, and the controller reads them only after R/B# rises or tCCS
-has passed.
+They are written only while the target's R/B# is low, within tCCS of a
+column change, or while the target's head hold is set. The controller reads
+them only after R/B# rises or tCCS has passed, and the front end takes none
+while the synchronized hold is high. The hold falls at least two core cycles
+after the last head word is written.
 
 2.3 Resets
 ----------
@@ -352,6 +356,17 @@ planes of a two-plane read) has been accepted with a good payload CRC, and
 the head registers hold the stream's first words. Reads are granted and
 roles swap only after those fills too.
 
+A column change raises no R/B#, and a position list that is still loading
+holds back its head words past tCCS, because the injector grants no word
+while it loads. The LUN engine then sets the target's head hold, from the
+E0h or from the start of the load, until the read sequencer reports every
+head word of the new stream written. The front end sees the hold through a
+two-stage synchronizer and treats a held head word as missing, so the
+output underruns and counts in the UNDERRUN register until the list ends
+and the head words are restaged. The hold is set only for a column change
+with R/B# high, because R/B# already covers every other stream, and a
+synchronizer could still show the hold for two CLK edges after CLK restarts.
+
 A page streams out in 2,176 ONFI clocks without a pause. An underrun is a
 failure, since the controller sets the byte count by the clocks it gives. The
 front end then holds DQS, so the failure shows as a pause at the pins, and
@@ -494,5 +509,9 @@ a433998   the first read select pairs the facing banks     run place_03: 128 wir
 0f8db2c   the read grant is registered once per channel,   run place_03: core_clk -0.97 ns at
           so the spine carries registered signals          placement, from the arbiter's decode down
                                                            the spine
+96b9374   a column change while a position list loads      bench run inject, case "data output during
+          sets a head hold, synchronized into the front    a list load": 32 stale bytes of the
+          end, until its head words are written            previous stream's head words launched
+                                                           before the list ended
 ========  ===============================================  ============================================
 

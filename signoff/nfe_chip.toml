@@ -188,6 +188,11 @@ from   = ["u_core.u_onfi_cdc.g_underrun[*].u_pulse.source_toggle", "u_core.u_onf
 reason = "toggle events and the request and acknowledge of the whole-value mirrors, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_lun[*].u_lun.head_hold"]
+reason = "the head hold of a column change, a level from one register, through a two-stage synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.u_spi.link_soft_reset", "u_core.u_spi.onfi_soft_reset"]
 reason = "the pin and the two soft reset pulses assert asynchronously and are released through the reset synchronizers of each domain"
@@ -205,7 +210,7 @@ reason = "whole values held while a request is open, taken once the synchronized
 [[crossing]]
 scheme = "static"
 from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register"]
-reason = "head words are written only while the target's R/B# is low or within tCCS of a column change, and the front end reads them only after R/B# rises or tCCS has passed"
+reason = "head words are written only while the target's R/B# is low, within tCCS of a column change, or while the target's head hold is set, and the front end reads them only after R/B# rises, tCCS has passed or the synchronized hold has fallen, which is at least two core cycles after the last head word is written"
 
 # ============================================================================
 # Power: the peak workload of the bench, between its window figures
