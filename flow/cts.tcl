@@ -361,11 +361,14 @@ estimate_parasitics -placement
 # The tree builder aims its leaves at the slew limit, but a small buffer on a
 # long trunk wire still missed it
 # (run 5: 430 ps at the input of a core trunk buffer at the slow corner).
-# Every tree buffer whose loads see more than three quarters of the limit,
-# which leaves room for the routed wires, is sized up, a few passes over
-# the tree. The tree builds from sg13g2_buf_4 upwards for the same reason.
+# The extracted wires read up to 1.3 times the estimate's slew on long tree
+# nets (a trial of run 8: 182 against 234 ps), so every tree buffer whose
+# loads see more than 60 % of the limit is sized up, or gets a repeater where
+# it is already the strongest, here ahead of every hold repair. A change of
+# the tree in the ECO moves latencies that the shift hold repair has already
+# settled. The tree builds from sg13g2_buf_4 upwards for the same reason.
 
-size_clock_drivers [expr {0.75 * $clock_slew_limit}] {estimate_parasitics -placement}
+size_clock_drivers [expr {0.60 * $clock_slew_limit}] {estimate_parasitics -placement} 1
 
 repair_design_all_modes
 

@@ -178,7 +178,7 @@ proc size_clock_drivers {aim refresh {repeat 0}} {
         }
         set slew [get_property $pin slew_max]
         set worst [expr {max($worst, $slew)}]
-        if {$slew > $aim} {
+        if {$slew > $aim && ![[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} {
           lappend slow_loads $pin
         }
       }
@@ -187,7 +187,8 @@ proc size_clock_drivers {aim refresh {repeat 0}} {
       }
       set cell [get_cells -of_objects $driver]
       set index [lsearch $sizes [get_property $cell ref_name]]
-      if {$index < 0 || ($index == [llength $sizes] - 1 && (!$repeat || [$net isDoNotTouch]))} {
+      if {$index < 0 || ($index == [llength $sizes] - 1
+                         && (!$repeat || [$net isDoNotTouch] || [llength $slow_loads] == 0))} {
         continue
       }
       if {$index < [llength $sizes] - 1} {
