@@ -1,0 +1,123 @@
+.. ============================================================================
+.. route_04_closure.rst  Closure of run 7's misses, trials and runs 8 and 9
+.. ============================================================================
+
+==========================================================
+Runs route_04: closure of the last sign-off misses
+==========================================================
+
+Run 7 (commit bf1842b) ended with three sign-off misses and two misses of
+the project's own checks. Each was traced on run 7's netlist in trials of
+the layout stages, judged with `signoff run --only` on the trial layouts,
+and then taken into whole runs from the RTL with the head-hold fix
+(96b9374). The trials reused run 7's synthesized netlist, so their layouts
+differ from the whole runs' only by that RTL change.
+
+ONFI port skew and the clock slew behind the edge delay
+========================================================
+
+The clock input pad's arcs were read from the kit's Liberty in one timer
+session a corner, with sign-off's own parasitics of run 7 and the board's
+sg13g2_buf_4 driver on the port. The falling CLK edge leaves the pad later
+than the rising one at every corner, and the difference is the cell's own:
+at the slow corner the fall arc takes 0.705 ns at 0.24 ns of input
+transition and 0.809 ns at 0.48 ns, and a doubled load adds 0.04 ns.
+
+==========  =================  ===============  ===============  ==========
+Corner      Input transition   Rise arc         Fall arc         Fall - rise
+            (rise, fall)
+==========  =================  ===============  ===============  ==========
+slow        0.321, 0.264 ns    0.126 ns         0.719 ns         0.593 ns
+typical     0.209, 0.161 ns    0.080 ns         0.462 ns         0.382 ns
+fast        0.136, 0.111 ns    0.050 ns         0.298 ns         0.248 ns
+==========  =================  ===============  ===============  ==========
+
+The same session gave the input setup slack into dq_rise[1] as 1.471 ns,
+as sign-off did, with the rising-edge registers clocked at 1.790 ns and the
+falling-edge ones at 1.353 ns. Sign-off holds the 22 port registers to the
+mean arrival of the whole ONFI domain (1.301 ns in run 7), not to their own
+mean. The two delay cells of run 7 (sg13g2_dlygate4sd1_1 and
+sg13g2_dlygate4sd2_1, 0.83 ns) drove both rising-edge branch buffers with a
+569 ps edge, which also cost 0.2 ns in the branch buffers, so the
+rising-edge registers stood 0.61 ns past the mean. Each rising-edge branch
+now starts with four sg13g2_buf_1 placed with its buffer (28da292), 0.41 ns
+with edges under 90 ps. The branch was judged with sign-off's clocks check
+on the trial layout. Why the flow's own multi-corner session read the two
+edges 1.81 ns apart in run 5 was not looked into further.
+
+=====================================  ===============  ==============
+Figure, slow corner                    Run 7            Trial 1
+=====================================  ===============  ==============
+Rising-edge port registers             1.88 to 1.91 ns  1.31 to 1.33 ns
+Falling-edge port registers            1.45 ns          1.46 ns
+Mean of the ONFI domain                1.301 ns         1.303 ns
+Port skew (worst register)             0.612 ns         0.161 ns
+Branch buffer inputs, rising edge      575 ps           69, 79 ps
+=====================================  ===============  ==============
+
+Trial 1 met the port skew at every corner and mode (0.161, 0.100 and
+0.059 ns at slow, typical and fast) with every port register within
+0.45 ns of the mean.
+
+Capacitance and slew against sign-off's extraction
+==================================================
+
+Sign-off's SPEF carries its corner scaling in the unit: 1.12 pF at the slow
+corner, 1 at typical and 0.88 at fast. On 13,526 nets above 10 fF, its
+slow-corner capacitance was 1.08 times the flow's in the median and 1.20
+times at most; with the same scaling, the residual is 0.96 in the median
+and 1.07 at most. The repair buffer of run 7 drove 280 fF in the flow's
+reading and 312 fF in sign-off's. The flow now reads a copy of its SPEF per
+corner with sign-off's unit, and the ECO repairs capacitance and slew with
+10 % to spare (642a3d5).
+
+Trial 1 then left the slow corner's clock slew at 232 ps at one leaf buffer
+of the core tree, against 230 ps. The platform's RC settings give each via
+2 ohm, which the flow's extraction took too, where the technology LEF and
+sign-off give 20 ohm for Via1 to Via4: on that 350 um net the flow read
+632 ohm from driver to load and sign-off 1,068 ohm. With the LEF's cut
+resistances (fa76508) the flow reads 1,064 ohm and 234 ps. Trial 4
+mended the tree in the ECO with repeaters and met the clock slew, but one
+repeater moved a bank's output registers 0.09 ns later and broke shift
+hold from a scan-in pad:
+
+.. code-block:: text
+
+   FAIL  slack  hold/shift/fast_1p32V_m40C: -0.042406 ns (at least 0),
+         host_in_data[2] to u_core.u_page_store.g_bank[0].out_q[23]/SCD;
+         3 of 11415 endpoints miss
+
+The tree stage now aims at 60 % of the limit and places repeaters itself,
+ahead of both hold repairs (8b22010); on the fixed RTL the ECO then finds
+no tree net over its aim of 85 %.
+
+Partial parasitics of a spare tie net
+=====================================
+
+The DEF keeps each routed statement as a loose path, and OpenROAD orders
+the paths of a net into a tree before extraction. On spare_39_low five
+items meet at one Metal2 point (689760, 1808940): two segment ends, two
+segment starts and a via. Of the 120 orders of these five statements,
+12 lose the link to the segment that leads to the spare nor2, and the
+router's order was one of them; a seven-cell DEF with only that group
+reproduced sign-off's split with the same node numbers. The router's
+patches, mid-segment starts and pins reached by abutment were ruled out by
+editing the small case. Four nets of run 7 have such a point (spare_39_low,
+spare_187_low, spare_8_low and _02459_): three of 198 spare tie nets,
+whose thirteen inputs crowd one cluster, against one of about 44,000 logic
+nets. After the ECO, flow/def_junctions.py joins two segments at each such
+point into one path until three items are left (940773a). On run 7's DEF
+the shapes stay the same (an XOR of the routing and via layers leaves no
+polygon), each net keeps its capacitance, and an extraction of the whole
+rewritten DEF leaves no net in pieces, where the original leaves
+spare_39_low. The check of every net's parasitics stays sign-off's.
+
+Decap in every row gap
+======================
+
+The ECO's filler placement put two sg13g2_fill_2 into a gap of four sites
+twice in run 7. Filler placement with decap alone cannot run first, since
+it must close every gap. Runs of adjacent fill cells that a decap fits are
+now laid again, largest cell first, after each filler placement, in the
+route stage and in the ECO (642a3d5); the fixed RTL's ECO relaid three
+such runs.
