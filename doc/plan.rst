@@ -496,3 +496,43 @@ a433998   the first read select pairs the facing banks     run place_03: 128 wir
                                                            the spine
 ========  ===============================================  ============================================
 
+
+8.2 Mutant survivors
+--------------------
+
+A mutant that survives the testbench is answered with a test where an
+output can show it. Where no output can, a formal proof shows that the
+mutant changes nothing at the ports, and the mutant is listed here. Each
+proof is a file in ``tests/mutant_proofs``, which ``make mutant-proofs``
+runs. The runner copies the mutated unit as a module of its own, or adds
+the mutated term to the unit as a probe, reads the RTL with formal models of
+the kit cells and proves the job with ABC's signal correspondence and PDR.
+The proofs start from all-zero state, every input is free in every cycle
+(clocks and resets included), and the SRAM macros are cut out so that their
+read data is free. Clock gates keep their latch, so the jobs run in
+multiclock mode. Only a decided PASS passes, and a time-out or an
+undecided result fails. ``make mutant-proofs-selftest`` gives each proof a
+mutation that does change an output, from ``tests/cases/mutant_proof_bad``,
+and requires a decided FAIL.
+
+The table lists the survivors of the last whole mutants run with their
+answer. The mutant numbers are those of the sign-off report.
+
+====== ====================================== ======================== ==========================================
+Mutant Change                                 Answer                   Reason
+====== ====================================== ======================== ==========================================
+22     ``u_wp_sync.stage1`` never reset       survivor, resets run     the synchronizer shows WP# one core cycle
+                                                                       early after rst_n, and the status mirror
+                                                                       carries that lead to DQ only before the
+                                                                       four deselected clocks and tWHR that the
+                                                                       bus requires, so no legal read sees it
+99     ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
+       ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
+                                                                       the write term can be true
+====== ====================================== ======================== ==========================================
+
+The proof ``spi_cs_rise`` is a miter of ``spi_regs`` against its mutant
+that compares every output in every cycle. The resets run reads the status
+of both targets at the earliest bus cycle after rst_n, with WP# held low and
+high through the reset and CLK parked or running, which is the read that
+mutant 22 would have to reach.

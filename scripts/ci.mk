@@ -22,8 +22,9 @@ test-equiv: test-flow
 test-early: test-flow
 	$(MAKE) early
 
-# the floorplan check must reject a faulty case
+# the floorplan check and the mutant proofs must reject their faulty cases
 test-cases:
 	$(MAKE) check-floorplan-case
+	$(MAKE) mutant-proofs mutant-proofs-selftest
 
 test: test-front test-flow test-equiv test-early test-cases
