@@ -529,10 +529,16 @@ Mutant Change                                 Answer                   Reason
 99     ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
        ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
                                                                        the write term can be true
+110    ``!searching`` stuck at 1 in           proof                    a search clears fetch_more as it starts
+       ``fetch_go`` of injector 0             ``injector_fetch_go``    and sets it only in its last cycle, so
+                                              (PASS)                   fetch_more is 0 while a search runs
 ====== ====================================== ======================== ==========================================
 
 The proof ``spi_cs_rise`` is a miter of ``spi_regs`` against its mutant
-that compares every output in every cycle. The resets run reads the status
+that compares every output in every cycle. The proof ``injector_fetch_go``
+adds the mutated term to ``error_injector`` and asserts that it equals
+``fetch_go`` in every reachable state, so the mutant passes through the same
+states as the design and drives the same outputs. The resets run reads the status
 of both targets at the earliest bus cycle after rst_n, with WP# held low and
 high through the reset and CLK parked or running, which is the read that
 mutant 22 would have to reach.
