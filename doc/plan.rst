@@ -529,6 +529,12 @@ Mutant Change                                 Answer                   Reason
 99     ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
        ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
                                                                        the write term can be true
+104    ``cancel`` of LUN 0 never reset        proofs                   the unreset cancel differs from the
+                                              ``lun_cancel_reset``,    design's only while link_core_rst_n is
+                                              ``link_protocol_cancel`` low, and both units of the link that read
+                                              and                      cancel ignore it while that reset is
+                                              ``link_inbound_cancel``  asserted
+                                              (PASS)
 110    ``!searching`` stuck at 1 in           proof                    a search clears fetch_more as it starts
        ``fetch_go`` of injector 0             ``injector_fetch_go``    and sets it only in its last cycle, so
                                               (PASS)                   fetch_more is 0 while a search runs
@@ -538,7 +544,21 @@ The proof ``spi_cs_rise`` is a miter of ``spi_regs`` against its mutant
 that compares every output in every cycle. The proof ``injector_fetch_go``
 adds the mutated term to ``error_injector`` and asserts that it equals
 ``fetch_go`` in every reachable state, so the mutant passes through the same
-states as the design and drives the same outputs. The resets run reads the status
-of both targets at the earliest bus cycle after rst_n, with WP# held low and
-high through the reset and CLK parked or running, which is the read that
-mutant 22 would have to reach.
+states as the design and drives the same outputs.
+
+Mutant 104 takes three proofs, because its cancel does differ from the
+design's for part of a cycle after rst_n or bist_mode asserts. The
+proof ``lun_cancel_reset`` adds the mutant's register beside the design's
+own, which nothing inside ``lun_engine`` reads, and places the engine under
+the chip's ``clk_rst`` with test_mode low. It shows that the two registers
+differ only while link_core_rst_n is low. The proofs ``link_protocol_cancel``
+and ``link_inbound_cancel`` are miters of each unit against a copy whose
+cancel input is free while the unit's reset is asserted, and they compare
+every output in every cycle. In test mode the reset synchronizers pass rst_n
+straight through, so a pulse between two core clock edges would leave the
+mutant's cancel set after the reset. The proof does not cover that case,
+which is outside functional operation.
+
+The resets run reads the status of both targets at the earliest bus cycle
+after rst_n, with WP# held low and high through the reset and CLK parked or
+running, which is the read that mutant 22 would have to reach.
