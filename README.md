@@ -74,8 +74,8 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the
 RTL, synthesis and the layout through global placement with the floorplan
 and scan check, the equivalence check of the placed netlist against the RTL,
-the early constraint check on the placed design, and the floorplan check's
-faulty case. Other targets:
+the early constraint check on the placed design, the floorplan check's
+faulty case, and the mutant proofs with their faulty cases. Other targets:
 
 | Target | Result |
 |---|---|
@@ -88,6 +88,7 @@ faulty case. Other targets:
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make ir-density-record` | the IR drop and density record of a sign-off run |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
+| `make mutant-proofs` | formal proofs that the listed mutants change no output (plan, section 8.2) |
 
 `build/` may be a link to a folder outside the checkout; CI makes it one.
 
