@@ -522,10 +522,10 @@ answer. The mutant numbers are those of the sign-off report.
 Mutant Change                                 Answer                   Reason
 ====== ====================================== ======================== ==========================================
 22     ``u_wp_sync.stage1`` never reset       survivor, resets run     the synchronizer shows WP# one core cycle
-                                                                       early after rst_n, and the status mirror
-                                                                       carries that lead to DQ only before the
-                                                                       four deselected clocks and tWHR that the
-                                                                       bus requires, so no legal read sees it
+                                                                       early after rst_n, and that lead is over
+                                                                       before the first status read that the
+                                                                       bus timing allows (four deselected clocks,
+                                                                       70h and tWHR after rst_n)
 99     ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
        ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
                                                                        the write term can be true
