@@ -515,3 +515,69 @@ a433998   the first read select pairs the facing banks     run place_03: 128 wir
                                                            before the list ended
 ========  ===============================================  ============================================
 
+
+8.2 Mutant survivors
+--------------------
+
+A mutant that survives the testbench is answered with a test where an
+output can show it. Where no output can, a formal proof shows that the
+mutant changes nothing at the ports, and the mutant is listed here. Each
+proof is a file in ``tests/mutant_proofs``, which ``make mutant-proofs``
+runs. The runner copies the mutated unit as a module of its own, or adds
+the mutated term to the unit as a probe, reads the RTL with formal models of
+the kit cells and proves the job with ABC's signal correspondence and PDR.
+The proofs start from all-zero state, every input is free in every cycle
+(clocks and resets included), and the SRAM macros are cut out so that their
+read data is free. Clock gates keep their latch, so the jobs run in
+multiclock mode. Only a decided PASS passes, and a time-out or an
+undecided result fails. ``make mutant-proofs-selftest`` gives each proof a
+mutation that does change an output, from ``tests/cases/mutant_proof_bad``,
+and requires a decided FAIL.
+
+The table lists the survivors of the last whole mutants run with their
+answer. The mutant numbers are those of the sign-off report.
+
+====== ====================================== ======================== ==========================================
+Mutant Change                                 Answer                   Reason
+====== ====================================== ======================== ==========================================
+22     ``u_wp_sync.stage1`` never reset       survivor, resets run     the synchronizer shows WP# one core cycle
+                                                                       early after rst_n, and that lead is over
+                                                                       before the first status read that the
+                                                                       bus timing allows (four deselected clocks,
+                                                                       70h and tWHR after rst_n)
+99     ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
+       ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
+                                                                       the write term can be true
+104    ``cancel`` of LUN 0 never reset        proofs                   the unreset cancel differs from the
+                                              ``lun_cancel_reset``,    design's only while link_core_rst_n is
+                                              ``link_protocol_cancel`` low, and both units of the link that read
+                                              and                      cancel ignore it while that reset is
+                                              ``link_inbound_cancel``  asserted
+                                              (PASS)
+110    ``!searching`` stuck at 1 in           proof                    a search clears fetch_more as it starts
+       ``fetch_go`` of injector 0             ``injector_fetch_go``    and sets it only in its last cycle, so
+                                              (PASS)                   fetch_more is 0 while a search runs
+====== ====================================== ======================== ==========================================
+
+The proof ``spi_cs_rise`` is a miter of ``spi_regs`` against its mutant
+that compares every output in every cycle. The proof ``injector_fetch_go``
+adds the mutated term to ``error_injector`` and asserts that it equals
+``fetch_go`` in every reachable state, so the mutant passes through the same
+states as the design and drives the same outputs.
+
+Mutant 104 takes three proofs, because its cancel does differ from the
+design's for part of a cycle after rst_n or bist_mode asserts. The
+proof ``lun_cancel_reset`` adds the mutant's register beside the design's
+own, which nothing inside ``lun_engine`` reads, and places the engine under
+the chip's ``clk_rst`` with test_mode low. It shows that the two registers
+differ only while link_core_rst_n is low. The proofs ``link_protocol_cancel``
+and ``link_inbound_cancel`` are miters of each unit against a copy whose
+cancel input is free while the unit's reset is asserted, and they compare
+every output in every cycle. In test mode the reset synchronizers pass rst_n
+straight through, so a pulse between two core clock edges would leave the
+mutant's cancel set after the reset. The proof does not cover that case,
+which is outside functional operation.
+
+The resets run reads the status of both targets at the earliest bus cycle
+after rst_n, with WP# held low and high through the reset and CLK parked or
+running, which is the read that mutant 22 would have to reach.
