@@ -4,8 +4,8 @@
 #
 # Sourced by the bench scripts. The design's and the bench's sources come
 # from design.json. The kit's pad and cell models are added because the
-# simulator has no built-in view of them, and the probes that look inside
-# the RTL because only these runs may hold them.
+# simulator has no built-in view of them. The cell library is read as a
+# library, so the bench's own DDR mux cell takes the place of the kit's.
 
 bench_file_list() {
   kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
@@ -15,5 +15,4 @@ bench_file_list() {
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
-  echo tb/exception_probes.sv
 }
