@@ -31,8 +31,12 @@ one step of that run, printed by the run as a NOTE line.
        written. A fill writes only into the buffer of a matching outstanding
        tag. ACK and NAK carry the next expected sequence number, with
        go-back-N replay.
-     - ``link_errors``: header CRC errors on the sequence and LUN bits.
-       Link message model (corrupted headers).
+     - ``link_errors``: header CRC errors on the sequence and LUN bits,
+       a payload CRC error answered by NAK and replay, and a lost READ_REQ
+       with a second one behind it, where the NAK on the gap sends the
+       chip back to the lost frame. ``program``: a line error in a PROG
+       payload with a READ_REQ behind it, NAK, and both frames again in
+       order. Link message model (corrupted headers).
    * - R2
      - R/B# and the ONFI reset release both wait for CLK. After rst_n with
        CLK parked, R/B# never rises, so the controller never starts CLK.
@@ -50,7 +54,12 @@ one step of that run, printed by the run as a NOTE line.
        read, column change, FFh and ONFI soft reset. The front end drops
        entries of an older stream.
      - ``basic``: partial read then a new read, column changes mid-stream.
-       ``resets``: FFh and ONFI soft reset mid-stream.
+       ``resets``: FFh and ONFI soft reset mid-stream. ``inject``: data
+       output started tCCS after 05h-E0h while a position list is still
+       loading, which must stall until the list ends and then give the new
+       column with the list applied. The RTL fails this case, since it
+       sends 32 bytes of the previous stream first, and the miss is listed
+       as pending until the RTL is changed.
    * - R4
      - One end of the buffer and replay protocol is reset alone. A link
        soft reset mid-fill strands R/B0# low; FFh during a fill lets one
@@ -70,8 +79,9 @@ one step of that run, printed by the run as a NOTE line.
      - S0 holds a word until the window passes it or is full. The loader
        rejects a list with more than INJ_COMPARATORS positions in one word.
      - ``workload``: fifteen positions a word, the comparator limit, from
-       the first word on.
-       ``inject``: over-limit list rejected.
+       the first word on, in a list of 511 positions, the list limit.
+       ``inject``: over-limit list rejected, and a list of 512 positions
+       rejected with no injection.
    * - R6
      - Spare words are 32 bits, so flips in the spare area were lost or
        landed in the wrong word.
@@ -167,7 +177,9 @@ one step of that run, printed by the run as a NOTE line.
      - Binary seek, tCCS of 500 ns in the parameter page, underrun shown
        by a held DQS and counted.
      - ``workload``: column changes at the minimum tCCS with the full
-       list. ``spi``: reading past the page end counts underruns.
+       list. ``inject``: 05h-E0h while a position list is loading, read
+       once the list has ended. ``spi``: reading past the page end counts
+       underruns.
    * - R19
      - DQ to DQS skew, tDQSCK and tDQSD were unbounded.
      - medium
@@ -227,7 +239,10 @@ then stood, and each is fixed in the specification.
      - medium
      - Valid is high through a frame and low between frames, and a
        receiver waits for valid to fall after a bad header or a reset.
-     - ``link_errors`` and ``resets`` (link soft reset mid-frame).
+     - ``link_errors``: a FILL cut short inside its header (a header
+       error) and one cut short inside its payload (a payload error, NAK
+       and replay). ``resets``: link soft reset in mid-PROG, which cuts
+       the chip's own frame short, and in mid-fill.
    * - S6
      - Falling-edge flops at the end of a chain lose a captured bit.
      - medium
