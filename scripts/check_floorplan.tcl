@@ -458,13 +458,17 @@ proc net_loads {net pin} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq $pin} {
+        # A repair buffer on the way has the scan-out cell's pin name, so
+        # only the scan-out cells and flops end a trace.
+        set buffer [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+        set scan_out [string match u_scan_out_* [$inst getName]]
+        if {[[$iterm getMTerm] getName] eq $pin && ($scan_out || !$buffer)} {
           if {!$inverted} {
             lappend loads $iterm
           }
-        } elseif {[string match u_scan_out_* [$inst getName]]} {
+        } elseif {$scan_out} {
           continue
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        } elseif {$buffer} {
           set output [output_iterm $inst]
           if {$output ne "NULL"} {
             lappend next_nets [list [$output getNet] \
