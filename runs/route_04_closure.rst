@@ -121,3 +121,93 @@ it must close every gap. Runs of adjacent fill cells that a decap fits are
 now laid again, largest cell first, after each filler placement, in the
 route stage and in the ECO (642a3d5); the fixed RTL's ECO relaid three
 such runs.
+
+Run 8
+=====
+
+Run 8 was a whole `make signoff` from a clean checkout of commit 8b22010:
+the fixed RTL (96b9374) and every flow change above, with the bench of that
+commit. It took 45 minutes at 8 threads. Every check of the sign-off
+command passed except the record, since the layout's figures moved from
+those of run 7 that `runs/signoff.csv` holds:
+
+.. code-block:: text
+
+   FAIL  record       19 of 21 items passed, 0 s
+         fail excepted_endpoints: 7327, recorded as 7289 (within 0.02)
+         fail wire_length_um: 3.63e+06, recorded as 3.5264e+06 (within 7.05e+04)
+   SIGNOFF FAIL nfe_chip (not signed off): 29 passed; failed: record;
+         not applicable: frozen, rebuilt, levels, faults
+
+Every project check passed on it: the clock slew check read 209 ps at worst
+(``u_pad_host_in_clk/p2c``, slow corner) with no pin over 230 ps, no row gap
+without decap among 8,876, 197 spare groups within reach, eight chains
+shifted, the routed netlist's BIST in 10,250 core clocks, and 14 views.
+The worst clock pin is the host clock pad's own output: the pad's fall arc
+gives 0.21 ns of transition at the slow corner at its smallest table load,
+so the 10 % margin under the limit that the other pins keep is not reached
+there.
+
+==================================  ==============  ==============
+Figure                              Run 7           Run 8
+==================================  ==============  ==============
+Setup, worst mode and corner        +0.242 ns       +0.213 ns
+Hold, worst mode and corner         +0.014 ns       +0.024 ns
+ONFI port skew, slow corner         0.612 ns        met
+Worst pin capacitance over limit    312 fF          none
+Nets with partial parasitics        1               0
+Worst clock-path slew, slow         575 ps          209 ps
+Row gaps without decap              2 of 9,163      0 of 8,876
+Cells at synthesis                  31,148          31,047
+Wire length                         3.53 m          3.63 m
+Power over the peak window          46.4 mW         46.9 mW
+==================================  ==============  ==============
+
+Run 9
+=====
+
+Run 9 was `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 125700a, which adds to run 8's the bench of the DDR output mux
+checks on every netlist, the shared step of the pin checks, the reset
+access of the resets run and the mutant proofs. The layout is the same as
+run 8's, figure for figure. It took 50 minutes at 8 threads beside a CI
+run. The sign-off command passed every check, and so did every check of
+the project.
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 1742 s
+   PASS  clocks       27 of 27 items passed, 1836 s
+   PASS  electrical   28 of 28 items passed, 1741 s
+   PASS  parasitics   3 of 3 items passed, 1740 s
+   PASS  gatesim      22 of 22 items passed, 1993 s
+   PASS  mutants      2 of 2 items passed, 1979 s
+   SIGNOFF PASS nfe_chip: 29 passed; not applicable: frozen, rebuilt,
+         levels, faults, record
+
+   clock_slew_ps 209 worst in func slow_1p08V_125C, within the limit in all 9 sessions
+   decap_gaps_missing 0 of 8876 gaps in 1029 rows
+   spare_uncovered 0 of 43749 instances beyond 150 um, 197 tied groups named spare_*
+   scan_chains_failed 0 of 8, 4 patterns a chain
+   reset_x_outputs 0 of 9 control outputs unknown after reset
+   FIGURE bist_core_clocks 10250
+   views_faults 0 in 14 views of build/views
+
+The ONFI port registers stand within 0.128, 0.089 and 0.061 ns of the
+domain's mean at the slow, typical and fast corners. The worst setup
+slack is the DQ output window at the slow corner (+0.213 ns), and the worst
+hold slack a shift-mode chain link at the fast corner (+0.024 ns). The IR
+drop and density of this run are in `runs/handoff_03_ir_density.rst`, and
+the picture below is its routed layout.
+
+.. image:: route_04_signoff_run9.png
+
+Not checked
+===========
+
+Mutant 22 (the WP# synchronizer's first stage without reset) survives with
+neither a killing test nor a proof; the plan's section on mutant survivors
+gives why no legal status read can show it. The mutant proof of cancel
+holds test_mode low. The DDR output mux checks model the kit's
+sg13g2_mux2_2 for every instance of that cell, and a run fails only when
+all nine DDR instances lose their names, not some of them.

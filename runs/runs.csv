@@ -18,3 +18,6 @@ place_04_grant_copies,place,,0.280,,,,,3072,,
 route_03_signoff_run5,signoff,0.259,0.687,0.400,0.259,0.000,-0.118,5067,2,911371
 route_03_signoff_run6,signoff,0.243,0.780,0.308,0.243,0.000,0.017,,1,927620
 route_03_signoff_run7,signoff,0.242,0.786,0.242,0.259,0.000,0.014,,0,926266
+route_04_trial4,signoff_partial,0.185,0.793,0.185,0.275,0.000,-0.042,,,
+route_04_run8,signoff,0.213,0.539,0.213,0.318,0.000,0.024,,0,934824
+route_04_run9,signoff,0.213,0.539,0.213,0.318,0.000,0.024,,0,934824
