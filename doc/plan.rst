@@ -139,6 +139,15 @@ ONFI ports, the DDR output mux selects and the host_in_stop flop hang on
 branches of a single buffer below their root instead of on the tree, so
 that their clock arrivals differ only by the wires of one branch.
 
+The ONFI port registers must stand within 0.6 ns of the mean arrival of the
+whole ONFI domain. The clock input pad passes the falling CLK edge later
+than the rising one, by 0.59 ns at the slow corner, 0.38 ns at typical and
+0.25 ns at fast, a property of the pad cell itself. The falling-edge port
+registers take that later edge through an inverter branch, and each
+rising-edge branch starts with four lightly loaded sg13g2_buf_1, 0.41 ns at
+the slow corner, so that both edges' registers sit near the domain's mean at
+every corner.
+
 The constraints hold every pin of a clock network, from the core side of its
 pad on, to a transition of 0.23 ns at every corner. The value follows from
 the figures below, all read from the kit's slow, typical and fast Liberty.
@@ -163,7 +172,11 @@ transition, about 0.05 ns, and leaves at L, the flops' clock-to-output
 differs by 0.44 x (0.23 - 0.05) = 0.079 ns, which is half the skew aim. The
 limit also lies between two characterized points of every clock cell's
 tables, so no delay of the tree is extrapolated. The tree builder aims its
-leaves at 0.20 ns, below the limit, so that the routed wires fit. The
+leaves at 0.20 ns, below the limit, so that the routed wires fit. After the
+tree is built, every tree buffer whose loads see more than 60 % of the limit
+on estimated wires is sized up, or gets a repeater where it is already an
+sg13g2_buf_16, before any hold repair, since extracted wires read up to 1.3
+times the estimate's transition on long tree nets. The
 board's driver sets the transition at the clock ports and the pads' outside
 pins, so these are outside the limit.
 

@@ -170,7 +170,7 @@ Run 9 was `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
 commit 125700a, which adds to run 8's the bench of the DDR output mux
 checks on every netlist, the shared step of the pin checks, the reset
 access of the resets run and the mutant proofs. The layout is the same as
-run 8's, figure for figure. It took 50 minutes at 8 threads beside a CI
+run 8's, figure for figure. It took 46 minutes at 8 threads beside a CI
 run. The sign-off command passed every check, and so did every check of
 the project.
 
@@ -195,8 +195,9 @@ the project.
 
 The ONFI port registers stand within 0.128, 0.089 and 0.061 ns of the
 domain's mean at the slow, typical and fast corners. The worst setup
-slack is the DQ output window at the slow corner (+0.213 ns), and the worst
-hold slack a shift-mode chain link at the fast corner (+0.024 ns). The IR
+slack is DQ[3] timed against CLK at the slow corner (+0.213 ns), the DQ to
+DQS window keeps +0.781 ns there, and the worst hold slack is a shift-mode
+chain link at the fast corner (+0.024 ns). The IR
 drop and density of this run are in `runs/handoff_03_ir_density.rst`, and
 the picture below is its routed layout.
 
