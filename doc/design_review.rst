@@ -57,9 +57,9 @@ one step of that run, printed by the run as a NOTE line.
        ``resets``: FFh and ONFI soft reset mid-stream. ``inject``: data
        output started tCCS after 05h-E0h while a position list is still
        loading, which must stall until the list ends and then give the new
-       column with the list applied. The RTL fails this case, since it
-       sends 32 bytes of the previous stream first, and the miss is listed
-       as pending until the RTL is changed.
+       column with the list applied. The frozen RTL failed this case with
+       32 bytes of the previous stream; the head hold of 96b9374 passes it
+       (sign-off run 9, on the RTL and both netlists).
    * - R4
      - One end of the buffer and replay protocol is reset alone. A link
        soft reset mid-fill strands R/B0# low; FFh during a fill lets one
