@@ -547,8 +547,9 @@ undecided result fails. ``make mutant-proofs-selftest`` gives each proof a
 mutation that does change an output, from ``tests/cases/mutant_proof_bad``,
 and requires a decided FAIL.
 
-The table lists the survivors of the last whole mutants run with their
-answer. The mutant numbers are those of the sign-off report.
+The table lists the survivors of sign-off run 9 with their answer, and
+mutant 110 of run 7, whose expression run 9 did not draw. The mutant
+numbers are those of run 9's report (run 7's where they differ).
 
 ====== ====================================== ======================== ==========================================
 Mutant Change                                 Answer                   Reason
@@ -558,10 +559,15 @@ Mutant Change                                 Answer                   Reason
                                                                        before the first status read that the
                                                                        bus timing allows (four deselected clocks,
                                                                        70h and tWHR after rst_n)
-99     ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
+95     ``advance`` stuck at 0 as the          survivor, no test yet    a column change followed by a new read
+       condition that clears                                           before its head words are written keeps
+       ``column_stream`` of LUN 1                                      the stream marked, so a list load during
+                                                                       that read could hold its output; no
+                                                                       bench case reaches that order
+100    ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
        ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
                                                                        the write term can be true
-104    ``cancel`` of LUN 0 never reset        proofs                   the unreset cancel differs from the
+106    ``cancel`` of LUN 0 never reset        proofs                   the unreset cancel differs from the
                                               ``lun_cancel_reset``,    design's only while link_core_rst_n is
                                               ``link_protocol_cancel`` low, and both units of the link that read
                                               and                      cancel ignore it while that reset is
@@ -578,8 +584,9 @@ adds the mutated term to ``error_injector`` and asserts that it equals
 ``fetch_go`` in every reachable state, so the mutant passes through the same
 states as the design and drives the same outputs.
 
-Mutant 104 takes three proofs, because its cancel does differ from the
-design's for part of a cycle after rst_n or bist_mode asserts. The
+Mutant 106 takes three proofs, because its cancel does differ from the
+design's for part of a cycle after rst_n or bist_mode asserts. The proof
+files keep run 7's numbers, 99 for mutant 100 and 104 for mutant 106. The
 proof ``lun_cancel_reset`` adds the mutant's register beside the design's
 own, which nothing inside ``lun_engine`` reads, and places the engine under
 the chip's ``clk_rst`` with test_mode low. It shows that the two registers
