@@ -80,9 +80,9 @@ South  2    2    1      1      17
 =====  ===  ===  =====  =====  =====
 
 The specification bounds the static IR drop to 2 % per core rail at 1.25
-times the peak workload. The record ``runs/handoff_02_ir_density.rst``
-gives the drop of sign-off run 7 with a map of the core, and the density of
-every layer of the filled GDS. Its figures are 0.297 % on VDD and 0.280 %
+times the peak workload. The record ``runs/handoff_03_ir_density.rst``
+gives the drop of sign-off run 9 with a map of the core, and the density of
+every layer of the filled GDS. Its figures are 0.298 % on VDD and 0.275 %
 on VSS at 1.25 times the peak. The pads' own current is left out of that
 analysis, and IOVDD and IOVSS, which feed no core cell, are not analysed.
 
@@ -261,7 +261,7 @@ The test is run as follows.
 
 The time in step 3 counts from the pin, the ``bist_mode`` synchronizer
 included. It was measured with ``make check-bist-netlist`` on the routed
-netlist of sign-off run 7 (``build/pnr/7_eco.v``), which runs the bench's
+netlist of sign-off run 9 (``build/pnr/7_eco.v``), which runs the bench's
 ``bist_pass`` run and its ``bist_fault`` run with a stuck bit planted in
 the spare SRAM ``u_spare1``. Both runs took 10,250 core clocks, the fault
 run ended with ``bist_fail`` high, and the pass run then read a page with
@@ -314,7 +314,7 @@ present and not empty, the LEF, the Liberty files and the pin table match
 the netlist's ports by name and direction, each Liberty file is written at
 its corner's voltage and temperature, the GDS is the one that the sign-off
 run read, and the SPEF files come from a run that read this layout's DEF.
-On the layout of sign-off run 7 all 14 views passed. ``make
+On the layout of sign-off run 9 all 14 views passed. ``make
 views-check-selftest`` runs the check on a copy with one LEF pin removed
 and a fast Liberty file of the slow corner, and passes only when both
 faults are reported.
@@ -322,23 +322,16 @@ faults are reported.
 Open items
 ==========
 
-The items below are open at hand-off, each with its figure from sign-off run
-7 (``make signoff`` from a clean checkout of commit bf1842b). They stand in
-``signoff/pending``, and the design is not signed off. Release 1.0 is not
-marked.
+No item is open at hand-off. Sign-off run 9 (``make signoff`` from a clean
+checkout of commit 125700a) passed every check of the sign-off command and
+of the project, ``signoff/pending`` is empty, and release 1.0 was marked on
+that build.
 
-============================  ==================  ======================================
-Item                          Figure              Effect on integration
-============================  ==================  ======================================
-ONFI port register skew       0.612 ns against    The DQ capture registers of the two
-                              0.6 ns, slow        CLK edges are 0.61 ns apart at the slow
-                                                  corner; the input budget holds (setup
-                                                  and hold met)
-Clock-path slew               575 ps against      Three pins of the ONFI port branches;
-                              230 ps, slow        timing of the branch is met
-Pin capacitance               312 fF against      One repair buffer over the Liberty
-                              300 fF, slow        limit; its timing is met
-Parasitics of one net         partial             The tie-low net of one spare group;
-                                                  no functional net is affected
-Decap in row gaps             2 of 9,163 gaps     Two 1.92 um gaps hold fill cells
-============================  ==================  ======================================
+One behaviour is worth knowing at the board. A column change (05h-E0h)
+issued while a position list is loading holds the target's output until the
+list ends, and the hold reaches the front end through a synchronizer on
+CLK. It takes effect about two CLK cycles after the E0h, since the command
+crosses to the core clock and the hold crosses back. A controller that stops
+CLK through tCCS and starts data output on the first edge after restarting
+it, while a list is still loading, could receive one stale byte pair. The
+bench does not cover that case.

@@ -203,12 +203,28 @@ the picture below is its routed layout.
 
 .. image:: route_04_signoff_run9.png
 
+Release run
+===========
+
+`signoff run signoff/nfe_chip.toml --release` on run 9's build, with run
+9's figures in `runs/signoff.csv` (landed as 40b80d5), passed in 38
+minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2253 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS nfe_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not checked
 ===========
 
 Mutant 22 (the WP# synchronizer's first stage without reset) survives with
 neither a killing test nor a proof; the plan's section on mutant survivors
-gives why no legal status read can show it. The mutant proof of cancel
-holds test_mode low. The DDR output mux checks model the kit's
+gives why no legal status read can show it. Mutant 95, new with the head
+hold, survived run 9 with no bench case that reaches it. The mutant proof
+of cancel holds test_mode low. The kit's extra DRC rules were not run, as
+the sign-off configuration allows above 10,000 cells. The DDR output mux checks model the kit's
 sg13g2_mux2_2 for every instance of that cell, and a run fails only when
 all nine DDR instances lose their names, not some of them.

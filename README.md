@@ -11,47 +11,55 @@ inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
 ![Placement with its regions, pads, SRAMs and keep-out](runs/place_04_outline.png)
 
-The design is **not signed off**. The last whole run of the sign-off command,
-run 7 (`make signoff` from a clean checkout of commit bf1842b), ended in
-SIGNOFF FAIL with 26 checks passed: setup, hold, DRC, LVS, density, antennas,
-IR drop, crossings and equivalence among them. Three of its checks and two
-of the project's own checks still miss, each by a small margin, and each
-stands in `signoff/pending` with its figure and cause. Release 1.0 has not
-been marked, since it waits for closure.
+This is **release 1.0**, and the design is signed off. Sign-off run 9,
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+125700a, ended in SIGNOFF PASS with all 29 checks of the sign-off command
+passed, and every check of the project passed on the same layout.
+`signoff run signoff/nfe_chip.toml --release` passed on that build.
+`signoff/pending` is empty. The hand-off views, the IR drop and density
+record and the BIST simulation of the routed netlist come from run 9.
 
-The RTL was frozen at commit 911245e. Three RTL changes came after it, each
-with its reason from a report, as the design specification lists in its
-section on the freeze.
+The RTL was frozen at commit 911245e. Four RTL changes came after it, each
+with its reason from a report or a failing bench case, as the design
+specification lists in its section on the freeze.
 
 The table gives each target with its bound, the measured figure, and the run
-and commit that made it. Run 7's records are `runs/route_03_signoff.rst`
-and `runs/handoff_02_ir_density.rst`; later commits change the records,
-the documents and the BIST simulation's file list, not the layout.
+and commit that made it. Run 9's records are `runs/route_04_closure.rst`
+and `runs/handoff_03_ir_density.rst`. Later commits change the records, the
+documents and one project check (the floorplan check's scan trace, 0d34dbc),
+not the design, the layout or the bench.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Page out, ONFI clocks | 2,176 | 2,176 | run 7, bf1842b |
-| Page fill, host clocks | 2,300 | 2,181 | run 7, bf1842b |
-| First data after 00h, ONFI clocks | 5 | 2 | run 7, bf1842b |
-| Instances at synthesis | about 31,000 | 31,148 at INJ_COMPARATORS 15 | run 7, bf1842b |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 7, bf1842b |
-| Starting utilization of the free area | 52 % | 52.12 % | run 7, bf1842b |
-| Setup, every mode and corner | 0 ns | +0.242 ns | run 7, bf1842b |
-| Hold, every mode and corner | 0 ns | +0.014 ns | run 7, bf1842b |
-| DQ to DQS window, slow corner | 0 ns | +0.804 ns | run 7, bf1842b |
-| ONFI port register skew, slow corner | 0.6 ns | 0.612 ns (open) | run 7, bf1842b |
-| Clock-path slew, every pin, every corner | 230 ps | 575 ps at 3 pins (open) | run 7, bf1842b |
-| Pin capacitance | 300 fF | 312 fF at one buffer (open) | run 7, bf1842b |
-| Parasitics of every net | all | one spare tie net partial (open) | run 7, bf1842b |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.297 % VDD, 0.280 % VSS | run 7, bf1842b |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 7, bf1842b |
-| Layer density windows | kit's windows | met, see `runs/handoff_02_ir_density.rst` | run 7, bf1842b |
-| Decap in every row gap | every gap | 2 of 9,163 gaps without (open) | run 7, bf1842b |
-| Spare cells within 150 um, TopMetal2 spacing | met | met | run 7, bf1842b |
-| Scan shift, four-state reset | pass | pass | run 7, bf1842b |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 7's netlist, simulated with the file list of 71edd15 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29, 17 | run 7, bf1842b |
-| Coverage, lines / branches | 90 % | 99.1 %, 98.2 % | run 7, bf1842b |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 9, 125700a |
+| Page fill, host clocks | 2,300 | 2,181 | run 9, 125700a |
+| First data after 00h, ONFI clocks | 5 | 2 | run 9, 125700a |
+| Instances at synthesis | about 31,000 | 31,047 at INJ_COMPARATORS 15 | run 9, 125700a |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 9, 125700a |
+| Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a |
+| Setup, every mode and corner | 0 ns | +0.213 ns | run 9, 125700a |
+| Hold, every mode and corner | 0 ns | +0.024 ns | run 9, 125700a |
+| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 9, 125700a |
+| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 9, 125700a |
+| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 9, 125700a |
+| Pin capacitance | 300 fF | no pin over | run 9, 125700a |
+| Parasitics of every net | all | all | run 9, 125700a |
+| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 9, 125700a |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 9, 125700a |
+| Layer density windows | kit's windows | met, see `runs/handoff_03_ir_density.rst` | run 9, 125700a |
+| Decap in every row gap | every gap | 8,876 of 8,876 | run 9, 125700a |
+| Spare cells within 150 um, TopMetal2 spacing | met | met | run 9, 125700a |
+| Scan shift, four-state reset | pass | pass | run 9, 125700a |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 9, 125700a |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 29, 17 | run 9, 125700a |
+| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 9, 125700a |
+
+Of run 9's four surviving mutants, two are shown by formal proofs to change
+no output, and a third proof covers a survivor of run 7 that run 9 did not
+draw. Mutant 22 (the WP# synchronizer's first stage without reset) and
+mutant 95 (the head hold's stream mark kept through a new read) stand
+without a killing test or a proof. The design specification lists them with
+their reasons.
 
 ## Documents
 
