@@ -548,7 +548,8 @@ mutation that does change an output, from ``tests/cases/mutant_proof_bad``,
 and requires a decided FAIL.
 
 The table lists the survivors of sign-off run 9 with their answer, and
-mutant 110 of run 7, whose expression run 9 did not draw. The mutant
+mutant 110 of run 7, whose expression run 9 did not draw. Mutant 95 came
+with the head hold and is caught by a bench case added after run 9. The mutant
 numbers are those of run 9's report (run 7's where they differ).
 
 ====== ====================================== ======================== ==========================================
@@ -559,11 +560,11 @@ Mutant Change                                 Answer                   Reason
                                                                        before the first status read that the
                                                                        bus timing allows (four deselected clocks,
                                                                        70h and tWHR after rst_n)
-95     ``advance`` stuck at 0 as the          survivor, no test yet    a column change followed by a new read
-       condition that clears                                           before its head words are written keeps
-       ``column_stream`` of LUN 1                                      the stream marked, so a list load during
-                                                                       that read could hold its output; no
-                                                                       bench case reaches that order
+95     ``advance`` stuck at 0 as the          caught by the inject     a column change followed at once by a
+       condition that clears                  run's read at once after new read keeps the stream marked, so a
+       ``column_stream`` of LUN 1             a list load that         list load in the read's busy time holds
+                                              overlaps a read's busy   the output for the first data-output
+                                              time                     edges after R/B# rises
 100    ``!cs_n_last`` stuck at 1 in           proof ``spi_cs_rise``    bit_count reaches 24 only after a cycle
        ``cs_rise``                            (PASS)                   with cs_n low, so cs_n_last is 0 wherever
                                                                        the write term can be true

@@ -217,13 +217,41 @@ minutes:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS nfe_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+After the release
+=================
+
+Run 9's mutants check left mutant 95 alive, which came with the head hold:
+``advance`` stuck at 0 as the condition that clears ``column_stream`` of
+LUN 1. A bench case of the inject run (de69d7d) loads a position list in a
+read's busy time right after a column change, then reads at once after R/B#
+with CLK parked on the first data-output cycle; the mutant holds the output
+for the first edges and fails it with an underrun. The sign-off command's
+design, bench, gate-level, mutant and coverage checks on commit c91f73e,
+with run 9's netlists, passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 1401 s
+         note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 1646 s
+   PASS  gatesim      22 of 22 items passed, 1687 s
+   PASS  mutants      2 of 2 items passed, 2178 s
+   95,control,caught,test=inject,"rtl/lun_engine.sv:717: u_core.g_lun[1].u_lun.advance
+         stuck at 0 as the condition of 'column_stream <= 1'b0;' ..."
+
+Mutants: 29 of 30 over all modules and 18 of 20 in control logic (run 9:
+29 and 17). Coverage is unchanged at 99.1 % of lines and 98.3 % of
+branches. The bench's runs took 42 s in all on a loaded machine, above the
+40 s that keeps the gate-level and mutant runs short.
+
 Not checked
 ===========
 
 Mutant 22 (the WP# synchronizer's first stage without reset) survives with
 neither a killing test nor a proof; the plan's section on mutant survivors
-gives why no legal status read can show it. Mutant 95, new with the head
-hold, survived run 9 with no bench case that reaches it. The mutant proof
+gives why no legal status read can show it. The case that catches mutant
+95 needs CLK parked with the first data-output cycle on the pins; with CLK
+running the mutant shows at about half of the clock phases. The mutant proof
 of cancel holds test_mode low. The kit's extra DRC rules were not run, as
 the sign-off configuration allows above 10,000 cells. The DDR output mux checks model the kit's
 sg13g2_mux2_2 for every instance of that cell, and a run fails only when

@@ -26,8 +26,11 @@ specification lists in its section on the freeze.
 The table gives each target with its bound, the measured figure, and the run
 and commit that made it. Run 9's records are `runs/route_04_closure.rst`
 and `runs/handoff_03_ir_density.rst`. Later commits change the records, the
-documents and one project check (the floorplan check's scan trace, 0d34dbc),
-not the design, the layout or the bench.
+documents, one project check (the floorplan check's scan trace, 0d34dbc)
+and the bench by one case (de69d7d), not the design or the layout. The
+bench of that case was judged by the sign-off command's design, bench,
+gate-level, mutant and coverage checks on run 9's netlists, which all
+passed with 29 of 30 and 18 of 20 mutants caught (`runs/route_04_closure.rst`).
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
@@ -56,10 +59,10 @@ not the design, the layout or the bench.
 
 Of run 9's four surviving mutants, two are shown by formal proofs to change
 no output, and a third proof covers a survivor of run 7 that run 9 did not
-draw. Mutant 22 (the WP# synchronizer's first stage without reset) and
-mutant 95 (the head hold's stream mark kept through a new read) stand
-without a killing test or a proof. The design specification lists them with
-their reasons.
+draw. Mutant 95 (the head hold's stream mark kept through a new read) is
+caught by a bench case added after run 9 (de69d7d). Mutant 22 (the WP#
+synchronizer's first stage without reset) stands without a killing test or
+a proof. The design specification lists them with their reasons.
 
 ## Documents
 
