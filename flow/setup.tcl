@@ -330,8 +330,17 @@ proc read_extracted_parasitics {spef} {
   }
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef.raw
+
+  # Sign-off scales the extracted capacitance by corner, 1.12 at the slow and
+  # 0.88 at the fast one (the C_UNIT of its SPEF), so each corner reads a copy
+  # with the same unit, written in the same pass.
+  set corner_units {slow 1.12 typ 1 fast 0.88}
   set raw [open $spef.raw]
   set out [open $spef w]
+  set copies [dict create]
+  dict for {corner unit} $corner_units {
+    dict set copies $corner [open $spef.$corner w]
+  }
   set section {}
   set dropped 0
   while {[gets $raw line] >= 0} {
@@ -341,6 +350,13 @@ proc read_extracted_parasitics {spef} {
     }
     if {[llength $section] == 0} {
       puts $out $line
+      dict for {corner copy} $copies {
+        if {[string match {\*C_UNIT *} $line]} {
+          puts $copy "*C_UNIT [dict get $corner_units $corner] PF"
+        } else {
+          puts $copy $line
+        }
+      }
       continue
     }
     lappend section $line
@@ -348,30 +364,23 @@ proc read_extracted_parasitics {spef} {
       if {[lsearch -glob $section {\*P *}] >= 0} {
         incr dropped
       } else {
-        puts $out [join $section \n]
+        set text [join $section \n]
+        puts $out $text
+        dict for {corner copy} $copies {
+          puts $copy $text
+        }
       }
       set section {}
     }
   }
   close $raw
   close $out
+  dict for {corner copy} $copies {
+    close $copy
+  }
   file delete $spef.raw
   puts "parasitics: $dropped port nets left out of $spef"
-
-  # Sign-off scales the extracted capacitance by corner, 1.12 at the slow and
-  # 0.88 at the fast one (the C_UNIT of its SPEF), so each corner reads a copy
-  # with the same unit.
-  foreach {corner unit} {slow 1.12 typ 1 fast 0.88} {
-    set source [open $spef]
-    set copy [open $spef.$corner w]
-    while {[gets $source line] >= 0} {
-      if {[string match {\*C_UNIT *} $line]} {
-        set line "*C_UNIT $unit PF"
-      }
-      puts $copy $line
-    }
-    close $source
-    close $copy
+  dict for {corner unit} $corner_units {
     read_spef -corner $corner $spef.$corner
   }
 }
