@@ -160,8 +160,9 @@ proc repair_design_all_modes {args} {
 # Every tree buffer whose loads see more than the aim is sized up, a few
 # passes over the tree, with the parasitics brought up to date after each.
 # Where the driver is already the strongest buffer, a long wire is to blame,
-# and with repeat set a repeater halfway to the loads over the aim takes them
-# over, on nets outside the held port branches.
+# and with repeat set a repeater takes over the loads above the aim, on nets
+# outside the held port branches. It stands halfway to a single such load;
+# for several, each load draws it a further 1/(2n) of the remaining way.
 proc size_clock_drivers {aim refresh {repeat 0}} {
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set repeaters 0
