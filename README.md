@@ -26,8 +26,10 @@ specification lists in its section on the freeze.
 The table gives each target with its bound, the measured figure, and the run
 and commit that made it. Run 9's records are `runs/route_04_closure.rst`
 and `runs/handoff_03_ir_density.rst`. Later commits change the records, the
-documents, one project check (the floorplan check's scan trace, 0d34dbc)
-and the bench by one case (de69d7d), not the design or the layout. The
+documents, one project check (the floorplan check's scan trace, 0d34dbc),
+the bench by one case (de69d7d) and the flow's writing of its SPEF copies
+(e034bd8, whose flow run gives a routed DEF, netlist and SPEF byte-identical
+to run 9's), not the design or the layout. The
 bench of that case was judged by the sign-off command's design, bench,
 gate-level, mutant and coverage checks on run 9's netlists, which all
 passed with 29 of 30 and 18 of 20 mutants caught (`runs/route_04_closure.rst`).
