@@ -87,7 +87,11 @@ host_out_clk as host_in_clk forwarded with the outbound data, same phase
 ============ ============== =============================================
 
 onfi_clk may stop at any time while no bus cycle is in progress, typically
-while the controller waits for R/B#.
+while the controller waits for R/B# or through tCCS. A command, address or
+data-input cycle is in progress from the rising edge that latches it to the
+next rising edge, on which the chip takes it in, so the controller gives that
+edge before it stops CLK. Data output may begin on the first rising edge after
+CLK restarts.
 
 2.2 Resets
 ----------
@@ -546,6 +550,12 @@ spare area written and read at once     spare words of one LUN share one SRAM; a
                                         (the order is free) and never a mix within one 32-bit half
 position list loaded during output      the LUN's output stalls until the list ends; a list loaded
                                         mid-stream applies from the next stream (read, column change)
+position list loaded during a column    output stalls until the list ends, also where CLK is stopped
+change (E0h to the end of tCCS)         through tCCS, then gives the new column's bytes with the new
+                                        list's flips
+position list loaded while a read is    the list applies to that read where its load starts before the
+busy (30h to R/B# high)                 read's first word is staged; staging waits for the end of the
+                                        list, so R/B# rises later by as much
 BIST during traffic                     bist_mode holds all functional logic in reset; traffic stops
 SPI write of a timer during busy        the running timer keeps its loaded value; the new value
                                         applies from the next operation
