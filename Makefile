@@ -207,24 +207,67 @@ $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha | $(PNR_DIR)/6_final.odb
 # Cell layouts are merged into the routed DEF, then the kit's seal ring and
 # metal fill are added, and the project's Activ and GatPoly fill last. Every
 # step writes a file of its own, so a failed step leaves no final GDS.
-$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb
-	LAYOUT_DEF=$(PNR_DIR)/$*.def LAYOUT_GDS=$(PNR_DIR)/$*_1_merged.gds \
+define make_gds
+	LAYOUT_DEF=$(1)/$(2).def LAYOUT_GDS=$(1)/$(2)_1_merged.gds \
 	  LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map LAYOUT_LEFS="$(LAYOUT_LEFS)" CELL_GDS="$(CELL_GDS)" \
-	  $(KLAYOUT_PYTHON) flow/gds.py > $(PNR_DIR)/logs/$*_1_merged.out 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/$*_1_merged.out; exit 1; }
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/$*.def); \
+	  $(KLAYOUT_PYTHON) flow/gds.py > $(1)/logs/$(2)_1_merged.out 2>&1 \
+	  || { tail -20 $(1)/logs/$(2)_1_merged.out; exit 1; }
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(1)/$(2).def); \
 	$(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$$die -rd height=$$die \
-	  -rd input=$(PNR_DIR)/$*_1_merged.gds -rd output=$(abspath $(PNR_DIR))/$*_2_sealed.gds \
-	  > $(PNR_DIR)/logs/$*_2_sealed.out 2>&1
-	cd $(PNR_DIR) && $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	  -rd output_file=$*_3_metal_fill.gds -rd no_activ -rd no_topmetal $*_2_sealed.gds \
-	  > logs/$*_3_metal_fill.out 2>&1
-	FILL_INPUT=$(PNR_DIR)/$*_3_metal_fill.gds FILL_OUTPUT=$(PNR_DIR)/$*_4_filled.gds \
-	  LAYOUT_DEF=$(PNR_DIR)/$*.def \
-	  $(KLAYOUT_PYTHON) flow/fill.py > $(PNR_DIR)/logs/$*_4_fill.out 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/$*_4_fill.out; exit 1; }
-	mv $(PNR_DIR)/$*_4_filled.gds $@
+	  -rd input=$(1)/$(2)_1_merged.gds -rd output=$(abspath $(1))/$(2)_2_sealed.gds \
+	  > $(1)/logs/$(2)_2_sealed.out 2>&1
+	cd $(1) && $(KIT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	  -rd output_file=$(2)_3_metal_fill.gds -rd no_activ -rd no_topmetal $(2)_2_sealed.gds \
+	  > logs/$(2)_3_metal_fill.out 2>&1
+	FILL_INPUT=$(1)/$(2)_3_metal_fill.gds FILL_OUTPUT=$(1)/$(2)_4_filled.gds \
+	  LAYOUT_DEF=$(1)/$(2).def \
+	  $(KLAYOUT_PYTHON) flow/fill.py > $(1)/logs/$(2)_4_fill.out 2>&1 \
+	  || { tail -20 $(1)/logs/$(2)_4_fill.out; exit 1; }
+	mv $(1)/$(2)_4_filled.gds $(1)/$(2).gds
+endef
+
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb
+	$(call make_gds,$(PNR_DIR),$*)
+
+# ==============================================================================
+# Release 1.1: metal-only change of release 1.0
+# ==============================================================================
+
+# The new netlist's changed cones go onto spare cells of release 1.0's routed
+# layout (scripts/base.mk), and only the touched nets are routed, on Metal1
+# to Metal4. The GDS is made by the same steps as 1.0's, from the patched DEF.
+ECO_DIR     := $(BUILD)/eco
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+               $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+ECO_INPUTS  := $(COMMON_INPUTS) flow/eco_cones.py flow/eco_spares.tcl flow/def_junctions.py \
+               $(ECO_ROUTE_HOOK)
+
+.PHONY: patch patch-gds
+
+$(ECO_DIR)/stamps/8_patch.sha: FORCE $(NETLIST) $(BASE_PNR)/7_eco.gds
+	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
+	@{ sha256sum $(ECO_INPUTS) $(NETLIST) $(BASE_PNR)/7_eco.def; echo "THREADS=$(THREADS)"; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/8_patch.odb: PNR_DIR := $(ECO_DIR)
+$(ECO_DIR)/8_patch.odb: $(ECO_DIR)/stamps/8_patch.sha
+	python3 flow/eco_cones.py $(BASE_PNR)/7_eco.v $(BASE_PNR)/7_eco.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(NETLIST) $(ECO_DIR)/8_patch.txt $(ECO_DIR)/8_patch_cones.rpt $(ECO_LIBERTY) \
+	  > $(ECO_DIR)/logs/8_patch_cones.out 2>&1 || { tail -30 $(ECO_DIR)/logs/8_patch_cones.out; exit 1; }
+	BASE_ODB=$(BASE_PNR)/7_eco.odb ECO_PATCH=$(ECO_DIR)/8_patch.txt $(call pnr_stage,8_patch,flow/eco_spares.tcl)
+	python3 flow/def_junctions.py $(ECO_DIR)/8_patch.def $(ECO_DIR)/8_patch_joined.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ECO_DIR)/logs/8_patch_joined.out
+	mv $(ECO_DIR)/8_patch_joined.def $(ECO_DIR)/8_patch.def
+
+$(ECO_DIR)/%.gds: $(ECO_DIR)/%.odb
+	$(call make_gds,$(ECO_DIR),$*)
+
+patch: $(ECO_DIR)/8_patch.odb
+patch-gds: $(ECO_DIR)/8_patch.gds
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
