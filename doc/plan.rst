@@ -555,11 +555,12 @@ numbers are those of run 9's report (run 7's where they differ).
 ====== ====================================== ======================== ==========================================
 Mutant Change                                 Answer                   Reason
 ====== ====================================== ======================== ==========================================
-22     ``u_wp_sync.stage1`` never reset       survivor, resets run     the synchronizer shows WP# one core cycle
-                                                                       early after rst_n, and that lead is over
-                                                                       before the first status read that the
-                                                                       bus timing allows (four deselected clocks,
-                                                                       70h and tWHR after rst_n)
+22     ``u_wp_sync.stage1`` never reset       proof ``wp_sync_reset``  the early WP# level is in the status byte
+                                              (PASS)                   only in the second cycle after the
+                                                                       release, where the status mirror merely
+                                                                       compares and RDY makes both bytes differ
+                                                                       from its cleared copy, and no confirm
+                                                                       can reach the engine that early
 95     ``advance`` stuck at 0 as the          caught by the inject     a column change followed at once by a
        condition that clears                  run's read at once after new read keeps the stream marked, so a
        ``column_stream`` of LUN 1             a list load that         list load in the read's busy time holds
@@ -599,6 +600,18 @@ straight through, so a pulse between two core clock edges would leave the
 mutant's cancel set after the reset. The proof does not cover that case,
 which is outside functional operation.
 
-The resets run reads the status of both targets at the earliest bus cycle
-after rst_n, with WP# held low and high through the reset and CLK parked or
-running, which is the read that mutant 22 would have to reach.
+The proof ``wp_sync_reset`` places both synchronizers, the two LUN engines
+and ``onfi_cdc`` under the chip's ``clk_rst`` with test_mode low. The soft
+resets are registers that func_core_rst_n clears, as in ``spi_regs``, and
+every other input is free. A probe in ``lun_engine`` asserts that no program
+or erase confirm, the only use of WP# besides the status byte, falls in a
+cycle where the two synchronizers differ. The probe also builds the status
+byte that the mutant would give, and a copy of the status mirror carries it
+into the ONFI domain, where it must equal the design's in every cycle. The
+proof therefore needs no bus timing. The mutant's first stage is modelled as
+following the pin through the reset. A first stage that instead keeps its
+value through the reset reaches the release with a level that the free pin
+also gives, so that form is covered as well. Test mode is not covered, for
+the reason given for mutant 106. The resets run also reads the status of
+both targets at the earliest bus cycle after rst_n, with WP# held low and
+high through the reset.
