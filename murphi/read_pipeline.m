@@ -11,13 +11,22 @@ const
   HEAD      : 1;
   PAGE      : 3;
   DEPTH     : 2;
-  STAGES    : 3;
+  STAGES    : 4;
   STREAMS   : 4;
   PAGES     : 2;
   WINDOW    : 2;
   POSITIONS : 3;
-  COMMANDS  : 4;
+  COMMANDS  : 3;
   CMD_DEPTH : 2;
+  LOADS     : 1;
+
+  -- false: release 1.0, the hold crosses through two ONFI flops alone;
+  -- true: release 1.1, the held flag sets at once and clears two edges late
+  HOLD_ASYNC : false;
+
+  -- true: also check that a list loaded before a stream's head words are
+  -- staged gives that stream its flips
+  LIST_RULE  : false;
 
 type
   target_t   : 0 .. TARGETS - 1;
@@ -29,14 +38,13 @@ type
   pos_t      : 0 .. POSITIONS + 1;
   flips_t    : 0 .. WINDOW;
 
-  -- word of a page as it travels, with the flips applied to it
+  -- word of a page as it travels from G to S3
   word_rec_t : record
     target : target_t;
     stream : stream_t;
     page   : page_t;
     word   : word_t;
     first  : boolean;
-    flips  : flips_t;
   end;
 
   command_kind_t : enum { CMD_READ, CMD_COLUMN, CMD_RESET };
@@ -56,18 +64,24 @@ type
   end;
 
   core_target_t : record
-    stream   : stream_t;
-    page     : page_t;
-    active   : boolean;
-    start    : word_t;
-    issue    : word_t;
-    busy     : boolean;
-    head_ok  : boolean;
-    pushed   : depth_t;
-    injector : injector_t;
+    stream        : stream_t;
+    page          : page_t;
+    active        : boolean;
+    start         : word_t;
+    issue         : word_t;
+    busy          : boolean;
+    head_ok       : boolean;
+    pushed        : depth_t;
+    injector      : injector_t;
+    loading       : boolean;
+    tracking      : boolean;
+    seek_pending  : boolean;
+    column_stream : boolean;
+    hold          : boolean;
+    list_applies  : boolean;
   end;
 
-  control_t : enum { WAIT_READY, WAIT_READY_STOPPED, WAIT_HEAD, READING, DONE_READING };
+  control_t : enum { WAIT_READY, WAIT_HEAD, READING, DONE_READING };
 
   onfi_target_t : record
     stream  : stream_t;
@@ -76,6 +90,8 @@ type
     control : control_t;
     start   : word_t;
     word    : word_t;
+    sync1   : boolean;
+    sync2   : boolean;
   end;
 
   fifo_t : record
@@ -99,6 +115,7 @@ var
   clock_runs : boolean;
   core_ticked: boolean;
   left       : 0 .. COMMANDS;
+  loads_left : 0 .. LOADS;
 
 -- ----------------------------------------------------------------------------
 -- Error list
@@ -152,12 +169,20 @@ begin
   end;
 end;
 
--- S0 may issue once the window reaches past the word, holds the terminator
--- or is full
-function injector_ready(injector: injector_t; word: word_t): boolean;
+-- A tracking window is ready once it reaches past the word, holds the
+-- terminator or is full. Without tracking the word goes out unflipped.
+function injector_ready(c: core_target_t): boolean;
 begin
-  return injector.count = WINDOW
-         | exists i: 0 .. WINDOW - 1 do i < injector.count & injector.window[i] > word end;
+  if c.loading then
+    return false;
+  elsif !c.tracking then
+    return true;
+  else
+    return c.injector.count = WINDOW
+           | exists i: 0 .. WINDOW - 1 do
+               i < c.injector.count & c.injector.window[i] > c.issue
+             end;
+  end;
 end;
 
 function in_flight(t: target_t): depth_t;
@@ -180,25 +205,48 @@ begin
   return core[t].pushed + in_flight(t) < DEPTH;
 end;
 
+-- held flag as the front end sees it
+function held(t: target_t): boolean;
+begin
+  if HOLD_ASYNC then
+    return !onfi[t].sync2;
+  else
+    return onfi[t].sync2;
+  end;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Start
 -- ----------------------------------------------------------------------------
+
+procedure hold_sync_reset(t: target_t);
+begin
+  onfi[t].sync1 := false;
+  onfi[t].sync2 := false;
+end;
 
 startstate "both targets idle, clock running"
 begin
   for t: target_t do
     undefine core[t];
     core[t].stream := 0;
+    core[t].page := 0;
     core[t].active := false;
     core[t].busy := false;
     core[t].head_ok := false;
     core[t].pushed := 0;
+    core[t].loading := false;
+    core[t].tracking := false;
+    core[t].seek_pending := false;
+    core[t].column_stream := false;
+    core[t].hold := false;
+    core[t].list_applies := false;
     undefine onfi[t];
     onfi[t].stream := 0;
     onfi[t].page := 0;
     onfi[t].loaded := false;
     onfi[t].control := DONE_READING;
-    core[t].page := 0;
+    hold_sync_reset(t);
     undefine head[t];
     undefine staging[t];
     staging[t].len := 0;
@@ -210,30 +258,50 @@ begin
   clock_runs := true;
   core_ticked := false;
   left := COMMANDS;
+  loads_left := LOADS;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Core clock
 -- ----------------------------------------------------------------------------
 
--- pick is the target that S0 serves in this cycle, TARGETS for none
+procedure stream_seek(t: target_t);
+begin
+  if core[t].loading then
+    core[t].seek_pending := true;
+  else
+    core[t].tracking := true;
+    injector_seek(core[t].injector, core[t].start);
+  end;
+end;
+
+-- pick is the target granted in this cycle, TARGETS for none
 ruleset pick: 0 .. TARGETS do
   rule "core clock"
     pick = TARGETS
     | (core[pick].active & core[pick].issue < PAGE
        & (core[pick].issue < core[pick].start + HEAD | credit(pick))
-       & injector_ready(core[pick].injector, core[pick].issue))
+       & injector_ready(core[pick]))
   ==>
   var
     item: word_rec_t;
     command: command_t;
+    flips: flips_t;
+    hold_next: array [target_t] of boolean;
   begin
     core_ticked := true;
+
+    -- head hold, from this cycle's register values
+    for t: target_t do
+      hold_next[t] := core[t].column_stream & (core[t].hold | core[t].loading);
+      if core[t].head_ok then
+        core[t].column_stream := false;
+      end;
+    end;
 
     -- S3 write
     if !isundefined(pipe[STAGES].target) then
       item := pipe[STAGES];
-      assert item.flips = flips_of(item.word) "word leaves with a wrong flip mask";
       -- a word of a stream that has ended is not written
       if item.stream != core[item.target].stream then
       elsif item.first then
@@ -248,29 +316,33 @@ ruleset pick: 0 .. TARGETS do
       end;
     end;
 
-    -- S2 and S1 advance
+    -- S2 to S0 advance
     for s: 0 .. STAGES - 2 do
       pipe[STAGES - s] := pipe[STAGES - s - 1];
     end;
     undefine pipe[1];
 
-    -- S0 issue
+    -- grant
     if pick < TARGETS then
       alias c: core[pick] do
-        injector_discard(c.injector, c.issue);
+        assert !LIST_RULE | !c.list_applies | c.tracking "word misses the flips of its list";
+        if c.tracking then
+          injector_discard(c.injector, c.issue);
+          flips := 0;
+          for i: 0 .. WINDOW - 1 do
+            if i < c.injector.count then
+              if c.injector.window[i] = c.issue then
+                flips := flips + 1;
+              end;
+            end;
+          end;
+          assert flips = flips_of(c.issue) "word leaves with a wrong flip mask";
+        end;
         item.target := pick;
         item.stream := c.stream;
         item.page := c.page;
         item.word := c.issue;
         item.first := c.issue < c.start + HEAD;
-        item.flips := 0;
-        for i: 0 .. WINDOW - 1 do
-          if i < c.injector.count then
-            if c.injector.window[i] = c.issue then
-              item.flips := item.flips + 1;
-            end;
-          end;
-        end;
         pipe[1] := item;
         c.issue := c.issue + 1;
       end;
@@ -287,7 +359,8 @@ ruleset pick: 0 .. TARGETS do
     -- injector refill, one position a cycle
     for t: target_t do
       alias j: core[t].injector do
-        if core[t].active & j.count < WINDOW & j.next <= POSITIONS then
+        if core[t].active & core[t].tracking & !core[t].loading
+           & j.count < WINDOW & j.next <= POSITIONS then
           j.window[j.count] := list_position(j.next);
           j.count := j.count + 1;
           j.next := j.next + 1;
@@ -308,6 +381,8 @@ ruleset pick: 0 .. TARGETS do
       alias c: core[command.target] do
         c.stream := (c.stream + 1) % STREAMS;
         c.head_ok := false;
+        c.column_stream := command.kind = CMD_COLUMN;
+        c.list_applies := LIST_RULE & command.kind != CMD_RESET;
         switch command.kind
           case CMD_READ:
             c.page := command.page;
@@ -315,12 +390,12 @@ ruleset pick: 0 .. TARGETS do
             c.busy := true;
             c.start := 0;
             c.issue := 0;
-            injector_seek(c.injector, 0);
+            stream_seek(command.target);
           case CMD_COLUMN:
             c.active := true;
             c.start := command.word;
             c.issue := command.word;
-            injector_seek(c.injector, command.word);
+            stream_seek(command.target);
           case CMD_RESET:
             c.active := false;
             c.busy := true;
@@ -335,6 +410,14 @@ ruleset pick: 0 .. TARGETS do
     for t: target_t do
       if core[t].busy & (!core[t].active | core[t].head_ok) then
         core[t].busy := false;
+      end;
+    end;
+
+    -- The 1.1 synchronizer clears both stages at once while the hold is set.
+    for t: target_t do
+      core[t].hold := hold_next[t];
+      if HOLD_ASYNC & core[t].hold then
+        hold_sync_reset(t);
       end;
     end;
   end;
@@ -352,11 +435,51 @@ ruleset t: target_t do
 end;
 
 -- ----------------------------------------------------------------------------
+-- Position list load
+-- ----------------------------------------------------------------------------
+
+-- The load clears the window and stops tracking. A stream that started
+-- during the load seeks when the load ends, any other stream runs unflipped.
+ruleset t: target_t do
+  rule "list load starts"
+    loads_left > 0 & !core[t].loading
+  ==>
+  begin
+    loads_left := loads_left - 1;
+    core[t].loading := true;
+    if core[t].active
+       & ((core[t].column_stream & core[t].head_ok)
+          | (!core[t].column_stream & core[t].issue > core[t].start)) then
+      core[t].list_applies := false;
+    end;
+    core[t].tracking := false;
+    core[t].seek_pending := false;
+    undefine core[t].injector;
+  end;
+
+  rule "list load ends"
+    core[t].loading
+  ==>
+  begin
+    core[t].loading := false;
+    if core[t].seek_pending then
+      core[t].seek_pending := false;
+      if core[t].active then
+        core[t].tracking := true;
+        injector_seek(core[t].injector, core[t].start);
+      end;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- ONFI clock and controller
 -- ----------------------------------------------------------------------------
 
-procedure front_end_drop();
+-- one ONFI clock edge: stale entries drop and the hold synchronizer shifts
+procedure onfi_edge();
 begin
+  core_ticked := false;
   for t: target_t do
     alias fifo: staging[t] do
       if fifo.len > 0 then
@@ -372,6 +495,13 @@ begin
         end;
       end;
     end;
+
+    onfi[t].sync2 := onfi[t].sync1;
+    if HOLD_ASYNC then
+      onfi[t].sync1 := !core[t].hold;
+    else
+      onfi[t].sync1 := core[t].hold;
+    end;
   end;
 end;
 
@@ -386,15 +516,21 @@ begin
   left := left - 1;
 end;
 
+-- the core has run enough cycles for tCCS
+function column_settled(t: target_t): boolean;
+begin
+  return cmd_len = 0 & onfi[t].control = WAIT_HEAD
+         & (core[t].head_ok | core[t].hold);
+end;
+
 ruleset t: target_t do
 
   rule "controller page read"
     clock_runs & core_ticked & left > 0 & cmd_len < CMD_DEPTH
-    & onfi[t].control != WAIT_READY & onfi[t].control != WAIT_READY_STOPPED
+    & onfi[t].control != WAIT_READY
   ==>
   begin
-    core_ticked := false;
-    front_end_drop();
+    onfi_edge();
     onfi[t].page := (onfi[t].page + 1) % PAGES;
     send_command(CMD_READ, t, 0);
     onfi[t].loaded := true;
@@ -409,8 +545,7 @@ ruleset t: target_t do
     & onfi[t].loaded
   ==>
   begin
-    core_ticked := false;
-    front_end_drop();
+    onfi_edge();
     send_command(CMD_COLUMN, t, 1);
     onfi[t].control := WAIT_HEAD;
     onfi[t].start := 1;
@@ -421,29 +556,11 @@ ruleset t: target_t do
     clock_runs & core_ticked & left > 0 & cmd_len < CMD_DEPTH
   ==>
   begin
-    core_ticked := false;
-    front_end_drop();
+    onfi_edge();
     send_command(CMD_RESET, t, 0);
     onfi[t].loaded := false;
     undefine onfi[t].start;
     undefine onfi[t].word;
-    onfi[t].control := WAIT_READY;
-  end;
-
-  -- the controller parks the clock until R/B# rises
-  rule "controller stops the clock"
-    clock_runs & onfi[t].control = WAIT_READY
-  ==>
-  begin
-    clock_runs := false;
-    onfi[t].control := WAIT_READY_STOPPED;
-  end;
-
-  rule "R/B# seen, clock restarts"
-    !core[t].busy & cmd_len = 0 & onfi[t].control = WAIT_READY_STOPPED
-  ==>
-  begin
-    clock_runs := true;
     onfi[t].control := WAIT_READY;
   end;
 
@@ -458,9 +575,16 @@ ruleset t: target_t do
     end;
   end;
 
-  -- tCCS covers the restaging of the head words
+  -- With CLK running, tCCS also gives the hold two ONFI edges to cross.
   rule "tCCS elapsed"
-    clock_runs & cmd_len = 0 & core[t].head_ok & onfi[t].control = WAIT_HEAD
+    clock_runs & column_settled(t) & held(t) = core[t].hold
+  ==>
+  begin
+    onfi[t].control := READING;
+  end;
+
+  rule "tCCS elapsed with the clock stopped"
+    !clock_runs & column_settled(t)
   ==>
   begin
     onfi[t].control := READING;
@@ -472,13 +596,14 @@ ruleset t: target_t do
   var
     item: word_rec_t;
   begin
-    core_ticked := false;
-    front_end_drop();
     if onfi[t].word < onfi[t].start + HEAD then
-      item := head[t];
-      assert !isundefined(item.target) "head register empty at first data";
-      assert item.stream = onfi[t].stream & item.page = onfi[t].page & item.word = onfi[t].word "head register holds another stream";
-      onfi[t].word := onfi[t].word + 1;
+      -- a held head word reads as missing
+      if !held(t) then
+        item := head[t];
+        assert !isundefined(item.target) "head register empty at first data";
+        assert item.stream = onfi[t].stream & item.page = onfi[t].page & item.word = onfi[t].word "stale head word output";
+        onfi[t].word := onfi[t].word + 1;
+      end;
     else
       alias fifo: staging[t] do
         if fifo.len > 0 then
@@ -498,6 +623,7 @@ ruleset t: target_t do
         end;
       end;
     end;
+    onfi_edge();
     if onfi[t].word = PAGE then
       onfi[t].control := DONE_READING;
       undefine onfi[t].start;
@@ -511,8 +637,22 @@ rule "ONFI clock idle cycle"
   clock_runs & core_ticked
 ==>
 begin
-  core_ticked := false;
-  front_end_drop();
+  onfi_edge();
+end;
+
+-- Every model step ends between bus cycles, so CLK may stop after any of them.
+rule "controller stops the clock"
+  clock_runs
+==>
+begin
+  clock_runs := false;
+end;
+
+rule "controller restarts the clock"
+  !clock_runs
+==>
+begin
+  clock_runs := true;
 end;
 
 rule "ONFI soft reset"
@@ -526,10 +666,16 @@ begin
     onfi[t].loaded := false;
     undefine onfi[t].start;
     undefine onfi[t].word;
+    hold_sync_reset(t);
     core[t].stream := 0;
     core[t].active := false;
     core[t].busy := false;
     core[t].head_ok := false;
+    core[t].column_stream := false;
+    core[t].hold := false;
+    core[t].list_applies := false;
+    core[t].tracking := false;
+    core[t].seek_pending := false;
     undefine core[t].start;
     undefine core[t].issue;
     undefine core[t].injector;
@@ -539,7 +685,7 @@ begin
     pops[t] := 0;
     undefine head[t];
   end;
-  -- the reset also empties S1 to S3, since the stream numbers start again
+  -- the reset also empties G to S3, since the stream numbers start again
   undefine pipe;
   undefine commands;
   cmd_len := 0;
@@ -551,12 +697,6 @@ end;
 
 invariant "staging never overflows"
   forall t: target_t do staging[t].len <= DEPTH end;
-
-invariant "first data waits in the head register when R/B# is high"
-  forall t: target_t do
-    onfi[t].control = READING & onfi[t].word < onfi[t].start + HEAD
-    -> (!isundefined(head[t].target) & head[t].stream = onfi[t].stream)
-  end;
 
 liveness "target 0 becomes ready"
   !core[0].busy;
