@@ -15,18 +15,40 @@ Two protocols of NFE-1 are checked with Murphi before the RTL of
 ``lun_engine`` and ``host_link`` is written. The first is the message protocol
 between the LUN engines, the chip's link end and the FPGA: tags, buffer
 ownership, go-back-N replay and the two resets. The second is the core read
-pipeline from S0 to the staging FIFO and the front end, cycle by cycle. Each
-model is checked for data, ownership, order and deadlock. Every rule that the
-models forced into the protocol is listed in section 4, and every
-counterexample is a bench scenario in section 5.
+pipeline from the grant to the staging FIFO, the head registers and the front
+end, cycle by cycle, with an ONFI clock that may stop. Each model is checked
+for data, ownership, order and deadlock. Every rule that the models forced
+into the protocol is listed in section 5, and every counterexample is a
+bench scenario in section 6.
 
-Both models run with ``make model`` from the repository root, which calls
+The models run with ``make model`` from the repository root, which calls
 ``make -C murphi model``. The target needs the Debian package ``rumur``
 (``apt-get install rumur``) and stops with a message when it is missing. The
 generated verifier is compiled with ``cc -O2 -mcx16`` and run with two
 threads. A model that does not finish within 300 s fails the target and must
 be cut down. Outputs and logs are written to ``build/murphi``. The target
 does not run in CI.
+
+The read pipeline model is checked in two variants of the head hold, set by
+the constant ``HOLD_ASYNC`` in the same file. ``make model`` runs the
+variants below.
+
+.. table:: Runs of ``make model``
+
+   ======================  ==============  =====================================
+   run                     ``HOLD_ASYNC``  passes when
+   ======================  ==============  =====================================
+   ``link_messages``                       no error is found
+   ``read_pipeline_1_1``   true            no error is found
+   ``read_pipeline_1_0``   false           the check stops on ``stale head word
+                                           output``
+   ======================  ==============  =====================================
+
+The release 1.0 run fails when it finds no error, when it stops on another
+error or when it runs past the limit. Its trace is written to
+``build/murphi/read_pipeline_1_0.trace``. ``make -C murphi model-list`` runs
+the 1.1 variant with ``LIST_RULE`` set, which checks the list load rule of
+section 5.2 and fails at present.
 
 Message model
 =============
@@ -121,37 +143,63 @@ Contents
 ``murphi/read_pipeline.m`` steps the core clock and the ONFI clock as two
 separate rules. The core clock takes at least one cycle between two ONFI
 clock cycles, because 120 MHz is more than twice 50 MHz. One core cycle
-writes S3, moves S2 and S1, lets S0 issue one word, loads one position into
-each injector window, takes one command from the command FIFO and updates
-R/B#. One ONFI cycle drops one stale staging entry per target and carries
-one controller action. The pop count of each staging FIFO reaches the core
-after any delay.
+writes S3, moves the words in G, S0, S1 and S2 on, grants one word, loads
+one position into each injector window, takes one command from the command
+FIFO, updates R/B# and registers the head hold. One ONFI cycle drops one
+stale staging entry per target, shifts the hold synchronizer and carries one
+controller action. The pop count of each staging FIFO reaches the core after
+any delay.
 
-The model has the read path as it stood before the grant stage (G) was put
-ahead of S0. That stage moves every access one core cycle later and adds one
-word in flight, which the credit counts from the grant on, so the model's
-words in flight (S1 to S3) are one stage short of the RTL's (G to S3). The
-model was not run again after that change.
+The controller may stop CLK after any ONFI cycle and restart it at any time,
+since every bus cycle of the model ends with the rising edge that takes it
+in. Any number of core cycles may pass while CLK is stopped. A list load on
+the SPI port starts and ends at any time, once per run.
+
+The head hold is set in the core while a column change's head words are not
+all written and the LUN's list is loading, and it is cleared after
+head_done. The front end reads a head word as missing while its held flag is
+set. The two variants differ only in how the hold reaches that flag.
+
+.. table:: Head hold crossing of the two variants
+
+   =============  ==============================================================
+   variant        held flag in the ONFI domain
+   =============  ==============================================================
+   release 1.0    two-stage synchronizer of the hold on ``onfi_clk``, so the
+                  flag rises and falls on the second ONFI edge
+   release 1.1    set at once when the hold rises, without an ONFI edge, and
+                  cleared on the second ONFI edge after the hold falls (a
+                  two-stage synchronizer of the released level whose stages
+                  are cleared while the hold is set)
+   =============  ==============================================================
 
 .. table:: Parts of the read pipeline model
 
    ======================  =====================================================
    part                    modelled behaviour
    ======================  =====================================================
-   S0                      issues a word of one target against its credit
-                           (free staging entries less words in S1 to S3); head
-                           words need no credit; the injector hold rule
-   head registers          written from S3 for the first words of each stream
-   S1, S2, S3              one register each, no stall
+   G                       grants a word of one target against its credit
+                           (free staging entries less words in G to S3); head
+                           words need no credit; the injector hold rule; no
+                           grant while the target's list loads
+   S0, S1, S2, S3          one register each, no stall
+   head registers          written from S3 for the first words of each stream,
+                           kept until the next stream overwrites them
+   head hold               set while a column change's head words are not
+                           written and the list loads, cleared after
+                           head_done, crossing as in the 1.0 or 1.1 variant
    staging FIFO            per target, each entry with its stream number
    front end               outputs head words, then staging words of its
                            stream; drops entries of another stream whenever
                            the clock runs
    injector                window of 2 comparators, seek on every stream
                            start, refill of one position per core cycle
+   list load               clears the window and stops tracking; a stream
+                           that starts during the load seeks when it ends,
+                           any other stream goes on without flips
    controller              page read, change read column, FFh, ONFI soft
-                           reset, reading words, stopping the clock until
-                           R/B# rises
+                           reset, reading words, waiting for R/B# and tCCS,
+                           stopping and restarting CLK between bus cycles
    ======================  =====================================================
 
 Sizes
@@ -169,9 +217,11 @@ The table below gives the model's sizes against the chip's.
    head words                          1          4
    staging entries per target          2          8
    stream number modulus               4          16
+   stages from the grant to S3         5          5
    comparators (``INJ_COMPARATORS``)   2          15
    list positions per page             3          511
-   controller commands                 4          not bounded
+   list loads                          1          not bounded
+   controller commands                 3          not bounded
    ==================================  =========  ===========
 
 The list of every page puts two positions in word 0, which fills the window,
@@ -183,10 +233,30 @@ Left out
 
 Bytes within a word, DQS and the DDR output are not modelled: a word
 leaves in one ONFI cycle. The time bounds (tCCS, the 5-clock first-data
-bound) are not measured here, since the model has no time. tCCS is modelled
-as the controller waiting for the head words of the new stream. The SRAM
-port arbitration with the link's fills and program reads is left out: a read
-port cycle that is taken by another user only delays S0.
+bound) are not measured here, since the model has no time. The SRAM port
+arbitration with the link's fills and program reads is left out: a read port
+cycle that is taken by another user only delays the grant.
+
+tCCS is modelled as the core having run enough cycles. It ends once the
+column change has been taken and the head words are written or the hold is
+set. With CLK running, tCCS also waits until the held flag agrees with the
+hold, which stands for a tCCS that exceeds the restaging time by at least
+two ONFI clocks. With CLK stopped, no such edges are given. The margin
+itself is not checked here.
+
+The model was cut from four to three controller commands (ONFI soft reset
+included) when the grant stage, the head hold and the free clock stop were
+added, because the 1.1 run then took over 300 s in its liveness pass. A
+sequence such as read, column change, FFh and read again is therefore not
+explored. The following are also left out:
+
+* the two-cycle wait of ``column_wait`` before head_done is looked at,
+  because the model clears its head_done at the command;
+* metastability of the held flag, because the model sets the 1.1 flag
+  between two ONFI edges and never at one;
+* a new list with other positions, because the model loads the same list
+  again and checks only whether a word is flipped by it;
+* a list rejected by the loader.
 
 Properties
 ==========
@@ -214,10 +284,13 @@ Both models check the properties in the table below.
    read pipeline       the staging FIFO never overflows
    read pipeline       a word of an old stream is never output as a word of
                        the current stream (data)
-   read pipeline       each word carries the flips of every listed position in
-                       it (data)
-   read pipeline       when R/B# is high and the controller starts reading,
-                       the head register holds the first word of the stream
+   read pipeline       the front end never outputs a head word of another
+                       stream or column (stale read, data)
+   read pipeline       each word granted while the injector tracks the list
+                       carries the flips of every listed position in it (data)
+   read pipeline       with ``LIST_RULE``, a stream whose list load starts
+                       before its head words are staged gets the list's flips
+                       (data, open)
    read pipeline       R/B# of each target rises from every reachable state,
                        also with the ONFI clock stopped (liveness)
    read pipeline       every read of target 0 can complete (liveness)
@@ -303,15 +376,37 @@ Read pipeline
 13. **Injector terminator.** The terminator is loaded into the window like a
     position. S0 issues a word when the window reaches past it, holds the
     terminator, or is full.
+14. **Grant during a list load.** The grant stage gives no word of a LUN
+    while its list loads. A column change whose head words are not all
+    written when the load starts therefore cannot finish its restaging
+    within tCCS, and the head hold stops the front end instead.
+15. **Head hold crossing.** The held flag in the ONFI domain must be set
+    without an ONFI edge as soon as the hold rises, and may clear on the
+    second ONFI edge after the hold falls (release 1.1). A synchronizer that
+    needs ONFI edges to set the flag (release 1.0) lets the first data edge
+    after a CLK restart read the old head word, because CLK may stop after
+    the E0h cycle for the whole of tCCS.
+16. **tCCS margin.** With CLK running, tCCS must exceed the restaging time,
+    or the time until the hold is set, by at least two ONFI clocks, so that
+    the held flag has settled before data output begins.
+17. **List load before the head words (open).** The interface specification
+    applies a list to a read or column change whose load starts before the
+    stream's head words are staged. The injector clears its tracking at the
+    load start and searches again at the load end only for a seek that came
+    during the load. A load that starts after the stream's seek, but before
+    its head words are staged, leaves the whole stream without flips. Either
+    the injector must search again at the load end for the current stream,
+    or the specification must give the later limit.
 
 Bench Scenarios
 ===============
 
 Each counterexample is a bench scenario below. Scenarios 1 to 4 come from
 counterexamples 1 to 4 of the message model, and scenario 5 from
-counterexamples 5 and 6 of the read pipeline model (section 6). Scenarios 6
+counterexamples 5 and 6 of the read pipeline model (section 7). Scenarios 6
 and 7 were not counterexamples, but they are the cases that the read pipeline
-model shows to be safe only because of rules 10 to 12.
+model shows to be safe only because of rules 10 to 12. Scenarios 8 and 9
+come from counterexamples 7 and 8.
 
 1. **FFh before the PROG acknowledgement.**
 
@@ -373,19 +468,78 @@ model shows to be safe only because of rules 10 to 12.
    d. Check the bytes against page A from column 2,048 and then page B,
       with the flips at the densest list.
 
+8. **List load during a column change, CLK stopped.**
+
+   a. Target 0: read page A and take 64 bytes.
+   b. Start a position list load on LUN 0 and keep it open.
+   c. 05h, column 2,048, E0h, give the rising edge that takes E0h in, then
+      stop ``onfi_clk`` for tCCS.
+   d. Restart the clock and begin data output on the first rising edge.
+   e. Check that the output stalls until the list ends and then gives page
+      A from column 2,048 with the new list's flips, never the head words of
+      column 0.
+
+9. **List load during the seek of a read.**
+
+   a. Target 1: 00h, address of page A, 30h.
+   b. Start a position list load on LUN 1 at each core cycle offset from
+      30h to the last head word staged, one run per offset.
+   c. Wait for R/B1# and read the page.
+   d. Check that every byte equals page A with the new list's flips. This
+      fails at present (rule 17).
+
 Results
 =======
 
-The figures below were measured with ``make -C murphi model`` on two threads.
+The figures below were measured with ``make model`` and
+``make -C murphi model-list`` on two threads. A run that stops on an error
+reports the states explored until then, which vary with the order in which
+the threads work (187,726 and 579,657 states were seen for the 1.0 variant).
 
 .. table:: Model runs
 
-   ==================  ============  ===============  ========  ========
-   model               states        rules fired      time      result
-   ==================  ============  ===============  ========  ========
-   ``link_messages``   13,178,707    66,317,198       162 s     no error
-   ``read_pipeline``   1,227,488     4,563,074        23 s      no error
-   ==================  ============  ===============  ========  ========
+   ========================  ============  ===============  ========  ============================
+   run                       states        rules fired      time      result
+   ========================  ============  ===============  ========  ============================
+   ``link_messages``         13,178,707    66,317,198       164 s     no error
+   ``read_pipeline_1_1``     2,546,620     11,274,996       60 s      no error
+   ``read_pipeline_1_0``     187,726       554,463          1 s       stale head word output, as
+                                                                      expected (counterexample 7)
+   ``read_pipeline_list``    785           1,533            0 s       word misses the flips of its
+                                                                      list (counterexample 8, open)
+   ========================  ============  ===============  ========  ============================
+
+Before the cut to three commands, the 1.1 variant explored about 8.9 million
+states in 90 s and was stopped at 300 s in its liveness pass.
+
+The 1.0 counterexample runs as follows. Target 1 reads a page, so its head
+register holds word 0 of that stream. A list load starts on LUN 1 and the
+controller sends 05h-E0h for column 1. The core takes the column change
+while the list loads, so the grant gives no head word, and the head hold
+rises one core cycle later. No ONFI edge follows before the controller stops
+CLK, and tCCS ends with the clock stopped. On the first edge after the
+restart the held flag is still clear, since its synchronizer has not been
+clocked, and the front end outputs word 0 of the old read as word 1 of the
+column. The 1.1 variant sets the flag as the hold rises, and the same step
+reads the word as missing. The trace of one run has 21 steps after the start
+state, the last ones below.
+
+.. code-block:: text
+
+   Rule "list load starts", t: 1 fired.
+   Rule "R/B# seen", t: 1 fired.
+   Rule "controller change read column", t: 1 fired.
+   Rule "core clock", pick: 2 fired.
+   Rule "core clock", pick: 2 fired.
+   Rule "controller stops the clock" fired.
+   Rule "tCCS elapsed with the clock stopped", t: 1 fired.
+   Rule "controller restarts the clock" fired.
+   Rule "controller reads a word", t: 1 fired.
+
+The list rule counterexample is shorter. Target 0 reads a page, the core
+takes the read and seeks. A list load starts and ends before the first
+grant. No seek came during the load, so the injector does not track the
+list, and word 0 is granted without its two flips.
 
 The counterexamples below were found by the first runs, each with the length of its trace.
 
@@ -408,4 +562,11 @@ The counterexamples below were found by the first runs, each with the length of 
    6     read_pipeline    the same with the S3 stream check: the word in S2
                           carries stream 1, which the next read uses again
                           after the reset, 26 steps
+   7     read_pipeline    stale head word output in release 1.0: the hold
+                          rises while CLK is stopped through tCCS, and the
+                          first edge after the restart reads the old head
+                          word, 19 to 21 steps
+   8     read_pipeline    word misses the flips of its list: a list load
+                          between the seek and the first grant leaves the
+                          stream untracked, 6 steps (open, rule 17)
    ====  ===============  ====================================================
