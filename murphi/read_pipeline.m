@@ -316,7 +316,7 @@ ruleset pick: 0 .. TARGETS do
       end;
     end;
 
-    -- S2 to S0 advance
+    -- G to S1 move on
     for s: 0 .. STAGES - 2 do
       pipe[STAGES - s] := pipe[STAGES - s - 1];
     end;
