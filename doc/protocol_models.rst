@@ -565,7 +565,7 @@ The counterexamples below were found by the first runs, each with the length of 
    7     read_pipeline    stale head word output in release 1.0: the hold
                           rises while CLK is stopped through tCCS, and the
                           first edge after the restart reads the old head
-                          word, 19 to 21 steps
+                          word, 19 to 22 steps by run
    8     read_pipeline    word misses the flips of its list: a list load
                           between the seek and the first grant leaves the
                           stream untracked, 6 steps (open, rule 17)
