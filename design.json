@@ -34,6 +34,7 @@
   "rtl/sram_256x32.sv",
   "rtl/sram_512x64.sv",
   "rtl/sync_bit.sv",
+  "rtl/sync_assert.sv",
   "rtl/nfe_core.sv",
   "rtl/nfe_chip.sv"
  ],

@@ -59,7 +59,8 @@ staging words, per target       core_clk      onfi_clk             async FIFO, 8
 head words, per target          core_clk      onfi_clk             static registers, read only after R/B#
                                                                    rises, tCCS has passed or the head
                                                                    hold has fallen
-head hold, per target           core_clk      onfi_clk             two-stage synchronizer
+head hold, per target           core_clk      onfi_clk             two stages cleared at once by the hold,
+                                                                   released in two ONFI clocks
 status bytes of both LUNs       core_clk      onfi_clk             whole-value handshake, 16 bits
 read ID bytes                   core_clk      onfi_clk             whole-value handshake, 40 bits
 underrun events                 onfi_clk      core_clk             toggle and synchronizer
@@ -74,8 +75,9 @@ The head words are the only data read across clocks without a pointer.
 They are written only while the target's R/B# is low, within tCCS of a
 column change, or while the target's head hold is set. The controller reads
 them only after R/B# rises or tCCS has passed, and the front end takes none
-while the synchronized hold is high. The hold falls at least two core cycles
-after the last head word is written.
+while its held flag is set. The hold sets that flag without an ONFI clock
+edge, and the flag falls two ONFI clocks after the hold, which itself falls
+at least one core cycle after the last head word is written.
 
 2.3 Resets
 ----------
@@ -373,12 +375,21 @@ A column change raises no R/B#, and a position list that is still loading
 holds back its head words past tCCS, because the injector grants no word
 while it loads. The LUN engine then sets the target's head hold, from the
 E0h or from the start of the load, until the read sequencer reports every
-head word of the new stream written. The front end sees the hold through a
-two-stage synchronizer and treats a held head word as missing, so the
-output underruns and counts in the UNDERRUN register until the list ends
-and the head words are restaged. The hold is set only for a column change
-with R/B# high, because R/B# already covers every other stream, and a
-synchronizer could still show the hold for two CLK edges after CLK restarts.
+head word of the new stream written. The front end treats a held head word
+as missing, so the output underruns and counts in the UNDERRUN register
+until the list ends and the head words are restaged. The hold is set only
+for a column change with R/B# high, because R/B# already covers every other
+stream.
+
+The controller may stop CLK through tCCS and start data output on the first
+edge after it, so the hold must reach the front end without an ONFI clock
+edge. It clears both stages of its synchronizer (``sync_assert``) at once,
+and the front end's held flag is the inverted second stage. When the hold
+falls, the stages take the released level in on two ONFI clocks, as a reset
+synchronizer does, so the flag falls in step with CLK. In test mode only the
+reset clears the stages. The hold rises only between the E0h and the last
+head word, while the controller does not read that target, so its
+asynchronous edge never meets a front-end register that takes a byte.
 
 A page streams out in 2,176 ONFI clocks without a pause. An underrun is a
 failure, since the controller sets the byte count by the clocks it gives. The

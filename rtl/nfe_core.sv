@@ -134,6 +134,7 @@ module nfe_core
     .onfi_rst_n     (onfi_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (onfi_core_rst_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .cmd_push       (cmd_push),
     .cmd_entry      (cmd_entry),

@@ -9,6 +9,7 @@ module onfi_cdc
   input  logic                  onfi_rst_n,
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
 
   // command FIFO
@@ -116,7 +117,9 @@ module onfi_cdc
   // ==========================================================================
   // The front end reads these without a synchronizer. The core writes them
   // only while R/B# is low, within tCCS, or while the target's head hold is
-  // set, which the front end sees through its own synchronizer.
+  // set. The hold reaches the front end without an ONFI clock edge, since
+  // the controller may stop CLK through tCCS and start output on the first
+  // edge after it.
   for (genvar target = 0; target < 2; target++) begin : g_head
     for (genvar word = 0; word < HEAD_WORDS; word++) begin : g_word
       logic        load;
@@ -143,11 +146,12 @@ module onfi_cdc
       assign head_word[target][word] = head_register;
     end
 
-    sync_bit u_hold_sync (
-      .clk  (onfi_clk),
-      .rst_n(onfi_rst_n),
-      .d    (head_hold[target]),
-      .q    (head_held[target])
+    sync_assert u_hold_sync (
+      .clk      (onfi_clk),
+      .rst_n    (onfi_rst_n),
+      .test_mode(test_mode),
+      .d        (head_hold[target]),
+      .q        (head_held[target])
     );
   end
 

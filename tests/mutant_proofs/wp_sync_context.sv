@@ -104,6 +104,7 @@ module wp_sync_context
     .onfi_rst_n (onfi_rst_n),
     .core_clk   (core_clk),
     .core_rst_n (onfi_core_rst_n),
+    .test_mode  (1'b0),
     .scan_en    (scan_en),
     .cmd_push   (cmd_push),
     .cmd_entry  (cmd_entry),
