@@ -160,7 +160,8 @@ gds: $(PNR_DIR)/7_eco.gds
 
 # The sign-off command first, then the project's own checks, which read its
 # parasitics and report, and the hand-off views of the layout it judged.
-signoff: gds
+# Release 1.1 is the metal-only change of release 1.0 (patch-gds).
+signoff: patch-gds
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) views || status=1; \

@@ -9,10 +9,26 @@ design  = "design.json"
 # an hour, so every tool gets three times its usual time.
 patience = 3
 
+# Release 1.1 is a metal-only change of release 1.0: the layout is 1.0's
+# with the changed cones on spare cells, and synth is the netlist of the
+# changed RTL, which equiv compares the patched layout with
 [files]
 synth = "build/synth/nfe_chip.v"
-def   = "build/pnr/7_eco.def"
-gds   = "build/pnr/7_eco.gds"
+def   = "build/eco/8_patch.def"
+gds   = "build/eco/8_patch.gds"
+
+# ============================================================================
+# Frozen release 1.0
+# ============================================================================
+# Release 1.0's routed layout, rebuilt from its commit by make base. The
+# change may only move pins of standing cells and spares and route on
+# Metal1 to Metal4, so every base layer, the grid's layers and the clock
+# trees stay as 1.0 has them
+[frozen]
+start  = "build/base/build/pnr/7_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "release 1.1 keeps release 1.0's base masks and grid layers"
 
 # ============================================================================
 # Modes
@@ -197,9 +213,9 @@ from   = ["u_core.u_onfi_cdc.g_underrun[*].u_pulse.source_toggle", "u_core.u_onf
 reason = "toggle events and the request and acknowledge of the whole-value mirrors, each through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["u_core.g_lun[*].u_lun.head_hold"]
-reason = "the head hold of a column change, a level from one register, through a two-stage synchronizer"
+reason = "the head hold of a column change, a level from one register, clears both stages of its synchronizer at once, so that it reaches the front end while CLK is stopped, and is released through the two stages on the ONFI clock"
 
 [[crossing]]
 scheme = "reset"
@@ -219,7 +235,7 @@ reason = "whole values held while a request is open, taken once the synchronized
 [[crossing]]
 scheme = "static"
 from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register"]
-reason = "head words are written only while the target's R/B# is low, within tCCS of a column change, or while the target's head hold is set, and the front end reads them only after R/B# rises, tCCS has passed or the synchronized hold has fallen, which is at least two core cycles after the last head word is written"
+reason = "head words are written only while the target's R/B# is low, within tCCS of a column change, or while the target's head hold is set; the hold reaches the front end without an ONFI clock edge, and the front end reads them only after R/B# rises, tCCS has passed or two ONFI clocks after the hold has fallen, which is at least one core cycle after the last head word is written"
 
 # ============================================================================
 # Power: the peak workload of the bench, between its window figures
