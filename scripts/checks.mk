@@ -22,11 +22,12 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
         check-reset-x-selftest
 
 checks: check-clock-slew check-tm2 check-ir-margin check-spares check-decap \
-        check-scan-shift check-reset-x check-bist-netlist
+        check-scan-shift check-reset-x check-bist-netlist ddr-mux-proof check-ddr-mux
 
 checks-selftest: check-clock-slew-selftest check-tm2-selftest check-ir-margin-selftest \
                  check-spares-selftest check-decap-selftest check-scan-shift-selftest \
-                 check-reset-x-selftest check-bist-netlist-selftest views-check-selftest
+                 check-reset-x-selftest check-bist-netlist-selftest views-check-selftest \
+                 ddr-mux-proof-selftest check-ddr-mux-selftest
 
 # A selftest passes only when the check fails on its case and prints every
 # pattern of the case's expected_faults.

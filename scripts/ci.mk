@@ -14,17 +14,20 @@ test-front:
 test-flow:
 	$(MAKE) ci-flow
 
-# the placed, scan-stitched netlist against the RTL
+# the placed, scan-stitched netlist against the RTL, and the DDR output muxes
+# in it and in the synthesized netlist
 test-equiv: test-flow
 	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/3_place.v
+	$(MAKE) check-ddr-mux check-ddr-mux-selftest DDR_MUX_FINAL=$(PNR_DIR)/3_place.v
 
 # constraints and taps of the placed design in every mode and corner
 test-early: test-flow
 	$(MAKE) early
 
-# the floorplan check and the mutant proofs must reject their faulty cases
+# the floorplan check and the proofs must reject their faulty cases
 test-cases:
 	$(MAKE) check-floorplan-case
 	$(MAKE) mutant-proofs mutant-proofs-selftest
+	$(MAKE) ddr-mux-proof ddr-mux-proof-selftest
 
 test: test-front test-flow test-equiv test-early test-cases
