@@ -65,7 +65,6 @@
   "files": [
    "tb/sram_fault_models.sv",
    "model/nfe_model.sv",
-   "tb/ddr_mux_cell.sv",
    "tb/exception_checks.sv",
    "tb/spi_master.sv",
    "tb/onfi_controller.sv",

@@ -49,8 +49,8 @@ set_false_path -fall_from [get_clocks onfi_clk] -rise_to [get_clocks onfi_dqs]
 
 # The mux data pins and the pad enables set DQ before the select moves it, so
 # only the path through the select is held to the strobe. Their own budgets
-# against CLK stay. The bench assertions ddr_mux_a0_stable, ddr_mux_a1_stable
-# and dq_enable_turn_on hold the order.
+# against CLK stay. The formal proof ddr_mux_a0_stable and ddr_mux_a1_stable
+# and the bench assertion dq_enable_turn_on hold the order.
 set_false_path -through [get_pins {u_ddr_out.u_ddr_dq_*/A0 u_ddr_out.u_ddr_dq_*/A1}] \
   -to [get_clocks onfi_dqs]
 set_false_path -through [get_pins u_pad_onfi_dq_*/c2p_en] -to [get_clocks onfi_dqs]

@@ -51,8 +51,10 @@ set_input_delay -clock onfi_clk -min 0.0            $command_ports
 # the rising edge and A1 on the falling edge, so a byte reaches the pin through
 # the select at the next edge. Its check against that nearer edge is cut; the
 # check against the edge after it, which closes the byte's window, stays. The
-# bench assertions ddr_mux_a0_stable and ddr_mux_a1_stable hold that each
-# data pin changes only while the select passes the other one.
+# formal proof ddr_mux_a0_stable and ddr_mux_a1_stable shows on the RTL that
+# each data pin changes only while the select passes the other one or the pad
+# driver is off. The netlist check of the DDR muxes finds all nine instances
+# with their pins on the proved registers and the clock pad in both netlists.
 set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A0] -fall_to [get_clocks onfi_clk]
 set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A1] -rise_to [get_clocks onfi_clk]
 

@@ -57,15 +57,6 @@ name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_fault_models.sv"]
 
 # ============================================================================
-# Simulation models
-# ============================================================================
-# The DDR output muxes carry the bench's pin assertions. A flat netlist keeps
-# only modelled cells as instances, so the kit mux is modelled to keep them
-# checked on both netlists
-[sim]
-models = ["tb/ddr_mux_cell.sv"]
-
-# ============================================================================
 # Port timing
 # ============================================================================
 # The host_in_stop flop takes host_clk from the pad net ahead of the tree, so
