@@ -5,7 +5,7 @@
 # Sourced by the bench scripts. The design's and the bench's sources come
 # from design.json. The kit's pad and cell models are added because the
 # simulator has no built-in view of them. The cell library is read as a
-# library, so the bench's own DDR mux cell takes the place of the kit's.
+# library, so only the cells that the design places are compiled.
 
 bench_file_list() {
   kit="$PDK_ROOT/ihp-sg13g2/libs.ref"

@@ -29,7 +29,6 @@ model/nfe_model.sv
 tb/spi_master.sv
 tb/onfi_controller.sv
 tb/fpga_link.sv
-tb/ddr_mux_cell.sv
 tb/exception_checks.sv
 tb/nfe_tb.sv
 tb/bist_netlist/bist_clocks.sv
