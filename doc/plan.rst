@@ -602,3 +602,49 @@ which is outside functional operation.
 The resets run reads the status of both targets at the earliest bus cycle
 after rst_n, with WP# held low and high through the reset and CLK parked or
 running, which is the read that mutant 22 would have to reach.
+
+
+8.3 DDR output muxes
+--------------------
+
+The setup checks of the DDR output muxes against the nearer CLK edge are cut
+in the constraints, and so are the paths from their data pins to the DQS
+window. Both cuts rest on the order of the mux pins. A0 (``fall_data``) is
+loaded on the rising edge, which deselects it, and A1 (``rise_data``) on the
+falling edge, which deselects it as well. A data pin that changed while
+selected would reach DQ with no timing check.
+
+The formal proof ``ddr_mux_a0_stable`` and ``ddr_mux_a1_stable`` holds this
+on the RTL. It reads ``onfi_frontend`` and ``onfi_ddr_out`` together, with
+CLK, the ONFI reset, scan_en and every other input of the front end free in
+every step. Each of the nine kit muxes is found by name and retyped to a
+checker that has the mux function and whose drive pin is tied to the enable
+of its pad driver. The proof shows that A0 changes only in a step where CLK
+is high and A1 only where CLK is low, unless the driver is off. The one
+case with the driver off is a reset, which clears the output registers and
+the DQ and DQS enables together. The proof needs no assumption, since the
+front end and the muxes share the ``onfi_clk`` pad net in ``nfe_chip`` and
+``nfe_core``. It runs by k-induction on z3 in about 15 seconds.
+
+Sign-off's equivalence checks carry the registers to the netlists. The
+netlist check then finds each of the nine instances by name as
+``sg13g2_mux2_2`` in the synthesized and the final netlist. It follows A0
+and A1 back through buffers alone to the register of their bit
+(``fall_data[n]`` and ``rise_out[n]``, and a tie-low on A0 of DQS), checks
+that the register takes the rising or the falling edge of the ``onfi_clk``
+pad, that S follows that pad without inversion and that X reaches its pad
+through buffers. It fails when any one of the nine is missing.
+
+The table lists the targets and the cases that each must reject.
+
+============================ =============================================== ==================================
+Target                       Runs                                            Cases
+============================ =============================================== ==================================
+``ddr-mux-proof``            the proof, in ``make test`` and ``make checks``
+``ddr-mux-proof-selftest``   the proof on copies of ``onfi_ddr_out``         A0 and A1 of ``u_ddr_dq_3``
+                                                                             swapped, ``u_ddr_dq_5`` renamed
+``check-ddr-mux``            the netlist check, on the placed netlist in
+                             ``make test`` and the final one in
+                             ``make checks``
+``check-ddr-mux-selftest``   the netlist check on copies of each netlist     the same two faults
+============================ =============================================== ==================================

@@ -87,8 +87,10 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the
 RTL, synthesis and the layout through global placement with the floorplan
 and scan check, the equivalence check of the placed netlist against the RTL,
+the check of the DDR output muxes in the synthesized and placed netlists,
 the early constraint check on the placed design, the floorplan check's
-faulty case, and the mutant proofs with their faulty cases. Other targets:
+faulty case, and the mutant proofs and the DDR output mux proof with their
+faulty cases. Other targets:
 
 | Target | Result |
 |---|---|
@@ -97,11 +99,12 @@ faulty case, and the mutant proofs with their faulty cases. Other targets:
 | `make final` | routed design and netlist, `build/pnr/6_final.*` |
 | `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` |
 | `make signoff` | the whole flow, the sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
-| `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist |
+| `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist, the DDR output mux proof and netlist check |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make ir-density-record` | the IR drop and density record of a sign-off run |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
 | `make mutant-proofs` | formal proofs that the listed mutants change no output (plan, section 8.2) |
+| `make ddr-mux-proof` | formal proof of the DDR output mux data pins behind the ONFI timing exceptions (plan, section 8.3) |
 
 `build/` may be a link to a folder outside the checkout; CI makes it one.
 
