@@ -84,7 +84,7 @@ def reaches_pad(netlist, net, pad):
     """Follows a net forward through buffers to the c2p pin of a pad."""
     cells, _, loads = netlist
     for _ in range(16):
-        sinks = loads.get(net, [])
+        sinks = [sink for sink in loads.get(net, []) if not cells[sink[0]][0][0].startswith("sg13g2_antenna")]
         if len(sinks) != 1:
             return False
         instance, pin = sinks[0]
