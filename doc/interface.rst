@@ -548,14 +548,22 @@ data input and a FILL to the page store one arbitrated write per core cycle, rou
 spare area written and read at once     spare words of one LUN share one SRAM; accesses are serialized
                                         by the arbiter, a read sees either the old or the new word
                                         (the order is free) and never a mix within one 32-bit half
-position list loaded during output      the LUN's output stalls until the list ends; a list loaded
-                                        mid-stream applies from the next stream (read, column change)
-position list loaded during a column    output stalls until the list ends, also where CLK is stopped
-change (E0h to the end of tCCS)         through tCCS, then gives the new column's bytes with the new
-                                        list's flips
+position list loaded during output      a list whose load starts after its stream began is loaded
+                                        mid-stream: the up to 96 bytes staged before the load go out
+                                        with the flips they were staged with, output then stalls until
+                                        the list ends, the rest of the stream carries no flips, and the
+                                        list applies from the next stream (read, column change)
+position list loading at the E0h of a   output stalls until the list ends, also where CLK is stopped
+column change (load started before the  through tCCS, then gives the new column's bytes with the new
+E0h cycle)                              list's flips; a load that starts after the E0h is loaded
+                                        mid-stream of the new column, except that one starting within
+                                        50 ns of the E0h may apply to the new column instead (the order
+                                        is free)
 position list loaded while a read is    the list applies to that read where its load starts before the
-busy (30h to R/B# high)                 read's first word is staged; staging waits for the end of the
-                                        list, so R/B# rises later by as much
+busy (30h to R/B# high)                 read's page fill is accepted, and R/B# rises after the list
+                                        ends; a load that starts between the fill's acceptance and R/B#
+                                        high either applies to the read or is loaded mid-stream of it
+                                        (the order is free)
 BIST during traffic                     bist_mode holds all functional logic in reset; traffic stops
 SPI write of a timer during busy        the running timer keeps its loaded value; the new value
                                         applies from the next operation
