@@ -347,3 +347,77 @@ pair select.
      - low
      - Wording corrected, the rows are called side rows.
      - None beyond this document.
+
+
+4 Findings on release 1.0
+=========================
+
+Release 1.0 was read again after its sign-off, for the metal-only change of
+release 1.1. The findings below have the same form as above.
+
+.. list-table:: Release 1.0 findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A column change while the target's list loads, CLK stopped one or
+       two edges after the E0h cycle through tCCS, data output from the
+       first edge after the restart. The hold reached the front end through
+       a synchronizer on CLK, so the first byte pair after the restart was
+       the previous column's, with the previous list's flips, on both
+       targets, on the RTL and on the routed netlist.
+     - high
+     - The hold clears both stages of its synchronizer at once and is
+       released through them on CLK (b81822e), mapped onto spare cells of
+       the release 1.0 layout by the metal-only change.
+     - ``+test=inject`` cases ``column_stop_*`` (38 cases, stop after 1 to
+       6 edges, list ending before, during and after the restart); the
+       read-pipeline Murphi model, whose release 1.0 variant finds the
+       stale read and whose release 1.1 variant finds none; the release 1.1
+       sign-off run.
+   * - G2
+     - A controller that stops CLK on the falling edge after the latching
+       edge of a command leaves the command in the front end, since the
+       chip takes each cycle in on the next rising edge; after 30h R/B#
+       would not fall within tWB.
+     - medium
+     - The Interface Specification (section 2.1) now counts that edge as
+       part of the cycle, as both releases need it. The bench's CLK stop
+       gives it.
+     - Every bench run that stops CLK.
+   * - G3
+     - The sign-off configuration's simulation models replaced the kit's
+       sg13g2_mux2_2 in every netlist simulation (99 instances) with the
+       bench's model, and the DDR mux checks failed only when all nine
+       DDR instances lost their names.
+     - medium
+     - A formal proof of the DDR output unit's RTL holds the mux pin order,
+       and a netlist check finds each of the nine muxes by name with its
+       registers and clock edges. The kit's models stay in place.
+     - ``make ddr-mux-proof``, ``make check-ddr-mux`` and their faulty
+       cases (one mux with swapped inputs, one renamed).
+   * - G4
+     - Mutant 22 (the WP# synchronizer's first stage without reset) had
+       neither a killing case nor a proof.
+     - low
+     - Formal proof that the early level never leaves the status register
+       and meets no program or erase confirm.
+     - ``make mutant-proofs`` (``wp_sync_reset``) and its faulty case.
+   * - G5
+     - A list load that starts between a read's 30h and its fill was not
+       settled by the concurrent-request table.
+     - medium
+     - The table now says that such a list applies to that read, whose
+       R/B# rises later by the load.
+     - ``+test=inject`` cases ``busy_load_*``.
+   * - G6
+     - The integration notes said that no item was open while they
+       described the stale byte pair.
+     - low
+     - The notes list the release 1.1 change and their open items.
+     - None beyond that document.

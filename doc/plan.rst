@@ -537,6 +537,10 @@ a433998   the first read select pairs the facing banks     run place_03: 128 wir
           sets a head hold, synchronized into the front    a list load": 32 stale bytes of the
           end, until its head words are written            previous stream's head words launched
                                                            before the list ended
+b81822e   the head hold clears both stages of its          bench run inject, cases ``column_stop_*``
+          synchronizer at once and is released through     (run eco_01): with CLK stopped through
+          them on CLK; release 1.1, a metal-only change    tCCS, one stale byte pair at the first
+          of release 1.0 (section 8.4)                     clock after the restart
 ========  ===============================================  ============================================
 
 
@@ -673,3 +677,36 @@ Target                       Runs                                            Cas
                              ``make checks``
 ``check-ddr-mux-selftest``   the netlist check on copies of each netlist     the same two faults
 ============================ =============================================== ==================================
+
+
+8.4 Release 1.1, a metal-only change
+------------------------------------
+
+Release 1.1 is release 1.0's layout with the change of b81822e made in
+spare cells and metal alone. ``make base`` rebuilds release 1.0 from its
+commit (125700a) in ``build/base`` and stops unless its routed DEF and its
+GDS, taken without date stamps, have release 1.0's checksums. ``make
+patch`` then compares release 1.0's routed netlist with the netlist of the
+changed RTL by random patterns at every register and macro input
+(``flow/eco_cones.py``). Inputs that differ by the complement of one
+register output are mended by an inverter before their logic. The others
+are rebuilt, per changed unit, from the fewest cells of one tied-off spare
+group, found by search over the group's cells with its tie-low net as a
+constant. The group is the nearest one within 150 um of the unit's
+registers that leaves every logic instance another unused group in reach.
+Each source is taken from its net or a buffer copy of it without wire on
+Metal5, and the patched netlist must equal the new one at every register
+and macro input before the patch is written.
+
+``flow/eco_spares.tcl`` locks every instance, moves the pins that the patch
+names, and routes the touched nets on Metal1 to Metal4 while every standing
+wire stays. A net with wire on Metal5 keeps it, and loses only the Via1 to
+Via3 stack that reached a pin it gives up. The GDS is made from the patched
+DEF by release 1.0's steps, so the fill is made again only where wires
+changed.
+
+The change needed no register. It takes the two flops of ``u_hold_sync``
+and, for each target, an inverter, a NOR, a mux and a NAND used as an
+inverter from one spare group. The spare groups of a next base layout need
+nothing beyond today's cells for a change of this kind.
+
