@@ -47,8 +47,9 @@ variants below.
 The release 1.0 run fails when it finds no error, when it stops on another
 error or when it runs past the limit. Its trace is written to
 ``build/murphi/read_pipeline_1_0.trace``. ``make -C murphi model-list`` runs
-the 1.1 variant with ``LIST_RULE`` set, which checks the list load rule of
-section 5.2 and fails at present.
+the 1.1 variant with ``LIST_RULE`` set, which checks the list load rule as
+the interface specification first gave it, and fails as it should: the
+specification now gives the outcome that the model found (rule 17).
 
 Message model
 =============
@@ -290,7 +291,7 @@ Both models check the properties in the table below.
                        carries the flips of every listed position in it (data)
    read pipeline       with ``LIST_RULE``, a stream whose list load starts
                        before its head words are staged gets the list's flips
-                       (data, open)
+                       (data; the earlier rule, which rule 17 replaced)
    read pipeline       R/B# of each target rises from every reachable state,
                        also with the ONFI clock stopped (liveness)
    read pipeline       every read of target 0 can complete (liveness)
@@ -389,14 +390,14 @@ Read pipeline
 16. **tCCS margin.** With CLK running, tCCS must exceed the restaging time,
     or the time until the hold is set, by at least two ONFI clocks, so that
     the held flag has settled before data output begins.
-17. **List load before the head words (open).** The interface specification
-    applies a list to a read or column change whose load starts before the
-    stream's head words are staged. The injector clears its tracking at the
+17. **List load after the seek.** The injector clears its tracking at the
     load start and searches again at the load end only for a seek that came
-    during the load. A load that starts after the stream's seek, but before
-    its head words are staged, leaves the whole stream without flips. Either
-    the injector must search again at the load end for the current stream,
-    or the specification must give the later limit.
+    during the load, so a load that starts after the stream's seek leaves
+    the rest of the stream without flips. The interface specification first
+    applied a list to a stream whose load started before its head words were
+    staged. It now counts a load that starts after the stream began as
+    loaded mid-stream, with the rest of the stream carrying no flips, and
+    gives the windows where the order is free (section 6).
 
 Bench Scenarios
 ===============
@@ -485,8 +486,10 @@ come from counterexamples 7 and 8.
    b. Start a position list load on LUN 1 at each core cycle offset from
       30h to the last head word staged, one run per offset.
    c. Wait for R/B1# and read the page.
-   d. Check that every byte equals page A with the new list's flips. This
-      fails at present (rule 17).
+   d. Check each byte against the outcome of the concurrent-request table:
+      the new list's flips where the load started before the fill was
+      accepted, else the read loaded mid-stream (rule 17). The bench's
+      ``seek_window`` cases of the inject run sweep these offsets.
 
 Results
 =======
@@ -506,7 +509,7 @@ the threads work (187,726 and 579,657 states were seen for the 1.0 variant).
    ``read_pipeline_1_0``     187,726       554,463          1 s       stale head word output, as
                                                                       expected (counterexample 7)
    ``read_pipeline_list``    785           1,533            0 s       word misses the flips of its
-                                                                      list (counterexample 8, open)
+                                                                      list (counterexample 8, rule 17)
    ========================  ============  ===============  ========  ============================
 
 Before the cut to three commands, the 1.1 variant explored about 8.9 million
@@ -568,5 +571,5 @@ The counterexamples below were found by the first runs, each with the length of 
                           word, 19 to 22 steps by run
    8     read_pipeline    word misses the flips of its list: a list load
                           between the seek and the first grant leaves the
-                          stream untracked, 6 steps (open, rule 17)
+                          stream untracked, 6 steps (rule 17)
    ====  ===============  ====================================================
