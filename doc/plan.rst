@@ -673,3 +673,86 @@ Target                       Runs                                            Cas
                              ``make checks``
 ``check-ddr-mux-selftest``   the netlist check on copies of each netlist     the same two faults
 ============================ =============================================== ==================================
+
+8.4 Mutants over the release 1.1 change
+---------------------------------------
+
+Release 1.1 replaced the head hold's synchronizer with ``sync_assert``. Sign-off
+draws only a sample of mutants, so every changed line was mutated once by
+hand: the whole of ``sync_assert``, the ``u_hold_sync`` instance in
+``onfi_cdc`` and the test_mode connection in ``nfe_core``. Each mutant is a
+patched copy of the RTL that ran the bench's inject, resets, crossings and
+basic runs and the four-state reset check. A mutant of the test-mode branch
+that every run passes was also put into the routed netlist of release 1.1
+and run through the scan shift check. The RTL of that mutant was not
+synthesized and laid out, so the scan result rests on the same change made
+by hand in the netlist, on the two kit muxes of the instances.
+
+The table lists each mutant and what caught it. The H numbers are those of
+the proof files.
+
+===== ========================================== ============================== ============================================
+Id    Change                                     Answer                         Reason
+===== ========================================== ============================== ============================================
+H01   ``released = rst_n && d``                  inject, resets, crossings,     the flag is set whenever the hold is low,
+                                                 basic                          so every stream underruns
+H02   ``released = rst_n``                       inject                         the hold is never seen, so bytes launch
+                                                                                before the list ends
+H03   ``released = !d``                          proof ``hold_sync_no_reset``   the flags differ only in the first two clk
+                                                 (PASS)                         edges after the reset
+H04   ``released = rst_n || !d``                 inject                         as H02
+H05   mux select tied to 0                       scan shift check on the        head_hold shifts through a core chain and
+                                                 netlist (chain 0: 1,637 of     clears both stages in mid-shift
+                                                 3,276 bits wrong)
+H06   mux select tied to 1                       inject (column_stop)           the hold reaches the stages only through
+                                                                                two clk edges, as in release 1.0
+H07   mux inputs A0 and A1 swapped               inject (column_stop)           as H06 in functional mode
+H08   stages cleared on ``negedge rst_n``, the   not buildable                  the clear no longer matches its event, so
+      clear tested only on the clk edge                                         the formal front end rejects the module
+H09   first stage cleared to 1                   miss                           the flag falls one edge early
+H10   second stage cleared to 1                  inject                         the flag never rises while CLK is stopped
+H11   first stage takes ``1'b1``                 proof                          outside a clear, released is 1 in
+                                                 ``hold_sync_first_constant``   functional mode
+                                                 (PASS)
+H12   first stage takes ``d``                    inject, resets, crossings,     the flag stays set after the first reset
+                                                 basic
+H13   second stage takes ``released``            miss                           the flag falls one edge early
+H14   ``q = stage2``                             inject, resets, crossings,     the flag is inverted
+                                                 basic
+H15   ``q = !stage1``                            miss                           the flag falls one edge early
+H16   ``.test_mode(1'b0)`` at ``u_hold_sync``    scan shift check on the        as H05
+                                                 netlist
+H17   ``.rst_n(1'b1)`` at ``u_hold_sync``        proof                          as H03 with test_mode low
+                                                 ``hold_sync_port_reset``
+                                                 (PASS)
+H18   ``.d(head_hold[0])`` at ``u_hold_sync``    inject                         target 1 ignores its own hold
+H19   ``.clk(core_clk)`` at ``u_hold_sync``      inject (column_stop)           the flag falls between ONFI edges, so DQ
+                                                                                moves without DQS
+H20   ``.rst_n(core_rst_n)`` at ``u_hold_sync``  miss                           the core side of the ONFI reset clears the
+                                                                                stages, and no run or proof shows a change
+H21   ``.test_mode(1'b0)`` at ``u_onfi_cdc``     scan shift check on the        as H05
+      in ``nfe_core``                            netlist
+H22   ``.test_mode(scan_en)`` at ``u_onfi_cdc``  equivalent in every mode       test_mode equals scan_en in the func,
+      in ``nfe_core``                                                           shift and bist modes, so only a capture
+                                                                                cycle could show it
+===== ========================================== ============================== ============================================
+
+The three proofs share ``hold_sync_miter``, which compares the held flag of
+``sync_assert`` with the mutant's from the second clk edge after the reset,
+with test_mode low and clk, rst_n and the hold free in every step. H17 is
+proved as the same tie made inside the wrapper, on both uses of rst_n. The
+front end leaves reset on the same rst_n and the controller gives four
+clocks with both CE# high before its first command, so no byte is taken
+while the flags differ. Each proof takes about a second. The selftest case
+of each proof is one of the misses (H09, H13 and H15) and must end in a
+decided FAIL, which it does.
+
+Four mutants are not caught. H09, H13 and H15 shorten the release to one
+ONFI clock. Data then resumes one clock earlier after the list ends, which
+the specification allows, since it fixes no number of stalled clocks, so no
+bench case can reject it. Only the synchronizer depth changes, and only a
+structural check of the crossing can see that. H20 is released by the core
+side of the ONFI reset, which may end before or after the ONFI side, so the
+flag may read set for a few ONFI clocks more or less after a reset. No run
+and no proof covers it. H22 and the capture value of H11 are not checked,
+because the project runs no capture cycle.
