@@ -678,15 +678,18 @@ Target                       Runs                                            Cas
 ---------------------------------------
 
 Release 1.1 replaced the head hold's synchronizer with ``sync_assert``. Sign-off
-draws only a sample of mutants, so every changed line was mutated once by
-hand: the whole of ``sync_assert``, the ``u_hold_sync`` instance in
-``onfi_cdc`` and the test_mode connection in ``nfe_core``. Each mutant is a
-patched copy of the RTL that ran the bench's inject, resets, crossings and
-basic runs and the four-state reset check. A mutant of the test-mode branch
-that every run passes was also put into the routed netlist of release 1.1
-and run through the scan shift check. The RTL of that mutant was not
-synthesized and laid out, so the scan result rests on the same change made
-by hand in the netlist, on the two kit muxes of the instances.
+draws only a sample of mutants, so every changed line was mutated by hand,
+one token at a time: the whole of ``sync_assert``, the ``u_hold_sync``
+instance in ``onfi_cdc`` and the test_mode connection in ``nfe_core``. Each
+mutant is a patched copy of the RTL that ran the bench's inject, resets,
+crossings and basic runs and the four-state reset check.
+
+The mutants of the test-mode branch pass every run, because test_mode is low
+in them. H05 was synthesized, which keeps both ``u_clear_mux`` with S on a
+constant-0 net. The same change, S of the two kit muxes tied low, was then
+made in the routed netlist of release 1.1, and that netlist ran the scan
+shift check. H16 and H21 tie the same select low from higher up. The mutants
+were not laid out, so no scan chain of their own was stitched.
 
 The table lists each mutant and what caught it. The H numbers are those of
 the proof files.
@@ -705,10 +708,11 @@ H05   mux select tied to 0                       scan shift check on the        
                                                  netlist (chain 0: 1,637 of     clears both stages in mid-shift
                                                  3,276 bits wrong)
 H06   mux select tied to 1                       inject (column_stop)           the hold reaches the stages only through
-                                                                                two clk edges, as in release 1.0
+                                                                                two clk edges, as in release 1.0, and
+                                                                                stale pairs launch
 H07   mux inputs A0 and A1 swapped               inject (column_stop)           as H06 in functional mode
-H08   stages cleared on ``negedge rst_n``, the   not buildable                  the clear no longer matches its event, so
-      clear tested only on the clk edge                                         the formal front end rejects the module
+H08   stages cleared on ``negedge rst_n``, the   synthesis                      the block tests clear_n, which is not in
+      block still testing clear_n                                               its event list, and synthesis stops
 H09   first stage cleared to 1                   miss                           the flag falls one edge early
 H10   second stage cleared to 1                  inject                         the flag never rises while CLK is stopped
 H11   first stage takes ``1'b1``                 proof                          outside a clear, released is 1 in
@@ -726,33 +730,46 @@ H17   ``.rst_n(1'b1)`` at ``u_hold_sync``        proof                          
                                                  ``hold_sync_port_reset``
                                                  (PASS)
 H18   ``.d(head_hold[0])`` at ``u_hold_sync``    inject                         target 1 ignores its own hold
-H19   ``.clk(core_clk)`` at ``u_hold_sync``      inject (column_stop)           the flag falls between ONFI edges, so DQ
-                                                                                moves without DQS
-H20   ``.rst_n(core_rst_n)`` at ``u_hold_sync``  miss                           the core side of the ONFI reset clears the
-                                                                                stages, and no run or proof shows a change
+H19   ``.clk(core_clk)`` at ``u_hold_sync``      inject (column_stop)           the exception checks see DQ change
+                                                                                without a DQS edge after the restart
+H20   ``.rst_n(core_rst_n)`` at ``u_hold_sync``  proof                          the flags differ only until the second
+                                                 ``hold_sync_core_reset``       ONFI edge after both sides of the ONFI
+                                                 (PASS)                         reset are released
 H21   ``.test_mode(1'b0)`` at ``u_onfi_cdc``     scan shift check on the        as H05
       in ``nfe_core``                            netlist
-H22   ``.test_mode(scan_en)`` at ``u_onfi_cdc``  equivalent in every mode       test_mode equals scan_en in the func,
-      in ``nfe_core``                                                           shift and bist modes, so only a capture
-                                                                                cycle could show it
+H22   ``.test_mode(scan_en)`` at ``u_onfi_cdc``  proof                          test_mode equals scan_en in the func,
+      in ``nfe_core``                            ``hold_sync_scan_select``      shift and bist modes
+                                                 (PASS)
 ===== ========================================== ============================== ============================================
 
-The three proofs share ``hold_sync_miter``, which compares the held flag of
-``sync_assert`` with the mutant's from the second clk edge after the reset,
-with test_mode low and clk, rst_n and the hold free in every step. H17 is
-proved as the same tie made inside the wrapper, on both uses of rst_n. The
-front end leaves reset on the same rst_n and the controller gives four
-clocks with both CE# high before its first command, so no byte is taken
-while the flags differ. Each proof takes about a second. The selftest case
-of each proof is one of the misses (H09, H13 and H15) and must end in a
-decided FAIL, which it does.
+The proofs ``hold_sync_first_constant``, ``hold_sync_no_reset`` and
+``hold_sync_port_reset`` share ``hold_sync_miter``. It compares the held flag
+of ``sync_assert`` with the mutant's from the second clk edge after the
+reset, with test_mode low and clk, rst_n and the hold free in every step.
+H17 is proved as the same tie made inside the wrapper, on both uses of
+rst_n. The front end leaves reset on the same rst_n, and the controller
+gives four clocks with both CE# high before its first command, so no byte
+is taken while the flags differ. Each proof takes about a second.
 
-Four mutants are not caught. H09, H13 and H15 shorten the release to one
+The proofs ``hold_sync_core_reset`` and ``hold_sync_scan_select`` share
+``hold_cdc_miter``, which places ``onfi_cdc`` and its copy under the chip's
+``clk_rst``. Every input is free, and test_mode is held equal to scan_en.
+The miter compares every output of the two in every step, and the held
+flags from the second ONFI edge after both sides of the ONFI reset are
+released. H22 is made in the copy of ``onfi_cdc``, since it reads test_mode
+only at ``u_hold_sync``. The proof of H20 does not hold the clocks to their
+ratio. The core side of the ONFI reset is released within two core clocks,
+so the argument of the front end's reset applies there too. Each proof
+takes about 12 seconds.
+
+Each of the five proofs has a selftest case. The cases of the three small
+proofs are the misses H09, H13 and H15, and those of the other two tie the
+select of ``u_hold_sync`` low and high. All five end in a decided FAIL.
+
+Three mutants are not caught. H09, H13 and H15 shorten the release to one
 ONFI clock. Data then resumes one clock earlier after the list ends, which
-the specification allows, since it fixes no number of stalled clocks, so no
-bench case can reject it. Only the synchronizer depth changes, and only a
-structural check of the crossing can see that. H20 is released by the core
-side of the ONFI reset, which may end before or after the ONFI side, so the
-flag may read set for a few ONFI clocks more or less after a reset. No run
-and no proof covers it. H22 and the capture value of H11 are not checked,
-because the project runs no capture cycle.
+the interface specification allows, since it fixes no number of stalled
+clocks, so no bench case can reject it. Only the depth of the synchronizer
+changes, which only a structural check of the crossing can see. The value
+that H11 and H22 would capture in test mode is not checked either, because
+the project runs no capture cycle.
