@@ -710,3 +710,104 @@ and, for each target, an inverter, a NOR, a mux and a NAND used as an
 inverter from one spare group. The spare groups of a next base layout need
 nothing beyond today's cells for a change of this kind.
 
+8.5 Mutants over the release 1.1 change
+---------------------------------------
+
+Release 1.1 replaced the head hold's synchronizer with ``sync_assert``. Sign-off
+draws only a sample of mutants, so every changed line was mutated by hand,
+one token at a time: the whole of ``sync_assert``, the ``u_hold_sync``
+instance in ``onfi_cdc`` and the test_mode connection in ``nfe_core``. Each
+mutant is a patched copy of the RTL that ran the bench's inject, resets,
+crossings and basic runs and the four-state reset check.
+
+The mutants of the test-mode branch pass every run, because test_mode is low
+in them. H05 was synthesized, which keeps both ``u_clear_mux`` with S on a
+constant-0 net. The same change, S of the two kit muxes tied low, was then
+made in the routed netlist of release 1.1, and that netlist ran the scan
+shift check. H16 and H21 tie the same select low from higher up. The mutants
+were not laid out, so no scan chain of their own was stitched.
+
+The table lists each mutant and what caught it. The H numbers are those of
+the proof files.
+
+===== ========================================== ============================== ============================================
+Id    Change                                     Answer                         Reason
+===== ========================================== ============================== ============================================
+H01   ``released = rst_n && d``                  inject, resets, crossings,     the flag is set whenever the hold is low,
+                                                 basic                          so every stream underruns
+H02   ``released = rst_n``                       inject                         the hold is never seen, so bytes launch
+                                                                                before the list ends
+H03   ``released = !d``                          proof ``hold_sync_no_reset``   the flags differ only in the first two clk
+                                                 (PASS)                         edges after the reset
+H04   ``released = rst_n || !d``                 inject                         as H02
+H05   mux select tied to 0                       scan shift check on the        head_hold shifts through a core chain and
+                                                 netlist (chain 0: 1,637 of     clears both stages in mid-shift
+                                                 3,276 bits wrong)
+H06   mux select tied to 1                       inject (column_stop)           the hold reaches the stages only through
+                                                                                two clk edges, as in release 1.0, and
+                                                                                stale pairs launch
+H07   mux inputs A0 and A1 swapped               inject (column_stop)           as H06 in functional mode
+H08   stages cleared on ``negedge rst_n``, the   synthesis                      the block tests clear_n, which is not in
+      block still testing clear_n                                               its event list, and synthesis stops
+H09   first stage cleared to 1                   ``hold_sync_depth`` fails      the flag falls one edge early
+H10   second stage cleared to 1                  inject                         the flag never rises while CLK is stopped
+H11   first stage takes ``1'b1``                 proof                          outside a clear, released is 1 in
+                                                 ``hold_sync_first_constant``   functional mode
+                                                 (PASS)
+H12   first stage takes ``d``                    inject, resets, crossings,     the flag stays set after the first reset
+                                                 basic
+H13   second stage takes ``released``            ``hold_sync_depth`` fails      the flag falls one edge early
+H14   ``q = stage2``                             inject, resets, crossings,     the flag is inverted
+                                                 basic
+H15   ``q = !stage1``                            ``hold_sync_depth`` fails      the flag falls one edge early
+H16   ``.test_mode(1'b0)`` at ``u_hold_sync``    scan shift check on the        as H05
+                                                 netlist
+H17   ``.rst_n(1'b1)`` at ``u_hold_sync``        proof                          as H03 with test_mode low
+                                                 ``hold_sync_port_reset``
+                                                 (PASS)
+H18   ``.d(head_hold[0])`` at ``u_hold_sync``    inject                         target 1 ignores its own hold
+H19   ``.clk(core_clk)`` at ``u_hold_sync``      inject (column_stop)           the exception checks see DQ change
+                                                                                without a DQS edge after the restart
+H20   ``.rst_n(core_rst_n)`` at ``u_hold_sync``  proof                          the flags differ only until the second
+                                                 ``hold_sync_core_reset``       ONFI edge after both sides of the ONFI
+                                                 (PASS)                         reset are released
+H21   ``.test_mode(1'b0)`` at ``u_onfi_cdc``     scan shift check on the        as H05
+      in ``nfe_core``                            netlist
+H22   ``.test_mode(scan_en)`` at ``u_onfi_cdc``  proof                          test_mode equals scan_en in the func,
+      in ``nfe_core``                            ``hold_sync_scan_select``      shift and bist modes
+                                                 (PASS)
+===== ========================================== ============================== ============================================
+
+The proofs ``hold_sync_first_constant``, ``hold_sync_no_reset`` and
+``hold_sync_port_reset`` share ``hold_sync_miter``. It compares the held flag
+of ``sync_assert`` with the mutant's from the second clk edge after the
+reset, with test_mode low and clk, rst_n and the hold free in every step.
+H17 is proved as the same tie made inside the wrapper, on both uses of
+rst_n. The front end leaves reset on the same rst_n, and the controller
+gives four clocks with both CE# high before its first command, so no byte
+is taken while the flags differ. Each proof takes about a second.
+
+The proofs ``hold_sync_core_reset`` and ``hold_sync_scan_select`` share
+``hold_cdc_miter``, which places ``onfi_cdc`` and its copy under the chip's
+``clk_rst``. Every input is free, and test_mode is held equal to scan_en.
+The miter compares every output of the two in every step, and the held
+flags from the second ONFI edge after both sides of the ONFI reset are
+released. H22 is made in the copy of ``onfi_cdc``, since it reads test_mode
+only at ``u_hold_sync``. The proof of H20 does not hold the clocks to their
+ratio. The core side of the ONFI reset is released within two core clocks,
+so the argument of the front end's reset applies there too. Each proof
+takes about 12 seconds.
+
+Each of the five proofs has a selftest case. The cases of the three small
+proofs are the misses H09, H13 and H15, and those of the other two tie the
+select of ``u_hold_sync`` low and high. All five end in a decided FAIL.
+
+H09, H13 and H15 shorten the release to one ONFI clock. Data then resumes
+one clock earlier after the list ends, which the interface specification
+allows, since it fixes no number of stalled clocks, so no bench case can
+reject them. The proof ``hold_sync_depth`` holds the depth that the
+crossing table gives, on the design: with test_mode low the held flag is set
+whenever the hold is, without a clk edge, and falls only once two clk edges
+have taken the hold low. Each of the three mutants is a faulty case of that
+proof and ends in a decided FAIL. The value that H11 and H22 would capture
+in test mode is not checked, because the project runs no capture cycle.
