@@ -11,8 +11,15 @@ read_db $::env(SLACK_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
+# SLACK_SPEF is the flow's SPEF, whose copies end in the corner, or a
+# sign-off run's parasitics folder, whose files carry the corner's name
+set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $::env(SLACK_SPEF).$corner
+  if {[file isdirectory $::env(SLACK_SPEF)]} {
+    read_spef -corner $corner $::env(SLACK_SPEF)/[dict get $signoff_corners $corner].spef
+  } else {
+    read_spef -corner $corner $::env(SLACK_SPEF).$corner
+  }
 }
 
 foreach corner {slow typ fast} {
