@@ -721,12 +721,6 @@ def main():
         raise SystemExit("eco_cones: the patch does not give the new netlist's logic")
 
 
-def load_feeds(model, load, net):
-    seen, _ = model.cone(net)
-    outputs = [n for p, n in model.netlist.cells[load][1].items() if model.driver.get(n, (None,))[0] == load]
-    return any(output in seen for output in outputs)
-
-
 def apply_patch(netlist, lines):
     patched = Netlist.__new__(Netlist)
     patched.cells = {name: (master, dict(pins)) for name, (master, pins) in netlist.cells.items()}
