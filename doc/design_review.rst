@@ -421,3 +421,16 @@ release 1.1. The findings below have the same form as above.
      - low
      - The notes list the release 1.1 change and their open items.
      - None beyond that document.
+   * - G7
+     - A list load that starts after a stream's seek (a few core cycles
+       after a column change's E0h, or after a read's fill is accepted)
+       left the rest of the stream without flips, and the bytes staged
+       before the load went out, where the table promised the new list and
+       a stall. The read-pipeline model found it first (its rule 17).
+     - medium
+     - None in the design: the injector holds one list, so a stream cannot
+       keep the old list after a load. The concurrent-request table now
+       counts such a load as loaded mid-stream and gives its outcome and
+       the windows where the order is free.
+     - ``+test=inject`` cases ``seek_window`` (column change on both LUNs,
+       busy read on LUN 0, each followed by a stream with the new list).

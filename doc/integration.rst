@@ -80,8 +80,8 @@ South  2    2    1      1      17
 =====  ===  ===  =====  =====  =====
 
 The specification bounds the static IR drop to 2 % per core rail at 1.25
-times the peak workload. The record ``runs/handoff_03_ir_density.rst``
-gives the drop of sign-off run 9 with a map of the core, and the density of
+times the peak workload. The record ``runs/handoff_04_ir_density.rst``
+gives the drop of sign-off run 10 with a map of the core, and the density of
 every layer of the filled GDS. Its figures are 0.298 % on VDD and 0.275 %
 on VSS at 1.25 times the peak. The pads' own current is left out of that
 analysis, and IOVDD and IOVSS, which feed no core cell, are not analysed.
@@ -261,7 +261,7 @@ The test is run as follows.
 
 The time in step 3 counts from the pin, the ``bist_mode`` synchronizer
 included. It was measured with ``make check-bist-netlist`` on the routed
-netlist of sign-off run 9 (``build/pnr/7_eco.v``), which runs the bench's
+netlist of sign-off run 10 (``build/eco/8_patch.v``), which runs the bench's
 ``bist_pass`` run and its ``bist_fault`` run with a stuck bit planted in
 the spare SRAM ``u_spare1``. Both runs took 10,250 core clocks, the fault
 run ended with ``bist_fail`` high, and the pass run then read a page with
@@ -271,28 +271,28 @@ Hand-off views
 ==============
 
 ``make views`` writes every view into ``build/views`` from one routed
-layout and its sign-off run, by default the ECO stage ``build/pnr/7_eco``
-and ``build/signoff/nfe_chip`` (``VIEWS_STAGE`` and ``VIEWS_SIGNOFF`` name
-others). The folder is emptied first. The views are listed below.
+layout and its sign-off run, by default the patched layout of release 1.1
+(``build/eco/8_patch``) and ``build/signoff/nfe_chip`` (``VIEWS_STAGE``
+and ``VIEWS_SIGNOFF`` name others). The folder is emptied first. The views are listed below.
 
 ========================  ==============================  ================================  ==========================
 View                      File                            Made by                           From
 ========================  ==============================  ================================  ==========================
-GDS                       ``nfe_chip.gds``                copy, unchanged, with pads, seal  ``7_eco.gds``
+GDS                       ``nfe_chip.gds``                copy, unchanged, with pads, seal  ``8_patch.gds``
                                                           ring and fill
-LEF                       ``nfe_chip.lef``                abstract of outline, pins on      ``7_eco.odb``
+LEF                       ``nfe_chip.lef``                abstract of outline, pins on      ``8_patch.odb``
                                                           their layers and obstructions
-Pin table                 ``nfe_chip_pins.csv``           one row a bond pad                ``7_eco.odb``
-Netlist                   ``nfe_chip.v``,                 netlist without and with supply   ``7_eco.odb``
+Pin table                 ``nfe_chip_pins.csv``           one row a bond pad                ``8_patch.odb``
+Netlist                   ``nfe_chip.v``,                 netlist without and with supply   ``8_patch.odb``
                           ``nfe_chip.pg.v``               pins
 SDC                       ``nfe_chip_<mode>.sdc``         the mode's SDC read on the        ``constraints/<mode>.sdc``
                                                           routed netlist and written back,
                                                           board model included
-Liberty                   ``nfe_chip_<corner>.lib``       timing model in the functional    ``7_eco.odb``, sign-off
+Liberty                   ``nfe_chip_<corner>.lib``       timing model in the functional    ``8_patch.odb``, sign-off
                                                           mode, one corner per session,     SPEF
                                                           without the board's drivers
 SPEF                      ``nfe_chip_<corner>.spef``      the sign-off run's extraction,    sign-off run on
-                                                          copied                            ``7_eco.def``
+                                                          copied                            ``8_patch.def``
 ========================  ==============================  ================================  ==========================
 
 The modes are func, shift and bist, and the corners slow_1p08V_125C,
@@ -314,24 +314,57 @@ present and not empty, the LEF, the Liberty files and the pin table match
 the netlist's ports by name and direction, each Liberty file is written at
 its corner's voltage and temperature, the GDS is the one that the sign-off
 run read, and the SPEF files come from a run that read this layout's DEF.
-On the layout of sign-off run 9 all 14 views passed. ``make
+On the layout of sign-off run 10 all 14 views passed. ``make
 views-check-selftest`` runs the check on a copy with one LEF pin removed
 and a fast Liberty file of the slow corner, and passes only when both
 faults are reported.
 
+Release 1.1
+===========
+
+Release 1.1 is a metal-only change of release 1.0. Its base layers (wells,
+implants, Activ, GatPoly, contacts and their fill), Metal5, TopMetal1,
+TopMetal2 and their vias are those of release 1.0, so the masks of release
+1.0 for those layers serve it. Metal1 to Metal4, Via1 to Via3 and their fill
+change near the ONFI clock domain's head registers.
+
+The change concerns a column change (05h-E0h or 06h-E0h) issued while the
+target's position list is loading. In release 1.0 the front end learned of
+the list load's hold through a synchronizer on CLK, so a controller that
+stopped CLK through tCCS and started data output on the first edge after
+restarting it received one stale byte pair (the previous column's first
+pair) before the output stalled. In release 1.1 the hold reaches the front
+end without a CLK edge, and the output stalls from the first edge until the
+list ends, as the concurrent-request table of the Interface Specification
+(section 6) gives. A controller sees this as a stall of DQS at the start of
+data output, counted in UNDERRUN0 or UNDERRUN1, and no changed byte. Nothing
+else changes at the pins, in the registers or in timing to the board.
+
+The Interface Specification (section 2.1) now states that a command, address
+or data-input cycle lasts until the rising edge after the one that latches
+it, and that CLK may stop only after that edge. Both releases need that
+edge, since the chip takes each cycle in on it.
+
 Open items
 ==========
 
-No item is open at hand-off. Sign-off run 9 (``make signoff`` from a clean
-checkout of commit 125700a) passed every check of the sign-off command and
-of the project, ``signoff/pending`` is empty, and release 1.0 was marked on
-that build.
+Release 1.1 is signed off by sign-off run 10 (``make signoff`` from a clean
+checkout of commit 5dfa174), and ``signoff/pending`` is empty. The items below are behaviour worth knowing
+at the board, and what was not checked.
 
-One behaviour is worth knowing at the board. A column change (05h-E0h)
-issued while a position list is loading holds the target's output until the
-list ends, and the hold reaches the front end through a synchronizer on
-CLK. It takes effect about two CLK cycles after the E0h, since the command
-crosses to the core clock and the hold crosses back. A controller that stops
-CLK through tCCS and starts data output on the first edge after restarting
-it, while a list is still loading, could receive one stale byte pair. The
-bench does not cover that case.
+- A position list whose load starts after its stream began (after a read's
+  page fill is accepted, or after a column change's E0h) is loaded
+  mid-stream. The up to 96 bytes staged before the load go out with their
+  flips, output then stalls until the list ends, and the rest of that
+  stream carries no flips. The list applies from the next stream, so
+  software that loads a list during output should issue the column change
+  again afterwards. The injector holds one list, so keeping the old list's
+  flips for the rest of the stream is not a metal-only change. Both
+  releases behave so.
+- The time from a list's end to the first byte after a stall is not bounded
+  by the specification. The bench reported up to 13 stalled clocks after
+  the list's end with CLK running.
+- The value that the head hold's synchronizer would capture in a scan
+  capture cycle is not checked, since the project runs no capture cycle.
+- Release 1.0 stays buildable: ``make base`` rebuilds it from its commit in
+  ``build/base`` and checks it against its checksums.

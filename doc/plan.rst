@@ -564,8 +564,10 @@ and requires a decided FAIL.
 
 The table lists the survivors of sign-off run 9 with their answer, and
 mutant 110 of run 7, whose expression run 9 did not draw. Mutant 95 came
-with the head hold and is caught by a bench case added after run 9. The mutant
-numbers are those of run 9's report (run 7's where they differ).
+with the head hold and is caught by a bench case added after run 9. Mutant
+27 of run 10 (release 1.1) is a test-mode change that the scan shift check
+catches. The mutant numbers are those of run 9's report (run 7's where they
+differ, run 10's for mutant 27).
 
 ====== ====================================== ======================== ==========================================
 Mutant Change                                 Answer                   Reason
@@ -576,6 +578,10 @@ Mutant Change                                 Answer                   Reason
                                                                        compares and RDY makes both bytes differ
                                                                        from its cleared copy, and no confirm
                                                                        can reach the engine that early
+27     A1 of the second target's              scan shift check on a    A1 is selected in test mode alone, where
+       ``u_hold_sync.u_clear_mux`` stuck at   copy of run 10's netlist the stuck input holds both stages in
+       0 (run 10)                             with that pin tied low   reset and breaks chain 0 (1,637 of
+                                              (FAIL, as it must)       3,276 bits wrong)
 95     ``advance`` stuck at 0 as the          caught by the inject     a column change followed at once by a
        condition that clears                  run's read at once after new read keeps the stream marked, so a
        ``column_stream`` of LUN 1             a list load that         list load in the read's busy time holds

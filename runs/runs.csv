@@ -21,3 +21,6 @@ route_03_signoff_run7,signoff,0.242,0.786,0.242,0.259,0.000,0.014,,0,926266
 route_04_trial4,signoff_partial,0.185,0.793,0.185,0.275,0.000,-0.042,,,
 route_04_run8,signoff,0.213,0.539,0.213,0.318,0.000,0.024,,0,934824
 route_04_run9,signoff,0.213,0.539,0.213,0.318,0.000,0.024,,0,934824
+eco_01_column_stop,bench,,,,,,,,,
+eco_02_patch,eco,0.211,,,,0.000,0.097,,0,934824
+eco_03_run10,signoff,0.213,0.538,0.213,0.318,0.000,0.024,,0,934824

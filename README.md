@@ -11,60 +11,76 @@ inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
 ![Placement with its regions, pads, SRAMs and keep-out](runs/place_04_outline.png)
 
-This is **release 1.0**, and the design is signed off. Sign-off run 9,
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-125700a, ended in SIGNOFF PASS with all 29 checks of the sign-off command
-passed, and every check of the project passed on the same layout.
-`signoff run signoff/nfe_chip.toml --release` passed on that build.
-`signoff/pending` is empty. The hand-off views, the IR drop and density
-record and the BIST simulation of the routed netlist come from run 9.
+This is **release 1.1**, a metal-only change of release 1.0, and the design
+is signed off. Sign-off run 10, `make signoff SIGNOFF_FLAGS=--record` from
+a clean checkout of commit 5dfa174, ended in SIGNOFF PASS with all
+30 checks of the sign-off command passed, the frozen check among them,
+and every check of the project passed on the same layout. `signoff run
+signoff/nfe_chip.toml --release` passed on that build. `signoff/pending` is
+empty. The hand-off views, the IR drop and density record
+(`runs/handoff_04_ir_density.rst`) and the BIST simulation of the routed
+netlist come from run 10.
 
-The RTL was frozen at commit 911245e. Four RTL changes came after it, each
+Release 1.1 mends one case of release 1.0: a column change while the
+target's position list loads, with CLK stopped through tCCS, gave one stale
+byte pair at the first clock after the restart (`runs/eco_01_column_stop.rst`).
+The head hold now reaches the front end without a CLK edge (b81822e). The
+change uses the two flops of the old synchronizer and eight cells of two
+tied-off spare groups, and is routed on Metal1 to Metal4 alone
+(`runs/eco_02_patch.rst`). The changed masks are Metal1 to Metal4, Via1 to
+Via3 and the fill on Metal2 to Metal4; the base layers, Metal5, TopMetal1,
+TopMetal2 and their vias are release 1.0's.
+
+Release 1.0 is sign-off run 9 from commit 125700a. `make base` rebuilds its
+layout from that commit in `build/base` and stops unless the routed DEF and
+the GDS (without date stamps) have release 1.0's checksums. `make signoff`
+builds it first, since release 1.1 is made from it.
+
+The RTL was frozen at commit 911245e. Five RTL changes came after it, each
 with its reason from a report or a failing bench case, as the design
 specification lists in its section on the freeze.
 
 The table gives each target with its bound, the measured figure, and the run
-and commit that made it. Run 9's records are `runs/route_04_closure.rst`
-and `runs/handoff_03_ir_density.rst`. Later commits change the records, the
-documents, one project check (the floorplan check's scan trace, 0d34dbc),
-the bench by one case (de69d7d) and the flow's writing of its SPEF copies
-(e034bd8, whose flow run gives a routed DEF, netlist and SPEF byte-identical
-to run 9's), not the design or the layout. The
-bench of that case was judged by the sign-off command's design, bench,
-gate-level, mutant and coverage checks on run 9's netlists, which all
-passed with 29 of 30 and 18 of 20 mutants caught (`runs/route_04_closure.rst`).
+and commit that made it. Run 10's record is `runs/eco_03_release.rst`.
+Later commits change the records and documents, and drop an unused function
+from the change stage's cone script (1a7fb78), whose rerun gives the same
+patch and a byte-identical patched DEF.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Page out, ONFI clocks | 2,176 | 2,176 | run 9, 125700a |
-| Page fill, host clocks | 2,300 | 2,181 | run 9, 125700a |
-| First data after 00h, ONFI clocks | 5 | 2 | run 9, 125700a |
-| Instances at synthesis | about 31,000 | 31,047 at INJ_COMPARATORS 15 | run 9, 125700a |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 9, 125700a |
-| Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a |
-| Setup, every mode and corner | 0 ns | +0.213 ns | run 9, 125700a |
-| Hold, every mode and corner | 0 ns | +0.024 ns | run 9, 125700a |
-| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 9, 125700a |
-| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 9, 125700a |
-| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 9, 125700a |
-| Pin capacitance | 300 fF | no pin over | run 9, 125700a |
-| Parasitics of every net | all | all | run 9, 125700a |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 9, 125700a |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 9, 125700a |
-| Layer density windows | kit's windows | met, see `runs/handoff_03_ir_density.rst` | run 9, 125700a |
-| Decap in every row gap | every gap | 8,876 of 8,876 | run 9, 125700a |
-| Spare cells within 150 um, TopMetal2 spacing | met | met | run 9, 125700a |
-| Scan shift, four-state reset | pass | pass | run 9, 125700a |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 9, 125700a |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 29, 17 | run 9, 125700a |
-| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 9, 125700a |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 10, 5dfa174 |
+| Page fill, host clocks | 2,300 | 2,181 | run 10, 5dfa174 |
+| First data after 00h, ONFI clocks | 5 | 2 | run 10, 5dfa174 |
+| Instances at synthesis | about 31,000 | 31,025 at INJ_COMPARATORS 15 | run 10, 5dfa174 |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 10, 5dfa174 |
+| Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a (layout kept) |
+| Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13, mask comparison) | run 10, 5dfa174 |
+| Setup, every mode and corner | 0 ns | +0.213 ns | run 10, 5dfa174 |
+| Hold, every mode and corner | 0 ns | +0.024 ns | run 10, 5dfa174 |
+| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 10, 5dfa174 |
+| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 10, 5dfa174 |
+| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 10, 5dfa174 |
+| Pin capacitance | 300 fF | no pin over | run 10, 5dfa174 |
+| Parasitics of every net | all | all | run 10, 5dfa174 |
+| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 10, 5dfa174 |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 10, 5dfa174 |
+| Layer density windows | kit's windows | met, see `runs/handoff_04_ir_density.rst` | run 10, 5dfa174 |
+| Decap in every row gap | every gap | 8,876 of 8,876 | run 10, 5dfa174 |
+| Spare cells within 150 um, TopMetal2 spacing | met | met, 195 groups unused | run 10, 5dfa174 |
+| Scan shift, four-state reset | pass | pass | run 10, 5dfa174 |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 10, 5dfa174 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 18 | run 10, 5dfa174 |
+| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 10, 5dfa174 |
 
-Of run 9's four surviving mutants, two are shown by formal proofs to change
-no output, and a third proof covers a survivor of run 7 that run 9 did not
-draw. Mutant 95 (the head hold's stream mark kept through a new read) is
-caught by a bench case added after run 9 (de69d7d). Mutant 22 (the WP#
-synchronizer's first stage without reset) stands without a killing test or
-a proof. The design specification lists them with their reasons.
+Of run 10's surviving mutants, mutant 22 (the WP# synchronizer's first
+stage without reset) and mutants 100 and 106 of the control draw are shown
+by formal proofs to change no output (mutant 106 with test_mode low), and
+mutant 27 (a test-mode input of the new synchronizer's mux stuck at 0) is
+caught by the scan shift check.
+Every changed line of release 1.1 was also mutated by hand, and each mutant
+is caught by a bench run, the scan shift check or a formal proof. The design
+specification lists them with their reasons. The bench took 47 s in
+sign-off on a loaded machine, above the command's guidance of 40 s (a note).
 
 ## Documents
 
@@ -97,13 +113,15 @@ faulty cases. Other targets:
 | `make synth` | synthesized netlist, `build/synth/nfe_chip.v` |
 | `make place` | placed design and its picture with the regions, `build/pnr/3_place.*` |
 | `make final` | routed design and netlist, `build/pnr/6_final.*` |
-| `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` |
-| `make signoff` | the whole flow, the sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
+| `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` (the flow of the current RTL from scratch, not the release) |
+| `make base` | release 1.0's layout rebuilt from commit 125700a and checked against its checksums, `build/base/build/pnr/7_eco.*` |
+| `make patch-gds` | release 1.1: the changed cones on spare cells of release 1.0, routed on Metal1 to Metal4, and its GDS, `build/eco/8_patch.*` |
+| `make signoff` | release 1.0's layout, the metal-only change, the sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
 | `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist, the DDR output mux proof and netlist check |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make ir-density-record` | the IR drop and density record of a sign-off run |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
-| `make mutant-proofs` | formal proofs that the listed mutants change no output (plan, section 8.2) |
+| `make mutant-proofs` | formal proofs that the listed mutants change no output, and of the head hold synchronizer's depth (plan, sections 8.2 and 8.5) |
 | `make ddr-mux-proof` | formal proof of the DDR output mux data pins behind the ONFI timing exceptions (plan, section 8.3) |
 
 `build/` may be a link to a folder outside the checkout; CI makes it one.
