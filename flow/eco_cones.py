@@ -40,7 +40,6 @@ def read_liberty(path):
     pins = defaultdict(dict)
     cell = None
     pin = None
-    direction = None
     with open(path) as handle:
         for line in handle:
             match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
@@ -94,7 +93,7 @@ class Netlist:
                 continue
             match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
             if not match:
-                continue
+                raise SystemExit(f"eco_cones: {path}: statement not read: {statement[:80]}")
             master, name, connections = match.groups()
             pins = {}
             for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)", connections):
@@ -120,13 +119,12 @@ def matchable(name):
 class Model:
     """One netlist as nets driven by combinational cells or by cut points."""
 
-    def __init__(self, netlist, functions, pins, constants):
+    def __init__(self, netlist, functions, pins):
         self.netlist = netlist
         self.driver = {}
         self.loads = defaultdict(list)
         self.cut_points = {}
         self.compare_points = {}
-        self.constants = constants
         combinational = {master for master, outputs in pins.items()
                          if outputs and all((master, pin) in functions
                                             for pin, direction in outputs.items() if direction == "output")}
@@ -198,6 +196,15 @@ class Model:
             return None, missing
         return eval(code, {}, inputs) & MASK, []
 
+    def value_apart(self, net, seeds, overrides):
+        """The net's value with some nets overridden, leaving the cache of
+        plain values as it was."""
+        saved = self.values
+        self.values = {}
+        result = self.value(net, seeds, overrides)
+        self.values = saved
+        return result
+
     def lookup(self, net, overrides):
         if overrides and net in overrides:
             return overrides[net]
@@ -207,8 +214,9 @@ class Model:
             return MASK
         return self.values.get(net)
 
-    def cone(self, net):
-        """Nets and cut points in the combinational fan-in of a net."""
+    def cone(self, net, stop=None):
+        """Nets and cut points in the combinational fan-in of a net. A cell
+        for which stop(name) holds ends the walk at its output, as a cut."""
         seen = set()
         cuts = set()
         stack = [net]
@@ -223,6 +231,9 @@ class Model:
             name, master, pin = self.driver[top]
             if name == "=":
                 stack.append(master)
+                continue
+            if stop and stop(name):
+                cuts.add(top)
                 continue
             for input_pin in self.functions[(master, pin)][0]:
                 source = self.netlist.cells[name][1].get(input_pin)
@@ -307,17 +318,17 @@ def read_sizes(path):
 def spare_gate(kind, inputs):
     a = inputs
     if kind == "inv":
-        return [(~a[0]) & TT_MASK]
+        return (~a[0]) & TT_MASK
     if kind == "buf":
-        return [a[0]]
+        return a[0]
     if kind == "nand2":
-        return [(~(a[0] & a[1])) & TT_MASK]
+        return (~(a[0] & a[1])) & TT_MASK
     if kind == "nor2":
-        return [(~(a[0] | a[1])) & TT_MASK]
+        return (~(a[0] | a[1])) & TT_MASK
     if kind == "a21oi":
-        return [(~((a[0] & a[1]) | a[2])) & TT_MASK]
+        return (~((a[0] & a[1]) | a[2])) & TT_MASK
     if kind == "mux2":
-        return [(a[0] & ~a[2] | a[1] & a[2]) & TT_MASK]
+        return (a[0] & ~a[2] | a[1] & a[2]) & TT_MASK
     raise ValueError(kind)
 
 
@@ -366,7 +377,7 @@ def deepen(signals, kinds, wanted, depth, built, seen):
         width = len(SPARE_PINS[kind][0])
         tried = set()
         for choice in itertools.product(range(len(signals)), repeat=width):
-            table = spare_gate(kind, [signals[index][1] for index in choice])[0]
+            table = spare_gate(kind, [signals[index][1] for index in choice])
             if table in tables or table in tried:
                 continue
             tried.add(table)
@@ -400,8 +411,8 @@ def main():
     # Functional mode: scan and test inputs held low, so that the chains the
     # layout stitched do not show as changes
     constants = {"u_pad_scan_en/p2c": 0, "u_pad_test_mode/p2c": 0}
-    old_model = Model(old, functions, pins, constants)
-    new_model = Model(new, functions, pins, constants)
+    old_model = Model(old, functions, pins)
+    new_model = Model(new, functions, pins)
     seeds = make_seeds(constants)
 
     def compared(point):
@@ -432,13 +443,6 @@ def main():
     # --------------------------------------------------------------------------
     # Inputs mended by the complement of one source of the release
     # --------------------------------------------------------------------------
-    def trial(model, net, overrides):
-        saved = model.values
-        model.values = {}
-        result = model.value(net, seeds, overrides)
-        model.values = saved
-        return result
-
     # Single sources first; an input that reads several of them (both
     # targets' holds, say) then tries every set of the sources found so
     complements = defaultdict(list)
@@ -450,7 +454,7 @@ def main():
         fixed = None
         for cut in sorted(old_model.cone(net)[1]):
             flipped = (~old_model.value(cut, seeds)) & MASK
-            if trial(old_model, net, {cut: flipped}) == target:
+            if old_model.value_apart(net, seeds, {cut: flipped}) == target:
                 fixed = cut
                 break
         if fixed is not None:
@@ -466,7 +470,7 @@ def main():
         for size in range(2, len(cuts) + 1):
             for subset in itertools.combinations(cuts, size):
                 overrides = {cut: (~old_model.value(cut, seeds)) & MASK for cut in subset}
-                if trial(old_model, net, overrides) == target:
+                if old_model.value_apart(net, seeds, overrides) == target:
                     fixed = subset
                     break
             if fixed:
@@ -482,30 +486,15 @@ def main():
     # in both netlists
     # --------------------------------------------------------------------------
     def named_sources(model, net):
-        seen = set()
         found = set()
-        stack = [net]
-        while stack:
-            top = stack.pop()
-            if top in seen:
-                continue
-            seen.add(top)
-            if top in model.cut_points:
-                found.add(model.cut_points[top])
-                continue
-            if top not in model.driver:
-                raise SystemExit(f"eco_cones: undriven net {top} in the new netlist")
-            name, master, pin = model.driver[top]
-            if name == "=":
-                stack.append(master)
-                continue
-            if matchable(name) and name in old.cells:
+        for cut in model.cone(net, stop=lambda name: matchable(name) and name in old.cells)[1]:
+            if cut in model.cut_points:
+                found.add(model.cut_points[cut])
+            elif cut in model.driver:
+                name, _, pin = model.driver[cut]
                 found.add(f"{name}/{pin}")
-                continue
-            for input_pin in model.functions[(master, pin)][0]:
-                source = model.netlist.cells[name][1].get(input_pin)
-                if source:
-                    stack.append(source)
+            else:
+                raise SystemExit(f"eco_cones: undriven net {cut} in the new netlist")
         return found
 
     def register_of(point):
@@ -592,10 +581,7 @@ def main():
             for row in range(1 << len(sources)):
                 overrides = {new_nets[source]: (MASK if row >> index & 1 else 0)
                              for index, source in enumerate(sources)}
-                saved = new_model.values
-                new_model.values = {}
-                value = new_model.value(new_model.compare_points[point], make_seeds({}), overrides)
-                new_model.values = saved
+                value = new_model.value_apart(new_model.compare_points[point], make_seeds({}), overrides)
                 if value not in (0, MASK):
                     raise SystemExit(f"eco_cones: {point} depends on more than {sources}")
                 table |= (1 << row) if value else 0
@@ -704,7 +690,7 @@ def main():
     # Check: the patched release against the new netlist
     # --------------------------------------------------------------------------
     patched = apply_patch(old, lines)
-    patched_model = Model(patched, functions, pins, constants)
+    patched_model = Model(patched, functions, pins)
     mismatches = [point for point in common
                   if patched_model.value(patched_model.compare_points[point], seeds)
                   != new_model.value(new_model.compare_points[point], seeds)]

@@ -10,7 +10,6 @@ read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -34,8 +33,8 @@ puts "eco: $placed instances locked"
 # Pin access of a net that keeps its wires
 # ==============================================================================
 
-# A net with wires on Metal5 keeps them, and loses only the stack of Via1,
-# Metal2 and Via2 that reached a pin moved to another net. The router wrote
+# A net with wires on Metal5 keeps them, and loses only the Via1 to Via3
+# stack that reached a pin moved to another net. The router wrote
 # every net as single-statement paths, which are copied one by one; any other
 # form of wire stops the stage rather than being copied wrongly.
 proc wire_statements {wire} {
