@@ -197,13 +197,18 @@ $(PNR_DIR)/6_final.odb: $(STAMP_DIR)/6_final.sha | $(PNR_DIR)/5_route.odb
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.odb
 	LAYOUT_DEF=$(PNR_DIR)/6_final.def LAYOUT_PNG=$@ $(call image_run,flow/picture.tcl,6_final_picture)
 
+# join_junctions,DIR,STAGE: the DEF gets its crowded junctions joined
+define join_junctions
+	python3 flow/def_junctions.py $(1)/$(2).def $(1)/$(2)_joined.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(1)/logs/$(2)_joined.out
+	mv $(1)/$(2)_joined.def $(1)/$(2).def
+endef
+
 # The last sign-off misses are mended on the routed database.
 # Its DEF, which the GDS and sign-off read, gets its crowded junctions joined.
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha | $(PNR_DIR)/6_final.odb
 	$(call pnr_stage,7_eco,flow/eco.tcl)
-	python3 flow/def_junctions.py $(PNR_DIR)/7_eco.def $(PNR_DIR)/7_eco_joined.def \
-	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef > $(PNR_DIR)/logs/7_eco_joined.out
-	mv $(PNR_DIR)/7_eco_joined.def $(PNR_DIR)/7_eco.def
+	$(call join_junctions,$(PNR_DIR),7_eco)
 
 # Cell layouts are merged into the routed DEF, then the kit's seal ring and
 # metal fill are added, and the project's Activ and GatPoly fill last. Every
@@ -243,26 +248,22 @@ ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-ECO_INPUTS  := $(COMMON_INPUTS) flow/eco_cones.py flow/eco_spares.tcl flow/def_junctions.py \
-               $(ECO_ROUTE_HOOK)
+PATCH_INPUTS := $(COMMON_INPUTS) flow/eco_cones.py flow/eco_spares.tcl flow/def_junctions.py \
+                $(ECO_ROUTE_HOOK)
 
 .PHONY: patch patch-gds
 
-$(ECO_DIR)/stamps/8_patch.sha: FORCE $(NETLIST) $(BASE_PNR)/7_eco.gds
-	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
-	@{ sha256sum $(ECO_INPUTS) $(NETLIST) $(BASE_PNR)/7_eco.def; echo "THREADS=$(THREADS)"; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+$(STAMP_DIR)/8_patch.sha: FORCE $(NETLIST) $(BASE_PNR)/7_eco.gds
+	$(call stamp,8_patch,$(PATCH_INPUTS) $(NETLIST) $(BASE_PNR)/7_eco.def,)
 
 $(ECO_DIR)/8_patch.odb: PNR_DIR := $(ECO_DIR)
-$(ECO_DIR)/8_patch.odb: $(ECO_DIR)/stamps/8_patch.sha
+$(ECO_DIR)/8_patch.odb: $(STAMP_DIR)/8_patch.sha
+	@mkdir -p $(ECO_DIR)/logs
 	python3 flow/eco_cones.py $(BASE_PNR)/7_eco.v $(BASE_PNR)/7_eco.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(NETLIST) $(ECO_DIR)/8_patch.txt $(ECO_DIR)/8_patch_cones.rpt $(ECO_LIBERTY) \
 	  > $(ECO_DIR)/logs/8_patch_cones.out 2>&1 || { tail -30 $(ECO_DIR)/logs/8_patch_cones.out; exit 1; }
 	BASE_ODB=$(BASE_PNR)/7_eco.odb ECO_PATCH=$(ECO_DIR)/8_patch.txt $(call pnr_stage,8_patch,flow/eco_spares.tcl)
-	python3 flow/def_junctions.py $(ECO_DIR)/8_patch.def $(ECO_DIR)/8_patch_joined.def \
-	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ECO_DIR)/logs/8_patch_joined.out
-	mv $(ECO_DIR)/8_patch_joined.def $(ECO_DIR)/8_patch.def
+	$(call join_junctions,$(ECO_DIR),8_patch)
 
 $(ECO_DIR)/%.gds: $(ECO_DIR)/%.odb
 	$(call make_gds,$(ECO_DIR),$*)
