@@ -42,9 +42,9 @@ def cell_layers(layout, cell, memo):
 
 def main():
     args = sys.argv[1:]
-    if len(args) < 4 or args[2] != "--allow":
+    if len(args) not in (4, 6) or args[2] != "--allow" or (len(args) == 6 and args[4] != "--report"):
         raise SystemExit(__doc__)
-    report_path = args[5] if len(args) >= 6 and args[4] == "--report" else None
+    report_path = args[5] if len(args) == 6 else None
     allowed = {tuple(int(part) for part in item.split("/")) for item in args[3].split(",") if item}
     before = read(args[0])
     after = read(args[1])
@@ -54,6 +54,11 @@ def main():
     boxes = defaultdict(db.Box)
     notes = []
     memos = ({}, {})
+    keys = set()
+    for layout in (before, after):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            keys.add((info.layer, info.datatype))
     names = sorted({cell.name for cell in before.each_cell()} | {cell.name for cell in after.each_cell()})
     for name in names:
         cells = (before.cell(name), after.cell(name))
@@ -67,11 +72,6 @@ def main():
             continue
 
         # own shapes, layer by layer
-        keys = set()
-        for layout in (before, after):
-            for index in layout.layer_indexes():
-                info = layout.get_info(index)
-                keys.add((info.layer, info.datatype))
         for key in keys:
             regions = []
             for layout, cell in zip((before, after), cells):
