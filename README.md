@@ -42,9 +42,12 @@ specification lists in its section on the freeze.
 
 The table gives each target with its bound, the measured figure, and the run
 and commit that made it. Run 10's record is `runs/eco_03_release.rst`.
-Later commits change the records and documents, and drop an unused function
-from the change stage's cone script (1a7fb78), whose rerun gives the same
-patch and a byte-identical patched DEF.
+Later commits change the records and documents, and tidy the change
+stage's scripts and the mask comparison (1a7fb78 to 7d1ed83); each rerun of
+`make patch` gave the same patch and a byte-identical patched DEF, and the
+mask report is byte-identical. 77f57b0 also mends the stamp of the flow's
+own ECO stage (7_eco), whose input list the change stage had taken over;
+run 10 did not run that stage.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
