@@ -131,18 +131,24 @@ becomes ready by itself after release.
 
 Three static pins select the mode.
 
-===== ========= ======= ========= ============================================
-Mode  test_mode scan_en bist_mode Clocks
-===== ========= ======= ========= ============================================
-func  0         0       0         as in 2.1
-shift 1         1       0         all three clock pins at 50 ns (20 MHz)
-bist  0         0       1         as in func; all functional logic in reset
-===== ========= ======= ========= ============================================
+======= ========= ======= ========= ==========================================
+Mode    test_mode scan_en bist_mode Clocks
+======= ========= ======= ========= ==========================================
+func    0         0       0         as in 2.1
+shift   1         1       0         all three clock pins at 50 ns (20 MHz)
+capture 1         0       0         all three clock pins at 50 ns (20 MHz),
+                                    one clock pin pulsing in a capture cycle
+bist    0         0       1         as in func; all functional logic in reset
+======= ========= ======= ========= ==========================================
 
 In test mode, scan chain k (k = 0 to 7) shifts in on host_in_data[k] and out
 on host_out_data[k]. Falling-edge flip-flops stand at the scan-in end of
 their chain, so that every flip-flop of a chain can be loaded and unloaded
-independently.
+independently. In test mode every reset synchronizer passes rst_n straight
+through, so rst_n resets every flip-flop at once. A capture cycle pulses the
+clock pin of one domain while the other two stay low, so that no path
+between domains launches and captures in one cycle. The NFE-1 Integration
+Notes give the tester's cycle and the pattern file.
 
 3 ONFI bus
 ==========

@@ -122,8 +122,8 @@ buffers.
 2.4 Modes
 ---------
 
-The modes func, shift and bist are selected by test_mode, scan_en and
-bist_mode, as the NFE-1 Interface Specification gives. Sign-off times each
+The modes func, shift, capture and bist are selected by test_mode, scan_en
+and bist_mode, as the NFE-1 Interface Specification gives. Sign-off times each
 mode at the slow corner (1.08 V, 125 C) with 5% on-chip variation and checks
 hold at the fast corner as well. In test mode every reset synchronizer passes
 rst_n straight through, and scan_en opens every clock gate. While bist_mode

@@ -7,7 +7,7 @@
 set script  [file normalize [info script]]
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set modes   [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) :
-                   "func:constraints/func.sdc shift:constraints/shift.sdc bist:constraints/bist.sdc"}]
+                   "func:constraints/func.sdc shift:constraints/shift.sdc capture:constraints/capture.sdc bist:constraints/bist.sdc"}]
 set default_limit_ps 150.0
 
 # ==============================================================================

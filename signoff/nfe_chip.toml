@@ -42,6 +42,10 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 [[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
@@ -227,6 +231,26 @@ reason = "whole values held while a request is open, taken once the synchronized
 scheme = "static"
 from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register"]
 reason = "head words are written only while the target's R/B# is low, within tCCS of a column change, or while the target's head hold is set; the hold reaches the front end without an ONFI clock edge, and the front end reads them only after R/B# rises, tCCS has passed or two ONFI clocks after the hold has fallen, which is at least one core cycle after the last head word is written"
+
+# ============================================================================
+# Clock-domain crossings in scan capture
+# ============================================================================
+# In test mode every reset synchronizer passes rst_n straight through. The
+# tester moves rst_n only in the reset patterns, in cycles that pulse no clock
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_n"]
+reason = "in test mode rst_n reaches every flop's reset pin past the synchronizers; the capture protocol moves it only in the reset patterns, in cycles that pulse no clock, at least 45 ns from any edge"
+
+# The scan outputs show the last flop of each chain. The tester strobes them
+# in the capture's first cycle, which pulses no clock, and in the unload
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["u_core.u_onfi_cdc.u_id_mirror.target_value[1]", "u_core.u_onfi_cdc.g_stage[1].u_fifo.g_entry[3].g_gated.value[14]", "u_core.u_onfi_cdc.g_stage[1].u_fifo.g_entry[7].g_gated.value[30]", "u_core.u_spi.timers[65]", "u_core.u_link.u_protocol.g_entry[5].row[1]", "u_core.u_link.u_protocol.next[3]", "u_core.u_link.u_word_fifo.g_entry[21].g_gated.value[13]"]
+to     = ["host_out_data"]
+reason = "the last flop of each chain drives its scan output in test mode; the tester strobes the outputs only in the capture's first cycle, which pulses no clock, and in the unload, where every clock pulses together as in shift"
 
 # ============================================================================
 # Power: the peak workload of the bench, between its window figures
