@@ -193,4 +193,8 @@ for name, (layer, datatype) in metal_layers.items():
          metal_pitch, metal_pitch, origin)
     print(f"fill {name}: {thin.area() * dbu * dbu / 1e6:.3f} mm2 of thin windows")
 
-layout.write(gds_out)
+# Dates are written as zero, so that a rebuild from one commit gives the
+# same file byte for byte.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
