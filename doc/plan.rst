@@ -389,7 +389,13 @@ falls, the stages take the released level in on two ONFI clocks, as a reset
 synchronizer does, so the flag falls in step with CLK. In test mode only the
 reset clears the stages. The hold rises only between the E0h and the last
 head word, while the controller does not read that target, so its
-asynchronous edge never meets a front-end register that takes a byte.
+asynchronous edge never meets a front-end register that takes a byte. An
+assertion in the front end fails in simulation where the held flag rises
+outside a reset while the target is in page output mode and one of its
+data-output cycles is registered, that is from the rising CLK edge that takes
+in W/R# low with CLE, ALE and the target's CE# asserted to the next rising
+edge. Only in that cycle do the output registers, the output position, the
+staging pop and the underrun count load from the flag.
 
 A page streams out in 2,176 ONFI clocks without a pause. An underrun is a
 failure, since the controller sets the byte count by the clocks it gives. The

@@ -364,6 +364,17 @@ module onfi_frontend
     end
 
     // ------------------------------------------------------------------------
+    // Head hold against data output
+    // ------------------------------------------------------------------------
+    // The hold sets head_held without a CLK edge. While a page data-output
+    // cycle of the target is registered, rise_out, fall_data, the output
+    // position, the staging pop and the underrun event all load from
+    // word_ready, so the set must never come inside such a cycle.
+    hold_set_outside_output : assert property (
+      @(posedge head_held[t]) disable iff (!onfi_rst_n) !page_out[t]
+    ) else $error("head hold set while target %0d outputs page data", t);
+
+    // ------------------------------------------------------------------------
     // Feature store
     // ------------------------------------------------------------------------
     // Each data-in clock writes one half (P1 P2, then P3 P4) through its own gate.

@@ -24,9 +24,11 @@ test-equiv: test-flow
 test-early: test-flow
 	$(MAKE) early
 
-# the floorplan check and the proofs must reject their faulty cases
+# the floorplan check, the head hold assertion and the proofs must reject
+# their faulty cases
 test-cases:
 	$(MAKE) check-floorplan-case
+	$(MAKE) hold-assert-case
 	$(MAKE) mutant-proofs mutant-proofs-selftest
 	$(MAKE) ddr-mux-proof ddr-mux-proof-selftest
 
