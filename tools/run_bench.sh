@@ -7,7 +7,7 @@
 #   tools/run_bench.sh basic spi       the named runs
 #
 # Logs go to build/bench/poppy/. The script fails when a run does not end
-# with BENCH PASS.
+# with BENCH PASS or the simulator exits with an error.
 
 set -eu
 cd "$(dirname "$0")/.."
@@ -43,11 +43,14 @@ printf '%s\n' "$runs" | while IFS='|' read -r name plusargs; do
   fi
   log="$out/$name.log"
   start=$(date +%s)
+  # The simulator goes on after a failed assertion and exits 1 at the end,
+  # so a run passes only with exit code 0 and BENCH PASS as its last line.
+  status=0
   # shellcheck disable=SC2086
-  poppy sim -f "$out/files.f" --timescale 1ns/1ps --top nfe_tb $plusargs > "$log" 2>&1 || true
+  poppy sim -f "$out/files.f" --timescale 1ns/1ps --top nfe_tb $plusargs > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   last=$(tail -n 1 "$log")
-  if [ "$last" = "BENCH PASS" ]; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     printf '%-12s pass  %4d s\n' "$name" "$seconds"
   else
     printf '%-12s FAIL  %4d s  %s\n' "$name" "$seconds" "$last"
