@@ -1,0 +1,40 @@
+# ==============================================================================
+# patterns.mk  Stuck-at scan patterns and fault list
+# ==============================================================================
+
+PATTERNS_DIR     := $(BUILD)/patterns
+PATTERN_NETLIST  ?= $(ECO_DIR)/8_patch.v
+PATTERN_REPORT   ?= $(SCAN_REPORT)
+PATTERN_SEED     ?= 1
+PATTERN_THREADS  ?= 8
+# A CI run can pass --sat-faults 256 here, which ends in about 3 minutes
+# at 8 threads with test coverage near 85 %.
+PATTERN_ARGS     ?=
+PATTERN_SOLVER   := python-sat==1.9.dev27
+PATTERN_ENGINE   := $(PATTERNS_DIR)/bin/libfaultsim.so
+PATTERN_SOURCES  := $(wildcard dft/*.py)
+CXX              ?= g++
+
+.PHONY: patterns patterns-selftest
+
+$(PATTERN_ENGINE): dft/fault_sim.cpp
+	@mkdir -p $(dir $@)
+	$(CXX) -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+
+patterns: $(PATTERN_ENGINE) $(PATTERN_SOURCES)
+	@mkdir -p $(PATTERNS_DIR)
+	python3 -c "import pysat; assert pysat.__version__ == '$(lastword $(subst ==, ,$(PATTERN_SOLVER)))'" 2>/dev/null || \
+	  python3 -m pip install --quiet $(PATTERN_SOLVER)
+	python3 dft/atpg.py --netlist $(PATTERN_NETLIST) --scan-report $(PATTERN_REPORT) \
+	  --out $(PATTERNS_DIR) --engine $(PATTERN_ENGINE) \
+	  --seed $(PATTERN_SEED) --threads $(PATTERN_THREADS) $(PATTERN_ARGS) \
+	  | tee $(PATTERNS_DIR)/generate.log
+
+# The case is the real scan report with chain 1 one flop longer than the
+# netlist's, which the chain trace must reject.
+patterns-selftest: $(PATTERN_ENGINE)
+	@mkdir -p $(PATTERNS_DIR)/selftest
+	awk -f tests/cases/scan_bad/lengthen_chain.awk $(PATTERN_REPORT) > $(PATTERNS_DIR)/selftest/scan.rpt
+	$(call expect_failure,patterns,python3 dft/atpg.py --netlist $(PATTERN_NETLIST) \
+	  --scan-report $(PATTERNS_DIR)/selftest/scan.rpt --out $(PATTERNS_DIR)/selftest \
+	  --engine $(PATTERN_ENGINE) --threads $(PATTERN_THREADS),tests/cases/patterns_bad/expected_faults)
