@@ -159,11 +159,15 @@ eco: $(PNR_DIR)/7_eco.odb
 gds: $(PNR_DIR)/7_eco.gds
 
 # The sign-off command first, then the project's own checks, which read its
-# parasitics and report, and the hand-off views of the layout it judged.
+# parasitics and report, and the hand-off views of the layout it judged. The
+# pattern checks run beside the sign-off command from the patched netlist.
 # Release 1.1 is the metal-only change of release 1.0 (patch-gds).
 signoff: patch-gds
+	mkdir -p $(BUILD)/checks
+	$(MAKE) pattern-checks > $(BUILD)/checks/pattern_checks.log 2>&1 & patterns=$$!; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k checks || status=1; \
+	wait $$patterns || { tail -20 $(BUILD)/checks/pattern_checks.log; status=1; }; \
 	$(MAKE) views || status=1; \
 	exit $${status:-0}
 

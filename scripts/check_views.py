@@ -19,6 +19,7 @@ parser.add_argument("--views", required=True)
 parser.add_argument("--layout", required=True, help="stage path without suffix, e.g. build/pnr/7_eco")
 parser.add_argument("--signoff", required=True, help="the sign-off run's folder of the chip")
 parser.add_argument("--config", required=True)
+parser.add_argument("--patterns", required=True, help="the pattern generator's report.txt")
 arguments = parser.parse_args()
 
 faults = []
@@ -89,6 +90,7 @@ views = {
     "netlist": f"{TOP}.v",
     "netlist with supplies": f"{TOP}.pg.v",
     "pin table": f"{TOP}_pins.csv",
+    "scan patterns": f"{TOP}.stil",
 }
 for mode in modes:
     views[f"sdc {mode}"] = f"{TOP}_{mode}.sdc"
@@ -337,6 +339,31 @@ for mode in modes:
         fault(view, f"{len(clocks)} clocks, expected core_clk, onfi_clk and host_clk")
     else:
         passed(view, f"clocks {' '.join(sorted(clocks))}")
+
+# ==============================================================================
+# Scan patterns, the generator's file for this netlist
+# ==============================================================================
+
+view = "scan patterns"
+if view in present:
+    figures = {}
+    try:
+        for line in read_text(arguments.patterns).splitlines():
+            fields = line.split()
+            if len(fields) >= 2:
+                figures[fields[0]] = fields[1]
+    except OSError as error:
+        unreadable(f"{arguments.patterns}: {error}")
+    with open(present[view], errors="replace") as stream:
+        head = stream.readline().strip()
+    if head != "STIL 1.0;":
+        fault(view, f"first statement {head!r}, expected 'STIL 1.0;'")
+    elif "stil_sha256" not in figures or "patterns" not in figures:
+        fault(view, f"{arguments.patterns} gives no stil_sha256 or patterns line")
+    elif sha256(present[view]) != figures["stil_sha256"]:
+        fault(view, f"not the file that {arguments.patterns} describes")
+    else:
+        passed(view, f"{figures['patterns']} patterns, SHA-256 {figures['stil_sha256'][:16]}...")
 
 # ==============================================================================
 # Summary

@@ -16,7 +16,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 .PHONY: checks checks-selftest \
         check-clock-slew check-tm2 check-ir-margin check-spares check-decap \
-        check-scan-shift check-reset-x \
+        check-scan-shift check-reset-x pattern-checks \
         check-clock-slew-selftest check-tm2-selftest check-ir-margin-selftest \
         check-spares-selftest check-decap-selftest check-scan-shift-selftest \
         check-reset-x-selftest
@@ -27,7 +27,15 @@ checks: check-clock-slew check-tm2 check-ir-margin check-spares check-decap \
 checks-selftest: check-clock-slew-selftest check-tm2-selftest check-ir-margin-selftest \
                  check-spares-selftest check-decap-selftest check-scan-shift-selftest \
                  check-reset-x-selftest check-bist-netlist-selftest views-check-selftest \
-                 ddr-mux-proof-selftest check-ddr-mux-selftest
+                 ddr-mux-proof-selftest check-ddr-mux-selftest patterns-selftest \
+                 check-patterns-selftest check-fault-sample-selftest
+
+# The stuck-at patterns of the routed netlist, the whole file applied to the
+# netlist in the simulator, and the sampled faults forced in it. Sign-off
+# starts them beside its own run, since they need only the netlist.
+pattern-checks:
+	$(MAKE) patterns
+	$(MAKE) -k check-patterns check-fault-sample
 
 # A selftest passes only when the check fails on its case and prints every
 # pattern of the case's expected_faults.

@@ -7,8 +7,9 @@
 VIEWS_DIR     ?= $(BUILD)/views
 VIEWS_STAGE   ?= $(ECO_DIR)/8_patch
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/nfe_chip
+VIEWS_PATTERNS ?= $(BUILD)/patterns
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_MODES   := func shift bist
+VIEWS_MODES   := func shift capture bist
 PYTHON        ?= python3
 
 .PHONY: views views-check views-check-selftest ir-density-record \
@@ -24,6 +25,7 @@ views:
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
 	cp $(VIEWS_STAGE).gds $(VIEWS_DIR)/nfe_chip.gds
+	cp $(VIEWS_PATTERNS)/nfe_chip.stil $(VIEWS_DIR)/nfe_chip.stil
 	VIEW_DB=$(VIEWS_STAGE).odb VIEW_LEF=$(VIEWS_DIR)/nfe_chip.lef \
 	  VIEW_NETLIST=$(VIEWS_DIR)/nfe_chip.v VIEW_PG_NETLIST=$(VIEWS_DIR)/nfe_chip.pg.v \
 	  VIEW_PINS=$(VIEWS_DIR)/nfe_chip_pins.csv \
@@ -47,13 +49,14 @@ views:
 	$(MAKE) --no-print-directory views-check
 
 VIEWS_CHECK = $(PYTHON) scripts/check_views.py --views $(1) --layout $(VIEWS_STAGE) \
-                --signoff $(VIEWS_SIGNOFF) --config $(SIGNOFF_TOML)
+                --signoff $(VIEWS_SIGNOFF) --config $(SIGNOFF_TOML) --patterns $(VIEWS_PATTERNS)/report.txt
 
 views-check:
 	$(call VIEWS_CHECK,$(VIEWS_DIR)) | tee $(VIEWS_DIR)/check.txt
 
-# The case drops one pin from the LEF and gives the fast corner the slow
-# corner's Liberty. The other views are links to the real ones.
+# The case drops one pin from the LEF, gives the fast corner the slow
+# corner's Liberty and cuts the pattern file short. The other views are
+# links to the real ones.
 VIEWS_CASE := tests/cases/views_bad
 VIEWS_BAD  := $(BUILD)/checks/views_bad
 
@@ -61,7 +64,8 @@ views-check-selftest:
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	cp -s $(abspath $(VIEWS_DIR))/* $(VIEWS_BAD)/
-	rm $(VIEWS_BAD)/nfe_chip.lef $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib
+	rm $(VIEWS_BAD)/nfe_chip.lef $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib $(VIEWS_BAD)/nfe_chip.stil
+	head -c 4096 $(VIEWS_DIR)/nfe_chip.stil > $(VIEWS_BAD)/nfe_chip.stil
 	awk -f $(VIEWS_CASE)/drop_pin.awk $(VIEWS_DIR)/nfe_chip.lef > $(VIEWS_BAD)/nfe_chip.lef
 	cp $(VIEWS_DIR)/nfe_chip_slow_1p08V_125C.lib $(VIEWS_BAD)/nfe_chip_fast_1p32V_m40C.lib
 	$(call expect_failure,views-check,$(call VIEWS_CHECK,$(VIEWS_BAD)),$(VIEWS_CASE)/expected_faults)
