@@ -4,7 +4,7 @@
 
 SIGNOFF_CI_OUT ?= build/signoff_ci
 
-.PHONY: test test-front test-flow test-equiv test-early test-cases
+.PHONY: test test-front test-flow test-equiv test-early test-patterns test-cases
 
 # lock, design, bench, mutants and coverage on the RTL
 test-front:
@@ -24,6 +24,19 @@ test-equiv: test-flow
 test-early: test-flow
 	$(MAKE) early
 
+# stuck-at patterns of the placed, scan-stitched netlist with a small solver
+# budget, the first patterns on that netlist in the simulator, and the faulty
+# cases of the generator and of the pattern bench
+CI_PATTERN_VARS = BUILD=$(BUILD)/ci_patterns PATTERN_NETLIST=$(abspath $(PNR_DIR))/3_place.v \
+                  PATTERN_REPORT=$(abspath $(PNR_DIR))/3_place_scan.rpt \
+                  PATTERN_BENCH_NETLIST=$(abspath $(PNR_DIR))/3_place.v \
+                  PATTERN_ARGS="--sat-faults 256" PATTERN_THREADS=8 PATTERN_BENCH_THREADS=8
+
+test-patterns: test-flow
+	$(MAKE) patterns patterns-selftest $(CI_PATTERN_VARS)
+	$(MAKE) check-patterns $(CI_PATTERN_VARS) PATTERN_BENCH_FIRST=0 PATTERN_BENCH_LAST=7
+	$(MAKE) check-patterns-selftest $(CI_PATTERN_VARS)
+
 # the floorplan check, the head hold assertion and the proofs must reject
 # their faulty cases
 test-cases:
@@ -32,4 +45,4 @@ test-cases:
 	$(MAKE) mutant-proofs mutant-proofs-selftest
 	$(MAKE) ddr-mux-proof ddr-mux-proof-selftest
 
-test: test-front test-flow test-equiv test-early test-cases
+test: test-front test-flow test-equiv test-early test-patterns test-cases
