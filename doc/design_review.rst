@@ -434,3 +434,55 @@ release 1.1. The findings below have the same form as above.
        the windows where the order is free.
      - ``+test=inject`` cases ``seek_window`` (column change on both LUNs,
        busy read on LUN 0, each followed by a stream with the new list).
+
+5 Findings on release 1.1
+=========================
+
+Release 1.1 was read again for the production test of release 1.2. The
+findings below have the same form as above.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - No capture cycle was timed or simulated. The chip had scan chains
+       and a shift check but no capture constraints, test patterns or
+       fault coverage, so a tester could not screen it.
+     - high
+     - The capture mode (constraints, sign-off mode, crossing entries for
+       rst_n and the chain ends), the project's pattern generator and fault
+       simulator, and the pattern bench on the routed netlist.
+     - Run dft_01 (capture timing on release 1.1's layout), run dft_02
+       (patterns, classes, cross-check), the release 1.2 sign-off run.
+   * - T2
+     - Every GDS write stamped the date into each library and structure
+       record, so no rebuild gave a release GDS byte for byte and a mask
+       shop's checksum could not be reproduced.
+     - medium
+     - The last GDS step writes every date as zero. Release 1.0's rebuild
+       keeps its date-free checksum.
+     - Two builds of the patched GDS from one commit with equal SHA-256
+       (run dft_03).
+   * - T3
+     - The head hold's asynchronous set meets front-end registers only
+       outside a registered data-output cycle of its target. The design
+       specification argued this, but nothing checked it.
+     - medium
+     - The assertion ``hold_set_outside_output`` in the front end, on in
+       every bench run. No run fires it.
+     - Every bench run; ``make hold-assert-case`` (the column_stop cases
+       with CLK running through tCCS), where it fires for both targets.
+   * - T4
+     - The spare groups hold no flip-flop, so a fix that needs a new state
+       bit cannot be made metal-only.
+     - low
+     - None in release 1.2, whose base layers are release 1.0's. Named
+       among the integration notes' open items for the next all-layer
+       release.
+     - None beyond that document.

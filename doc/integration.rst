@@ -92,18 +92,18 @@ Clocks
 The three clock sources are mutually asynchronous. The constraints hold
 setup uncertainty at 3 % of each period and hold uncertainty at 50 ps.
 
-============  ================  ============  ============  ========================================
-Clock         Pin               func, bist    shift         Use at the board
-============  ================  ============  ============  ========================================
-core_clk      ``core_clk``      8.333 ns      50 ns         free running from before ``rst_n``
-                                                            rises
-onfi_clk      ``onfi_clk``      20 ns         50 ns         the controller's CLK, which may stop
-                                                            between bus operations
-host_clk      ``host_in_clk``   10 ns         50 ns         from the FPGA with the inbound words
-host_out_clk  ``host_out_clk``  as host_clk   as host_clk   forwarded from the ``host_in_clk`` pad
-                                                            without a register, for the FPGA to
-                                                            capture the outbound words
-============  ================  ============  ============  ========================================
+============  ================  ============  ==============  ========================================
+Clock         Pin               func, bist    shift, capture  Use at the board
+============  ================  ============  ==============  ========================================
+core_clk      ``core_clk``      8.333 ns      50 ns           free running from before ``rst_n``
+                                                              rises
+onfi_clk      ``onfi_clk``      20 ns         50 ns           the controller's CLK, which may stop
+                                                              between bus operations
+host_clk      ``host_in_clk``   10 ns         50 ns           from the FPGA with the inbound words
+host_out_clk  ``host_out_clk``  as host_clk   as host_clk     forwarded from the ``host_in_clk`` pad
+                                                              without a register, for the FPGA to
+                                                              capture the outbound words
+============  ================  ============  ==============  ========================================
 
 Board model and port budgets
 ============================
@@ -230,6 +230,61 @@ come from scan stitching after the first global placement and are written
 to ``build/pnr/3_place_scan.rpt``. ``make check-scan-shift`` loads and
 unloads four patterns through every chain of the routed netlist.
 
+Scan test program
+=================
+
+The chip is tested for stuck-at faults through its eight scan chains. The
+pattern file ``build/patterns/nfe_chip.stil`` (STIL, IEEE 1450) holds the
+test setup, a chain test and the scan patterns, and is a hand-off view
+(``nfe_chip.stil``). It is written by ``make patterns`` from the routed
+netlist of the release at a fixed seed, so the same commit gives the same
+file.
+
+Pins and cycle
+--------------
+
+Every vector lasts 50 ns (20 MHz). The tester times its pins as follows.
+
+=============================  ==========================================
+Pins                           Timing in the 50 ns vector
+=============================  ==========================================
+``core_clk``, ``onfi_clk``,    a pulse rises at 0 ns and falls at 25 ns,
+``host_in_clk``                or the pin stays low
+every other input              changes at 5 ns
+``onfi_dq[7:0]``               driven at 5 ns, or released at 5 ns and
+                               compared at 45 ns
+every output                   compared at 45 ns, where the file gives L
+                               or H
+=============================  ==========================================
+
+``test_mode`` stays high and ``bist_mode`` low throughout. ``rst_n`` stays
+high except in the test setup and in the reset pattern. ``scan_en`` is high
+while the chains shift and low in the capture cycles.
+
+Protocol
+--------
+
+Each scan pattern is a load of all eight chains, one capture and an unload
+that overlaps the next load.
+
+1. Load. One vector raises ``scan_en`` with every clock low, then N shift
+   vectors pulse all three clock pins together. Chain k shifts in on
+   ``host_in_data[k]`` and out on ``host_out_data[k]``.
+2. Capture. One vector lowers ``scan_en``, applies the primary inputs and
+   compares the outputs with every clock low. The next vector pulses the
+   clock pin of one domain (core, ONFI or host), with the other two low and
+   the inputs held.
+3. Unload, during the next load.
+
+A capture cycle pulses one clock pin alone, so no path between the clock
+domains launches and captures in one cycle. The capture constraints keep
+the functional mode's bounds between the domains and no hold check between
+them for that reason, and the pattern bench asserts the rule on every
+capture cycle of the file. The ONFI capture's rising edge updates the
+rising-edge flops, and its falling edge the 17 falling-edge flops of chain
+0. The reset pattern pulses ``rst_n`` low for one vector with every clock
+low, which in test mode resets every flop past its synchronizer.
+
 Memory BIST
 ===========
 
@@ -293,9 +348,11 @@ Liberty                   ``nfe_chip_<corner>.lib``       timing model in the fu
                                                           without the board's drivers
 SPEF                      ``nfe_chip_<corner>.spef``      the sign-off run's extraction,    sign-off run on
                                                           copied                            ``8_patch.def``
+Scan patterns             ``nfe_chip.stil``               the pattern generator's file,     ``8_patch.v`` and the
+                                                          copied                            scan report
 ========================  ==============================  ================================  ==========================
 
-The modes are func, shift and bist, and the corners slow_1p08V_125C,
+The modes are func, shift, capture and bist, and the corners slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C. The sign-off run extracts once with the
 kit's nominal rules and scales the capacitance by 1.12 at the slow corner
 and 0.88 at the fast one. Its SPEF files are handed off as they are, so
