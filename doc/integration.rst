@@ -264,11 +264,14 @@ while the chains shift and low in the capture cycles.
 Protocol
 --------
 
-Each scan pattern is a load of all eight chains, one capture and an unload
-that overlaps the next load.
+The file opens with the test setup, which holds ``rst_n`` low for two
+vectors with every clock low, and the chain test, which shifts a 0011
+sequence through every chain twice and compares the first load as it comes
+out. Each scan pattern is then a load of all eight chains, one capture and
+an unload that overlaps the next load.
 
-1. Load. One vector raises ``scan_en`` with every clock low, then N shift
-   vectors pulse all three clock pins together. Chain k shifts in on
+1. Load. One vector raises ``scan_en`` with every clock low, then 1,256
+   shift vectors pulse all three clock pins together. Chain k shifts in on
    ``host_in_data[k]`` and out on ``host_out_data[k]``.
 2. Capture. One vector lowers ``scan_en``, applies the primary inputs and
    compares the outputs with every clock low. The next vector pulses the
@@ -281,9 +284,54 @@ domains launches and captures in one cycle. The capture constraints keep
 the functional mode's bounds between the domains and no hold check between
 them for that reason, and the pattern bench asserts the rule on every
 capture cycle of the file. The ONFI capture's rising edge updates the
-rising-edge flops, and its falling edge the 17 falling-edge flops of chain
-0. The reset pattern pulses ``rst_n`` low for one vector with every clock
-low, which in test mode resets every flop past its synchronizer.
+rising-edge flops, and its falling edge the 17 falling-edge flops at the
+head of chain 0. The reset pattern pulses ``rst_n`` low for one vector with
+every clock low, which in test mode resets every flop past its
+synchronizer.
+
+A DQ pin is driven by the tester in a capture only where the chip's own
+drivers stay off through it, and released otherwise. R/B#, DQS and DQ are
+compared only where the chip drives them, and no output is compared in the
+vector that pulses a clock.
+
+Patterns and coverage
+---------------------
+
+The patterns target stuck-at 0 and 1 on every pin of every standard cell.
+The table gives the figures of release 1.2's file (run dft_02, the same
+file in sign-off run 11), over faults collapsed by equivalence.
+
+==================================  ==================
+Figure                              Value
+==================================  ==================
+Faults, collapsed / uncollapsed     236,727 / 327,520
+Detected                            209,960
+Undetectable (tied, unused,         14,500
+blocked, redundant)
+Untestable under the protocol       5,353
+Not detected                        6,914
+Fault coverage                      88.69 %
+Test coverage (detected of all      94.48 %
+but undetectable)
+Scan patterns, reset pattern        2,991, 1
+Tester cycles, time at 20 MHz       3,770,704, 188.5 ms
+==================================  ==================
+
+Two causes keep the test coverage below the aim of 95 %. The SRAMs are
+modelled at their pins, so the wiring between the input registers and the
+macro pins, and the output registers' data inputs, cannot be tested by a
+one-cycle capture (5,322 faults, 2.40 points). The scan-enable faults of
+flops whose data input depends on their own output, or on a later flop of
+their chain, are not credited to the chain test (6,866 faults, 3.10
+points). The SRAM arrays and the I/O pads are outside the fault list. The
+record gives the faults by cause and unit, and a test-mode bypass at the
+SRAMs that would lift the figure.
+
+``make patterns`` writes the file, the fault list and the report into
+``build/patterns``. ``make check-patterns`` applies the whole file to the
+routed netlist in the simulator and compares every expected bit, and
+``make check-fault-sample`` forces 250 sampled faults in the netlist and
+requires each detected one to fail and each undetectable one to pass.
 
 Memory BIST
 ===========
@@ -405,9 +453,9 @@ edge, since the chip takes each cycle in on it.
 Open items
 ==========
 
-Release 1.1 is signed off by sign-off run 10 (``make signoff`` from a clean
-checkout of commit 5dfa174), and ``signoff/pending`` is empty. The items below are behaviour worth knowing
-at the board, and what was not checked.
+Release 1.2 is signed off by sign-off run 11 (``make signoff`` from a clean
+checkout of commit 4211844), and ``signoff/pending`` is empty. The items
+below are behaviour worth knowing at the board, and what was not checked.
 
 - A position list whose load starts after its stream began (after a read's
   page fill is accepted, or after a column change's E0h) is loaded
@@ -421,7 +469,11 @@ at the board, and what was not checked.
 - The time from a list's end to the first byte after a stall is not bounded
   by the specification. The bench reported up to 13 stalled clocks after
   the list's end with CLK running.
-- The value that the head hold's synchronizer would capture in a scan
-  capture cycle is not checked, since the project runs no capture cycle.
+- The stuck-at test coverage is 94.48 %, below the aim of 95 %, as the
+  scan test program gives. A test-mode bypass at the SRAMs would lift it
+  to about 96.9 % at the cost of about 940 cells, in an all-layer release.
+- The spare groups hold no flip-flop, so a fix that needs a new state bit
+  cannot be made metal-only. The next all-layer release should add one to
+  each group.
 - Release 1.0 stays buildable: ``make base`` rebuilds it from its commit in
   ``build/base`` and checks it against its checksums.

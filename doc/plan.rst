@@ -572,7 +572,8 @@ The table lists the survivors of sign-off run 9 with their answer, and
 mutant 110 of run 7, whose expression run 9 did not draw. Mutant 95 came
 with the head hold and is caught by a bench case added after run 9. Mutant
 27 of run 10 (release 1.1) is a test-mode change that the scan shift check
-catches. The mutant numbers are those of run 9's report (run 7's where they
+catches; on the routed netlist it is ``spare_48_mux2/A1`` stuck at 0, which
+the scan patterns' chain test detects (run dft_02). The mutant numbers are those of run 9's report (run 7's where they
 differ, run 10's for mutant 27).
 
 ====== ====================================== ======================== ==========================================
@@ -625,7 +626,10 @@ cancel input is free while the unit's reset is asserted, and they compare
 every output in every cycle. In test mode the reset synchronizers pass rst_n
 straight through, so a pulse between two core clock edges would leave the
 mutant's cancel set after the reset. The proof does not cover that case,
-which is outside functional operation.
+which is outside functional operation. The scan patterns' reset pattern
+does: it loads the flop with 1 and pulses rst_n with every clock low, and
+the fault simulation (run dft_02) shows that it detects the cancel flop's
+reset pin stuck at 1, the netlist's form of the mutant.
 
 The proof ``wp_sync_reset`` places both synchronizers, the two LUN engines
 and ``onfi_cdc`` under the chip's ``clk_rst`` with test_mode low. The soft
@@ -821,5 +825,8 @@ reject them. The proof ``hold_sync_depth`` holds the depth that the
 crossing table gives, on the design: with test_mode low the held flag is set
 whenever the hold is, without a clk edge, and falls only once two clk edges
 have taken the hold low. Each of the three mutants is a faulty case of that
-proof and ends in a decided FAIL. The value that H11 and H22 would capture
-in test mode is not checked, because the project runs no capture cycle.
+proof and ends in a decided FAIL. The scan patterns (run dft_02) simulate capture cycles in test mode. They
+detect the first stage's D pin stuck at 1, the netlist's form of H11, in a
+capture of each target. H22 is no single stuck-at fault; its nearest one,
+the clear mux's select stuck at 0, stays not detected, because the stage
+flops' clear comes back through the reset that its tests need.
