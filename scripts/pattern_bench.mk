@@ -30,15 +30,16 @@ check-patterns:
 # Faulty pattern files
 # ==============================================================================
 
-# The flipped bit lies in the chain test, the second clock in pattern 0, and
-# the Loop ahead of the chain test, so each case runs only that part.
+# The flipped bit lies in the chain test, the second clock in the first
+# capture pattern, and the Loop ahead of the chain test, so each case runs
+# only that part.
 check-patterns-selftest:
 	@mkdir -p $(PATTERN_BENCH_OUT)/cases
 	python3 $(PATTERN_BENCH_CASES)/patterns_bit_flipped/flip_bit.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/bit_flipped.stil
 	$(call expect_failure,check-patterns-bit-flipped,$(call pattern_sim,--chain-only,\
 	  $(PATTERN_BENCH_OUT)/cases/bit_flipped.stil,$(PATTERN_BENCH_OUT)/bit_flipped),$(PATTERN_BENCH_CASES)/patterns_bit_flipped/expected_faults)
 	python3 $(PATTERN_BENCH_CASES)/patterns_two_clocks/pulse_two_clocks.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/two_clocks.stil
-	$(call expect_failure,check-patterns-two-clocks,$(call pattern_sim,--first 0 --last 0,\
+	$(call expect_failure,check-patterns-two-clocks,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/two_clocks.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/two_clocks.stil.pattern),\
 	  $(PATTERN_BENCH_OUT)/cases/two_clocks.stil,$(PATTERN_BENCH_OUT)/two_clocks),$(PATTERN_BENCH_CASES)/patterns_two_clocks/expected_faults)
 	awk -f $(PATTERN_BENCH_CASES)/patterns_refused/add_loop.awk $(PATTERN_STIL) > $(PATTERN_BENCH_OUT)/cases/refused.stil
 	$(call expect_failure,check-patterns-refused,$(call pattern_sim,--chain-only,\

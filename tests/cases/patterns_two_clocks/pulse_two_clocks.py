@@ -27,10 +27,16 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    annotation = re.search(r"\{\*\s*pattern 0 domain (\w+)\s*\*\}", text)
-    if not annotation or annotation.group(1) not in CLOCKS:
-        sys.exit(f"pulse_two_clocks: no pattern 0 of a known domain in {source}")
-    domain = annotation.group(1)
+    # the first pattern that pulses a clock; the reset pattern pulses none
+    annotation = None
+    for match in re.finditer(r"\{\*\s*pattern (\d+) domain (\w+)\s*\*\}", text):
+        if match.group(2) in CLOCKS:
+            annotation = match
+            break
+    if not annotation:
+        sys.exit(f"pulse_two_clocks: no capture pattern of a known domain in {source}")
+    number = annotation.group(1)
+    domain = annotation.group(2)
     procedure = f"capture_{domain}"
 
     # copy of the capture procedure with a second clock in its pulse vector
@@ -46,12 +52,14 @@ def main():
 
     call = re.compile(r'Call\s+"' + procedure + r'"').search(text, annotation.end())
     if not call:
-        sys.exit(f"pulse_two_clocks: pattern 0 does not call {procedure}")
+        sys.exit(f"pulse_two_clocks: pattern {number} does not call {procedure}")
     text = (text[:end] + "\n  " + copy + text[end:call.start()] + 'Call "capture_two_clocks"'
             + text[call.end():])
     with open(target, "w") as handle:
         handle.write(text)
-    print(f"pulse_two_clocks: pattern 0 pulses {CLOCKS[domain]} and {EXTRA[domain]} in its capture")
+    with open(target + ".pattern", "w") as handle:
+        handle.write(number + "\n")
+    print(f"pulse_two_clocks: pattern {number} pulses {CLOCKS[domain]} and {EXTRA[domain]} in its capture")
 
 
 if __name__ == "__main__":
