@@ -547,6 +547,9 @@ b81822e   the head hold clears both stages of its          bench run inject, cas
           synchronizer at once and is released through     (run eco_01): with CLK stopped through
           them on CLK; release 1.1, a metal-only change    tCCS, one stale byte pair at the first
           of release 1.0 (section 8.4)                     clock after the restart
+27aa541   an assertion in the front end that the head      review row T3: the set was argued in this
+          hold never sets while its target outputs page    specification but not checked; synthesis
+          data; release 1.2                                leaves the assertion out
 ========  ===============================================  ============================================
 
 

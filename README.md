@@ -11,69 +11,100 @@ inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
 ![Placement with its regions, pads, SRAMs and keep-out](runs/place_04_outline.png)
 
-This is **release 1.1**, a metal-only change of release 1.0, and the design
-is signed off. Sign-off run 10, `make signoff SIGNOFF_FLAGS=--record` from
-a clean checkout of commit 5dfa174, ended in SIGNOFF PASS with all
-30 checks of the sign-off command passed, the frozen check among them,
-and every check of the project passed on the same layout. `signoff run
-signoff/nfe_chip.toml --release` passed on that build. `signoff/pending` is
-empty. The hand-off views, the IR drop and density record
-(`runs/handoff_04_ir_density.rst`) and the BIST simulation of the routed
-netlist come from run 10.
+This is **release 1.2, not yet signed off**; release 1.1 (sign-off run 10)
+stays the signed-off release. Sign-off run 11, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 4211844, ended in
+SIGNOFF PASS with all 30 checks of the sign-off command passed in the four
+modes func, shift, capture and bist, and `signoff run signoff/nfe_chip.toml
+--release` was started on that build (see the record for its result). `signoff/pending` is empty. Every
+check of the project passed on the same layout, the pattern bench on the
+routed netlist among them, but one: the DDR output mux proof failed,
+because it read the new head hold assertion of the front end with its
+inputs free. Commit 4054ef8 mends the proof script alone, and the proof
+passed on the same RTL; a clean run from that commit is still to be made
+before release 1.2 is signed off. The record is `runs/dft_03_release.rst`.
 
-Release 1.1 mends one case of release 1.0: a column change while the
-target's position list loads, with CLK stopped through tCCS, gave one stale
-byte pair at the first clock after the restart (`runs/eco_01_column_stop.rst`).
-The head hold now reaches the front end without a CLK edge (b81822e). The
-change uses the two flops of the old synchronizer and eight cells of two
-tied-off spare groups, and is routed on Metal1 to Metal4 alone
-(`runs/eco_02_patch.rst`). The changed masks are Metal1 to Metal4, Via1 to
-Via3 and the fill on Metal2 to Metal4; the base layers, Metal5, TopMetal1,
-TopMetal2 and their vias are release 1.0's.
+Release 1.2 adds the production scan test to release 1.1's layout, which
+it keeps unchanged: no mask changed (the mask comparison against release
+1.1's GDS finds no layer that differs). It brings
 
-Release 1.0 is sign-off run 9 from commit 125700a. `make base` rebuilds its
-layout from that commit in `build/base` and stops unless the routed DEF and
-the GDS (without date stamps) have release 1.0's checksums. `make signoff`
-builds it first, since release 1.1 is made from it.
+- the capture mode, timed at every corner on release 1.1's layout with no
+  fix needed (`runs/dft_01_capture_timing.rst`);
+- stuck-at patterns from the project's own generator, in STIL, with their
+  coverage, applied to the routed netlist in the simulator and cross-checked
+  by forced faults (`runs/dft_02_patterns.rst`);
+- a GDS written with zero dates, so that a rebuild gives it byte for byte.
+  The SHA-256 of run 11's GDS is
+  `5df068c39fbfda0aea899c3525f6d5bc6ee130f3a8e222d26445d59eed9a9108`, the
+  same in two builds from one commit;
+- an assertion in every bench run that the head hold never sets while its
+  target outputs page data.
 
-The RTL was frozen at commit 911245e. Five RTL changes came after it, each
-with its reason from a report or a failing bench case, as the design
-specification lists in its section on the freeze.
+Release 1.1 is sign-off run 10 from commit 5dfa174, a metal-only change of
+release 1.0 (Metal1 to Metal4, Via1 to Via3 and their fill changed). Its
+GDS, written with dates, has the date-free checksum `5df068c3...`
+(`scripts/gds_checksum.py`), which release 1.2's raw GDS equals. Release 1.0
+is sign-off run 9 from commit 125700a. `make base` rebuilds its layout from
+that commit in `build/base` and stops unless the routed DEF and the GDS
+(without date stamps) have release 1.0's checksums. `make signoff` builds
+it first, since releases 1.1 and 1.2 are made from it; checking out 5dfa174
+and running `make signoff` there rebuilds release 1.1.
+
+The RTL was frozen at commit 911245e. Six RTL changes came after it, each
+with its reason from a report, a failing bench case or a review finding, as
+the design specification lists in its section on the freeze. Release 1.2's
+change is an assertion alone, which synthesis leaves out.
+
+Open items, with the best figure and its cause:
+
+- The test coverage of the stuck-at patterns is 94.48 %, below the aim of
+  95 %. The SRAMs' shadow logic leaves 2.40 points untestable and 3.10
+  points are scan-enable faults that the chain test cannot yet show. A
+  test-mode bypass at the SRAMs (about 940 cells, an all-layer change) would
+  reach about 96.9 % (`runs/dft_02_patterns.rst`).
+- The spare groups hold no flip-flop, so a fix that needs a new state bit
+  cannot be made metal-only.
+- The bench took 45 s in sign-off, above the command's guidance of 40 s
+  (a note).
+- Release 1.2 needs a clean sign-off run from commit 4054ef8 or later, since
+  run 11's DDR output mux proof failed on the script that 4054ef8 mends.
 
 The table gives each target with its bound, the measured figure, and the run
-and commit that made it. Run 10's record is `runs/eco_03_release.rst`.
-Later commits change the records and documents, and tidy the change
-stage's scripts and the mask comparison (1a7fb78 to 7d1ed83); each rerun of
-`make patch` gave the same patch and a byte-identical patched DEF, and the
-mask report is byte-identical. 77f57b0 also mends the stamp of the flow's
-own ECO stage (7_eco), whose input list the change stage had taken over;
-run 10 did not run that stage.
+and commit that made it.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Page out, ONFI clocks | 2,176 | 2,176 | run 10, 5dfa174 |
-| Page fill, host clocks | 2,300 | 2,181 | run 10, 5dfa174 |
-| First data after 00h, ONFI clocks | 5 | 2 | run 10, 5dfa174 |
-| Instances at synthesis | about 31,000 | 31,025 at INJ_COMPARATORS 15 | run 10, 5dfa174 |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 10, 5dfa174 |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 11, 4211844 |
+| Page fill, host clocks | 2,300 | 2,181 | run 11, 4211844 |
+| First data after 00h, ONFI clocks | 5 | 2 | run 11, 4211844 |
+| Instances at synthesis | about 31,000 | 31,025 at INJ_COMPARATORS 15 | run 11, 4211844 |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 11, 4211844 |
 | Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a (layout kept) |
-| Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13, mask comparison) | run 10, 5dfa174 |
-| Setup, every mode and corner | 0 ns | +0.213 ns | run 10, 5dfa174 |
-| Hold, every mode and corner | 0 ns | +0.024 ns | run 10, 5dfa174 |
-| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 10, 5dfa174 |
-| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 10, 5dfa174 |
-| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 10, 5dfa174 |
-| Pin capacitance | 300 fF | no pin over | run 10, 5dfa174 |
-| Parasitics of every net | all | all | run 10, 5dfa174 |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 10, 5dfa174 |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 10, 5dfa174 |
-| Layer density windows | kit's windows | met, see `runs/handoff_04_ir_density.rst` | run 10, 5dfa174 |
-| Decap in every row gap | every gap | 8,876 of 8,876 | run 10, 5dfa174 |
-| Spare cells within 150 um, TopMetal2 spacing | met | met, 195 groups unused | run 10, 5dfa174 |
-| Scan shift, four-state reset | pass | pass | run 10, 5dfa174 |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 10, 5dfa174 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 18 | run 10, 5dfa174 |
-| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 10, 5dfa174 |
+| Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13) | run 11, 4211844 |
+| Masks changed from release 1.1 | none needed | none: same GDS, mask comparison finds no difference | run 11, 4211844 |
+| GDS rebuilt from one commit | same SHA-256 | same, `5df068c3...` in two builds | run 11, 4211844 |
+| Setup, every mode and corner | 0 ns | +0.213 ns | run 11, 4211844 |
+| Hold, every mode and corner | 0 ns | +0.024 ns | run 11, 4211844 |
+| Capture mode setup, slow corner | 0 ns | +8.313 ns | run 11, 4211844 |
+| Capture mode hold, fast corner | 0 ns | +0.094 ns | run 11, 4211844 |
+| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 11, 4211844 |
+| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 11, 4211844 |
+| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 11, 4211844 |
+| Pin capacitance | 300 fF | no pin over | run 11, 4211844 |
+| Parasitics of every net | all | all | run 11, 4211844 |
+| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 11, 4211844 |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 11, 4211844 |
+| Layer density windows | kit's windows | met; per-layer figures of the same GDS in `runs/handoff_04_ir_density.rst` (run 10) | run 11, 4211844 |
+| Decap in every row gap | every gap | 8,876 of 8,876 | run 11, 4211844 |
+| Spare cells within 150 um, TopMetal2 spacing | met | met, 195 groups unused | run 11, 4211844 |
+| Scan shift, four-state reset | pass | pass | run 11, 4211844 |
+| Stuck-at test coverage, collapsed faults | 95 % | 94.48 % (fault coverage 88.69 %), open | run 11, 4211844 |
+| Scan patterns, tester cycles, time at 20 MHz | | 2,992, 3,770,704, 188.5 ms | run 11, 4211844 |
+| Pattern file on the routed netlist | pass | pass, 3,774,487 vectors | run 11, 4211844 |
+| Forced faults, detected fail and undetectable pass | every one | 250 of 250 | run 11, 4211844 |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 11, 4211844 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 18 | run 11, 4211844 |
+| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 11, 4211844 |
 
 Of run 10's surviving mutants, mutant 22 (the WP# synchronizer's first
 stage without reset) and mutants 100 and 106 of the control draw are shown
@@ -94,7 +125,7 @@ sign-off on a loaded machine, above the command's guidance of 40 s (a note).
 | `doc/floorplan.rst` | die, pad ring, macros, grid and scan, with the derivation of the sizes |
 | `doc/protocol_models.rst` | the Murphi models of the link and the read pipeline |
 | `doc/design_review.rst` | review findings with their fixes and covering runs |
-| `doc/integration.rst` | board connection, bring-up, BIST, hand-off views and open items |
+| `doc/integration.rst` | board connection, bring-up, scan test program, BIST, hand-off views and open items |
 | `runs/` | run table (`runs.csv`) and a record of each run that decided something |
 
 ## Build and test
@@ -107,9 +138,11 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks o
 RTL, synthesis and the layout through global placement with the floorplan
 and scan check, the equivalence check of the placed netlist against the RTL,
 the check of the DDR output muxes in the synthesized and placed netlists,
-the early constraint check on the placed design, the floorplan check's
-faulty case, and the mutant proofs and the DDR output mux proof with their
-faulty cases. Other targets:
+the early constraint check on the placed design, the pattern generator on
+the placed netlist with a small solver budget and the first eight patterns
+applied to it, the faulty cases of the generator, the pattern bench, the
+floorplan check and the head hold assertion, and the mutant proofs and the
+DDR output mux proof with their faulty cases. Other targets:
 
 | Target | Result |
 |---|---|
@@ -119,9 +152,12 @@ faulty cases. Other targets:
 | `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` (the flow of the current RTL from scratch, not the release) |
 | `make base` | release 1.0's layout rebuilt from commit 125700a and checked against its checksums, `build/base/build/pnr/7_eco.*` |
 | `make patch-gds` | release 1.1: the changed cones on spare cells of release 1.0, routed on Metal1 to Metal4, and its GDS, `build/eco/8_patch.*` |
-| `make signoff` | release 1.0's layout, the metal-only change, the sign-off run, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
+| `make signoff` | release 1.0's layout, the metal-only change, the sign-off run with the pattern checks beside it, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
 | `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist, the DDR output mux proof and netlist check |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make patterns` | the stuck-at scan patterns of the patched netlist in STIL, the fault list and its report, `build/patterns` |
+| `make pattern-checks` | the patterns, the whole file on the routed netlist in the simulator (`check-patterns`) and 250 sampled faults forced in it (`check-fault-sample`) |
+| `make hold-assert-case` | the bench with CLK running through tCCS, where the head hold assertion must fire |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan patterns |
 | `make ir-density-record` | the IR drop and density record of a sign-off run |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
 | `make mutant-proofs` | formal proofs that the listed mutants change no output, and of the head hold synchronizer's depth (plan, sections 8.2 and 8.5) |
@@ -135,4 +171,6 @@ The build needs the `signoff` command, which is the project's sign-off: only
 its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout,
 simulation and equivalence tools listed with their versions and steps in
 `tools/README.rst`, OpenROAD and KLayout for pictures, checks and the GDS
-merge, Verilator, and the IHP SG13G2 PDK under `$PDK_ROOT`.
+merge, Verilator, g++ and the Python package python-sat 1.9.dev27 for the
+pattern generator (`make patterns` installs it where it is missing), and
+the IHP SG13G2 PDK under `$PDK_ROOT`.
