@@ -13,9 +13,8 @@
 #     one compile, one single-threaded run per line of plusargs in ROWS;
 #     OUT_DIR/results.txt gets "row PASS|FAIL|NONE result line" a line
 #
-# The cell models are those of tools/run_scan_sim.sh: written from the
-# typical Liberty by Yosys, because the kit's own models have zero-delay
-# flops that race the clock tree and lose bits.
+# The models are those of tools/netlist_models.sh, as in the scan shift
+# check.
 
 set -eu
 cd "$(dirname "$0")/.."
@@ -52,7 +51,6 @@ else
   stil=$2
   out=$3
 fi
-kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 
 for file in "$netlist" $stil $rows; do
   [ -s "$file" ] || { echo "patterns_failed input missing: $file"; exit 1; }
@@ -62,20 +60,8 @@ mkdir -p "$out"
 # ============================================================================
 # Models and file list
 # ============================================================================
-yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $out/cells.v"
-
-cat > "$out/files.f" <<LIST
-$kit/sg13g2_io/verilog/sg13g2_io.v
-$out/cells.v
-tb/scan/sg13g2_slgcp_1.sv
-tb/scan/bondpad_70x70.sv
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-$netlist
-tb/patterns/pattern_tb.sv
-LIST
+. tools/netlist_models.sh
+netlist_file_list "$out" "$netlist" tb/patterns/pattern_tb.sv
 
 # ============================================================================
 # Rows of one compile
