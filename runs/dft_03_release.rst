@@ -17,6 +17,8 @@ the last because the run wrote its figures). ``signoff run
 signoff/nfe_chip.toml --release`` was started on the same build folder once
 the run's figures stood, from a checkout of the same commit whose
 ``runs/signoff.csv`` held the same figures (the two files are identical).
+It had passed crossings, frozen and equiv and was still running when this
+record was written, so its verdict is not recorded here.
 Every project check passed but one: the DDR output mux proof failed, since
 it read the new head hold assertion of the front end with free inputs
 (details below). Commit 4054ef8 mends the proof script alone, and the proof

@@ -16,7 +16,8 @@ stays the signed-off release. Sign-off run 11, `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 4211844, ended in
 SIGNOFF PASS with all 30 checks of the sign-off command passed in the four
 modes func, shift, capture and bist, and `signoff run signoff/nfe_chip.toml
---release` was started on that build (see the record for its result). `signoff/pending` is empty. Every
+--release` was started on that build and had not ended when the record was
+written. `signoff/pending` is empty. Every
 check of the project passed on the same layout, the pattern bench on the
 routed netlist among them, but one: the DDR output mux proof failed,
 because it read the new head hold assertion of the front end with its
