@@ -453,9 +453,13 @@ edge, since the chip takes each cycle in on it.
 Open items
 ==========
 
-Release 1.2 is signed off by sign-off run 11 (``make signoff`` from a clean
-checkout of commit 4211844), and ``signoff/pending`` is empty. The items
-below are behaviour worth knowing at the board, and what was not checked.
+Release 1.1 is signed off by sign-off run 10 (``make signoff`` from a clean
+checkout of commit 5dfa174). Release 1.2 adds the scan test to the same
+layout; its sign-off run 11 (commit 4211844) passed the sign-off command,
+but the DDR output mux proof among the project's checks failed on a script
+fault that commit 4054ef8 mends, so a clean run from that commit is still
+needed. ``signoff/pending`` is empty. The items below are behaviour worth
+knowing at the board, and what was not checked.
 
 - A position list whose load starts after its stream began (after a read's
   page fill is accepted, or after a column change's E0h) is loaded
