@@ -107,15 +107,7 @@ def second_frame(model):
     rising_next = {flop["q"]: flop["final"] for flop in model.flops
                    if flop["domain"] == "onfi" and not flop["falling"]}
     onfi_clock = model.inputs["onfi_clk"]
-    cone = set()
-    stack = [flop["final"] for flop in falling]
-    while stack:
-        node = stack.pop()
-        if node in cone:
-            continue
-        cone.add(node)
-        if model.types[node] != INPUT:
-            stack.extend(model.fanins[node])
+    cone = cone_of(model, [flop["final"] for flop in falling])
     copies = {}
     high = model.add(CONST1, label="onfi_clk:high")
     for node in sorted(cone, key=lambda item: model.level_hint[item]):
