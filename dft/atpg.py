@@ -21,6 +21,7 @@ import generate                                                  # noqa: E402
 import netlist                                                   # noqa: E402
 from engine import ALL, Engine                                   # noqa: E402
 from faults import FaultList, cell_unit                          # noqa: E402
+from netlist import cone_of                                      # noqa: E402
 from netlist import (AND, BUF, CONST0, CONST1, CONSTX, HOLD, INPUT, NOT,  # noqa: E402
                      NetlistError)
 
@@ -127,17 +128,18 @@ def second_frame(model):
     return {node: copy for node, copy in copies.items() if model.types[node] != INPUT}
 
 
-def cone_of(model, roots):
-    cone = set()
-    stack = list(roots)
-    while stack:
-        node = stack.pop()
-        if node in cone:
-            continue
-        cone.add(node)
-        if model.types[node] != INPUT:
-            stack.extend(model.fanins[node])
-    return cone
+def faulty_rows(engine, modes, sites, faults, watch):
+    """Each fault with the values it gives the watched pins (zero and one planes), 256 at a time."""
+    for start in range(0, len(faults), 256):
+        batch = faults[start:start + 256]
+        fz, fo = engine.fault_values(modes, [sites[i] for i in batch], watch)
+        for row, i in enumerate(batch):
+            yield i, fz[row], fo[row]
+
+
+def in_shift(fz, fo):
+    """The shift mode's bit of the zero and one planes."""
+    return (fz >> np.uint64(1)) & np.uint64(1), (fo >> np.uint64(1)) & np.uint64(1)
 
 
 def levels_of(model):
@@ -528,17 +530,13 @@ def main():
     # chain test: flops held in reset during shift
     reset_cone = cone_of(model, reset_pins)
     reset_faults = [i for i, (nodes, _) in enumerate(sites) if nodes[0] in reset_cone and result.kind[i] is None]
-    for start in range(0, len(reset_faults), 256):
-        batch = reset_faults[start:start + 256]
-        fz, fo = engine.fault_values(modes, [sites[i] for i in batch], reset_pins)
-        for row, i in enumerate(batch):
-            shift_zero = (fz[row] >> np.uint64(1)) & np.uint64(1)
-            shift_one = (fo[row] >> np.uint64(1)) & np.uint64(1)
-            if not np.all(shift_zero | shift_one):
-                continue
-            held = {int(f): 0 for f in np.nonzero(shift_zero)[0]}
-            if held and chain_test.held_credit(held):
-                result.set(i, "DT", "chain test: held in reset", "chain")
+    for i, fz, fo in faulty_rows(engine, modes, sites, reset_faults, reset_pins):
+        shift_zero, shift_one = in_shift(fz, fo)
+        if not np.all(shift_zero | shift_one):
+            continue
+        held = {int(f): 0 for f in np.nonzero(shift_zero)[0]}
+        if held and chain_test.held_credit(held):
+            result.set(i, "DT", "chain test: held in reset", "chain")
 
     # chain test: scan enable stuck-at-0
     flop_enables = [flop["pins"]["SCE"] for flop in flops]
@@ -565,27 +563,23 @@ def main():
     # 0 or X in shift, since the network also carries the inverted enable.
     enable_faults = [i for i, (nodes, value) in enumerate(sites)
                      if nodes[0] in enable_cone and result.kind[i] is None]
-    for start in range(0, len(enable_faults), 256):
-        batch = enable_faults[start:start + 256]
-        fz, fo = engine.fault_values(modes, [sites[i] for i in batch], enable_pins)
-        for row, i in enumerate(batch):
-            shift_zero = (fz[row] >> np.uint64(1)) & np.uint64(1)
-            shift_one = (fo[row] >> np.uint64(1)) & np.uint64(1)
-            if np.all(shift_one & ~shift_zero):
-                continue
-            chain_candidates.add(i)
-            if sites[i][0][0] not in pure:
-                result.set(i, "ND", "scan enable stuck-at-0: also reaches functional logic")
-                continue
-            if not np.all(shift_zero | shift_one):
-                result.set(i, "ND", "scan enable stuck-at-0: SCE unknown in shift")
-                continue
-            off = np.nonzero(shift_zero)[0]
-            stopped_flops = [int(f) for f in off if f < len(flops)]
-            stopped_gates = [int(g) - len(flops) for g in off if g >= len(flops)]
-            isolated = len(stopped_flops) == 1 and not stopped_gates and data_isolated(stopped_flops[0])
-            credited, cause = chain_test.enable_credit(stopped_flops, stopped_gates, isolated)
-            result.set(i, "DT" if credited else "ND", cause, "chain" if credited else "")
+    for i, fz, fo in faulty_rows(engine, modes, sites, enable_faults, enable_pins):
+        shift_zero, shift_one = in_shift(fz, fo)
+        if np.all(shift_one & ~shift_zero):
+            continue
+        chain_candidates.add(i)
+        if sites[i][0][0] not in pure:
+            result.set(i, "ND", "scan enable stuck-at-0: also reaches functional logic")
+            continue
+        if not np.all(shift_zero | shift_one):
+            result.set(i, "ND", "scan enable stuck-at-0: SCE unknown in shift")
+            continue
+        off = np.nonzero(shift_zero)[0]
+        stopped_flops = [int(f) for f in off if f < len(flops)]
+        stopped_gates = [int(g) - len(flops) for g in off if g >= len(flops)]
+        isolated = len(stopped_flops) == 1 and not stopped_gates and data_isolated(stopped_flops[0])
+        credited, cause = chain_test.enable_credit(stopped_flops, stopped_gates, isolated)
+        result.set(i, "DT" if credited else "ND", cause, "chain" if credited else "")
 
     # faults that reach a RESET_B: flops that they can clear outside the reset pattern
     shift_held = engine.values(modes, reset_pins)[1]
@@ -596,41 +590,38 @@ def main():
     unsure = {}
     loose = set()
     falling_index = [f for f, flop in enumerate(flops) if flop["falling"]]
-    for start in range(0, len(reset_faults), 256):
-        batch = reset_faults[start:start + 256]
-        fz, fo = engine.fault_values(modes, [sites[i] for i in batch], reset_pins)
-        for row, i in enumerate(batch):
-            looped.add(i)
-            clearable = np.nonzero((fo[row] & np.uint64(3)) != np.uint64(3))[0]
-            unsettled = ((fz[row] | fo[row]) >> np.uint64(2)) & np.uint64(1)
-            if len(clearable) or not np.all(unsettled):
-                loose.add(i)
-            if not len(clearable):
-                continue
+    for i, fz, fo in faulty_rows(engine, modes, sites, reset_faults, reset_pins):
+        looped.add(i)
+        clearable = np.nonzero((fo & np.uint64(3)) != np.uint64(3))[0]
+        unsettled = ((fz | fo) >> np.uint64(2)) & np.uint64(1)
+        if len(clearable) or not np.all(unsettled):
+            loose.add(i)
+        if not len(clearable):
+            continue
 
-            # a clearable flop spoils every bit that is unloaded through it
-            deepest = {}
-            for f in clearable:
-                k, p = positions[int(f)]
-                deepest[k] = max(deepest.get(k, -1), p)
-            barred = []
-            for k, p in deepest.items():
-                barred += chain_list[k]["flops"][:p + 1]
-            if any(flops[int(f)]["domain"] == "onfi" and not flops[int(f)]["falling"] for f in clearable):
-                barred += falling_index
-            barred = sorted(set(barred))
-            blocked[i] = barred + [len(flops) + f for f in barred]
+        # a clearable flop spoils every bit that is unloaded through it
+        deepest = {}
+        for f in clearable:
+            k, p = positions[int(f)]
+            deepest[k] = max(deepest.get(k, -1), p)
+        barred = []
+        for k, p in deepest.items():
+            barred += chain_list[k]["flops"][:p + 1]
+        if any(flops[int(f)]["domain"] == "onfi" and not flops[int(f)]["falling"] for f in clearable):
+            barred += falling_index
+        barred = sorted(set(barred))
+        blocked[i] = barred + [len(flops) + f for f in barred]
 
-            # a flop cleared during the load spoils the bits shifted in behind it
-            shallowest = {}
-            for f in np.nonzero((fo[row] & np.uint64(2)) == 0)[0]:
-                k, p = positions[int(f)]
-                shallowest[k] = min(shallowest.get(k, p), p)
-            spoiled = []
-            for k, p in shallowest.items():
-                spoiled += chain_list[k]["flops"][p:]
-            if spoiled:
-                unsure[i] = sorted(spoiled)
+        # a flop cleared during the load spoils the bits shifted in behind it
+        shallowest = {}
+        for f in np.nonzero((fo & np.uint64(2)) == 0)[0]:
+            k, p = positions[int(f)]
+            shallowest[k] = min(shallowest.get(k, p), p)
+        spoiled = []
+        for k, p in shallowest.items():
+            spoiled += chain_list[k]["flops"][p:]
+        if spoiled:
+            unsure[i] = sorted(spoiled)
     log(f"reset loops: {len(looped)} faults reach a RESET_B, {len(blocked)} can clear flops in capture or "
         f"shift, {len(unsure)} during the load, {len(loose)} not exact in the solver")
 

@@ -111,6 +111,19 @@ struct Scratch {
   std::vector<int> touched;
 };
 
+// queue the fan-out of node by level; returns the lowest level queued, or lowest
+int schedule_fanout(const Engine& e, Scratch& s, int node, int lowest) {
+  for (int i = e.fanout_start[node]; i < e.fanout_start[node + 1]; i++) {
+    int sink = e.fanout[i];
+    if (!s.queued[sink]) {
+      s.queued[sink] = 1;
+      s.bucket[e.level[sink]].push_back(sink);
+      lowest = std::min(lowest, e.level[sink]);
+    }
+  }
+  return lowest;
+}
+
 }  // namespace
 
 extern "C" {
@@ -194,16 +207,7 @@ void engine_fault_sim(void* handle, const uint64_t* good_zero, const uint64_t* g
           s.touched.push_back(node);
         }
       };
-      auto schedule = [&](int node) {
-        for (int i = e.fanout_start[node]; i < e.fanout_start[node + 1]; i++) {
-          int sink = e.fanout[i];
-          if (!s.queued[sink]) {
-            s.queued[sink] = 1;
-            s.bucket[e.level[sink]].push_back(sink);
-            lowest = std::min(lowest, e.level[sink]);
-          }
-        }
-      };
+      auto schedule = [&](int node) { lowest = schedule_fanout(e, s, node, lowest); };
       auto propagate = [&]() {
         for (int lv = lowest; lv < e.depth; lv++) {
           auto& list = s.bucket[lv];
@@ -302,15 +306,7 @@ void engine_fault_values(void* handle, const uint64_t* good_zero, const uint64_t
   s.queued.assign(e.count, 0);
   for (int f = 0; f < faults; f++) {
     std::vector<int> forced(sites + site_start[f], sites + site_start[f + 1]);
-    auto schedule = [&](int node) {
-      for (int i = e.fanout_start[node]; i < e.fanout_start[node + 1]; i++) {
-        int sink = e.fanout[i];
-        if (!s.queued[sink]) {
-          s.queued[sink] = 1;
-          s.bucket[e.level[sink]].push_back(sink);
-        }
-      }
-    };
+    auto schedule = [&](int node) { schedule_fanout(e, s, node, 0); };
     for (int node : forced) {
       s.zero[node] = stuck[f] ? 0 : ALL;
       s.one[node] = stuck[f] ? ALL : 0;

@@ -7,7 +7,7 @@ import time
 import numpy as np
 
 from engine import ALL
-from netlist import AND, HOLD, INPUT, OR
+from netlist import AND, HOLD, OR, cone_of
 
 DOMAIN_WEIGHTS = (0.6, 0.2, 0.2)
 
@@ -79,22 +79,8 @@ def run(context):
             return 1
         return None
 
-    observed = set()
-    stack = list(observe_nodes)
-    while stack:
-        node = stack.pop()
-        if node in observed:
-            continue
-        observed.add(node)
-        stack.extend(model.fanins[node])
-    at_sram = set()
-    stack = list(model.sram_sinks)
-    while stack:
-        node = stack.pop()
-        if node in at_sram:
-            continue
-        at_sram.add(node)
-        stack.extend(model.fanins[node])
+    observed = cone_of(model, observe_nodes)
+    at_sram = cone_of(model, model.sram_sinks)
 
     # propagation that no constant side input blocks
     open_paths = set()

@@ -194,6 +194,25 @@ def read_verilog(path):
 # Gate model
 # ==============================================================================
 
+def walk(starts, step, reach=None):
+    """Nodes reached from starts through step[node] (fan-in or fan-out lists),
+    depth first; with reach, the walk stops once that many nodes are seen."""
+    seen = set()
+    stack = list(starts)
+    while stack and (reach is None or len(seen) < reach):
+        node = stack.pop()
+        if node in seen:
+            continue
+        seen.add(node)
+        stack.extend(step[node])
+    return seen
+
+
+def cone_of(model, roots):
+    """Fan-in cone of roots; inputs have no fan-in, so the walk ends there."""
+    return walk(roots, model.fanins)
+
+
 class Model:
     """Flat gate graph: cells split into operators, pins kept as nodes."""
 

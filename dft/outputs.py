@@ -12,6 +12,7 @@ import numpy as np
 import stil
 from chains import net_maps
 from faults import cell_unit
+from netlist import walk
 
 CHARACTER = {0: "L", 1: "H", None: "X"}
 
@@ -89,44 +90,19 @@ def units(model):
 
 def macro_of(model, node, cause, reach=50000):
     """SRAM macro that an AU fault waits on: the input it is seen at, or the output it needs."""
+    def macros(starts, step, ends):
+        return {model.labels[item].rsplit(".", 1)[0] for item in walk(starts, step, reach) if item in ends}
+
     if cause == "seen only at an SRAM input":
-        found = set()
-        stack = [node]
-        seen = set()
-        while stack and len(seen) < reach:
-            item = stack.pop()
-            if item in seen:
-                continue
-            seen.add(item)
-            if item in model.sram_sinks:
-                found.add(model.labels[item].rsplit(".", 1)[0])
-            stack.extend(model.fanout_list[item])
+        found = macros([node], model.fanout_list, model.sram_sinks)
         return min(found) if found else "unknown"
     roots = [node]
     for attempt in range(2):
-        found = set()
-        stack = list(roots)
-        seen = set()
-        while stack and len(seen) < reach:
-            item = stack.pop()
-            if item in seen:
-                continue
-            seen.add(item)
-            if item in model.sram_sources:
-                found.add(model.labels[item].rsplit(".", 1)[0])
-            stack.extend(model.fanins[item])
+        found = macros(roots, model.fanins, model.sram_sources)
         if found:
             return min(found)
-
         # not in the fan-in: an SRAM output is a side input on the way to the outputs
-        cone = set()
-        stack = [node]
-        while stack and len(cone) < reach:
-            item = stack.pop()
-            if item not in cone:
-                cone.add(item)
-                stack.extend(model.fanout_list[item])
-        roots = sorted(cone)
+        roots = sorted(walk([node], model.fanout_list, reach))
     return "unknown"
 
 

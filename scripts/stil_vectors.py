@@ -138,12 +138,17 @@ def read_signals(tokens, stil):
             raise StilError(f"{tokens.where(item)}: signal '{name}' declared twice")
         stil.signals[name] = DIRECTIONS[direction]
         stil.order.append(name)
-        end = tokens.take()
-        if end[1] == "{":
-            read_scan_attributes(tokens, name)
-        elif end[1] != ";":
-            raise StilError(f"{tokens.where(end)}: expected ';' after signal '{name}'")
+        read_declaration_end(tokens, name, "signal")
     tokens.expect("}")
+
+
+# A declaration ends in ';' or in a block of scan attributes.
+def read_declaration_end(tokens, name, what):
+    end = tokens.take()
+    if end[1] == "{":
+        read_scan_attributes(tokens, name)
+    elif end[1] != ";":
+        raise StilError(f"{tokens.where(end)}: expected ';' after {what} '{name}'")
 
 
 # ScanIn and ScanOut only label a signal, so they are read and dropped.
@@ -178,22 +183,24 @@ def read_groups(tokens, stil):
         if name in stil.groups or name in stil.signals:
             raise StilError(f"{tokens.where(item)}: group '{name}' declared twice")
         stil.groups[name] = members
-        end = tokens.take()
-        if end[1] == "{":
-            read_scan_attributes(tokens, name)
-        elif end[1] != ";":
-            raise StilError(f"{tokens.where(end)}: expected ';' after group '{name}'")
+        read_declaration_end(tokens, name, "group")
+    tokens.expect("}")
+
+
+# Each 'keyword NAME' entry of a braced block; the caller reads the rest of the entry.
+def named_entries(tokens, keyword, block):
+    tokens.expect("{")
+    while tokens.peek()[1] != "}":
+        item = tokens.take()
+        if item[1] != keyword:
+            refuse(tokens, item, f"'{item[1]}' in {block}")
+        yield item, tokens.name()
     tokens.expect("}")
 
 
 # The chains are read to check the scan data length of every load.
 def read_scan_structures(tokens, stil):
-    tokens.expect("{")
-    while tokens.peek()[1] != "}":
-        item = tokens.take()
-        if item[1] != "ScanChain":
-            refuse(tokens, item, f"'{item[1]}' in ScanStructures")
-        name = tokens.name()
+    for item, name in named_entries(tokens, "ScanChain", "ScanStructures"):
         chain = {}
         tokens.expect("{")
         while tokens.peek()[1] != "}":
@@ -213,7 +220,6 @@ def read_scan_structures(tokens, stil):
         if "ScanLength" not in chain or "ScanIn" not in chain or "ScanOut" not in chain:
             raise StilError(f"{tokens.where(item)}: ScanChain '{name}' lacks its length, input or output")
         stil.chains[name] = chain
-    tokens.expect("}")
 
 
 def read_time(tokens, item, text):
@@ -227,14 +233,8 @@ def read_time(tokens, item, text):
 
 
 def read_timing(tokens, stil):
-    tokens.expect("{")
-    while tokens.peek()[1] != "}":
-        item = tokens.take()
-        if item[1] != "WaveformTable":
-            refuse(tokens, item, f"'{item[1]}' in Timing")
-        name = tokens.name()
+    for item, name in named_entries(tokens, "WaveformTable", "Timing"):
         stil.tables[name] = read_table(tokens, stil, name)
-    tokens.expect("}")
 
 
 def read_table(tokens, stil, table_name):
@@ -441,6 +441,14 @@ def read_stil(path):
         refuse(tokens, tokens.peek(), "a STIL extension block")
     tokens.expect(";")
 
+    # blocks that the pattern file writes without a name
+    unnamed_blocks = {
+        "SignalGroups": lambda: read_groups(tokens, stil),
+        "ScanStructures": lambda: read_scan_structures(tokens, stil),
+        "Timing": lambda: read_timing(tokens, stil),
+        "Procedures": lambda: read_definitions(tokens, stil.procedures, "procedure"),
+        "MacroDefs": lambda: read_definitions(tokens, stil.macros, "macro"),
+    }
     while tokens.peek()[0] != "end":
         item = tokens.take()
         word = item[1]
@@ -450,26 +458,10 @@ def read_stil(path):
             tokens.take()
         elif word == "Signals":
             read_signals(tokens, stil)
-        elif word == "SignalGroups":
+        elif word in unnamed_blocks:
             if tokens.peek()[1] != "{":
-                refuse(tokens, item, "a named SignalGroups block")
-            read_groups(tokens, stil)
-        elif word == "ScanStructures":
-            if tokens.peek()[1] != "{":
-                refuse(tokens, item, "a named ScanStructures block")
-            read_scan_structures(tokens, stil)
-        elif word == "Timing":
-            if tokens.peek()[1] != "{":
-                refuse(tokens, item, "a named Timing block")
-            read_timing(tokens, stil)
-        elif word == "Procedures":
-            if tokens.peek()[1] != "{":
-                refuse(tokens, item, "a named Procedures block")
-            read_definitions(tokens, stil.procedures, "procedure")
-        elif word == "MacroDefs":
-            if tokens.peek()[1] != "{":
-                refuse(tokens, item, "a named MacroDefs block")
-            read_definitions(tokens, stil.macros, "macro")
+                refuse(tokens, item, f"a named {word} block")
+            unnamed_blocks[word]()
         elif word == "PatternBurst":
             read_burst(tokens, stil, tokens.name())
         elif word == "PatternExec":
