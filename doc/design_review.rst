@@ -459,7 +459,8 @@ findings below have the same form as above.
        rst_n and the chain ends), the project's pattern generator and fault
        simulator, and the pattern bench on the routed netlist.
      - Run dft_01 (capture timing on release 1.1's layout), run dft_02
-       (patterns, classes, cross-check), the release 1.2 sign-off run.
+       (patterns, classes, cross-check), sign-off run 12 (run dft_04),
+       which signed off release 1.2.
    * - T2
      - Every GDS write stamped the date into each library and structure
        record, so no rebuild gave a release GDS byte for byte and a mask
@@ -468,7 +469,8 @@ findings below have the same form as above.
      - The last GDS step writes every date as zero. Release 1.0's rebuild
        keeps its date-free checksum.
      - Two builds of the patched GDS from one commit with equal SHA-256
-       (run dft_03).
+       (run dft_03), and the same SHA-256 again in sign-off run 12 (run
+       dft_04).
    * - T3
      - The head hold's asynchronous set meets front-end registers only
        outside a registered data-output cycle of its target. The design

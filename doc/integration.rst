@@ -299,7 +299,7 @@ Patterns and coverage
 
 The patterns target stuck-at 0 and 1 on every pin of every standard cell.
 The table gives the figures of release 1.2's file (run dft_02, the same
-file in sign-off run 11), over faults collapsed by equivalence.
+file in sign-off runs 11 and 12), over faults collapsed by equivalence.
 
 ==================================  ==================
 Figure                              Value
@@ -455,11 +455,10 @@ Open items
 
 Release 1.1 is signed off by sign-off run 10 (``make signoff`` from a clean
 checkout of commit 5dfa174). Release 1.2 adds the scan test to the same
-layout; its sign-off run 11 (commit 4211844) passed the sign-off command,
-but the DDR output mux proof among the project's checks failed on a script
-fault that commit 4054ef8 mends, so a clean run from that commit is still
-needed. ``signoff/pending`` is empty. The items below are behaviour worth
-knowing at the board, and what was not checked.
+layout and is signed off by sign-off run 12 (``make signoff`` from a clean
+checkout of commit 148bd08; every project check passed). ``signoff/pending``
+is empty. The items below are behaviour worth knowing at the board, and
+what was not checked.
 
 - A position list whose load starts after its stream began (after a read's
   page fill is accepted, or after a column change's E0h) is loaded

@@ -27,3 +27,4 @@ eco_03_run10,signoff,0.213,0.538,0.213,0.318,0.000,0.024,,0,934824
 dft_01_capture,signoff_timing,8.313,,,,0.000,0.094,,,
 dft_02_patterns,patterns,,,,,,,,,
 dft_03_run11,signoff,0.213,,,,0.000,0.024,,0,934824
+dft_04_run12,signoff,0.213,,,,0.000,0.024,,0,934824

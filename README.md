@@ -11,19 +11,16 @@ inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
 ![Placement with its regions, pads, SRAMs and keep-out](runs/place_04_outline.png)
 
-This is **release 1.2, not yet signed off**; release 1.1 (sign-off run 10)
-stays the signed-off release. Sign-off run 11, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 4211844, ended in
+This is **release 1.2**, sign-off run 12: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 148bd08 ended in
 SIGNOFF PASS with all 30 checks of the sign-off command passed in the four
-modes func, shift, capture and bist, and `signoff run signoff/nfe_chip.toml
---release` was started on that build and had not ended when the record was
-written. `signoff/pending` is empty. Every
-check of the project passed on the same layout, the pattern bench on the
-routed netlist among them, but one: the DDR output mux proof failed,
-because it read the new head hold assertion of the front end with its
-inputs free. Commit 4054ef8 mends the proof script alone, and the proof
-passed on the same RTL; a clean run from that commit is still to be made
-before release 1.2 is signed off. The record is `runs/dft_03_release.rst`.
+modes func, shift, capture and bist, every check of the project passed on
+the same layout (the pattern bench on the routed netlist and the
+forced-fault cross-check among them), and `signoff run
+signoff/nfe_chip.toml --release` passed on that build (31 passed; not
+applicable: rebuilt, levels, faults). `signoff/pending` is empty. The record is `runs/dft_04_release.rst`.
+Run 11, the first run of release 1.2 (commit 4211844), failed only the
+DDR output mux proof, whose script 4054ef8 mends (`runs/dft_03_release.rst`).
 
 Release 1.2 adds the production scan test to release 1.1's layout, which
 it keeps unchanged: no mask changed (the mask comparison against release
@@ -35,9 +32,10 @@ it keeps unchanged: no mask changed (the mask comparison against release
   coverage, applied to the routed netlist in the simulator and cross-checked
   by forced faults (`runs/dft_02_patterns.rst`);
 - a GDS written with zero dates, so that a rebuild gives it byte for byte.
-  The SHA-256 of run 11's GDS is
+  The SHA-256 of release 1.2's GDS is
   `5df068c39fbfda0aea899c3525f6d5bc6ee130f3a8e222d26445d59eed9a9108`, the
-  same in two builds from one commit;
+  same in three builds (runs 11 and 12 and a second build of run 11's
+  commit);
 - an assertion in every bench run that the head hold never sets while its
   target outputs page data.
 
@@ -62,50 +60,52 @@ Open items, with the best figure and its cause:
   95 %. The SRAMs' shadow logic leaves 2.40 points untestable and 3.10
   points are scan-enable faults that the chain test cannot yet show. A
   test-mode bypass at the SRAMs (about 940 cells, an all-layer change) would
-  reach about 96.9 % (`runs/dft_02_patterns.rst`).
+  reach about 96.9 % (`runs/dft_02_patterns.rst`). In run 12's
+  cross-check, 49 of 49 sampled scan-enable faults made the pattern bench
+  fail with definite mismatches, which suggests a test coverage of about
+  97.4 % or more; that is a sample estimate, not counted, since grading
+  all 6,866 of them in the simulator was not run (`runs/dft_04_release.rst`).
 - The spare groups hold no flip-flop, so a fix that needs a new state bit
   cannot be made metal-only.
-- The bench took 45 s in sign-off, above the command's guidance of 40 s
-  (a note).
-- Release 1.2 needs a clean sign-off run from commit 4054ef8 or later, since
-  run 11's DDR output mux proof failed on the script that 4054ef8 mends.
+- The bench took 46 s in sign-off (run 12), above the command's guidance of
+  40 s (a note).
 
 The table gives each target with its bound, the measured figure, and the run
 and commit that made it.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Page out, ONFI clocks | 2,176 | 2,176 | run 11, 4211844 |
-| Page fill, host clocks | 2,300 | 2,181 | run 11, 4211844 |
-| First data after 00h, ONFI clocks | 5 | 2 | run 11, 4211844 |
-| Instances at synthesis | about 31,000 | 31,025 at INJ_COMPARATORS 15 | run 11, 4211844 |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 11, 4211844 |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 12, 148bd08 |
+| Page fill, host clocks | 2,300 | 2,181 | run 12, 148bd08 |
+| First data after 00h, ONFI clocks | 5 | 2 | run 12, 148bd08 |
+| Instances at synthesis | about 31,000 | 31,025 at INJ_COMPARATORS 15 | run 12, 148bd08 |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 12, 148bd08 |
 | Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a (layout kept) |
-| Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13) | run 11, 4211844 |
-| Masks changed from release 1.1 | none needed | none: same GDS, mask comparison finds no difference | run 11, 4211844 |
-| GDS rebuilt from one commit | same SHA-256 | same, `5df068c3...` in two builds | run 11, 4211844 |
-| Setup, every mode and corner | 0 ns | +0.213 ns | run 11, 4211844 |
-| Hold, every mode and corner | 0 ns | +0.024 ns | run 11, 4211844 |
-| Capture mode setup, slow corner | 0 ns | +8.313 ns | run 11, 4211844 |
-| Capture mode hold, fast corner | 0 ns | +0.094 ns | run 11, 4211844 |
-| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 11, 4211844 |
-| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 11, 4211844 |
-| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 11, 4211844 |
-| Pin capacitance | 300 fF | no pin over | run 11, 4211844 |
-| Parasitics of every net | all | all | run 11, 4211844 |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 11, 4211844 |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 11, 4211844 |
-| Layer density windows | kit's windows | met; per-layer figures of the same GDS in `runs/handoff_04_ir_density.rst` (run 10) | run 11, 4211844 |
-| Decap in every row gap | every gap | 8,876 of 8,876 | run 11, 4211844 |
-| Spare cells within 150 um, TopMetal2 spacing | met | met, 195 groups unused | run 11, 4211844 |
-| Scan shift, four-state reset | pass | pass | run 11, 4211844 |
-| Stuck-at test coverage, collapsed faults | 95 % | 94.48 % (fault coverage 88.69 %), open | run 11, 4211844 |
-| Scan patterns, tester cycles, time at 20 MHz | | 2,992, 3,770,704, 188.5 ms | run 11, 4211844 |
-| Pattern file on the routed netlist | pass | pass, 3,774,487 vectors | run 11, 4211844 |
-| Forced faults, detected fail and undetectable pass | every one | 250 of 250 | run 11, 4211844 |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 11, 4211844 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 18 | run 11, 4211844 |
-| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 11, 4211844 |
+| Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13) | run 12, 148bd08 |
+| Masks changed from release 1.1 | none needed | none: same GDS, mask comparison finds no difference | run 12, 148bd08 |
+| GDS rebuilt from one commit | same SHA-256 | same, `5df068c3...` in two builds | run 12, 148bd08 |
+| Setup, every mode and corner | 0 ns | +0.213 ns | run 12, 148bd08 |
+| Hold, every mode and corner | 0 ns | +0.024 ns | run 12, 148bd08 |
+| Capture mode setup, slow corner | 0 ns | +8.313 ns | run 12, 148bd08 |
+| Capture mode hold, fast corner | 0 ns | +0.094 ns | run 12, 148bd08 |
+| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 12, 148bd08 |
+| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 12, 148bd08 |
+| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 12, 148bd08 |
+| Pin capacitance | 300 fF | no pin over | run 12, 148bd08 |
+| Parasitics of every net | all | all | run 12, 148bd08 |
+| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 12, 148bd08 |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 12, 148bd08 |
+| Layer density windows | kit's windows | met; per-layer figures of the same GDS in `runs/handoff_04_ir_density.rst` (run 10) | run 12, 148bd08 |
+| Decap in every row gap | every gap | 8,876 of 8,876 | run 12, 148bd08 |
+| Spare cells within 150 um, TopMetal2 spacing | met | met, 195 groups unused | run 12, 148bd08 |
+| Scan shift, four-state reset | pass | pass | run 12, 148bd08 |
+| Stuck-at test coverage, collapsed faults | 95 % | 94.48 % (fault coverage 88.69 %), open | run 12, 148bd08 |
+| Scan patterns, tester cycles, time at 20 MHz | | 2,992, 3,770,704, 188.5 ms | run 12, 148bd08 |
+| Pattern file on the routed netlist | pass | pass, 3,774,487 vectors | run 12, 148bd08 |
+| Forced faults, detected fail and undetectable pass | every one | 250 of 250 | run 12, 148bd08 |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 12, 148bd08 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 18 | run 12, 148bd08 |
+| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 12, 148bd08 |
 
 Of run 10's surviving mutants, mutant 22 (the WP# synchronizer's first
 stage without reset) and mutants 100 and 106 of the control draw are shown
@@ -114,8 +114,8 @@ mutant 27 (a test-mode input of the new synchronizer's mux stuck at 0) is
 caught by the scan shift check.
 Every changed line of release 1.1 was also mutated by hand, and each mutant
 is caught by a bench run, the scan shift check or a formal proof. The design
-specification lists them with their reasons. The bench took 47 s in
-sign-off on a loaded machine, above the command's guidance of 40 s (a note).
+specification lists them with their reasons. In run 12 the sign-off
+command reported the same four survivors (22, 27, 100, 106).
 
 ## Documents
 
@@ -173,5 +173,6 @@ its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout,
 simulation and equivalence tools listed with their versions and steps in
 `tools/README.rst`, OpenROAD and KLayout for pictures, checks and the GDS
 merge, Verilator, g++ and the Python package python-sat 1.9.dev27 for the
-pattern generator (`make patterns` installs it where it is missing), and
+pattern generator (`make patterns` installs it where it is missing; CI puts
+it in a virtual environment where the machine's python3 refuses packages), and
 the IHP SG13G2 PDK under `$PDK_ROOT`.
