@@ -47,7 +47,8 @@ is sign-off run 9 from commit 125700a. `make base` rebuilds its layout from
 that commit in `build/base` and stops unless the routed DEF and the GDS
 (without date stamps) have release 1.0's checksums. `make signoff` builds
 it first, since releases 1.1 and 1.2 are made from it; checking out 5dfa174
-and running `make signoff` there rebuilds release 1.1.
+and running `make signoff` there rebuilds release 1.1, and doing so at
+148bd08 (or this commit) rebuilds release 1.2.
 
 The RTL was frozen at commit 911245e. Six RTL changes came after it, each
 with its reason from a report, a failing bench case or a review finding, as
