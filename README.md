@@ -84,7 +84,7 @@ and commit that made it.
 | Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a (layout kept) |
 | Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13) | run 12, 148bd08 |
 | Masks changed from release 1.1 | none needed | none: same GDS, mask comparison finds no difference | run 12, 148bd08 |
-| GDS rebuilt from one commit | same SHA-256 | same, `5df068c3...` in two builds | run 12, 148bd08 |
+| GDS rebuilt from one commit | same SHA-256 | same, `5df068c3...` in three builds (runs 11, 12 and a second build of 4211844) | run 12, 148bd08 |
 | Setup, every mode and corner | 0 ns | +0.213 ns | run 12, 148bd08 |
 | Hold, every mode and corner | 0 ns | +0.024 ns | run 12, 148bd08 |
 | Capture mode setup, slow corner | 0 ns | +8.313 ns | run 12, 148bd08 |
