@@ -144,7 +144,11 @@ the early constraint check on the placed design, the pattern generator on
 the placed netlist with a small solver budget and the first eight patterns
 applied to it, the faulty cases of the generator, the pattern bench, the
 floorplan check and the head hold assertion, and the mutant proofs and the
-DDR output mux proof with their faulty cases. Other targets:
+DDR output mux proof with their faulty cases. CI (`.ci/run`) runs the same
+steps (`test-front`, `test-flow` and so on, as `scripts/ci.mk` lists them),
+with `test-front`, which reads only the RTL, beside the others; on this
+machine that took 1,115 s from an empty build folder, against 2,077 s one
+after another. Other targets:
 
 | Target | Result |
 |---|---|
