@@ -527,16 +527,61 @@ def main():
             else:
                 result.set(i, "ND", "clock stopped: no compared opposite bit in the chain test")
 
-    # chain test: flops held in reset during shift
     reset_cone = cone_of(model, reset_pins)
     reset_faults = [i for i, (nodes, _) in enumerate(sites) if nodes[0] in reset_cone and result.kind[i] is None]
+
+    # Faults that reach a RESET_B, in one pass: the chain test credits a flop
+    # held in reset through the shift, and the capture and the load must
+    # allow for flops that the fault can clear outside the reset pattern.
+    shift_held = engine.values(modes, reset_pins)[1]
+    if any(not (int(word) & 2) for word in shift_held):
+        fail("a flop's RESET_B is not constant 1 in shift")
+    looped = set()
+    blocked = {}
+    unsure = {}
+    loose = set()
+    falling_index = [f for f, flop in enumerate(flops) if flop["falling"]]
     for i, fz, fo in faulty_rows(engine, modes, sites, reset_faults, reset_pins):
+        # chain test: flops held in reset during shift
         shift_zero, shift_one = in_shift(fz, fo)
-        if not np.all(shift_zero | shift_one):
-            continue
         held = {int(f): 0 for f in np.nonzero(shift_zero)[0]}
-        if held and chain_test.held_credit(held):
+        if np.all(shift_zero | shift_one) and held and chain_test.held_credit(held):
             result.set(i, "DT", "chain test: held in reset", "chain")
+
+        # flops that the fault can clear in capture or during the load
+        looped.add(i)
+        clearable = np.nonzero((fo & np.uint64(3)) != np.uint64(3))[0]
+        unsettled = ((fz | fo) >> np.uint64(2)) & np.uint64(1)
+        if len(clearable) or not np.all(unsettled):
+            loose.add(i)
+        if not len(clearable):
+            continue
+
+        # a clearable flop spoils every bit that is unloaded through it
+        deepest = {}
+        for f in clearable:
+            k, p = positions[int(f)]
+            deepest[k] = max(deepest.get(k, -1), p)
+        barred = []
+        for k, p in deepest.items():
+            barred += chain_list[k]["flops"][:p + 1]
+        if any(flops[int(f)]["domain"] == "onfi" and not flops[int(f)]["falling"] for f in clearable):
+            barred += falling_index
+        barred = sorted(set(barred))
+        blocked[i] = barred + [len(flops) + f for f in barred]
+
+        # a flop cleared during the load spoils the bits shifted in behind it
+        shallowest = {}
+        for f in np.nonzero((fo & np.uint64(2)) == 0)[0]:
+            k, p = positions[int(f)]
+            shallowest[k] = min(shallowest.get(k, p), p)
+        spoiled = []
+        for k, p in shallowest.items():
+            spoiled += chain_list[k]["flops"][p:]
+        if spoiled:
+            unsure[i] = sorted(spoiled)
+    log(f"reset loops: {len(looped)} faults reach a RESET_B, {len(blocked)} can clear flops in capture or "
+        f"shift, {len(unsure)} during the load, {len(loose)} not exact in the solver")
 
     # chain test: scan enable stuck-at-0
     flop_enables = [flop["pins"]["SCE"] for flop in flops]
@@ -581,49 +626,6 @@ def main():
         credited, cause = chain_test.enable_credit(stopped_flops, stopped_gates, isolated)
         result.set(i, "DT" if credited else "ND", cause, "chain" if credited else "")
 
-    # faults that reach a RESET_B: flops that they can clear outside the reset pattern
-    shift_held = engine.values(modes, reset_pins)[1]
-    if any(not (int(word) & 2) for word in shift_held):
-        fail("a flop's RESET_B is not constant 1 in shift")
-    looped = set()
-    blocked = {}
-    unsure = {}
-    loose = set()
-    falling_index = [f for f, flop in enumerate(flops) if flop["falling"]]
-    for i, fz, fo in faulty_rows(engine, modes, sites, reset_faults, reset_pins):
-        looped.add(i)
-        clearable = np.nonzero((fo & np.uint64(3)) != np.uint64(3))[0]
-        unsettled = ((fz | fo) >> np.uint64(2)) & np.uint64(1)
-        if len(clearable) or not np.all(unsettled):
-            loose.add(i)
-        if not len(clearable):
-            continue
-
-        # a clearable flop spoils every bit that is unloaded through it
-        deepest = {}
-        for f in clearable:
-            k, p = positions[int(f)]
-            deepest[k] = max(deepest.get(k, -1), p)
-        barred = []
-        for k, p in deepest.items():
-            barred += chain_list[k]["flops"][:p + 1]
-        if any(flops[int(f)]["domain"] == "onfi" and not flops[int(f)]["falling"] for f in clearable):
-            barred += falling_index
-        barred = sorted(set(barred))
-        blocked[i] = barred + [len(flops) + f for f in barred]
-
-        # a flop cleared during the load spoils the bits shifted in behind it
-        shallowest = {}
-        for f in np.nonzero((fo & np.uint64(2)) == 0)[0]:
-            k, p = positions[int(f)]
-            shallowest[k] = min(shallowest.get(k, p), p)
-        spoiled = []
-        for k, p in shallowest.items():
-            spoiled += chain_list[k]["flops"][p:]
-        if spoiled:
-            unsure[i] = sorted(spoiled)
-    log(f"reset loops: {len(looped)} faults reach a RESET_B, {len(blocked)} can clear flops in capture or "
-        f"shift, {len(unsure)} during the load, {len(loose)} not exact in the solver")
 
     counts = {}
     for kind, cause in zip(result.kind, result.cause):

@@ -96,14 +96,11 @@ def macro_of(model, node, cause, reach=50000):
     if cause == "seen only at an SRAM input":
         found = macros([node], model.fanout_list, model.sram_sinks)
         return min(found) if found else "unknown"
-    roots = [node]
-    for attempt in range(2):
-        found = macros(roots, model.fanins, model.sram_sources)
-        if found:
-            return min(found)
+    found = macros([node], model.fanins, model.sram_sources)
+    if not found:
         # not in the fan-in: an SRAM output is a side input on the way to the outputs
-        roots = sorted(walk([node], model.fanout_list, reach))
-    return "unknown"
+        found = macros(sorted(walk([node], model.fanout_list, reach)), model.fanins, model.sram_sources)
+    return min(found) if found else "unknown"
 
 
 def write(context):
