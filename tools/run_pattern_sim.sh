@@ -159,7 +159,8 @@ while [ "$index" -lt "$ranges" ]; do
   total=$((total + vectors))
   echo "range $index: $(cat "$out/range_$index.convert")"
   if grep -q '^PATTERNS' "$log"; then
-    grep -E '^(mismatch|unknown|patterns_compared|PATTERNS)|capture vector' "$log" | head -n $((shown + 4))
+    grep -E '^(mismatch|unknown)|capture vector| rule: vector' "$log" | head -n $((shown + 4))
+    grep -E '^(patterns_compared|protocol_checked|PATTERNS)' "$log"
   else
     tail -20 "$log"
   fi
