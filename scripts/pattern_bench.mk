@@ -30,9 +30,10 @@ check-patterns:
 # Faulty pattern files
 # ==============================================================================
 
-# The flipped bit lies in the chain test, the second clock in the first
-# capture pattern, and the Loop ahead of the chain test, so each case runs
-# only that part.
+# The flipped bit lies in the chain test, the second clock and the early
+# scan_en fall in the first capture pattern, the clocked reset release in the
+# reset pattern, and the Loop ahead of the chain test, so each case runs only
+# that part.
 check-patterns-selftest:
 	@mkdir -p $(PATTERN_BENCH_OUT)/cases
 	python3 $(PATTERN_BENCH_CASES)/patterns_bit_flipped/flip_bit.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/bit_flipped.stil
@@ -41,6 +42,12 @@ check-patterns-selftest:
 	python3 $(PATTERN_BENCH_CASES)/patterns_two_clocks/pulse_two_clocks.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/two_clocks.stil
 	$(call expect_failure,check-patterns-two-clocks,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/two_clocks.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/two_clocks.stil.pattern),\
 	  $(PATTERN_BENCH_OUT)/cases/two_clocks.stil,$(PATTERN_BENCH_OUT)/two_clocks),$(PATTERN_BENCH_CASES)/patterns_two_clocks/expected_faults)
+	python3 $(PATTERN_BENCH_CASES)/patterns_rst_n_moves/release_on_clock.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil
+	$(call expect_failure,check-patterns-rst-n-moves,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil.pattern),\
+	  $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil,$(PATTERN_BENCH_OUT)/rst_n_moves),$(PATTERN_BENCH_CASES)/patterns_rst_n_moves/expected_faults)
+	python3 $(PATTERN_BENCH_CASES)/patterns_scan_en_moves/fall_on_clock.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/scan_en_moves.stil
+	$(call expect_failure,check-patterns-scan-en-moves,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/scan_en_moves.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/scan_en_moves.stil.pattern),\
+	  $(PATTERN_BENCH_OUT)/cases/scan_en_moves.stil,$(PATTERN_BENCH_OUT)/scan_en_moves),$(PATTERN_BENCH_CASES)/patterns_scan_en_moves/expected_faults)
 	awk -f $(PATTERN_BENCH_CASES)/patterns_refused/add_loop.awk $(PATTERN_STIL) > $(PATTERN_BENCH_OUT)/cases/refused.stil
 	$(call expect_failure,check-patterns-refused,$(call pattern_sim,--chain-only,\
 	  $(PATTERN_BENCH_OUT)/cases/refused.stil,$(PATTERN_BENCH_OUT)/refused),$(PATTERN_BENCH_CASES)/patterns_refused/expected_faults)

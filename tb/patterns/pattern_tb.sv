@@ -7,6 +7,8 @@
 module pattern_tb;
 
   localparam int PINS        = 67;
+  localparam int CLOCKS      = 3;
+  localparam int RESET       = 3;
   localparam int SCAN_ENABLE = 5;
 
   // pin order of the bench: inputs, onfi_dq, outputs
@@ -218,29 +220,81 @@ module pattern_tb;
   endtask
 
   // A capture must move one clock domain alone, because the patterns assume
-  // that the other domains hold their state.
+  // that the other domains hold their state. It may pulse that clock in
+  // several vectors, so the clocks are gathered from scan_en falling to its
+  // rise and a capture is reported once.
+  bit [PINS-1:0] capture_pulsed;
+  bit            capture_failed;
+
   task automatic check_capture_clocks();
     int    pulses;
     string names;
     logic  scan_enable;
 
-    pulses = 0;
-    names  = "";
-    for (int pin = 0; pin < PINS; pin++)
-      if (drive_code[pin] == "P") begin
-        pulses++;
-        names = {names, " ", pin_name[pin]};
-      end
     case (drive_code[SCAN_ENABLE])
       "0":     scan_enable = 1'b0;
       "1":     scan_enable = 1'b1;
       default: scan_enable = drive[SCAN_ENABLE];
     endcase
-    assert (scan_enable !== 1'b0 || pulses <= 1)
+    if (scan_enable !== 1'b0) begin
+      capture_pulsed = '0;
+      capture_failed = 1'b0;
+      return;
+    end
+
+    for (int pin = 0; pin < PINS; pin++)
+      if (drive_code[pin] == "P")
+        capture_pulsed[pin] = 1'b1;
+    pulses = 0;
+    names  = "";
+    for (int pin = 0; pin < PINS; pin++)
+      if (capture_pulsed[pin]) begin
+        pulses++;
+        names = {names, " ", pin_name[pin]};
+      end
+    assert (pulses <= 1 || capture_failed)
     else begin
       clock_errors++;
+      capture_failed = 1'b1;
       $error("capture vector %0d (%s) pulses %0d clocks:%s", vector_index, unit_name(tag), pulses, names);
     end
+  endtask
+
+  // ==========================================================================
+  // Reset and scan enable protocol
+  // ==========================================================================
+  // rst_n and scan_en may change only in a vector that pulses no clock, so
+  // that neither ever meets a clock edge. Every pin starts undriven.
+  byte protocol_code [PINS];
+  int  protocol_changes [PINS];
+  int  protocol_checked;
+  int  protocol_errors;
+
+  task automatic check_steady_pin(int pin);
+    byte   code;
+    string clocks;
+
+    code = (drive_code[pin] == ".") ? protocol_code[pin] : drive_code[pin];
+    if (code == protocol_code[pin])
+      return;
+    clocks = "";
+    for (int clock = 0; clock < CLOCKS; clock++)
+      if (drive_code[clock] == "P")
+        clocks = {clocks, " ", pin_name[clock]};
+    protocol_changes[pin]++;
+    assert (clocks == "")
+    else begin
+      protocol_errors++;
+      $error("%s rule: vector %0d (%s) changes %s from %s to %s and pulses%s, but %s may change only in a vector that pulses no clock",
+             pin_name[pin], vector_index, unit_name(tag), pin_name[pin], protocol_code[pin], code, clocks, pin_name[pin]);
+    end
+    protocol_code[pin] = code;
+  endtask
+
+  task automatic check_protocol();
+    check_steady_pin(RESET);
+    check_steady_pin(SCAN_ENABLE);
+    protocol_checked++;
   endtask
 
   task automatic check_vector_codes();
@@ -307,6 +361,7 @@ module pattern_tb;
     int now_ps;
 
     drive = 'z;
+    protocol_code = '{default: "Z"};
     name_pins();
     if (!$value$plusargs("shown=%d", shown_limit))
       shown_limit = 10;
@@ -333,6 +388,7 @@ module pattern_tb;
         break;
       check_vector_codes();
       check_capture_clocks();
+      check_protocol();
       now_ps = 0;
       foreach (slots[slot]) begin
         #((slots[slot] - now_ps) * 1ps);
@@ -350,11 +406,14 @@ module pattern_tb;
     // ========================================================================
     $display("patterns_compared %0d, mismatches %0d, unknown %0d, capture clock errors %0d",
              compares, mismatches, unknowns, clock_errors);
-    if (mismatches == 0 && unknowns == 0 && clock_errors == 0 && vector_count > 0) begin
+    $display("protocol_checked %0d vectors, rst_n changes %0d, scan_en changes %0d, protocol errors %0d",
+             protocol_checked, protocol_changes[RESET], protocol_changes[SCAN_ENABLE], protocol_errors);
+    if (mismatches == 0 && unknowns == 0 && clock_errors == 0 && protocol_errors == 0 && vector_count > 0 &&
+        protocol_checked == vector_count) begin
       $display("PATTERNS PASS %0d vectors, %0d compares", vector_count, compares);
     end else begin
-      $display("PATTERNS FAIL %0d mismatches, %0d unknown, %0d capture clock errors in %0d vectors",
-               mismatches, unknowns, clock_errors, vector_count);
+      $display("PATTERNS FAIL %0d mismatches, %0d unknown, %0d capture clock errors, %0d protocol errors in %0d vectors",
+               mismatches, unknowns, clock_errors, protocol_errors, vector_count);
       $error("scan patterns failed");
     end
     $finish;
