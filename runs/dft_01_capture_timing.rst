@@ -66,6 +66,41 @@ the second run passed 16 of 16 items. The project's clock slew check read
 the capture mode too: 209 ps worst, the same pad pin as in func, and no pin
 over 230 ps.
 
+SRAM captures
+=============
+
+Release 1.3's pattern file adds SRAM captures, which pulse ``core_clk``
+three times with the other clocks low: a macro written at the first pulse
+can be read back at the second, and the third pulse captures what the
+macro's output feeds. The pulses are one 50 ns vector apart, the period at
+which the capture constraints time ``core_clk``, so the macros' setup and
+hold to ``A_CLK`` and the paths from ``A_CLK`` through ``A_DOUT`` to the
+flops are among the paths that the capture mode times.
+``scripts/macro_pin_slack.tcl`` listed them on sign-off run 12's layout and
+parasitics (the layout of releases 1.1 to 1.3), with ``capture.sdc``,
+propagated clocks and 5 % OCV, one corner a session. It gave the sign-off
+command's worst capture setup and hold to the picosecond (+8.313 ns slow,
++0.094 ns fast).
+
+================================  ===========  =======  =============================================
+Paths                             Check        Slack    Worst path
+================================  ===========  =======  =============================================
+Into the macro inputs             setup, slow  +41.941  ``g_bank[2].u_lane.odd_q`` to ``A_BIST_DIN[1]``
+Into the macro inputs             hold, fast   +0.094   ``g_bank[4].u_lane.addr_q[8]`` to
+                                                        ``A_BIST_ADDR[8]``, the mode's worst hold
+``A_CLK`` through ``A_DOUT``      setup, slow  +41.032  bank 2 ``A_DOUT[49]`` to ``out_q[49]``
+``A_CLK`` through ``A_DOUT``      hold, fast   +1.728   spare 1 ``A_DOUT[20]`` to ``out_q[20]``
+================================  ===========  =======  =============================================
+
+Of the 2,864 macro input pins, 2,136 have setup and hold checks, all
+against ``core_clk`` and none under an exception. The others are held at 1
+(640 ``A_BIST_BM``, the 64 ``A_BM`` of the injector list macros and 12
+``A_DLY``) or have no check in the macro's view: the 12 ``A_BIST_EN``, which
+each BIST lane drives from a flop. Which port a macro uses at a pulse is
+therefore not timed. The pattern generator and the simulator's model both
+take the select as it stands before the pulse, which holds while the
+lane's clock-to-output delay exceeds the macro's input hold time.
+
 Decision
 ========
 
