@@ -22,11 +22,12 @@ import netlist                                                   # noqa: E402
 from engine import ALL, Engine                                   # noqa: E402
 from faults import FaultList, cell_unit                          # noqa: E402
 from netlist import cone_of                                      # noqa: E402
-from netlist import (AND, BUF, CONST0, CONST1, CONSTX, HOLD, INPUT, NOT,  # noqa: E402
+from netlist import (AND, BUF, CONST0, CONST1, CONSTX, HOLD, INPUT, NOT, XOR,  # noqa: E402
                      NetlistError)
 
-GENERATOR = "nfe1-atpg 1.0"
-DOMAINS = ("core", "onfi", "host", "reset")
+GENERATOR = "nfe1-atpg 1.1"
+DOMAINS = ("core", "onfi", "host", "reset", "sram")
+SRAM_DOMAIN = DOMAINS.index("sram")
 CLOCK_OF = {"core": "core_clk", "onfi": "onfi_clk", "host": "host_in_clk"}
 PI_ORDER = ([f"host_in_data[{i}]" for i in range(16)] +
             ["host_in_valid", "host_out_stop", "onfi_wr_n", "onfi_ale", "onfi_cle", "onfi_ce_n[0]",
@@ -124,8 +125,126 @@ def second_frame(model):
         fanins = [copies.get(source, source) for source in model.fanins[node]]
         copies[node] = model.add(kind, fanins, label=model.labels[node] + ":rise")
     for flop in falling:
+        flop["final_at_edge"] = flop["final"]
         flop["final"] = copies.get(flop["final"], flop["final"])
     return {node: copy for node, copy in copies.items() if model.types[node] != INPUT}
+
+
+# ==============================================================================
+# Captures through the SRAMs
+# ==============================================================================
+# An SRAM capture pulses core_clk three times with the other clocks still: a
+# write at the first pulse can be read back (or written through) at the second,
+# and the third captures what the macro outputs feed. Frames 2 and 3 are copies
+# of the core domain's logic. A macro's memory holds only what this capture
+# wrote, so every other word and every earlier output are unknown.
+
+def copy_frame(model, roots, replaced, suffix):
+    copies = {}
+    for node in sorted(cone_of(model, roots), key=lambda item: model.level_hint[item]):
+        if node in replaced:
+            copies[node] = replaced[node]
+            continue
+        if not any(source in copies for source in model.fanins[node]):
+            continue
+        fanins = [copies.get(source, source) for source in model.fanins[node]]
+        copies[node] = model.add(model.types[node], fanins, label=model.labels[node] + suffix)
+    return copies
+
+
+def macro_pins(model, macro, copies, gate_of_and):
+    """Pins of one pulse: the BIST_EN selection applied, and the clock gates' enables."""
+    pins = {name: [copies.get(node, node) for node in nodes] for name, nodes in macro["inputs"].items()}
+    select = pins["A_BIST_EN"][0]
+    chosen = {}
+    for name in ("MEN", "WEN", "REN", "ADDR", "DIN", "BM"):
+        chosen[name] = [model.add(HOLD, [select, normal, bist])
+                        for normal, bist in zip(pins[f"A_{name}"], pins[f"A_BIST_{name}"])]
+    clocks = []
+    for pin in ("A_CLK", "A_BIST_CLK"):
+        root, parity, gates, _ = scan.trace_clock(model, macro["inputs"][pin][0], gate_of_and)
+        clocks.append((root, parity, tuple(gates)))
+    if clocks[0] != clocks[1] or clocks[0][0] != "core_clk" or clocks[0][1]:
+        raise NetlistError(f"{macro['name']}: clocks {clocks} are not one rising core_clk branch")
+    enables = [copies.get(model.gates[gate]["enable"], model.gates[gate]["enable"]) for gate in clocks[0][2]]
+    chosen["clocked"] = model.add(AND, enables) if enables else model.add(CONST1)
+    return chosen
+
+
+def sram_frames(model):
+    """Frames 2 and 3 of the SRAM capture; sets flop["sram_final"] and returns the copies of each frame."""
+    gate_of_and = {gate["clock"]: index for index, gate in enumerate(model.gates)}
+    first_node = len(model.types)
+    core = [flop for flop in model.flops if flop["domain"] == "core"]
+    if any(flop["falling"] for flop in core):
+        raise NetlistError("a falling-edge flop in the core domain")
+    unknown = model.add(CONSTX, label="sram:unknown")
+    finals = [flop["final"] for flop in core]
+    sinks = [node for macro in model.macros for nodes in macro["inputs"].values() for node in nodes]
+    enables = [gate["enable"] for gate in model.gates]
+
+    # first pulse: a write through gives the written bits, a read unknown data
+    first = {}
+    outputs_two = {}
+    for macro in model.macros:
+        pins = macro_pins(model, macro, {}, gate_of_and)
+        first[macro["name"]] = pins
+        read = model.add(AND, [pins["MEN"][0], pins["REN"][0], pins["clocked"]])
+        for bit, node in enumerate(macro["outputs"]["A_DOUT"]):
+            written = model.add(AND, [pins["WEN"][0], pins["BM"][bit]])
+            value = model.add(HOLD, [written, unknown, pins["DIN"][bit]])
+            outputs_two[node] = model.add(HOLD, [read, unknown, value], label=model.labels[node] + ":sram2")
+    replaced = {flop["q"]: flop["final"] for flop in core}
+    replaced.update(outputs_two)
+    second = copy_frame(model, finals + sinks + enables, replaced, ":sram2")
+
+    # second pulse: a read of the word that the first pulse wrote
+    outputs_three = {}
+    for macro in model.macros:
+        one = first[macro["name"]]
+        two = macro_pins(model, macro, second, gate_of_and)
+        same = model.add(AND, [model.add(NOT, [model.add(XOR, [a, b])]) for a, b in zip(one["ADDR"], two["ADDR"])])
+        wrote = model.add(AND, [one["MEN"][0], one["WEN"][0], one["clocked"], same])
+        read = model.add(AND, [two["MEN"][0], two["REN"][0], two["clocked"]])
+        for bit, node in enumerate(macro["outputs"]["A_DOUT"]):
+            stored = model.add(HOLD, [model.add(AND, [wrote, one["BM"][bit]]), unknown, one["DIN"][bit]])
+            written = model.add(AND, [two["WEN"][0], two["BM"][bit]])
+            value = model.add(HOLD, [written, stored, two["DIN"][bit]])
+            outputs_three[node] = model.add(HOLD, [read, outputs_two[node], value], label=model.labels[node] + ":sram3")
+    replaced = {flop["q"]: second.get(flop["final"], flop["final"]) for flop in core}
+    replaced.update(outputs_three)
+    third = copy_frame(model, finals, replaced, ":sram3")
+    for flop in model.flops:
+        flop["sram_final"] = third.get(flop["final"], flop["final"]) if flop["domain"] == "core" else flop["q"]
+    model.sram_nodes = set(range(first_node, len(model.types)))
+    return second, third
+
+
+def build(args):
+    """Gate model with its next states and time-frame copies, the collapsed faults and their sites."""
+    try:
+        model = prepare(args)
+    except NetlistError as error:
+        fail(str(error))
+    final_next_states(model)
+    order, fanouts, level = levels_of(model)
+    model.level_hint = level
+    fault_list = FaultList(model, fanouts)
+    frame = second_frame(model)
+    try:
+        sram_second, sram_third = sram_frames(model)
+    except NetlistError as error:
+        fail(str(error))
+    for port, observe, drive, value, enable in model.bidirs:
+        model.labels[observe] += ":observe"
+    quiet = {port: model.add(NOT, [drive], label=f"{port}:quiet") for port, _, drive, _, _ in model.bidirs}
+    model.order, model.fanout_list = netlist.topological_order(model)
+    sites = []
+    for rep in fault_list.representatives:
+        node, value = fault_list.site(rep)
+        nodes = [node] + [copies[node] for copies in (frame, sram_second, sram_third) if node in copies]
+        sites.append((nodes, value))
+    return model, fault_list, frame, quiet, sites
 
 
 def faulty_rows(engine, modes, sites, faults, watch):
@@ -218,6 +337,7 @@ class Simulator:
         self.q_index = self.engine.new[np.array([flop["q"] for flop in self.model.flops])]
         self.final_index = self.engine.new[np.array([flop["final"] for flop in self.model.flops])]
         self.reset_index = self.engine.new[np.array([flop["reset_final"] for flop in self.model.flops])]
+        self.sram_index = self.engine.new[np.array([flop["sram_final"] for flop in self.model.flops])]
         self.flop_domain = np.array([DOMAINS.index(flop["domain"]) for flop in self.model.flops])
         self.falling = np.array([flop["falling"] for flop in self.model.flops])
 
@@ -237,10 +357,11 @@ class Simulator:
             chosen = self.flop_domain == domain
             zero[chosen] = (zero[chosen] & ~mask) | (next_zero[chosen] & mask)
             one[chosen] = (one[chosen] & ~mask) | (next_one[chosen] & mask)
-        mask = patterns.mask(DOMAINS.index("reset"))
-        if mask:
-            zero = (zero & ~mask) | (planes[0][self.reset_index] & mask)
-            one = (one & ~mask) | (planes[1][self.reset_index] & mask)
+        for domain, index in ((DOMAINS.index("reset"), self.reset_index), (SRAM_DOMAIN, self.sram_index)):
+            mask = patterns.mask(domain)
+            if mask:
+                zero = (zero & ~mask) | (planes[0][index] & mask)
+                one = (one & ~mask) | (planes[1][index] & mask)
         return zero, one
 
     def settle_bidirs(self, planes, patterns):
@@ -272,13 +393,13 @@ class Simulator:
             self.apply(middle, patterns, state=(mid_zero, mid_one), clocks={"onfi_clk": onfi})
             for port, _, _, _, enable in model.bidirs:
                 quiet[port] &= engine.value(middle, enable)[0] | ~onfi
+        # the tester leaves DQ alone in a reset capture, and in an SRAM
+        # capture, whose later pulses the quiet check does not see
         valid = np.uint64((1 << patterns.count) - 1) if patterns.count < 64 else ALL
-        reset = np.uint64(0)
-        for bit in range(patterns.count):
-            if patterns.domain[bit] == 3:
-                reset |= np.uint64(1) << np.uint64(bit)
+        reset = patterns.mask(DOMAINS.index("reset"))
+        sram = patterns.mask(SRAM_DOMAIN)
         for name in DQ:
-            patterns.dq_drive[name] = quiet[name] & valid & ~reset
+            patterns.dq_drive[name] = quiet[name] & valid & ~reset & ~sram
 
         # The DDR muxes switch the DQ pads at the very onfi_clk edge that samples
         # them, so a zero-delay simulation races. In an onfi capture where the chip
@@ -286,7 +407,7 @@ class Simulator:
         every_quiet = ALL
         for name in DQ:
             every_quiet &= quiet[name]
-        patterns.blind = onfi & ~every_quiet & valid
+        patterns.blind = (onfi & ~every_quiet & valid) | sram
         self.apply(planes, patterns)
 
 
@@ -409,6 +530,10 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--random-blocks", type=int, default=400)
     parser.add_argument("--random-stop", type=int, default=64, help="fewest new faults that keep a random block")
+    parser.add_argument("--sram-blocks", type=int, default=40, help="most random blocks of SRAM captures")
+    parser.add_argument("--sram-stop", type=int, default=16, help="fewest new faults that keep an SRAM block")
+    parser.add_argument("--sequence-patterns", type=int, default=8,
+                        help="patterns after the chain test in which undetected faults are simulated")
     parser.add_argument("--conflicts", type=int, default=20000)
     parser.add_argument("--merge-conflicts", type=int, default=300)
     parser.add_argument("--merge-tries", type=int, default=64, help="further faults tried per deterministic pattern")
@@ -421,19 +546,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(args.seed)
 
-    try:
-        model = prepare(args)
-    except NetlistError as error:
-        fail(str(error))
-    final_next_states(model)
-    order, fanouts, level = levels_of(model)
-    model.level_hint = level
-    fault_list = FaultList(model, fanouts)
-    frame = second_frame(model)
-    for port, observe, drive, value, enable in model.bidirs:
-        model.labels[observe] += ":observe"
-    quiet = {port: model.add(NOT, [drive], label=f"{port}:quiet") for port, _, drive, _, _ in model.bidirs}
-    model.order, model.fanout_list = netlist.topological_order(model)
+    model, fault_list, frame, quiet, sites = build(args)
     engine = Engine(args.engine, model, args.threads)
     sim = Simulator(model, engine)
     sim.setup()
@@ -476,11 +589,6 @@ def main():
     # faults
     reps = fault_list.representatives
     rep_index = {rep: i for i, rep in enumerate(reps)}
-    sites = []
-    for rep in reps:
-        node, value = fault_list.site(rep)
-        nodes = [node] + ([frame[node]] if node in frame else [])
-        sites.append((nodes, value))
     result = Result(len(reps))
 
     # chain test in the good machine

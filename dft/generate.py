@@ -37,29 +37,49 @@ def run(context):
         observe_enables.append(-1)
 
     # outputs are not compared in reset patterns
+    compared = 0b10111
     outputs_by_name = dict(model.outputs)
     for name in atpg.PO_ORDER:
         observe_nodes.append(outputs_by_name[name])
-        observe_domains.append(0b0111)
+        observe_domains.append(compared)
         observe_enables.append(-1)
     for port, observe, drive, value, enable in model.bidirs:
         observe_nodes.append(observe)
-        observe_domains.append(0b0111)
+        observe_domains.append(compared)
         observe_enables.append(context.quiet[port])
+    context.sram_observe = len(observe_nodes)
+    for flop in model.flops:
+        if flop["domain"] == "core":
+            observe_nodes.append(flop["sram_final"])
+            observe_domains.append(1 << atpg.SRAM_DOMAIN)
+            observe_enables.append(-1)
     observe_domains = np.array(observe_domains)
     engine.load_observe(observe_nodes, observe_enables)
     context.observe = (observe_nodes, observe_domains, observe_enables)
 
     def observe_masks(block):
-        bits = np.zeros(4, dtype=np.uint64)
+        bits = np.zeros(len(atpg.DOMAINS), dtype=np.uint64)
         for bit in range(block.count):
             bits[block.domain[bit]] |= np.uint64(1) << np.uint64(bit)
         masks = np.zeros(len(observe_nodes), dtype=np.uint64)
-        for domain in range(4):
+        for domain in range(len(atpg.DOMAINS)):
             masks[(observe_domains >> domain) & 1 == 1] |= bits[domain]
         return masks
 
     context.observe_masks = observe_masks
+
+    # The frames of an SRAM capture see a fault's clears only at the clock
+    # edges, so a fault that reaches a RESET_B gets no credit there.
+    looped = np.array(sorted(context.looped), dtype=np.int64)
+
+    def fault_sim(planes, active, block):
+        detect = engine.fault_sim(planes, active, observe_masks(block))
+        sram = block.mask(atpg.SRAM_DOMAIN)
+        if sram and len(looped):
+            detect[looped] &= ~sram
+        return detect
+
+    context.fault_sim = fault_sim
 
     # ==========================================================================
     # Structural classes
@@ -146,7 +166,9 @@ def run(context):
     # Reset and random patterns
     # ==========================================================================
     def cause_of(domain):
-        return "reset pattern" if domain == atpg.DOMAINS.index("reset") else "capture"
+        if domain == atpg.DOMAINS.index("reset"):
+            return "reset pattern"
+        return "SRAM capture" if domain == atpg.SRAM_DOMAIN else "capture"
 
     context.cause_of = cause_of
     engine.load_faults(sites)
@@ -175,7 +197,7 @@ def run(context):
     sim.settle_bidirs(planes, block)
     active = np.array([kind is None and i not in candidates for i, kind in enumerate(result.kind)],
                       dtype=np.int32)
-    credit(block, engine.fault_sim(planes, active, observe_masks(block)))
+    credit(block, fault_sim(planes, active, block))
 
     # random blocks while each still finds enough new faults
     block_index = 0
@@ -188,7 +210,7 @@ def run(context):
         block.domain = rng.choice(3, size=64, p=DOMAIN_WEIGHTS)
         planes = engine.blank()
         sim.settle_bidirs(planes, block)
-        newly = credit(block, engine.fault_sim(planes, active, observe_masks(block)))
+        newly = credit(block, fault_sim(planes, active, block))
         block_index += 1
         if block_index % 20 == 0:
             log(f"random block {block_index}: {len(kept)} patterns, {int(active.sum()) - newly} faults left "
@@ -196,6 +218,22 @@ def run(context):
         if newly < context.args.random_stop:
             break
     log(f"random: {block_index} blocks, {len(kept)} patterns kept ({time.time() - context.started:.1f} s)")
+
+    # random SRAM captures
+    sram_blocks = 0
+    while sram_blocks < context.args.sram_blocks:
+        active = np.array([kind is None and i not in candidates for i, kind in enumerate(result.kind)],
+                          dtype=np.int32)
+        block = atpg.Patterns(model, model.flops, rng)
+        block.domain = np.full(64, atpg.SRAM_DOMAIN)
+        planes = engine.blank()
+        sim.settle_bidirs(planes, block)
+        newly = credit(block, fault_sim(planes, active, block))
+        sram_blocks += 1
+        if newly < context.args.sram_stop:
+            break
+    log(f"random SRAM captures: {sram_blocks} blocks, {len(kept)} patterns kept "
+        f"({time.time() - context.started:.1f} s)")
     context.patterns = kept
 
     # ==========================================================================
@@ -209,45 +247,113 @@ def run(context):
     for i in range(len(sites)):
         if result.kind[i] is None:
             result.set(i, "ND", "not targeted")
-    outputs.write(context)
+    outputs.write_patterns(context)
+    grade_shift(context)
+    outputs.write_faults(context)
+
+
+def grade_shift(context):
+    """Each fault still not detected, simulated through the file's first patterns with the fault present."""
+    import atpg
+    import sequence
+
+    result = context.result
+    candidates = [i for i, kind in enumerate(result.kind) if kind == "ND"]
+    vectors = context.out / "sequence.vec"
+    try:
+        sequence.write_test_vectors(str(context.stil_path), str(vectors), context.args.sequence_patterns)
+        graded = sequence.grade(context.model, context.sites, candidates, str(vectors), context.args.engine,
+                                context.args.threads, atpg.log)
+    except sequence.SequenceError as error:
+        atpg.fail(str(error))
+    for i, (kind, cause, pattern) in graded.items():
+        if kind == "DT":
+            result.kind[i], result.cause[i], result.pattern[i] = kind, cause, pattern
+        else:
+            result.cause[i] = f"{result.cause[i]}; {cause}"
 
 
 def compact(context):
-    """Drop patterns in a reverse-order pass, then number first detections forward."""
+    """Greedy cover of the detected faults by the patterns, then first detections numbered forward."""
+    import heapq
+
     import atpg
 
     model, engine, sim, result = context.model, context.engine, context.sim, context.result
     records = context.patterns
-    targets = np.array([kind == "DT" and cause in ("capture", "reset pattern")
+    targets = np.array([kind == "DT" and cause in ("capture", "reset pattern", "SRAM capture")
                         for kind, cause in zip(result.kind, result.cause)], dtype=np.int32)
 
-    def passes(order, active):
+    def simulate(patterns, start):
+        block = atpg.pack(patterns[start:start + 64], len(model.flops))
+        planes = engine.blank()
+        sim.apply(planes, block)
+        return context.fault_sim(planes, targets.copy(), block)
+
+    # every pattern against every targeted fault, without dropping
+    detects = [None] * len(records)
+    for start in range(0, len(records), 64):
+        detect = simulate(records, start)
+        hit = np.nonzero(detect)[0]
+        words = detect[hit]
+        for bit in range(min(64, len(records) - start)):
+            detects[start + bit] = hit[((words >> np.uint64(bit)) & np.uint64(1)) == 1]
+
+    # the pattern that adds the most undetected faults, until none adds any
+    covered = np.zeros(len(result.kind), dtype=bool)
+    heap = [(-len(faults), index) for index, faults in enumerate(detects) if len(faults)]
+    heapq.heapify(heap)
+    chosen = []
+    while heap:
+        _, index = heapq.heappop(heap)
+        gain = int(np.count_nonzero(~covered[detects[index]]))
+        if not gain:
+            continue
+        if heap and gain < -heap[0][0]:
+            heapq.heappush(heap, (-gain, index))
+            continue
+        chosen.append(index)
+        covered[detects[index]] = True
+
+    # a pattern whose every fault another kept pattern detects too, latest choice first
+    count = np.zeros(len(result.kind), dtype=np.int64)
+    for index in chosen:
+        count[detects[index]] += 1
+    redundant = set()
+    for index in reversed(chosen):
+        if np.all(count[detects[index]] >= 2):
+            count[detects[index]] -= 1
+            redundant.add(index)
+    chosen = [index for index in chosen if index not in redundant]
+
+    # A fault that the kept set misses gets its first pattern back, so the
+    # compaction never costs a detection.
+    context.generated = list(records)
+    original = {int(i): result.pattern[i] for i in np.nonzero(targets)[0]}
+    keep = set(chosen)
+    restored = 0
+    while True:
+        kept = [records[index] for index in sorted(keep)]
         firsts = {}
-        for start in range(0, len(order), 64):
-            chunk = order[start:start + 64]
-            block = atpg.pack([records[index] for index in chunk], len(model.flops))
+        active = targets.copy()
+        for start in range(0, len(kept), 64):
+            block = atpg.pack(kept[start:start + 64], len(model.flops))
             planes = engine.blank()
             sim.apply(planes, block)
-            detect = engine.fault_sim(planes, active, context.observe_masks(block))
+            detect = context.fault_sim(planes, active, block)
             for i in np.nonzero(detect)[0]:
                 word = int(detect[i])
-                firsts[int(i)] = chunk[(word & -word).bit_length() - 1]
+                firsts[int(i)] = start + (word & -word).bit_length() - 1
                 active[i] = 0
-        return firsts
-
-    firsts = passes(list(reversed(range(len(records)))), targets.copy())
-    keep = sorted(set(firsts.values()))
-    context.patterns = [records[index] for index in keep]
-    records = context.patterns
-    firsts = passes(list(range(len(records))), targets.copy())
-    lost = 0
-    for i in np.nonzero(targets)[0]:
-        if int(i) in firsts:
-            result.pattern[i] = firsts[int(i)]
-            result.cause[i] = context.cause_of(records[firsts[int(i)]]["domain"])
-        else:
-            lost += 1
-            result.kind[i] = None
-            result.set(int(i), "ND", "lost in compaction")
-    atpg.log(f"compaction: {len(keep)} patterns kept, {lost} detections lost "
+        missed = [i for i in original if i not in firsts]
+        if not missed:
+            break
+        restored += len(missed)
+        keep.update(original[i] for i in missed)
+    context.patterns = kept
+    for i in original:
+        result.pattern[i] = firsts[i]
+        result.cause[i] = context.cause_of(kept[firsts[i]]["domain"])
+    atpg.log(f"compaction: {len(kept)} of {len(records)} patterns kept, {len(redundant)} dropped after the "
+             f"greedy cover, {restored} detections restored "
              f"({time.time() - context.started:.1f} s)")

@@ -229,6 +229,7 @@ class Model:
         self.sram_sinks = set()
         self.named_loads = {}
         self.sram_sources = set()
+        self.macros = []
         self.undriven = set()
         self.outputs = []
         self.bidirs = []
@@ -309,17 +310,28 @@ def build_model(netlist_path, liberty_path, pad_verilog, sram_verilogs):
             directions = pad_directions.get(cell_type)
             if directions is None:
                 raise NetlistError(f"no Verilog model for {cell_type}")
+
+            # pin lists run from bit 0 up; the netlist gives buses most significant bit first
+            macro = {"name": name, "type": cell_type, "inputs": {}, "outputs": {}}
             for pin, nets in connections.items():
                 if directions.get(pin) == "output":
+                    nodes = []
                     for bit, net in enumerate(nets):
                         node = model.add(CONSTX, label=f"{name}.{pin}[{bit}]")
                         model.driver[net] = node
                         model.sram_sources.add(node)
+                        nodes.append(node)
+                    macro["outputs"][pin] = nodes[::-1]
                 elif directions.get(pin) == "input":
+                    nodes = []
                     for net in nets:
-                        model.sram_sinks.add(model.add(BUF, [net_ref(net)], label=f"{name}.{pin}"))
+                        node = model.add(BUF, [net_ref(net)], label=f"{name}.{pin}")
+                        model.sram_sinks.add(node)
+                        nodes.append(node)
+                    macro["inputs"][pin] = nodes[::-1]
                 else:
                     raise NetlistError(f"pin {pin} of {cell_type} has no direction")
+            model.macros.append(macro)
             continue
         cell = library.get(cell_type)
         if cell is None:

@@ -41,6 +41,15 @@ def unload_string(captured, scan_in, offset, length):
     return "".join(text)
 
 
+def tester_cycles(records, length):
+    """test_setup, the chain test, a load and capture a pattern, and the last unload."""
+    import atpg
+
+    capture_vectors = {atpg.DOMAINS.index("reset"): 3, atpg.SRAM_DOMAIN: 4}
+    return 4 + 2 * (length + 1) + len(records) * (length + 1) + sum(
+        capture_vectors.get(record["domain"], 2) for record in records) + (length + 1)
+
+
 def units(model):
     """Unit of every cell and whether it was taken from the named cell that the cell serves.
 
@@ -103,7 +112,7 @@ def macro_of(model, node, cause, reach=50000):
     return min(found) if found else "unknown"
 
 
-def write(context):
+def write_patterns(context):
     import atpg
 
     model, engine, sim, result = context.model, context.engine, context.sim, context.result
@@ -183,7 +192,19 @@ def write(context):
                                   for k in range(len(chains))])
     writer.end_patterns()
     writer.close()
-    digest = hashlib.sha256(path.read_bytes()).hexdigest()
+    context.stil_path = path
+    context.stil_digest = hashlib.sha256(path.read_bytes()).hexdigest()
+
+
+def write_faults(context):
+    import atpg
+
+    model, result = context.model, context.result
+    args, length = context.args, context.length
+    chains = context.chains
+    records = list(context.patterns)
+    reset_domain = atpg.DOMAINS.index("reset")
+    digest = context.stil_digest
 
     # fault list
     fault_list = context.fault_list
@@ -239,8 +260,8 @@ def write(context):
         whole = (collapsed, total)[column]
         return f"{100.0 * detected / whole:.2f}", f"{100.0 * detected / max(1, whole - untestable):.2f}"
 
-    cycles = 4 + 2 * (length + 1) + len(records) * (length + 1) + sum(
-        3 if record["domain"] == reset_domain else 2 for record in records) + (length + 1)
+    cycles = tester_cycles(records, length)
+    generated = getattr(context, "generated", records)
     figures = [
         ("generator", atpg.GENERATOR.replace(" ", "_")),
         ("seed", args.seed),
@@ -266,8 +287,13 @@ def write(context):
     for macro, cause in sorted(by_macro):
         figures.append((f"au_macro_{macro}_{cause}", "%d %d" % tuple(by_macro[(macro, cause)])))
     figures += [
+        ("patterns_before_compaction", len(generated)),
+        ("tester_cycles_before_compaction", tester_cycles(generated, length)),
         ("patterns", len(records)),
         ("patterns_reset", sum(1 for record in records if record["domain"] == reset_domain)),
+        ("patterns_sram", sum(1 for record in records if record["domain"] == atpg.SRAM_DOMAIN)),
+        ("first_sram_pattern", next((index for index, record in enumerate(records)
+                                     if record["domain"] == atpg.SRAM_DOMAIN), "none")),
         ("shift_length", length),
         ("tester_cycles", cycles),
         ("test_time_us_at_20MHz", f"{cycles * 0.05:.1f}"),

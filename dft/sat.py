@@ -147,6 +147,10 @@ def solve_fault(context, fault, domain, binary_unknowns, free_clock, conflicts, 
     model, fanouts = context.model, context.model.fanout_list
     sites, value = context.sites[fault]
     observe_index, observe_nodes, observe_domains, observe_enables = context.observe_lookup
+
+    # the frames of the SRAM capture belong to that capture alone
+    frames = set() if domain == SRAM_DOMAIN else model.sram_nodes
+    sites = [node for node in sites if node not in frames]
     cone = set(sites)
     queue = collections.deque(sites)
     targets = []
@@ -158,7 +162,7 @@ def solve_fault(context, fault, domain, binary_unknowns, free_clock, conflicts, 
             if reach is not None and len(targets) >= reach:
                 break
         for sink in fanouts[node]:
-            if sink not in cone:
+            if sink not in cone and sink not in frames:
                 cone.add(sink)
                 queue.append(sink)
     if not targets:
@@ -173,7 +177,8 @@ def solve_fault(context, fault, domain, binary_unknowns, free_clock, conflicts, 
             support.add(node)
             stack.extend(model.fanins[node])
         cone = support
-    modes = context.reset_mode_values if domain == RESET_DOMAIN else context.mode_values
+    modes = {RESET_DOMAIN: context.reset_mode_values, SRAM_DOMAIN: context.sram_mode_values}.get(
+        domain, context.mode_values)
     encoder = Encoder(model, context.engine.level, binary_unknowns, free_clock, modes)
     encoder.strict_pads = domain == ONFI_DOMAIN and not loose_pads
     enables = [enable for _, _, _, _, enable in model.bidirs] + [drive for _, _, drive, _, _ in model.bidirs]
@@ -233,7 +238,8 @@ def classify_fault(task):
     conflicts = context.args.conflicts
     try:
         # domains where no observation point is reachable are skipped
-        domains = [domain for domain in DOMAIN_ORDER if (context.domain_reach[fault] >> domain) & 1]
+        domains = [domain for domain in DOMAIN_ORDER if (context.domain_reach[fault] >> domain) & 1
+                   and not (domain == SRAM_DOMAIN and fault in context.looped)]
         outcome = None
         for domain in domains:
             outcome, cube = solve_fault(context, fault, domain, False, False, conflicts, reach=PRIMARY_REACH)
@@ -286,11 +292,12 @@ def classify_fault(task):
                 return fault, "ND", 0, None, [], f"aborted: {conflicts} conflict limit"
 
         # no test at the scan cells, but the fault may still change what an SRAM stores
+        frames = context.model.sram_nodes
         cone = set()
-        stack = list(context.sites[fault][0])
+        stack = [node for node in context.sites[fault][0] if node not in frames]
         while stack:
             node = stack.pop()
-            if node not in cone:
+            if node not in cone and node not in frames:
                 cone.add(node)
                 stack.extend(context.model.fanout_list[node])
         if cone & context.model.sram_sinks:
@@ -303,8 +310,9 @@ def classify_fault(task):
 CONTEXT = None
 ONFI_DOMAIN = 1
 RESET_DOMAIN = 3
+SRAM_DOMAIN = 4
 PRIMARY_REACH = 8
-DOMAIN_ORDER = (0, 1, 2)
+DOMAIN_ORDER = (0, 1, 2, 4)
 
 
 def run(context):
@@ -316,6 +324,7 @@ def run(context):
     model, engine, sim, result = context.model, context.engine, context.sim, context.result
     context.mode_values = dict(atpg.CAPTURE)
     context.reset_mode_values = dict(atpg.CAPTURE, rst_n=0)
+    context.sram_mode_values = dict(atpg.CAPTURE, dq_blind=1, **{f"{name}:drive": 0 for name in atpg.DQ})
     context.cube_limit = len(model.flops) // 4
     observe_nodes, observe_domains, observe_enables = context.observe
     context.observe_lookup = ({node: i for i, node in enumerate(observe_nodes)}, observe_nodes, observe_domains,
@@ -333,7 +342,7 @@ def run(context):
         planes = engine.blank()
         sim.settle_bidirs(planes, block)
         active = np.array([kind is None for kind in result.kind], dtype=np.int32)
-        detect = engine.fault_sim(planes, active, context.observe_masks(block))
+        detect = context.fault_sim(planes, active, block)
         firsts = {}
         for i in np.nonzero(detect)[0]:
             word = int(detect[i])

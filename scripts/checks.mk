@@ -28,7 +28,7 @@ checks-selftest: check-clock-slew-selftest check-tm2-selftest check-ir-margin-se
                  check-spares-selftest check-decap-selftest check-scan-shift-selftest \
                  check-reset-x-selftest check-bist-netlist-selftest views-check-selftest \
                  ddr-mux-proof-selftest check-ddr-mux-selftest patterns-selftest \
-                 check-patterns-selftest check-fault-sample-selftest
+                 check-sequence-selftest check-patterns-selftest check-fault-sample-selftest
 
 # The stuck-at patterns of the routed netlist, the whole file applied to the
 # netlist in the simulator, and the sampled faults forced in it. Sign-off

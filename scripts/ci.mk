@@ -25,16 +25,21 @@ test-early: test-flow
 	$(MAKE) early
 
 # stuck-at patterns of the placed, scan-stitched netlist with a small solver
-# budget, the first patterns on that netlist in the simulator, and the faulty
-# cases of the generator and of the pattern bench
+# budget, the first patterns and the first SRAM captures on that netlist in
+# the simulator, and the faulty cases of the generator, the shift grading and
+# the pattern bench
 CI_PATTERN_VARS = BUILD=$(BUILD)/ci_patterns PATTERN_NETLIST=$(abspath $(PNR_DIR))/3_place.v \
                   PATTERN_REPORT=$(abspath $(PNR_DIR))/3_place_scan.rpt \
                   PATTERN_BENCH_NETLIST=$(abspath $(PNR_DIR))/3_place.v \
                   PATTERN_ARGS="--sat-faults 256" PATTERN_THREADS=8 PATTERN_BENCH_THREADS=8
 
 test-patterns: test-flow
-	$(MAKE) patterns patterns-selftest $(CI_PATTERN_VARS)
+	$(MAKE) patterns patterns-selftest check-sequence-selftest $(CI_PATTERN_VARS)
 	$(MAKE) check-patterns $(CI_PATTERN_VARS) PATTERN_BENCH_FIRST=0 PATTERN_BENCH_LAST=7
+	first=$$(awk '$$1 == "first_sram_pattern" {print $$2}' $(BUILD)/ci_patterns/patterns/report.txt); \
+	  case "$$first" in ''|*[!0-9]*) echo "no SRAM capture in the CI patterns"; exit 1 ;; esac; \
+	  $(MAKE) check-patterns $(CI_PATTERN_VARS) PATTERN_BENCH_FIRST=$$first PATTERN_BENCH_LAST=$$((first + 3)) \
+	    PATTERN_BENCH_OUT=$(BUILD)/ci_patterns/checks/patterns_sram
 	$(MAKE) check-patterns-selftest $(CI_PATTERN_VARS)
 
 # the floorplan check, the head hold assertion and the proofs must reject

@@ -16,6 +16,10 @@ import stil_vectors  # noqa: E402
 
 CLASSES = ("DT", "UD", "AU", "ND")
 
+# DT faults that the sequential grading found, drawn as a group of their own
+SHIFTED = "shift simulation:"
+SHIFTED_GROUP = "DT shift simulation"
+
 # header of the fault list, by field
 COLUMNS = {
     "instance": "instance",
@@ -217,10 +221,18 @@ def injectable(fault, instances, directions):
     return None
 
 
+def shifted(fault):
+    return fault["class"] == "DT" and fault["cause"].startswith(SHIFTED)
+
+
+def group_of(fault):
+    return SHIFTED_GROUP if shifted(fault) else fault["class"]
+
+
 # ==============================================================================
 # Runs
 # ==============================================================================
-def vector_files(stil_path, out, detecting, subset):
+def vector_files(stil_path, out, detecting, subset, through):
     stil = stil_vectors.read_stil(stil_path)
     statements = stil_vectors.pattern_statements(stil)
     units = stil_vectors.split_units(statements)
@@ -236,6 +248,21 @@ def vector_files(stil_path, out, detecting, subset):
     make("subset", False, subset[0], subset[1])
     for pattern in sorted(detecting):
         make(f"pattern_{pattern}", False, pattern, pattern)
+
+    # from test_setup on, as the sequential grading ran them
+    for pattern in sorted(item for item in through if item != "chain"):
+        make(f"through_{pattern}", False, 0, pattern)
+
+    # the chain test's last unload is the load of pattern 0
+    if "chain" in through:
+        plan, description = stil_vectors.select(units, 0, None, True, False)
+        body = next((unit[1] for unit in units if unit[0] == 0), [])
+        loads = [index for index, statement in enumerate(body) if stil_vectors.is_load(statement)]
+        if not loads:
+            raise CheckError(f"{stil_path}: no load of pattern 0 unloads the chain test")
+        plan.append((0, body[:loads[0] + 1], False))
+        path = os.path.join(out, "vectors_through_chain.vec")
+        files["through_chain"] = (path, stil_vectors.write_vectors(path, stil, statements, plan, description))
     return files
 
 
@@ -255,6 +282,8 @@ def reset_pattern(stil_path):
 def run_key(fault, reset_index):
     if fault["class"] != "DT":
         return "subset"
+    if shifted(fault):
+        return f"through_{fault['pattern']}"
     if fault["pattern"] == "chain":
         return "chain"
     if fault["pattern"] == "reset":
@@ -270,6 +299,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--detected", type=int, default=100, help="DT faults drawn")
+    parser.add_argument("--shifted", type=int, default=50, help="DT faults of the sequential grading drawn")
     parser.add_argument("--others", type=int, default=50, help="faults drawn of each other class")
     parser.add_argument("--subset", default="0-3", help="patterns run for faults other than DT")
     parser.add_argument("--threads", type=int, default=8)
@@ -283,25 +313,25 @@ def main():
         text, body_start, instances = read_netlist(arguments.netlist)
         del text
 
-        # draw
+        # draw, the shifted group last so that the other draws stay as they were
         generator = random.Random(arguments.seed)
         drawn = []
         refused = {}
-        for fault_class in CLASSES:
-            members = [fault for fault in faults if fault["class"] == fault_class]
+        for group in CLASSES + (SHIFTED_GROUP,):
+            members = [fault for fault in faults if group_of(fault) == group]
             usable = []
             for fault in members:
                 reason = injectable(fault, instances, directions)
                 if reason:
-                    refused.setdefault(fault_class, []).append((fault, reason))
+                    refused.setdefault(group, []).append((fault, reason))
                 else:
                     usable.append(fault)
-            wanted = arguments.detected if fault_class == "DT" else arguments.others
+            wanted = {"DT": arguments.detected, SHIFTED_GROUP: arguments.shifted}.get(group, arguments.others)
             picked = generator.sample(usable, min(wanted, len(usable)))
             picked.sort(key=lambda fault: fault["line"])
             drawn.extend(picked)
-            print(f"class {fault_class}: {len(members)} faults, {len(members) - len(usable)} not injectable, "
-                  f"{len(picked)} drawn")
+            print(f"{'group' if group == SHIFTED_GROUP else 'class'} {group}: {len(members)} faults, "
+                  f"{len(members) - len(usable)} not injectable, {len(picked)} drawn")
         missing = [fault for fault in drawn if fault["class"] == "DT" and not fault["pattern"]]
         if missing:
             raise CheckError(f"{len(missing)} drawn DT faults have no detecting pattern, the first on "
@@ -314,9 +344,11 @@ def main():
         reset_index = None
         if any(fault["class"] == "DT" and fault["pattern"] == "reset" for fault in drawn):
             reset_index = reset_pattern(arguments.stil)
-        detecting = {int(run_key(fault, reset_index).split("_")[1]) for fault in drawn
-                     if run_key(fault, reset_index).startswith("pattern_")}
-        files = vector_files(arguments.stil, arguments.out, detecting, (first, last))
+        keys = [run_key(fault, reset_index) for fault in drawn]
+        detecting = {int(key.split("_")[1]) for key in keys if key.startswith("pattern_")}
+        through = {key.split("_")[1] for key in keys if key.startswith("through_")}
+        through = {item if item == "chain" else int(item) for item in through}
+        files = vector_files(arguments.stil, arguments.out, detecting, (first, last), through)
         netlist = os.path.join(arguments.out, "netlist_faults.v")
         notes = fault_netlist(arguments.netlist, netlist, numbered, directions)
     except (CheckError, stil_vectors.StilError, OSError, ValueError) as error:
@@ -362,7 +394,7 @@ def main():
     counts = {}
     with open(table, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["fault", "instance", "pin", "stuck", "class", "cause", "unit", "pattern", "run",
+        writer.writerow(["fault", "instance", "pin", "stuck", "class", "cause", "unit", "pattern", "group", "run",
                          "expected", "seen", "agree", "bench", "note"])
         offset = len(files)
         for number, fault in numbered:
@@ -370,6 +402,12 @@ def main():
             status, line_text = results[offset + number - 1]
             seen = {"PASS": "pass", "FAIL": "fail"}.get(status, "no result")
             expected = {"DT": "fail", "UD": "pass"}.get(fault["class"], "recorded")
+
+            # the sequential grading claims a definite 0 or 1 against the expected bit
+            if shifted(fault):
+                expected = "mismatch"
+                if seen == "fail" and re.search(r"\b[1-9][0-9]* mismatches", line_text):
+                    seen = "mismatch"
             if seen == "no result":
                 agree = "no"
             elif key in void:
@@ -382,9 +420,11 @@ def main():
                 problems += 1
             outcome = "void" if agree == "void" else seen
             counts[(fault["class"], outcome)] = counts.get((fault["class"], outcome), 0) + 1
+            if shifted(fault):
+                counts[(SHIFTED_GROUP, outcome)] = counts.get((SHIFTED_GROUP, outcome), 0) + 1
             writer.writerow([number, fault["instance"], fault["pin"], fault["stuck"], fault["class"],
-                             fault["cause"], fault["unit"], fault["pattern"], key, expected, seen, agree,
-                             line_text, notes.get(number, "")])
+                             fault["cause"], fault["unit"], fault["pattern"], group_of(fault), key, expected, seen,
+                             agree, line_text, notes.get(number, "")])
             if agree == "no":
                 print(f"disagree: fault {number} {fault['instance']}/{fault['pin']} stuck-at {fault['stuck']} "
                       f"{fault['class']} pattern '{fault['pattern']}': expected {expected}, seen {seen} "
@@ -394,11 +434,11 @@ def main():
     if void:
         print(f"{sum(1 for number, fault in numbered if run_key(fault, reset_index) in void)} faults ran on "
               f"vectors that fail without a fault ({', '.join(sorted(void))}), so their outcome is void")
-    for fault_class in CLASSES:
-        seen = ", ".join(f"{value} {counts[(fault_class, value)]}"
-                         for value in ("pass", "fail", "no result", "void") if (fault_class, value) in counts)
+    for group in CLASSES + (SHIFTED_GROUP,):
+        seen = ", ".join(f"{value} {counts[(group, value)]}"
+                         for value in ("pass", "fail", "mismatch", "no result", "void") if (group, value) in counts)
         if seen:
-            print(f"class {fault_class}: {seen}")
+            print(f"{'group' if group == SHIFTED_GROUP else 'class'} {group}: {seen}")
     if problems:
         print(f"FAULT SAMPLE FAIL {problems} disagreements or failed runs")
         return 1

@@ -15,11 +15,11 @@ PATTERN_ENGINE   := $(PATTERNS_DIR)/bin/libfaultsim.so
 PATTERN_SOURCES  := $(wildcard dft/*.py)
 CXX              ?= g++
 
-.PHONY: patterns patterns-selftest
+.PHONY: patterns patterns-selftest check-sequence-selftest
 
-$(PATTERN_ENGINE): dft/fault_sim.cpp
+$(PATTERN_ENGINE): dft/fault_sim.cpp dft/sequence_sim.cpp
 	@mkdir -p $(dir $@)
-	$(CXX) -O2 -std=c++17 -shared -fPIC -pthread -o $@ $<
+	$(CXX) -O2 -std=c++17 -shared -fPIC -pthread -o $@ $^
 
 patterns: $(PATTERN_ENGINE) $(PATTERN_SOURCES)
 	@mkdir -p $(PATTERNS_DIR)
@@ -38,3 +38,14 @@ patterns-selftest: $(PATTERN_ENGINE)
 	$(call expect_failure,patterns,python3 dft/atpg.py --netlist $(PATTERN_NETLIST) \
 	  --scan-report $(PATTERNS_DIR)/selftest/scan.rpt --out $(PATTERNS_DIR)/selftest \
 	  --engine $(PATTERN_ENGINE) --threads $(PATTERN_THREADS),tests/cases/patterns_bad/expected_faults)
+
+# The case is the pattern file with one reset value of the chain test's first
+# unload inverted, which the good machine of the sequential grading must
+# contradict. The first 63 faults fill one word, so the run is short.
+check-sequence-selftest: $(PATTERN_ENGINE)
+	@mkdir -p $(PATTERNS_DIR)/sequence_bad
+	python3 tests/cases/sequence_bad/flip_unload.py $(PATTERN_STIL) $(PATTERNS_DIR)/sequence_bad/flipped.stil
+	$(call expect_failure,check-sequence,python3 dft/sequence.py --netlist $(PATTERN_NETLIST) \
+	  --scan-report $(PATTERN_REPORT) --stil $(PATTERNS_DIR)/sequence_bad/flipped.stil --faults $(PATTERN_FAULTS) \
+	  --engine $(PATTERN_ENGINE) --threads $(PATTERN_THREADS) --patterns 0 --first 63 \
+	  --out $(PATTERNS_DIR)/sequence_bad,tests/cases/sequence_bad/expected_faults)
