@@ -31,9 +31,9 @@ check-patterns:
 # ==============================================================================
 
 # The flipped bit lies in the chain test, the second clock and the early
-# scan_en fall in the first capture pattern, the clocked reset release in the
-# reset pattern, and the Loop ahead of the chain test, so each case runs only
-# that part.
+# scan_en fall in the first capture pattern, the onfi_clk pulse in the first
+# SRAM capture, the clocked reset release in the reset pattern, and the Loop
+# ahead of the chain test, so each case runs only that part.
 check-patterns-selftest:
 	@mkdir -p $(PATTERN_BENCH_OUT)/cases
 	python3 $(PATTERN_BENCH_CASES)/patterns_bit_flipped/flip_bit.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/bit_flipped.stil
@@ -42,6 +42,9 @@ check-patterns-selftest:
 	python3 $(PATTERN_BENCH_CASES)/patterns_two_clocks/pulse_two_clocks.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/two_clocks.stil
 	$(call expect_failure,check-patterns-two-clocks,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/two_clocks.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/two_clocks.stil.pattern),\
 	  $(PATTERN_BENCH_OUT)/cases/two_clocks.stil,$(PATTERN_BENCH_OUT)/two_clocks),$(PATTERN_BENCH_CASES)/patterns_two_clocks/expected_faults)
+	python3 $(PATTERN_BENCH_CASES)/patterns_two_domains/pulse_second_domain.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/two_domains.stil
+	$(call expect_failure,check-patterns-two-domains,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/two_domains.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/two_domains.stil.pattern),\
+	  $(PATTERN_BENCH_OUT)/cases/two_domains.stil,$(PATTERN_BENCH_OUT)/two_domains),$(PATTERN_BENCH_CASES)/patterns_two_domains/expected_faults)
 	python3 $(PATTERN_BENCH_CASES)/patterns_rst_n_moves/release_on_clock.py $(PATTERN_STIL) $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil
 	$(call expect_failure,check-patterns-rst-n-moves,$(call pattern_sim,--first $$(cat $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil.pattern) --last $$(cat $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil.pattern),\
 	  $(PATTERN_BENCH_OUT)/cases/rst_n_moves.stil,$(PATTERN_BENCH_OUT)/rst_n_moves),$(PATTERN_BENCH_CASES)/patterns_rst_n_moves/expected_faults)
