@@ -534,6 +534,8 @@ def main():
     parser.add_argument("--sram-stop", type=int, default=16, help="fewest new faults that keep an SRAM block")
     parser.add_argument("--sequence-patterns", type=int, default=8,
                         help="patterns after the chain test in which undetected faults are simulated")
+    parser.add_argument("--sequence-faults", type=int, default=None,
+                        help="most undetected faults simulated, the first by index (all by default)")
     parser.add_argument("--conflicts", type=int, default=20000)
     parser.add_argument("--merge-conflicts", type=int, default=300)
     parser.add_argument("--merge-tries", type=int, default=64, help="further faults tried per deterministic pattern")

@@ -258,7 +258,7 @@ def grade_shift(context):
     import sequence
 
     result = context.result
-    candidates = [i for i, kind in enumerate(result.kind) if kind == "ND"]
+    candidates = [i for i, kind in enumerate(result.kind) if kind == "ND"][:context.args.sequence_faults]
     vectors = context.out / "sequence.vec"
     try:
         sequence.write_test_vectors(str(context.stil_path), str(vectors), context.args.sequence_patterns)

@@ -25,13 +25,14 @@ test-early: test-flow
 	$(MAKE) early
 
 # stuck-at patterns of the placed, scan-stitched netlist with a small solver
-# budget, the first patterns and the first SRAM captures on that netlist in
-# the simulator, and the faulty cases of the generator, the shift grading and
-# the pattern bench
+# budget and 2,000 undetected faults graded through the shift, the first
+# patterns and the first SRAM captures on that netlist in the simulator, and
+# the faulty cases of the generator, the shift grading and the pattern bench
 CI_PATTERN_VARS = BUILD=$(BUILD)/ci_patterns PATTERN_NETLIST=$(abspath $(PNR_DIR))/3_place.v \
                   PATTERN_REPORT=$(abspath $(PNR_DIR))/3_place_scan.rpt \
                   PATTERN_BENCH_NETLIST=$(abspath $(PNR_DIR))/3_place.v \
-                  PATTERN_ARGS="--sat-faults 256" PATTERN_THREADS=8 PATTERN_BENCH_THREADS=8
+                  PATTERN_ARGS="--sat-faults 256 --sequence-faults 2000" PATTERN_THREADS=8 \
+                  PATTERN_BENCH_THREADS=8
 
 test-patterns: test-flow
 	$(MAKE) patterns patterns-selftest check-sequence-selftest $(CI_PATTERN_VARS)

@@ -7,8 +7,8 @@ PATTERN_NETLIST  ?= $(ECO_DIR)/8_patch.v
 PATTERN_REPORT   ?= $(SCAN_REPORT)
 PATTERN_SEED     ?= 1
 PATTERN_THREADS  ?= 8
-# A CI run can pass --sat-faults 256 here, which ends in about 3 minutes
-# at 8 threads with test coverage near 85 %.
+# CI passes --sat-faults 256 --sequence-faults 2000 here, which ends in about
+# 15 minutes at 8 threads with test coverage near 85 %.
 PATTERN_ARGS     ?=
 PATTERN_SOLVER   := python-sat==1.9.dev27
 PATTERN_ENGINE   := $(PATTERNS_DIR)/bin/libfaultsim.so
