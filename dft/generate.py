@@ -47,7 +47,6 @@ def run(context):
         observe_nodes.append(observe)
         observe_domains.append(compared)
         observe_enables.append(context.quiet[port])
-    context.sram_observe = len(observe_nodes)
     for flop in model.flops:
         if flop["domain"] == "core":
             observe_nodes.append(flop["sram_final"])
