@@ -488,3 +488,72 @@ findings below have the same form as above.
        among the integration notes' open items for the next all-layer
        release.
      - None beyond that document.
+
+6 Findings on release 1.2
+=========================
+
+Release 1.2's production test was read again for release 1.3, which
+changes the patterns and their checks only. The findings below have the
+same form as above.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - 6,881 faults of the scan-enable network stayed not detected,
+       because the generator read the shift in the good machine only and
+       could not tell a faulty machine's first deviation.
+     - high
+     - Every fault that the generator leaves not detected is simulated
+       through the chain test and patterns 0 to 7 with the fault present,
+       three-valued, and counts as detected only at a definite mismatch.
+     - Run dft_05 (release 1.2's file), the release run (run dft_08), the
+       cross-check's group of graded faults, and
+       ``make check-sequence-selftest``.
+   * - U2
+     - The SRAMs' shadow logic (5,322 faults) was untestable, since the
+       macros were modelled with unknown outputs.
+     - high
+     - SRAM captures with three core clock pulses, the macros modelled as
+       the kit's model behaves, and the macro pins timed in the capture
+       mode.
+     - Run dft_06, run dft_01's section on SRAM captures, the release run,
+       and the bench on the first SRAM captures in CI.
+   * - U3
+     - The capture constraints hold rst_n and scan_en constant, which
+       rests on both moving only in vectors that pulse no clock. Nothing
+       checked it.
+     - medium
+     - The pattern bench asserts both rules on every vector.
+     - Every bench run; the faulty cases ``patterns_rst_n_moves`` and
+       ``patterns_scan_en_moves`` in CI.
+   * - U4
+     - The one-domain assertion looked at one vector at a time, so two
+       clocks pulsed in separate vectors of one capture passed.
+     - medium
+     - The bench gathers the clocks over each capture.
+     - The faulty case ``patterns_two_domains`` in CI.
+   * - U5
+     - The compaction could drop a detection ("lost in compaction"), and
+       kept more patterns than needed.
+     - low
+     - A greedy cover of the detected faults, a pass that drops patterns
+       whose faults others detect, and any missed fault's pattern put
+       back.
+     - Run dft_07.
+   * - U6
+     - The bench's flop models take a change of a gated clock from 0 to
+       unknown as an edge and an unknown reset as inactive, so the bench
+       can show a definite mismatch where a three-valued simulation sees an
+       unknown. Release 1.2's estimate of the scan-enable faults rested on
+       that.
+     - low
+     - None in release 1.3: the coverage counts only the three-valued
+       grading. Listed among the integration notes' open items.
+     - Run dft_05, section on weaknesses.

@@ -276,14 +276,18 @@ an unload that overlaps the next load.
 2. Capture. One vector lowers ``scan_en``, applies the primary inputs and
    compares the outputs with every clock low. The next vector pulses the
    clock pin of one domain (core, ONFI or host), with the other two low and
-   the inputs held.
+   the inputs held. An SRAM capture pulses ``core_clk`` in three
+   consecutive vectors instead, so that an SRAM written at the first pulse
+   is read at the second and its data captured at the third.
 3. Unload, during the next load.
 
-A capture cycle pulses one clock pin alone, so no path between the clock
-domains launches and captures in one cycle. The capture constraints keep
-the functional mode's bounds between the domains and no hold check between
-them for that reason, and the pattern bench asserts the rule on every
-capture cycle of the file. The ONFI capture's rising edge updates the
+A capture pulses the clock pin of one domain alone, once or, in an SRAM
+capture, three times, so no path between the clock domains launches and
+captures in one capture. The capture constraints keep the functional
+mode's bounds between the domains and no hold check between them for that
+reason. ``rst_n`` and ``scan_en`` change only in vectors that pulse no
+clock, so neither is timed against a clock edge. The pattern bench asserts
+all three rules on every vector of the file. The ONFI capture's rising edge updates the
 rising-edge flops, and its falling edge the 17 falling-edge flops at the
 head of chain 0. The reset pattern pulses ``rst_n`` low for one vector with
 every clock low, which in test mode resets every flop past its
@@ -298,40 +302,54 @@ Patterns and coverage
 ---------------------
 
 The patterns target stuck-at 0 and 1 on every pin of every standard cell.
-The table gives the figures of release 1.2's file (run dft_02, the same
-file in sign-off runs 11 and 12), over faults collapsed by equivalence.
+The table gives the figures of release 1.3's file (sign-off run 13, run
+dft_08), over faults collapsed by equivalence, with release 1.2's beside
+them.
 
-==================================  ==================
-Figure                              Value
-==================================  ==================
-Faults, collapsed / uncollapsed     236,727 / 327,520
-Detected                            209,960
-Undetectable (tied, unused,         14,500
+==================================  ====================  ====================
+Figure                              Release 1.3           Release 1.2
+==================================  ====================  ====================
+Faults, collapsed / uncollapsed     236,727 / 327,520     236,727 / 327,520
+Detected                            219,909               209,960
+Undetectable (tied, unused,         14,082                14,500
 blocked, redundant)
-Untestable under the protocol       5,353
-Not detected                        6,914
-Fault coverage                      88.69 %
-Test coverage (detected of all      94.48 %
+Untestable under the protocol       995                   5,353
+Not detected                        1,741                 6,914
+Fault coverage                      92.90 %               88.69 %
+Test coverage (detected of all      98.77 %               94.48 %
 but undetectable)
-Scan patterns, reset pattern        2,991, 1
-Tester cycles, time at 20 MHz       3,770,704, 188.5 ms
-==================================  ==================
+Test coverage, uncollapsed          98.13 %               92.42 %
+Scan patterns, of them SRAM         3,041, 280            2,992, none
+captures
+Tester cycles, time at 20 MHz       3,832,955, 191.6 ms   3,770,704, 188.5 ms
+==================================  ====================  ====================
 
-Two causes keep the test coverage below the aim of 95 %. The SRAMs are
-modelled at their pins, so the wiring between the input registers and the
-macro pins, and the output registers' data inputs, cannot be tested by a
-one-cycle capture (5,322 faults, 2.40 points). The scan-enable faults of
-flops whose data input depends on their own output, or on a later flop of
-their chain, are not credited to the chain test (6,866 faults, 3.10
-points). The SRAM arrays and the I/O pads are outside the fault list. The
-record gives the faults by cause and unit, and a test-mode bypass at the
-SRAMs that would lift the figure.
+A fault counts as detected where the generator's capture simulation, the
+chain test analysis or the simulation of the file's first eight patterns
+with the fault present gives a definite value opposite to an expected L or
+H. What limits the figure:
+
+- 964 faults at the SRAM macros stay untestable, most of them on the
+  address paths, where a fault makes the write and the read meet a word
+  that the capture never wrote. A capture with two writes before the read
+  would reach them.
+- 1,252 scan-enable faults change a flop in the shift, but only as an
+  unknown value at every compare in the chain test and the first eight
+  patterns.
+- 489 faults got no usable pattern from the solver: 481 aborted at its
+  cone size or conflict limit, and 8 whose pattern the simulation
+  rejected.
+
+The SRAM arrays and the I/O pads are outside the fault list, and BIST
+tests the arrays. The records (runs dft_05 to dft_08) give the faults by
+cause and unit.
 
 ``make patterns`` writes the file, the fault list and the report into
 ``build/patterns``. ``make check-patterns`` applies the whole file to the
 routed netlist in the simulator and compares every expected bit, and
-``make check-fault-sample`` forces 250 sampled faults in the netlist and
-requires each detected one to fail and each undetectable one to pass.
+``make check-fault-sample`` forces 300 sampled faults in the netlist and
+requires each detected one to fail (each one found by the shift simulation
+with a definite mismatch) and each undetectable one to pass.
 
 Memory BIST
 ===========
@@ -456,8 +474,9 @@ Open items
 Release 1.1 is signed off by sign-off run 10 (``make signoff`` from a clean
 checkout of commit 5dfa174). Release 1.2 adds the scan test to the same
 layout and is signed off by sign-off run 12 (``make signoff`` from a clean
-checkout of commit 148bd08; every project check passed). ``signoff/pending``
-is empty. The items below are behaviour worth knowing at the board, and
+checkout of commit 148bd08; every project check passed). Release 1.3
+changes the patterns and their checks only and is signed off by sign-off
+run 13 (commit 1b8fad4). ``signoff/pending`` is empty. The items below are behaviour worth knowing at the board, and
 what was not checked.
 
 - A position list whose load starts after its stream began (after a read's
@@ -472,9 +491,17 @@ what was not checked.
 - The time from a list's end to the first byte after a stall is not bounded
   by the specification. The bench reported up to 13 stalled clocks after
   the list's end with CLK running.
-- The stuck-at test coverage is 94.48 %, below the aim of 95 %, as the
-  scan test program gives. A test-mode bypass at the SRAMs would lift it
-  to about 96.9 % at the cost of about 940 cells, in an all-layer release.
+- Release 1.3's scan test is 1.6 % longer than release 1.2's (3,832,955
+  against 3,770,704 tester cycles), since it detects 9,949 more faults.
+- 964 faults at the SRAMs stay untestable under the three-pulse SRAM
+  capture, as the scan test program gives. A test-mode bypass at the
+  SRAMs (about 940 cells, an all-layer release) would reach them.
+- The pattern bench's flop models take a change of a gated clock from 0 to
+  unknown as an edge and an unknown reset as inactive, so the bench can
+  show a definite mismatch where a three-valued simulation sees an
+  unknown. The coverage counts only the three-valued simulation; a bench
+  failure in the forced-fault cross-check confirms a detection less than
+  it seems.
 - The spare groups hold no flip-flop, so a fix that needs a new state bit
   cannot be made metal-only. The next all-layer release should add one to
   each group.

@@ -28,3 +28,8 @@ dft_01_capture,signoff_timing,8.313,,,,0.000,0.094,,,
 dft_02_patterns,patterns,,,,,,,,,
 dft_03_run11,signoff,0.213,,,,0.000,0.024,,0,934824
 dft_04_run12,signoff,0.213,,,,0.000,0.024,,0,934824
+dft_05_shift_grading,patterns,,,,,,,,,
+dft_06_sram_run1,patterns,,,,,,,,,
+dft_06_sram_run2,patterns,,,,,,,,,
+dft_07_compaction_run3,patterns,,,,,,,,,
+dft_08_run13,signoff,0.213,,,,0.000,0.024,,0,934824
