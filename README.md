@@ -159,11 +159,10 @@ DDR output mux proof with their faulty cases. CI (`.ci/run`) runs the same
 steps (`test-front`, `test-flow` and so on, as `scripts/ci.mk` lists them),
 with `test-front`, which reads only the RTL, beside the others; on this
 machine that took 1,115 s from an empty build folder, against 2,077 s one
-after another. Release 1.3's generator made the pattern step longer: its
-commands, run alone on CI's placed netlist of the same RTL while a
-sign-off run shared the machine, took 835 s against 223 s before, which
-puts CI at about 22 minutes. A whole CI run of release 1.3 was not made
-here. Other targets:
+after another. Release 1.3's generator made the pattern step longer (567 s
+against 223 s); a CI run of release 1.3's records commit b89eb77 in a fresh
+clone with an empty HOME and a new build folder passed 6 of 6 steps in
+1,209 s. Other targets:
 
 | Target | Result |
 |---|---|
