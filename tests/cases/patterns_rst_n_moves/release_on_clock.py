@@ -3,26 +3,18 @@
 # release_on_clock.py  Scan patterns that release rst_n on a clock pulse
 # ==============================================================================
 
+import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
-def block_end(text, start):
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    sys.exit("release_on_clock: unbalanced braces")
+from stil_edit import procedure_copy, read, redirect, write_case  # noqa: E402
 
 
 def main():
     source, target = sys.argv[1], sys.argv[2]
-    with open(source) as handle:
-        text = handle.read()
+    text = read(source)
 
     # the reset pattern
     annotation = re.search(r"\{\*\s*pattern (\d+) domain reset\s*\*\}", text)
@@ -31,25 +23,15 @@ def main():
     number = annotation.group(1)
 
     # copy of capture_reset that pulses core_clk in its release vector
-    definition = re.search(r'"capture_reset"\s*\{', text)
-    if not definition:
-        sys.exit("release_on_clock: no procedure capture_reset")
-    end = block_end(text, definition.end() - 1)
-    copy = text[definition.start():end].replace('"capture_reset"', '"capture_release_on_clock"', 1)
+    end, copy = procedure_copy(text, "capture_reset", "capture_release_on_clock", "release_on_clock")
     release = re.compile(r'"rst_n"\s*=\s*1\s*;')
     if len(release.findall(copy)) != 1:
         sys.exit("release_on_clock: capture_reset does not release rst_n in exactly one vector")
     copy = release.sub(lambda match: match.group(0) + ' "core_clk"=P;', copy)
 
-    call = re.compile(r'Call\s+"capture_reset"').search(text, annotation.end())
-    if not call:
-        sys.exit(f"release_on_clock: pattern {number} does not call capture_reset")
-    text = (text[:end] + "\n  " + copy + text[end:call.start()] + 'Call "capture_release_on_clock"'
-            + text[call.end():])
-    with open(target, "w") as handle:
-        handle.write(text)
-    with open(target + ".pattern", "w") as handle:
-        handle.write(number + "\n")
+    text = redirect(text, end, copy, "capture_reset", "capture_release_on_clock", annotation, number,
+                    "release_on_clock")
+    write_case(target, text, number)
     print(f"release_on_clock: pattern {number} releases rst_n while core_clk pulses")
 
 

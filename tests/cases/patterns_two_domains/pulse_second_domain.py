@@ -3,26 +3,18 @@
 # pulse_second_domain.py  Scan patterns whose SRAM capture also pulses onfi_clk
 # ==============================================================================
 
+import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
-def block_end(text, start):
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    sys.exit("pulse_second_domain: unbalanced braces")
+from stil_edit import block_end, procedure_copy, read, redirect, write_case  # noqa: E402
 
 
 def main():
     source, target = sys.argv[1], sys.argv[2]
-    with open(source) as handle:
-        text = handle.read()
+    text = read(source)
 
     # the first SRAM capture
     annotation = re.search(r"\{\*\s*pattern (\d+) domain sram\s*\*\}", text)
@@ -34,12 +26,9 @@ def main():
     procedures = re.search(r"\bProcedures\s*\{", text)
     if not procedures:
         sys.exit(f"pulse_second_domain: no Procedures block in {source}")
-    procedures_end = block_end(text, procedures.end() - 1)
-    definition = re.compile(r'"capture_sram"\s*\{').search(text, procedures.end(), procedures_end)
-    if not definition:
-        sys.exit("pulse_second_domain: no procedure capture_sram")
-    end = block_end(text, definition.end() - 1)
-    copy = text[definition.start():end].replace('"capture_sram"', '"capture_sram_two_domains"', 1)
+    procedures_end = block_end(text, procedures.end() - 1, "pulse_second_domain")
+    end, copy = procedure_copy(text, "capture_sram", "capture_sram_two_domains", "pulse_second_domain",
+                               procedures.end(), procedures_end)
 
     # Waveform characters hold from one vector to the next, so core_clk is
     # driven back to 0 where onfi_clk takes over its pulse.
@@ -53,16 +42,9 @@ def main():
 
     # call of this pattern alone
     following = re.compile(r"\{\*\s*pattern \d+ domain").search(text, annotation.end())
-    limit = following.start() if following else len(text)
-    call = re.compile(r'Call\s+"capture_sram"').search(text, annotation.end(), limit)
-    if not call:
-        sys.exit(f"pulse_second_domain: pattern {number} does not call capture_sram")
-    text = (text[:end] + "\n  " + copy + text[end:call.start()] + 'Call "capture_sram_two_domains"'
-            + text[call.end():])
-    with open(target, "w") as handle:
-        handle.write(text)
-    with open(target + ".pattern", "w") as handle:
-        handle.write(number + "\n")
+    text = redirect(text, end, copy, "capture_sram", "capture_sram_two_domains", annotation, number,
+                    "pulse_second_domain", following.start() if following else None)
+    write_case(target, text, number)
     print(f"pulse_second_domain: pattern {number} pulses onfi_clk in the third pulse of its SRAM capture")
 
 

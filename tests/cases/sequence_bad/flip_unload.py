@@ -3,16 +3,20 @@
 # flip_unload.py  Scan patterns with one chain test reset bit inverted
 # ==============================================================================
 
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+
+from stil_edit import first_compare, read, write_case  # noqa: E402
 
 PIN = "host_out_data[4]"
 
 
 def main():
     source, target = sys.argv[1], sys.argv[2]
-    with open(source) as handle:
-        text = handle.read()
+    text = read(source)
 
     # first unload of the chain test, which compares the flops' reset values
     chain = text.find("{* chain test *}")
@@ -23,24 +27,10 @@ def main():
         sys.exit(f"flip_unload: the chain test of {source} has no load")
     end = text.index("}", call.end())
 
-    match = re.compile(r'"' + re.escape(PIN) + r'"\s*=\s*([^;]*);').search(text, call.end(), end)
-    if not match:
-        sys.exit(f"flip_unload: no data for {PIN} in the first chain test load")
-    data = match.group(1)
-    for token in re.finditer(r"\S+", data):
-        if token.group().startswith("\\r"):
-            sys.exit(f"flip_unload: repeated data for {PIN} is not handled")
-        found = re.search(r"[LH]", token.group())
-        if found:
-            position = match.start(1) + token.start() + found.start()
-            break
-    else:
-        sys.exit(f"flip_unload: {PIN} has no L or H in the first chain test load")
-
+    position = first_compare(text, call.end(), end, PIN, "the first chain test load", "flip_unload")
     old = text[position]
     new = "H" if old == "L" else "L"
-    with open(target, "w") as handle:
-        handle.write(text[:position] + new + text[position + 1:])
+    write_case(target, text[:position] + new + text[position + 1:])
     print(f"flip_unload: {PIN} in the chain test's first load, {old} made {new}")
 
 
