@@ -283,16 +283,16 @@ def compact(context):
     targets = np.array([kind == "DT" and cause in ("capture", "reset pattern", "SRAM capture")
                         for kind, cause in zip(result.kind, result.cause)], dtype=np.int32)
 
-    def simulate(patterns, start):
+    def simulate(patterns, start, active):
         block = atpg.pack(patterns[start:start + 64], len(model.flops))
         planes = engine.blank()
         sim.apply(planes, block)
-        return context.fault_sim(planes, targets.copy(), block)
+        return context.fault_sim(planes, active, block)
 
     # every pattern against every targeted fault, without dropping
     detects = [None] * len(records)
     for start in range(0, len(records), 64):
-        detect = simulate(records, start)
+        detect = simulate(records, start, targets.copy())
         hit = np.nonzero(detect)[0]
         words = detect[hit]
         for bit in range(min(64, len(records) - start)):
@@ -336,10 +336,7 @@ def compact(context):
         firsts = {}
         active = targets.copy()
         for start in range(0, len(kept), 64):
-            block = atpg.pack(kept[start:start + 64], len(model.flops))
-            planes = engine.blank()
-            sim.apply(planes, block)
-            detect = context.fault_sim(planes, active, block)
+            detect = simulate(kept, start, active)
             for i in np.nonzero(detect)[0]:
                 word = int(detect[i])
                 firsts[int(i)] = start + (word & -word).bit_length() - 1

@@ -464,12 +464,7 @@ def write_test_vectors(stil_path, path, patterns):
         if patterns > 0 and available:
             plan, description = stil_vectors.select(units, 0, min(patterns, available) - 1, False, True)
         else:
-            # the load of pattern 0 unloads the chain test's second load
-            plan, description = stil_vectors.select(units, 0, None, True, False)
-            body = next((unit[1] for unit in units if unit[0] == 0), [])
-            loads = [index for index, statement in enumerate(body) if stil_vectors.is_load(statement)]
-            if loads:
-                plan.append((0, body[:loads[0] + 1], False))
+            plan, description, _ = stil_vectors.chain_plan(units)
         count = stil_vectors.write_vectors(str(path), stil, statements, plan, description)
     except stil_vectors.StilError as error:
         raise SequenceError(str(error)) from error

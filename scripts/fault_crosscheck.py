@@ -255,12 +255,9 @@ def vector_files(stil_path, out, detecting, subset, through):
 
     # the chain test's last unload is the load of pattern 0
     if "chain" in through:
-        plan, description = stil_vectors.select(units, 0, None, True, False)
-        body = next((unit[1] for unit in units if unit[0] == 0), [])
-        loads = [index for index, statement in enumerate(body) if stil_vectors.is_load(statement)]
-        if not loads:
+        plan, description, unloaded = stil_vectors.chain_plan(units)
+        if not unloaded:
             raise CheckError(f"{stil_path}: no load of pattern 0 unloads the chain test")
-        plan.append((0, body[:loads[0] + 1], False))
         path = os.path.join(out, "vectors_through_chain.vec")
         files["through_chain"] = (path, stil_vectors.write_vectors(path, stil, statements, plan, description))
     return files

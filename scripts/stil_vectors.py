@@ -745,6 +745,17 @@ def select(units, first, last, chain_only, with_chain):
     return plan, description
 
 
+# The chain test's second load is unloaded by pattern 0's first load, which
+# is added where the file has one; the flag says whether it did.
+def chain_plan(units):
+    plan, description = select(units, 0, None, True, False)
+    body = next((unit[1] for unit in units if unit[0] == 0), [])
+    loads = [index for index, statement in enumerate(body) if is_load(statement)]
+    if loads:
+        plan.append((0, body[:loads[0] + 1], False))
+    return plan, description, bool(loads)
+
+
 # Without a PatternExec the file must hold exactly one Pattern block.
 def pattern_statements(stil):
     if stil.exec_burst is None:
