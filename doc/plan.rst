@@ -491,6 +491,117 @@ LUNs at the densest injection while the link refills the other planes, which
 is the testbench's workload run. Decap fills every row gap that fits one, and
 tied-off spare-cell groups lie within 150 um of every logic instance.
 
+7.1 Power at the peak workload
+------------------------------
+
+Release 1.3 draws 46.94 mW at the peak workload (sign-off run 13, mode
+func, typical corner), of which the pads take 21.47 mW and the core
+25.47 mW. The core part is split below by kind and by cause. The figures
+come from the sign-off command's table of instance power for that run,
+grouped by ``scripts/power_breakdown.py``, with each flop placed behind its
+clock gate or clock root by ``scripts/clock_gating_report.tcl``.
+
+===================================  ========  =========================================
+Part of the core power               mW        Where it goes
+===================================  ========  =========================================
+Flops on free core_clk branches      11.2      2,226 flops at about 5.0 uW each, most of
+                                               them holding their value
+Flops on other free branches         1.2       406 flops of the ONFI and host clocks
+Flops behind clock gates             1.8       6,440 flops
+Clock tree buffers                   8.3       3,043 buffers, of which the 414 core leaf
+                                               buffers take 3.5 mW
+Clock gates                          0.4       219 gates
+SRAMs                                1.3       eight 512x64, four 256x32
+Logic, repair buffers and leakage    1.2
+===================================  ========  =========================================
+
+A flop whose clock runs costs about 5 uW at 120 MHz whether or not its data
+changes, and the leaf buffer that drives it about 1 uW more. Most of the
+core power therefore goes to registers that are clocked every cycle and
+load a new value rarely. The fixes below answer those lines in order of
+their gain. Each gate is a ``clock_gate`` wrapper (a latch-based gate) whose
+test enable is ``scan_en`` alone.
+
+====  ==========================================  ==============================================  ==========
+Fix   Cause in release 1.3                        Change                                          Expected
+====  ==========================================  ==============================================  ==========
+P-1   326 SPI flops (control registers, timer     gates for the control registers and list word   1.6 mW
+      values, identity bytes, event counters,     (a write transfer), the shift registers (chip
+      shift registers) clocked every cycle, but   select low), the event counters (an event or a
+      loaded only by an SPI transfer or an event  read) and the soft reset pulses
+P-2   about 310 BIST flops (12 SRAM lanes and     one gate per lane and one for the controller,   1.5 mW
+      the controller) clocked in every mode,      opened by bist mode, through the reset and for
+      idle outside bist mode                      four cycles after the mode falls
+P-3   the eight page banks' address registers     a gate per bank, opened by that bank's access   0.3 mW
+      (72 flops) clocked every cycle, loaded
+      only for an access of their bank
+P-4   the two busy timers (42 flops) clocked      a gate per timer, open while it runs or loads   0.2 mW
+      while they do not run
+P-5   leaf buffers of the free core_clk branches  follows from P-1 to P-4: 748 sinks leave the    0.8 mW
+                                                  free tree, which frees about 139 of its 414
+                                                  leaf buffers, less the leaves that the new
+                                                  gated branches need
+P-6   cells sized for slack that timing no        downsizing of cells with slack before the       0.1 mW
+      longer needs                                final detailed routing
+====  ==========================================  ==============================================  ==========
+
+Each expected gain is the run 13 power of the flops concerned (P-1 1.68 mW
+for 326 flops, P-2 1.60 mW for 308, P-3 0.34 mW for 72, P-4 0.22 mW for 42)
+less what a gated flop still draws (about 0.28 uW) and what each new gate
+draws on its free clock (about 1.7 uW). The sum is about 4.5 mW, against the
+3.82 mW that takes the core power to 85 % of release 1.3's (21.65 mW).
+
+The gates follow the work of their registers as below.
+
+==========================  ===================================================
+Gate                        Enable
+==========================  ===================================================
+SPI shift registers         synchronized chip select low, or in the first cycle
+                            after it rises, which clears the bit count and MISO
+SPI control registers       the write strobe (chip select rising after 24 bits
+                            of a write)
+SPI event counters          an underrun, header or payload event, or the read
+                            of a counter
+SPI soft reset counters     a control write that starts a pulse, or a pulse
+                            running
+BIST controller             synchronized bist mode, and four cycles after reset
+                            or after the mode falls
+BIST lanes (12)             the controller's lane clock flag, the same term one
+                            cycle later, on the free clock so that it can fall
+Bank address (8)            the channel copy of the bank's access enable, the
+                            same term that sets the bank's select
+Busy timers (2)             the timer's load, or its running flag, which stays
+                            set through the prescaler until the count expires
+==========================  ===================================================
+
+The ONFI port registers and DDR output muxes, every host link port register,
+``host_in_stop`` and the ``host_out_clk`` forwarding path, every synchronizer
+stage and every register of a crossing's handshake stay on free branches.
+So do the SPI pin synchronizers, their edge registers, the list load
+strobes and each bank's select and write enable, which must see every
+cycle. The link is not gated, because its idle state would need every
+queued request, unacknowledged frame and pending reply as a wake term.
+
+Downsizing (P-6) runs after the repair at global route and before the
+antennas, decap and detailed routing. It keeps a margin of setup slack, and
+leaves out the clock network, the DDR output muxes, the port registers, the
+spare groups and every cell that the layout holds with dont_touch.
+
+Every spare group gains one ``sg13g2_sdfrbpq_1``, the design's own flop,
+with every input on the group's tie-low net. Its clock pin is tied low, so
+no tree or chain reaches it, and RESET_B is tied low too, which holds Q at a
+known 0. A metal-only change that takes the flop moves its clock pin to the
+nearest leaf net of the right domain and RESET_B to that domain's reset,
+and then runs the clock slew, skew and four-state checks again.
+
+Every power rule is also an assertion in the RTL, which the testbench's
+runs check: the SPI shift registers get no clock after the first deselected
+cycle, the event counters none without an event or a read, the soft reset
+counters none without a pulse to time, a busy timer none while it neither
+runs nor loads, and the BIST controller and lanes none six cycles after
+reset or after bist mode falls. The lanes take no reset, so they are
+clocked through the reset, as in release 1.3, and leave it cleared.
+
 8 Verification
 ==============
 
@@ -726,8 +837,9 @@ changed.
 
 The change needed no register. It takes the two flops of ``u_hold_sync``
 and, for each target, an inverter, a NOR, a mux and a NAND used as an
-inverter from one spare group. The spare groups of a next base layout need
-nothing beyond today's cells for a change of this kind.
+inverter from one spare group. A change that needs a new state bit finds
+no flop in release 1.0's groups, so release 2.0 adds one to every group
+(section 7.1).
 
 8.5 Mutants over the release 1.1 change
 ---------------------------------------
