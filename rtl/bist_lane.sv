@@ -9,6 +9,7 @@ module bist_lane
   parameter int ADDR_BITS = 9
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  bist_ctl_t            bist_ctl,
   input  logic [WIDTH-1:0]     read_data,
   output logic                 capture,
@@ -21,6 +22,20 @@ module bist_lane
   output logic [WIDTH-1:0]     bist_bm,
   output logic                 fail
 );
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // The controller opens it in bist mode and through the reset, so the lane
+  // holds its cleared state while the function runs.
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk      (clk),
+    .enable   (bist_ctl.clock),
+    .test_en  (scan_en),
+    .gated_clk(lane_clk)
+  );
 
   // ==========================================================================
   // Control stage at the macro
@@ -51,7 +66,7 @@ module bist_lane
   assign even_bit = bist_ctl.invert ^ (bist_ctl.background & bist_ctl.addr[0]);
   assign odd_bit  = bist_ctl.invert ^ (bist_ctl.background & ~bist_ctl.addr[0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     enable_q  <= bist_ctl.enable;
     men_q     <= bist_ctl.enable && bist_ctl.men && in_range;
     wen_q     <= bist_ctl.wen;
@@ -86,7 +101,7 @@ module bist_lane
   logic             check_odd_q;
   logic [WIDTH-1:0] expected;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     read_q <= men_q && ren_q && !wen_q;
     if (men_q && ren_q) begin
       expect_even_q <= even_q;
@@ -105,7 +120,7 @@ module bist_lane
     assign expected[bit_index] = (bit_index % 2 == 0) ? check_even_q : check_odd_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!enable_q) begin
       fail <= 1'b0;
     end else if (check_q && (read_data != expected)) begin

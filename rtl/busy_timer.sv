@@ -7,6 +7,7 @@ module busy_timer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         start,
   input  logic [2:0]                   index,
@@ -22,8 +23,23 @@ module busy_timer
   assign tick    = prescale == 4'(TICK_CYCLES - 1);
   assign expired = !running && !start;
 
+  // The counter is clocked only while it runs or loads, and in reset, since
+  // a simulator that starts with the reset low loads the reset values only
+  // at a clock edge
+  logic timer_enable;
+  logic timer_clk;
+
+  assign timer_enable = !rst_n || start || running;
+
+  clock_gate u_timer_gate (
+    .clk      (clk),
+    .enable   (timer_enable),
+    .test_en  (scan_en),
+    .gated_clk(timer_clk)
+  );
+
   // A value of 0 loads as 1, so it still counts one tick.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
       count    <= '0;
@@ -42,5 +58,12 @@ module busy_timer
       end
     end
   end
+
+  // ==========================================================================
+  // Power rules
+  // ==========================================================================
+  timer_clock_off_while_idle : assert property (
+    @(posedge clk) disable iff (!rst_n) start || !expired || !timer_enable
+  ) else $error("busy timer clocked while it neither runs nor loads");
 
 endmodule

@@ -91,6 +91,7 @@ module error_injector
     .ADDR_BITS(8)
   ) u_lane (
     .clk      (clk),
+    .scan_en  (scan_en),
     .bist_ctl (bist_ctl),
     .read_data(list_q),
     .capture  (lane_capture),

@@ -438,6 +438,7 @@ module lun_engine
   busy_timer u_timer (
     .clk    (clk),
     .rst_n  (rst_n),
+    .scan_en(scan_en),
     .start  (timer_start),
     .index  (timer_index),
     .timers (timers),

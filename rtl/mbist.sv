@@ -7,6 +7,7 @@ module mbist
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_mode,
   output bist_ctl_t   bist_ctl,
   input  logic [11:0] lane_fail,
@@ -17,6 +18,11 @@ module mbist
   // cycles from the last read to its lane's fail flop, with margin
   localparam int DRAIN_CYCLES = 7;
   localparam int LAST_ELEMENT = 5;
+
+  // cycles that the lanes stay clocked once the mode falls, enough for the
+  // cleared control to pass their three stages
+  localparam int TAIL_CYCLES = 4;
+
 
   typedef enum logic [1:0] {
     BIST_IDLE,
@@ -37,6 +43,46 @@ module mbist
     .rst_n(rst_n),
     .d    (bist_mode),
     .q    (mode_synced)
+  );
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // The controller and the lanes are clocked in bist mode, and for a few
+  // cycles after reset and after the mode falls, so that every lane returns
+  // to its idle state before its clock stops.
+  logic [2:0] tail_count;
+  logic       bist_active;
+  logic       bist_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_count <= 3'(TAIL_CYCLES);
+    end else if (mode_synced) begin
+      tail_count <= 3'(TAIL_CYCLES);
+    end else if (tail_count != 3'd0) begin
+      tail_count <= tail_count - 3'd1;
+    end
+  end
+
+  assign bist_active = mode_synced || (tail_count != 3'd0);
+
+  // the lanes' gate enable, on the free clock so that it can fall
+  logic lane_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_clock <= 1'b1;
+    end else begin
+      lane_clock <= bist_active;
+    end
+  end
+
+  clock_gate u_bist_gate (
+    .clk      (clk),
+    .enable   (bist_active),
+    .test_en  (scan_en),
+    .gated_clk(bist_clk)
   );
 
   // ==========================================================================
@@ -74,7 +120,7 @@ module mbist
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= BIST_IDLE;
       element     <= '0;
@@ -139,22 +185,59 @@ module mbist
   // ==========================================================================
   // Control broadcast
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  bist_ctl_t control;
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_ctl <= '0;
+      control.enable     <= 1'b0;
+      control.men        <= 1'b0;
+      control.wen        <= 1'b0;
+      control.ren        <= 1'b0;
+      control.addr       <= '0;
+      control.background <= 1'b0;
+      control.invert     <= 1'b0;
+      control.compare    <= 1'b0;
     end else begin
-      bist_ctl.enable     <= mode_synced && (state != BIST_IDLE);
-      bist_ctl.men        <= mode_synced && (state == BIST_RUN);
-      bist_ctl.wen        <= is_write;
-      bist_ctl.ren        <= !is_write;
-      bist_ctl.addr       <= address;
-      bist_ctl.background <= background;
-      bist_ctl.invert     <= data_value;
-      bist_ctl.compare    <= bist_ctl.men && bist_ctl.ren;
+      control.enable     <= mode_synced && (state != BIST_IDLE);
+      control.men        <= mode_synced && (state == BIST_RUN);
+      control.wen        <= is_write;
+      control.ren        <= !is_write;
+      control.addr       <= address;
+      control.background <= background;
+      control.invert     <= data_value;
+      control.compare    <= control.men && control.ren;
     end
   end
 
+  // The lanes take no reset, so their clock runs through the reset, which
+  // clears them.
+  always_comb begin
+    bist_ctl       = control;
+    bist_ctl.clock = lane_clock;
+  end
+
+  logic unused_control_clock;
+
+  assign unused_control_clock = control.clock;
+
   assign bist_done = (state == BIST_DONE);
   assign bist_fail = fail_seen;
+
+  // ==========================================================================
+  // Power rules
+  // ==========================================================================
+  // Six cycles after reset or after the mode falls, the controller and the
+  // lanes have stopped.
+  controller_clock_off_outside_bist : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      mode_synced || $past(mode_synced, 1) || $past(mode_synced, 2) || $past(mode_synced, 3)
+      || $past(mode_synced, 4) || $past(mode_synced, 5) || !$past(rst_n, 6) || !bist_active
+  ) else $error("BIST controller clocked outside bist mode");
+
+  lane_clock_off_outside_bist : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      mode_synced || $past(mode_synced, 1) || $past(mode_synced, 2) || $past(mode_synced, 3)
+      || $past(mode_synced, 4) || $past(mode_synced, 5) || !$past(rst_n, 6) || !bist_ctl.clock
+  ) else $error("SRAM BIST lanes clocked outside bist mode");
 
 endmodule

@@ -422,6 +422,7 @@ module nfe_core
   spi_regs u_spi (
     .clk            (core_clk),
     .rst_n          (func_core_rst_n),
+    .scan_en        (scan_en),
     .spi_sclk       (spi_sclk),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
@@ -446,6 +447,7 @@ module nfe_core
   mbist u_mbist (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .bist_mode(bist_mode),
     .bist_ctl (bist_ctl),
     .lane_fail(lane_fail),

@@ -133,6 +133,7 @@ package nfe_pkg;
   // Memory BIST control, broadcast to every SRAM lane
   // ==========================================================================
   typedef struct packed {
+    logic       clock;
     logic       enable;
     logic       men;
     logic       wen;

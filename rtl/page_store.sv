@@ -455,16 +455,28 @@ module page_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lun = 0; lun < 2; lun++) begin
-      for (int plane = 0; plane < 2; plane++) begin
-        for (int phys = 0; phys < 2; phys++) begin
-          if (channel_enable[plane][2*lun + phys]) begin
-            page_addr_q[4*lun + 2*plane + phys] <= channel_address[plane];
-          end
+  // Each bank's address register is clocked only for an access of its bank,
+  // so an idle macro sees no address change
+  for (genvar lun = 0; lun < 2; lun++) begin : g_address_lun
+    for (genvar plane = 0; plane < 2; plane++) begin : g_address_plane
+      for (genvar phys = 0; phys < 2; phys++) begin : g_address_phys
+        logic address_gclk;
+
+        clock_gate u_address_gate (
+          .clk      (clk),
+          .enable   (channel_enable[plane][2*lun + phys]),
+          .test_en  (scan_en),
+          .gated_clk(address_gclk)
+        );
+
+        always_ff @(posedge address_gclk) begin
+          page_addr_q[4*lun + 2*plane + phys] <= channel_address[plane];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int lun = 0; lun < 2; lun++) begin
       if (second_half) begin
         spare_addr_q[lun][0] <= 1'b1;
@@ -559,6 +571,7 @@ module page_store
       .ADDR_BITS(9)
     ) u_lane (
       .clk      (clk),
+      .scan_en  (scan_en),
       .bist_ctl (bist_ctl),
       .read_data(page_q[bank]),
       .capture  (lane_capture),
@@ -641,6 +654,7 @@ module page_store
       .ADDR_BITS(8)
     ) u_lane (
       .clk      (clk),
+      .scan_en  (scan_en),
       .bist_ctl (bist_ctl),
       .read_data(spare_q[lun]),
       .capture  (lane_capture),

@@ -7,6 +7,7 @@ module spi_regs
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // pins, asynchronous
   input  logic                         spi_sclk,
@@ -128,7 +129,28 @@ module spi_regs
   assign command_address = {shift_in[5:0], mosi_synced};
   assign transfer_write  = cs_rise && bit_count == 5'd24 && !shift_in[23];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every gate below is also open while the reset is asserted. The reset
+  // is asynchronous, but a simulator that starts with the reset low sees no
+  // falling edge and loads the reset values only at a clock edge.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  // Clocked while the port is selected, and in the cycle after it is
+  // released, which clears the bit count and MISO
+  logic shift_enable;
+  logic shift_clk;
+
+  assign shift_enable = in_reset || !cs_n_synced || !cs_n_last;
+
+  clock_gate u_shift_gate (
+    .clk      (clk),
+    .enable   (shift_enable),
+    .test_en  (scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_in  <= '0;
       bit_count <= '0;
@@ -177,7 +199,21 @@ module spi_regs
   assign write_id23    = transfer_write && write_address == REG_ID23;
   assign write_id4     = transfer_write && write_address == REG_ID4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control registers and the list word take a clock only when a write
+  // transfer ends
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = in_reset || transfer_write;
+
+  clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (write_enable),
+    .test_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_enable <= '0;
       link_timeout  <= LINK_TIMEOUT_RESET;
@@ -202,7 +238,7 @@ module spi_regs
   end
 
   for (genvar index = 0; index < TIMER_COUNT; index++) begin : g_timer
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         timers[index] <= TIMER_RESET[index];
       end else if (transfer_write && write_address == REG_TIMER_BASE + 7'(index)) begin
@@ -216,8 +252,20 @@ module spi_regs
   // ==========================================================================
   logic [5:0] onfi_reset_count;
   logic [5:0] link_reset_count;
+  logic       pulse_enable;
+  logic       pulse_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pulse_enable = in_reset || (write_ctrl && (write_data[1:0] != 2'b00))
+                      || onfi_soft_reset || link_soft_reset;
+
+  clock_gate u_pulse_gate (
+    .clk      (clk),
+    .enable   (pulse_enable),
+    .test_en  (scan_en),
+    .gated_clk(pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
       onfi_reset_count <= '0;
       link_reset_count <= '0;
@@ -251,16 +299,22 @@ module spi_regs
     if (!rst_n) begin
       load_start    <= '0;
       load_valid    <= '0;
-      load_position <= '0;
     end else begin
       load_start[0] <= transfer_write && write_address == REG_INJ0_CTRL && write_data[0];
       load_start[1] <= transfer_write && write_address == REG_INJ1_CTRL && write_data[0];
       load_valid[0] <= transfer_write && write_address == REG_INJ0_DATA;
       load_valid[1] <= transfer_write && write_address == REG_INJ1_DATA;
-      if (transfer_write && write_address == REG_INJ0_DATA) begin
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_position <= '0;
+    end else begin
+      if (write_address == REG_INJ0_DATA) begin
         load_position[0] <= write_data;
       end
-      if (transfer_write && write_address == REG_INJ1_DATA) begin
+      if (write_address == REG_INJ1_DATA) begin
         load_position[1] <= write_data;
       end
     end
@@ -283,7 +337,20 @@ module spi_regs
   assign read_underrun1 = command_done && read_command && command_address == REG_UNDERRUN1;
   assign read_errors    = command_done && read_command && command_address == REG_LINK_ERRORS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = in_reset || read_underrun0 || read_underrun1 || read_errors
+                      || (|underrun_event) || header_error || payload_error;
+
+  clock_gate u_count_gate (
+    .clk      (clk),
+    .enable   (count_enable),
+    .test_en  (scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_count0 <= '0;
       underrun_count1 <= '0;
@@ -339,5 +406,26 @@ module spi_regs
       end
     endcase
   end
+
+  // ==========================================================================
+  // Power rules
+  // ==========================================================================
+  shift_clock_off_while_deselected : assert property (
+    @(posedge clk) disable iff (!rst_n) !(cs_n_synced && cs_n_last) || !shift_enable
+  ) else $error("SPI shift registers clocked while the port is deselected");
+
+  write_clock_off_without_write : assert property (
+    @(posedge clk) disable iff (!rst_n) (cs_rise && bit_count == 5'd24) || !write_enable
+  ) else $error("SPI control registers clocked without a write transfer");
+
+  count_clock_off_without_event : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      (|underrun_event) || header_error || payload_error || (command_done && read_command) || !count_enable
+  ) else $error("SPI event counters clocked without an event or a read");
+
+  pulse_clock_off_while_idle : assert property (
+    @(posedge clk) disable iff (!rst_n)
+      transfer_write || onfi_soft_reset || link_soft_reset || !pulse_enable
+  ) else $error("SPI soft reset counters clocked with no pulse to time");
 
 endmodule

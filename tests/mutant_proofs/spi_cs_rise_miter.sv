@@ -37,6 +37,7 @@ module spi_cs_rise_miter
   spi_regs u_original (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .spi_sclk       (spi_sclk),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
@@ -61,6 +62,7 @@ module spi_cs_rise_miter
   spi_regs_mutant u_mutant (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .spi_sclk       (spi_sclk),
     .spi_cs_n       (spi_cs_n),
     .spi_mosi       (spi_mosi),
