@@ -552,7 +552,8 @@ def main():
     engine = Engine(args.engine, model, args.threads)
     sim = Simulator(model, engine)
     sim.setup()
-    log(f"model {len(model.cells)} cells {len(model.flops)} flops {len(model.gates)} clock gates "
+    log(f"model {len(model.cells)} cells {len(model.flops)} flops {len(model.idle_flops)} idle flops "
+        f"{len(model.gates)} clock gates "
         f"{len(model.types)} nodes ({time.time() - started:.1f} s)")
 
     # mode constants

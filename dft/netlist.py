@@ -223,6 +223,7 @@ class Model:
         self.driver = {}
         self.inputs = {}
         self.flops = []
+        self.idle_flops = []
         self.gates = []
         self.sites = []
         self.cells = []
@@ -391,9 +392,26 @@ def build_model(netlist_path, liberty_path, pad_verilog, sram_verilogs):
                 fanins[slot] = node
     model.bidirs = [(port, observe, drive, value, model.fanins[observe][0])
                     for port, observe, drive, value, _ in model.bidirs]
+
+    # A flop whose clock is a constant and whose Q is read by nothing (the
+    # spare_* flops of the spare groups) holds no state that a pattern can set
+    # or see. Its Q becomes an unknown constant, and it joins no chain or domain.
+    read = {source for fanins in model.fanins for source in fanins}
+    model.idle_flops = [flop for flop in model.flops
+                        if flop["q"] not in read and constant_source(model, flop["pins"]["CLK"])]
+    for flop in model.idle_flops:
+        model.types[flop["q"]] = CONSTX
+    idle = {id(flop) for flop in model.idle_flops}
+    model.flops = [flop for flop in model.flops if id(flop) not in idle]
     model.ports = ports
     model.library = library
     return model
+
+
+def constant_source(model, node):
+    while model.types[node] in (BUF, NOT) and len(model.fanins[node]) == 1:
+        node = model.fanins[node][0]
+    return model.types[node] in (CONST0, CONST1)
 
 
 def topological_order(model):

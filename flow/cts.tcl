@@ -99,6 +99,13 @@ clock_tree_synthesis \
   -max_slew                     0.20 \
   -apply_ndr                    none
 
+# Spare flops held
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # ==============================================================================
 # Port branches
 # ==============================================================================

@@ -11,6 +11,7 @@ set spare_cells {
   nor2   sg13g2_nor2_2
   a21oi  sg13g2_a21oi_1
   mux2   sg13g2_mux2_1
+  flop   sg13g2_sdfrbpq_1
 }
 set spare_tie sg13g2_tielo
 
@@ -28,7 +29,8 @@ set group_places {}
 set logic {}
 
 # Groups laid by an earlier call stand and count, so a later call only covers
-# the cells that came since (clock and repair buffers).
+# the cells that came since (clock and repair buffers). Each must still hold
+# its flop, which no repair may have removed or resized.
 set group_index 0
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_tielo$} [$inst getName] -> number]} {
@@ -37,6 +39,10 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend group_bins "[expr {$x / $bin}],[expr {$y / $bin}]" [list $x $y]
     set group_index [expr {max($group_index, $number + 1)}]
+    set flop [$block findInst spare_${number}_flop]
+    if {$flop eq "NULL" || [[$flop getMaster] getName] ne [dict get $spare_cells flop]} {
+      error "spare group $number has lost its flop"
+    }
   }
 }
 set first_group $group_index
@@ -84,8 +90,15 @@ foreach point [lsort -integer -index 1 [lsort -integer -index 0 $logic]] {
 # Groups
 # ------------------------------------------------------------------------------
 
-# Every input sits on the group's tie-low net. Flops are left out, because a
-# spare flop under dont_touch stops the tree builder.
+# Every input sits on the group's tie-low net, the flop's clock too, so no
+# clock tree or chain reaches the flop.
+#
+# RESET_B is tied low with the rest. That holds the flop in reset with Q at 0,
+# a stable and valid state, and an ECO that uses the flop moves RESET_B to its
+# domain's reset.
+#
+# A dont_touch flop stops the tree builder, so the flop is held only once the
+# tree stands: by the clock tree stage, or here in a later call.
 set spare_insts {}
 foreach place $group_places {
   lassign $place x y
@@ -110,7 +123,9 @@ foreach place $group_places {
   foreach inst [lrange $spare_insts end-[expr {[llength $spare_cells] / 2}] end] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    if {[$inst getName] ne "${prefix}_flop" || [info exists ::clock_tree_built]} {
+      $inst setDoNotTouch 1
+    }
   }
   $low setDoNotTouch 1
   incr group_index

@@ -483,9 +483,10 @@ proc net_loads {net pin} {
 }
 
 set scan_faults {}
+# The spare flops (spare_*) are tied off outside every chain and clock tree.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

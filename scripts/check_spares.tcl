@@ -12,20 +12,23 @@ set reach        [expr {round($reach_um * $dbu)}]
 # Spare groups
 # ==============================================================================
 
-# A spare is named PREFIX<group>_<cell>. A group counts only when every input
+# A spare is named PREFIX<group>_<kind>. A group counts only when every input
 # of every member sits on a supply net or on a net that only tie cells drive.
-proc input_tied {iterm} {
+# Every group must also hold a flop (a member with CLK and Q), whose clock is
+# tied low, so that it stays outside the chains and the clock trees.
+proc input_tied {iterm {level any}} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     return 0
   }
   if {[$net getSigType] in {POWER GROUND}} {
-    return 1
+    return [expr {$level eq "any" || [$net getSigType] eq "GROUND"}]
   }
   set drivers 0
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
-      if {![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      set master_name [[[$other getInst] getMaster] getName]
+      if {![string match [expr {$level eq "any" ? "sg13g2_tie*" : "sg13g2_tielo"}] $master_name]} {
         return 0
       }
       incr drivers
@@ -35,37 +38,59 @@ proc input_tied {iterm} {
 }
 
 set groups [dict create]
+set kinds [dict create]
+set flop_faults {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   if {![string match "${spare_prefix}*" $name]} continue
   set rest [string range $name [string length $spare_prefix] end]
   set group [lindex [split $rest _/] 0]
+  set kind  [string range $rest [expr {[string length $group] + 1}] end]
+  dict incr kinds $kind
   set tied 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && ![input_tied $iterm]} {
       set tied 0
     }
   }
+  set flop [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+  if {$flop} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![input_tied $iterm [expr {$pin eq "CLK" ? "low" : "any"}]]} {
+        lappend flop_faults "$name/$pin"
+      }
+    }
+  }
   set box [$inst getBBox]
   if {![dict exists $groups $group]} {
-    dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0 1 {}]
+    dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0 1 {} 0]
   }
-  lassign [dict get $groups $group] x0 y0 x1 y1 count all_tied masters
+  lassign [dict get $groups $group] x0 y0 x1 y1 count all_tied masters flops
   dict set groups $group [list \
     [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] \
     [expr {$count + 1}] [expr {$all_tied && $tied}] \
-    [lappend masters [[$inst getMaster] getName]]]
+    [lappend masters [[$inst getMaster] getName]] [expr {$flops + $flop}]]
 }
 
 # Tied groups go into tiles of the reach, so each instance looks at nine tiles.
 set tiles [dict create]
 set tied_groups 0
+set flop_groups 0
+set flopless {}
 foreach group [lsort -dictionary [dict keys $groups]] {
-  lassign [dict get $groups $group] x0 y0 x1 y1 count all_tied masters
-  puts [format "group %-8s %3d cells at (%.1f, %.1f)  %s  %s" $group $count \
+  lassign [dict get $groups $group] x0 y0 x1 y1 count all_tied masters flops
+  puts [format "group %-8s %3d cells at (%.1f, %.1f)  %s  %s  %s" $group $count \
           [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}] \
-          [expr {$all_tied ? "tied" : "NOT TIED"}] [join [lsort -unique $masters] " "]]
+          [expr {$all_tied ? "tied" : "NOT TIED"}] [expr {$flops > 0 ? "flop" : "NO FLOP"}] \
+          [join [lsort -unique $masters] " "]]
+  if {$flops > 0} {
+    incr flop_groups
+  } else {
+    lappend flopless $group
+  }
   if {!$all_tied} continue
   incr tied_groups
   set column [expr {(($x0 + $x1) / 2) / $reach}]
@@ -123,6 +148,20 @@ foreach inst [$block getInsts] {
 # Summary
 # ==============================================================================
 
+set kind_counts {}
+foreach kind [lsort [dict keys $kinds]] {
+  lappend kind_counts "$kind [dict get $kinds $kind]"
+}
+puts [format "spare groups %d, %d with a flop, cells by kind: %s" \
+        [dict size $groups] $flop_groups [join $kind_counts ", "]]
+foreach pin $flop_faults {
+  puts "spare flop input not tied: $pin"
+}
+if {[llength $flopless] > 0} {
+  puts [format "spare_flop_missing %d of %d groups without a flop: %s" \
+          [llength $flopless] [dict size $groups] [join $flopless " "]]
+}
+
 set missed 0
 foreach key [lsort -dictionary [dict keys $uncovered]] {
   lassign [split $key ,] column row
@@ -135,10 +174,8 @@ if {$logic_count == 0} {
   puts "spare_uncovered unreadable: no logic instances in $::env(CHECK_DEF)"
   exit 1
 }
-if {$missed > 0} {
-  puts [format "spare_uncovered %d of %d instances beyond %.0f um, %d tied groups named %s*" \
-          $missed $logic_count $reach_um $tied_groups $spare_prefix]
+puts [format "spare_uncovered %d of %d instances beyond %.0f um, %d tied groups named %s*" \
+        $missed $logic_count $reach_um $tied_groups $spare_prefix]
+if {$missed > 0 || [llength $flopless] > 0 || [llength $flop_faults] > 0} {
   exit 1
 }
-puts [format "spare_uncovered 0 of %d instances beyond %.0f um, %d tied groups named %s*" \
-        $logic_count $reach_um $tied_groups $spare_prefix]
