@@ -12,10 +12,6 @@ pnr_stage = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit \
               -log $(PNR_DIR)/logs/$(1).log $(2) > $(PNR_DIR)/logs/$(1).out 2>&1 \
             || { tail -30 $(PNR_DIR)/logs/$(1).out; exit 1; }
 
-# The metal-only change gives the router the options that keep standing
-# wires and the touched nets' layers
-export ECO_ROUTE_HOOK := tools/hooks/eco_route.tcl
-
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
