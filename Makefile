@@ -160,9 +160,8 @@ gds: $(PNR_DIR)/7_eco.gds
 
 # The sign-off command first, then the project's own checks, which read its
 # parasitics and report, and the hand-off views of the layout it judged. The
-# pattern checks run beside the sign-off command from the patched netlist.
-# Release 1.1 is the metal-only change of release 1.0 (patch-gds).
-signoff: patch-gds
+# pattern checks run beside the sign-off command from the routed netlist.
+signoff: gds
 	mkdir -p $(BUILD)/checks
 	$(MAKE) pattern-checks > $(BUILD)/checks/pattern_checks.log 2>&1 & patterns=$$!; \
 	signoff run $(SIGNOFF_TOML) $(SIGNOFF_FLAGS) || status=$$?; \
@@ -239,41 +238,6 @@ endef
 
 $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb
 	$(call make_gds,$(PNR_DIR),$*)
-
-# ==============================================================================
-# Release 1.1: metal-only change of release 1.0
-# ==============================================================================
-
-# The new netlist's changed cones go onto spare cells of release 1.0's routed
-# layout (scripts/base.mk), and only the touched nets are routed, on Metal1
-# to Metal4. The GDS is made by the same steps as 1.0's, from the patched DEF.
-ECO_DIR     := $(BUILD)/eco
-ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-               $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-               $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-               $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-PATCH_INPUTS := $(COMMON_INPUTS) flow/eco_cones.py flow/eco_spares.tcl flow/def_junctions.py \
-                $(ECO_ROUTE_HOOK)
-
-.PHONY: patch patch-gds
-
-$(STAMP_DIR)/8_patch.sha: FORCE $(NETLIST) $(BASE_PNR)/7_eco.gds
-	$(call stamp,8_patch,$(PATCH_INPUTS) $(NETLIST) $(BASE_PNR)/7_eco.def,)
-
-$(ECO_DIR)/8_patch.odb: PNR_DIR := $(ECO_DIR)
-$(ECO_DIR)/8_patch.odb: $(STAMP_DIR)/8_patch.sha
-	@mkdir -p $(ECO_DIR)/logs
-	python3 flow/eco_cones.py $(BASE_PNR)/7_eco.v $(BASE_PNR)/7_eco.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(NETLIST) $(ECO_DIR)/8_patch.txt $(ECO_DIR)/8_patch_cones.rpt $(ECO_LIBERTY) \
-	  > $(ECO_DIR)/logs/8_patch_cones.out 2>&1 || { tail -30 $(ECO_DIR)/logs/8_patch_cones.out; exit 1; }
-	BASE_ODB=$(BASE_PNR)/7_eco.odb ECO_PATCH=$(ECO_DIR)/8_patch.txt $(call pnr_stage,8_patch,flow/eco_spares.tcl)
-	$(call join_junctions,$(ECO_DIR),8_patch)
-
-$(ECO_DIR)/%.gds: $(ECO_DIR)/%.odb
-	$(call make_gds,$(ECO_DIR),$*)
-
-patch: $(ECO_DIR)/8_patch.odb
-patch-gds: $(ECO_DIR)/8_patch.gds
 
 clean-pnr:
 	rm -rf $(PNR_DIR)

@@ -29,6 +29,39 @@ estimate_parasitics -global_routing
 repair_design_all_modes
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.10
 
+# ------------------------------------------------------------------------------
+# Downsizing
+# ------------------------------------------------------------------------------
+
+# Cells with setup slack beyond the margin take smaller sizes here, ahead of
+# the antennas and the detailed route, since a smaller receiver raises the
+# antenna ratio of every net that ends on it. The registers on the port
+# branches and the spare groups are held for the call, and the DDR output
+# muxes and the clock network are held already.
+set downsize_margin 0.10
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set on_port_branch 0
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set on_port_branch [regexp {^(onfi_port|host_stop|ddr_select)} [[$clock_pin getNet] getName]]
+  }
+  if {$on_port_branch || [string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+report_design_area
+repair_timing -recover_power 100 -setup_margin $downsize_margin
+report_design_area
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+puts "downsizing: [llength $held] cells held"
+
 # The clock tree and the repairs have added cells since the spare groups were
 # laid, a root buffer far from the logic among them, so groups are added
 # where those stand out of reach.

@@ -4,10 +4,10 @@
 
 CHECKS_DIR     := $(BUILD)/checks
 CASES          := tests/cases
-FINAL_DEF      ?= $(ECO_DIR)/8_patch.def
-FINAL_GDS      ?= $(ECO_DIR)/8_patch.gds
-SCAN_NETLIST   ?= $(ECO_DIR)/8_patch.v
-SCAN_REPORT    ?= $(BASE_PNR)/3_place_scan.rpt
+FINAL_DEF      ?= $(PNR_DIR)/7_eco.def
+FINAL_GDS      ?= $(PNR_DIR)/7_eco.gds
+SCAN_NETLIST   ?= $(PNR_DIR)/7_eco.v
+SCAN_REPORT    ?= $(PNR_DIR)/3_place_scan.rpt
 SIGNOFF_REPORT ?= $(BUILD)/signoff/nfe_chip/report.json
 SPEF_DIR       ?= $(BUILD)/signoff/nfe_chip/parasitics
 SPARE_PREFIX   ?= spare_

@@ -5,7 +5,7 @@
 DDR_MUX_DIR   := $(BUILD)/ddr_mux
 DDR_MUX_CASES := tests/cases/ddr_mux_bad
 DDR_MUX_SYNTH ?= $(NETLIST)
-DDR_MUX_FINAL ?= $(ECO_DIR)/8_patch.v
+DDR_MUX_FINAL ?= $(PNR_DIR)/7_eco.v
 
 .PHONY: ddr-mux-proof ddr-mux-proof-selftest check-ddr-mux check-ddr-mux-selftest
 

@@ -4,7 +4,7 @@
 
 PATTERN_STIL          ?= $(BUILD)/patterns/nfe_chip.stil
 PATTERN_FAULTS        ?= $(BUILD)/patterns/faults.csv
-PATTERN_BENCH_NETLIST ?= $(ECO_DIR)/8_patch.v
+PATTERN_BENCH_NETLIST ?= $(PNR_DIR)/7_eco.v
 PATTERN_BENCH_THREADS ?= 8
 PATTERN_BENCH_RANGES  ?= 4
 PATTERN_BENCH_OUT     ?= $(BUILD)/checks/patterns

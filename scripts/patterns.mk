@@ -3,7 +3,7 @@
 # ==============================================================================
 
 PATTERNS_DIR     := $(BUILD)/patterns
-PATTERN_NETLIST  ?= $(ECO_DIR)/8_patch.v
+PATTERN_NETLIST  ?= $(PNR_DIR)/7_eco.v
 PATTERN_REPORT   ?= $(SCAN_REPORT)
 PATTERN_SEED     ?= 1
 PATTERN_THREADS  ?= 8

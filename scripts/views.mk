@@ -5,7 +5,7 @@
 # The stage whose .odb, .def, .gds and .v are handed off, and the sign-off
 # run of that layout
 VIEWS_DIR     ?= $(BUILD)/views
-VIEWS_STAGE   ?= $(ECO_DIR)/8_patch
+VIEWS_STAGE   ?= $(PNR_DIR)/7_eco
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/nfe_chip
 VIEWS_PATTERNS ?= $(BUILD)/patterns
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -9,26 +9,21 @@ design  = "design.json"
 # an hour, so every tool gets three times its usual time.
 patience = 3
 
-# Release 1.1 is a metal-only change of release 1.0: the layout is 1.0's
-# with the changed cones on spare cells, and synth is the netlist of the
-# changed RTL, which equiv compares the patched layout with
 [files]
 synth = "build/synth/nfe_chip.v"
-def   = "build/eco/8_patch.def"
-gds   = "build/eco/8_patch.gds"
+def   = "build/pnr/7_eco.def"
+gds   = "build/pnr/7_eco.gds"
 
 # ============================================================================
-# Frozen release 1.0
+# Core power
 # ============================================================================
-# Release 1.0's routed layout, rebuilt from its commit by make base. The
-# change may only move pins of standing cells and spares and route on
-# Metal1 to Metal4, so every base layer, the grid's layers and the clock
-# trees stay as 1.0 has them
-[frozen]
-start  = "build/base/build/pnr/7_eco.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "release 1.1 keeps release 1.0's base masks and grid layers"
+# Release 1.3 drew 25.470 mW in the core at the peak workload (46.938 mW
+# less 21.468 mW in the pads, mode func, typical corner); release 2.0 draws
+# at most 85 % of that
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 21.649
 
 # ============================================================================
 # Modes
@@ -243,12 +238,14 @@ modes  = ["capture"]
 from   = ["rst_n"]
 reason = "in test mode rst_n reaches every flop's reset pin past the synchronizers; the capture protocol moves it only in the reset patterns, in cycles that pulse no clock, at least 45 ns from any edge"
 
-# The scan outputs show the last flop of each chain. The tester strobes them
-# in the capture's first cycle, which pulses no clock, and in the unload
+# The scan outputs show the last flop of each chain outside the host domain,
+# as the layout's scan report (3_place_scan.rpt) names them. The tester
+# strobes them in the capture's first cycle, which pulses no clock, and in
+# the unload
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["u_core.u_onfi_cdc.u_id_mirror.target_value[1]", "u_core.u_onfi_cdc.g_stage[1].u_fifo.g_entry[3].g_gated.value[14]", "u_core.u_onfi_cdc.g_stage[1].u_fifo.g_entry[7].g_gated.value[30]", "u_core.u_spi.timers[65]", "u_core.u_link.u_protocol.g_entry[5].row[1]", "u_core.u_link.u_protocol.next[3]", "u_core.u_link.u_word_fifo.g_entry[21].g_gated.value[13]"]
+from   = ["u_core.u_onfi_cdc.u_id_mirror.target_value[8]", "u_core.u_onfi_cdc.g_head[0].g_word[1].head_register[25]", "u_core.u_onfi_cdc.g_stage[1].u_fifo.g_entry[0].g_gated.value[20]", "u_core.g_injector[0].u_injector.high_bound[5]", "u_core.g_injector[1].u_injector.g_slot[1].slot_data_q[2]", "u_core.u_link.u_word_fifo.g_entry[8].g_gated.value[9]", "u_core.u_link.u_word_fifo.g_entry[2].g_gated.value[8]"]
 to     = ["host_out_data"]
 reason = "the last flop of each chain drives its scan output in test mode; the tester strobes the outputs only in the capture's first cycle, which pulses no clock, and in the unload, where every clock pulses together as in shift"
 
