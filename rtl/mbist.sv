@@ -23,7 +23,6 @@ module mbist
   // cleared control to pass their three stages
   localparam int TAIL_CYCLES = 4;
 
-
   typedef enum logic [1:0] {
     BIST_IDLE,
     BIST_RUN,
