@@ -557,3 +557,137 @@ same form as above.
      - None in release 1.3: the coverage counts only the three-valued
        grading. Listed among the integration notes' open items.
      - Run dft_05, section on weaknesses.
+
+7 Findings on release 2.0
+=========================
+
+Release 2.0's plan (the power recovery and the spare flops, section 7.1 of
+the design specification) was reviewed twice against the requirements by
+reading: once while the plan was made (rows P1 to P5), and once by a
+reviewer with no part in it, who had only the requirements and the plan
+(rows R1 to R9). The table has the same form as above.
+
+.. list-table:: Release 2.0 findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - In bist mode the functional logic is held in reset, so a gate that
+       follows a functional enable stays closed and BIST reads stale data.
+     - high
+     - Every gate between the BIST controller, the macros and the
+       comparison is opened by the synchronized bist mode (the lanes and
+       the controller), and no other gate was added on that path.
+     - The BIST runs of the testbench on the RTL, the BIST pass and fault
+       on the routed netlist, and the bist mode timing of the gates in the
+       release run.
+   * - P2
+     - A test enable from test_mode would hold every gate open in capture,
+       so the enable logic's faults could not be detected.
+     - medium
+     - The test enable of every gate is scan_en alone.
+     - The pattern run on the release netlist, with the faults of the new
+       enable logic by class in its record.
+   * - P3
+     - Gating the link could reach the host port registers or stop
+       host_out_clk, and ACK and NAK frames use both directions.
+     - medium
+     - The link is not gated at all in release 2.0 (see R2).
+     - Sign-off timing of the host port budgets and the bench's link runs
+       in the release run.
+   * - P4
+     - A mutant that ties a new gate enable to 1 changes only power, and
+       no test of the locked testbench can be added for it.
+     - medium
+     - Every power rule is an assertion in the RTL, which the bench's runs
+       check.
+     - The mutant check of the release run, with its survivors named.
+   * - P5
+     - Downsizing after routing raises the antenna ratio of long nets that
+       end on smaller receivers.
+     - low
+     - Downsizing runs at global route, before the antennas and the
+       detailed route.
+     - The antenna check of the release run.
+   * - R1
+     - If the SPI shift gate closes when the chip select rises, the cycle
+       that clears the bit count gets no clock, the count stays at 24 and
+       every later transfer is lost; a control register gate on "a write
+       transfer" can miss the write itself.
+     - high
+     - The shift gate is open while the synchronized chip select is low
+       and in the first cycle after it rises, and the control registers'
+       gate is the write strobe itself. The assertion allows the clock in
+       that first cycle.
+     - The bench's SPI runs, and the proof ``spi_cs_rise`` run again on the
+       gated RTL.
+   * - R2
+     - The link gated while both directions idle never sends a queued
+       READ_REQ, never replays a frame whose ACK was lost and never resends
+       SYNC, and its wake would cross from host_clk into a core_clk gate
+       unsynchronized.
+     - high
+     - The link is not gated. Its idle power stays listed as open.
+     - Not applicable; the link's RTL is release 1.3's.
+   * - R3
+     - A busy timer value of 0 counts one tick. If the gate followed a
+       nonzero count, loading 0 would stop the timer and R/B# would stay
+       low.
+     - medium
+     - The timer's gate is open on its load and while its running flag is
+       set, which covers the prescaler and the value 0.
+     - The bench's runs with timer values written over SPI, and the
+       assertion on the timer's gate.
+   * - R4
+     - Downsizing by slack could shrink the DDR output muxes, spare cells
+       and clock cells, and spend slack that detailed routing needs.
+     - medium
+     - The DDR muxes and the clock network are held under dont_touch, the
+       port branch registers and the spare groups for the call, and a
+       setup margin is kept. The routed ECO repairs what extraction
+       still finds.
+     - The DDR mux netlist check, the slew and skew checks and the setup
+       and hold checks of the release run.
+   * - R5
+     - The spare flops could trip checks that read every flop: the scan
+       chain check, the clock slew and skew scripts, the unconstrained
+       endpoints, and the fanout of each group's tie net.
+     - medium
+     - The spare flops carry the spare groups' name prefix, which every
+       such script exempts by name, and the spare check reports them.
+     - The release run's project checks, and the CI flow check.
+   * - R6
+     - With RESET_B tied high a spare flop's output stays unknown in
+       netlist simulation, and section 8.4 said the groups needed no new
+       cell.
+     - low
+     - RESET_B is tied low with the other inputs, so Q is a known 0.
+       Section 8.4 is corrected, and section 7.1 gives the steps of a
+       metal-only use.
+     - The four-state reset simulation of the release netlist.
+   * - R7
+     - The expected gains were overstated, and one line was labelled with
+       the SPI clock, which does not exist.
+     - medium
+     - The gains are taken from run 13's power of the flops concerned less
+       what a gated flop and a new gate still draw, and the label is
+       corrected.
+     - Run power_02, which gives each gain as measured.
+   * - R8
+     - A bank address gate enabled from the arbiter's grant would bring
+       back the 0.97 ns spine path, and a select behind the same gate
+       would keep the macro selected.
+     - low
+     - The gate's enable is the channel copy of the bank's access enable,
+       and only the 72 address flops sit behind it.
+     - The setup check of the release run.
+   * - R9
+     - A BIST gate opened by the raw bist_mode pin can pass a runt edge.
+     - low
+     - The gates use the synchronized bist mode.
+     - The crossing check of the release run.

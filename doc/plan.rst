@@ -661,6 +661,11 @@ b81822e   the head hold clears both stages of its          bench run inject, cas
 27aa541   an assertion in the front end that the head      review row T3: the set was argued in this
           hold never sets while its target outputs page    specification but not checked; synthesis
           data; release 1.2                                leaves the assertion out
+c085cc3   clock gates for the SPI registers, the BIST      run power_01: 11.2 mW of release 1.3's
+          lanes and controller, the bank address           25.47 mW core power in flops on free
+          registers and the busy timers, with an           core_clk branches, 1.68, 1.60, 0.34 and
+          assertion for each power rule; release 2.0       0.22 mW of it in these registers, which
+          (section 7.1)                                    hold their value most cycles
 ========  ===============================================  ============================================
 
 
