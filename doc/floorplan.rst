@@ -346,12 +346,14 @@ After the first global placement, groups of spare cells are laid greedily,
 one at the place of every logic cell that is farther than 130 um from all
 groups so far, which leaves 20 um of the 150 um reach for legalization.
 Every group holds ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``,
-``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and ``sg13g2_mux2_1``, named
-``spare_<group>_<cell>``, with all inputs on the net of its own
-``sg13g2_tielo``. Every member is dont_touch. Spare flops are left out,
-because a dont_touch flop stops the tree builder. A second pass after the
-repair on the global routes adds groups for the cells that came since, the
-clock trees' root buffers among them.
+``sg13g2_nor2_2``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1`` and, from release
+2.0, one ``sg13g2_sdfrbpq_1``, named ``spare_<group>_<kind>``, with all
+inputs on the net of its own ``sg13g2_tielo``. The flop's clock and reset
+are on that net too, so it stays outside the chains and the clock trees
+and holds Q at 0. Every member is dont_touch, the flop only once the clock
+trees stand, because the tree builder stops on a dont_touch flop. A second
+pass after the repair on the global routes adds groups for the cells that
+came since, the clock trees' root buffers among them.
 
 Decap goes in before detailed routing, which keeps Metal1 spacing clean. The
 row gaps are filled with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` first and

@@ -392,29 +392,29 @@ Hand-off views
 ==============
 
 ``make views`` writes every view into ``build/views`` from one routed
-layout and its sign-off run, by default the patched layout of release 1.1
-(``build/eco/8_patch``) and ``build/signoff/nfe_chip`` (``VIEWS_STAGE``
-and ``VIEWS_SIGNOFF`` name others). The folder is emptied first. The views are listed below.
+layout and its sign-off run, by default the routed layout after its ECO
+(``build/pnr/7_eco``) and ``build/signoff/nfe_chip`` (``VIEWS_STAGE`` and
+``VIEWS_SIGNOFF`` name others). The folder is emptied first. The views are listed below.
 
 ========================  ==============================  ================================  ==========================
 View                      File                            Made by                           From
 ========================  ==============================  ================================  ==========================
-GDS                       ``nfe_chip.gds``                copy, unchanged, with pads, seal  ``8_patch.gds``
+GDS                       ``nfe_chip.gds``                copy, unchanged, with pads, seal  ``7_eco.gds``
                                                           ring and fill
-LEF                       ``nfe_chip.lef``                abstract of outline, pins on      ``8_patch.odb``
+LEF                       ``nfe_chip.lef``                abstract of outline, pins on      ``7_eco.odb``
                                                           their layers and obstructions
-Pin table                 ``nfe_chip_pins.csv``           one row a bond pad                ``8_patch.odb``
-Netlist                   ``nfe_chip.v``,                 netlist without and with supply   ``8_patch.odb``
+Pin table                 ``nfe_chip_pins.csv``           one row a bond pad                ``7_eco.odb``
+Netlist                   ``nfe_chip.v``,                 netlist without and with supply   ``7_eco.odb``
                           ``nfe_chip.pg.v``               pins
 SDC                       ``nfe_chip_<mode>.sdc``         the mode's SDC read on the        ``constraints/<mode>.sdc``
                                                           routed netlist and written back,
                                                           board model included
-Liberty                   ``nfe_chip_<corner>.lib``       timing model in the functional    ``8_patch.odb``, sign-off
+Liberty                   ``nfe_chip_<corner>.lib``       timing model in the functional    ``7_eco.odb``, sign-off
                                                           mode, one corner per session,     SPEF
                                                           without the board's drivers
 SPEF                      ``nfe_chip_<corner>.spef``      the sign-off run's extraction,    sign-off run on
-                                                          copied                            ``8_patch.def``
-Scan patterns             ``nfe_chip.stil``               the pattern generator's file,     ``8_patch.v`` and the
+                                                          copied                            ``7_eco.def``
+Scan patterns             ``nfe_chip.stil``               the pattern generator's file,     ``7_eco.v`` and the
                                                           copied                            scan report
 ========================  ==============================  ================================  ==========================
 
