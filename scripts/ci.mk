@@ -43,10 +43,11 @@ test-patterns: test-flow
 	    PATTERN_BENCH_OUT=$(BUILD)/ci_patterns/checks/patterns_sram
 	$(MAKE) check-patterns-selftest $(CI_PATTERN_VARS)
 
-# the floorplan check, the head hold assertion, the spare check, the power
-# breakdown and the proofs must reject their faulty cases
+# the floorplan check, the head hold and power rule assertions, the spare
+# check, the power breakdown and the proofs must reject their faulty cases
 test-cases:
 	$(MAKE) check-floorplan-case
+	$(MAKE) power-assert-case
 	$(MAKE) check-spares-selftest power-breakdown-selftest
 	$(MAKE) hold-assert-case
 	$(MAKE) mutant-proofs mutant-proofs-selftest
