@@ -63,7 +63,7 @@ module busy_timer
   // Power rules
   // ==========================================================================
   timer_clock_off_while_idle : assert property (
-    @(posedge clk) disable iff (!rst_n) start || !expired || !timer_enable
+    @(posedge clk) (rst_n !== 1'b1) || start || !expired || !timer_enable
   ) else $error("busy timer clocked while it neither runs nor loads");
 
 endmodule

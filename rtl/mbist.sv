@@ -228,15 +228,15 @@ module mbist
   // Six cycles after reset or after the mode falls, the controller and the
   // lanes have stopped.
   controller_clock_off_outside_bist : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      mode_synced || $past(mode_synced, 1) || $past(mode_synced, 2) || $past(mode_synced, 3)
-      || $past(mode_synced, 4) || $past(mode_synced, 5) || !$past(rst_n, 6) || !bist_active
+    @(posedge clk) (rst_n !== 1'b1) || mode_synced || $past(mode_synced, 1) || $past(mode_synced, 2)
+      || $past(mode_synced, 3) || $past(mode_synced, 4) || $past(mode_synced, 5) || !$past(rst_n, 6)
+      || !bist_active
   ) else $error("BIST controller clocked outside bist mode");
 
   lane_clock_off_outside_bist : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      mode_synced || $past(mode_synced, 1) || $past(mode_synced, 2) || $past(mode_synced, 3)
-      || $past(mode_synced, 4) || $past(mode_synced, 5) || !$past(rst_n, 6) || !bist_ctl.clock
+    @(posedge clk) (rst_n !== 1'b1) || mode_synced || $past(mode_synced, 1) || $past(mode_synced, 2)
+      || $past(mode_synced, 3) || $past(mode_synced, 4) || $past(mode_synced, 5) || !$past(rst_n, 6)
+      || !bist_ctl.clock
   ) else $error("SRAM BIST lanes clocked outside bist mode");
 
 endmodule

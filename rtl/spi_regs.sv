@@ -410,22 +410,24 @@ module spi_regs
   // ==========================================================================
   // Power rules
   // ==========================================================================
+  // The reset is read as sampled at the edge, so the edge that releases it
+  // still counts as in reset, when every gate is open.
   shift_clock_off_while_deselected : assert property (
-    @(posedge clk) disable iff (!rst_n) !(cs_n_synced && cs_n_last) || !shift_enable
+    @(posedge clk) (rst_n !== 1'b1) || !(cs_n_synced && cs_n_last) || !shift_enable
   ) else $error("SPI shift registers clocked while the port is deselected");
 
   write_clock_off_without_write : assert property (
-    @(posedge clk) disable iff (!rst_n) (cs_rise && bit_count == 5'd24) || !write_enable
+    @(posedge clk) (rst_n !== 1'b1) || (cs_rise && bit_count == 5'd24) || !write_enable
   ) else $error("SPI control registers clocked without a write transfer");
 
   count_clock_off_without_event : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      (|underrun_event) || header_error || payload_error || (command_done && read_command) || !count_enable
+    @(posedge clk) (rst_n !== 1'b1) || (|underrun_event) || header_error || payload_error
+      || (command_done && read_command) || !count_enable
   ) else $error("SPI event counters clocked without an event or a read");
 
   pulse_clock_off_while_idle : assert property (
-    @(posedge clk) disable iff (!rst_n)
-      transfer_write || onfi_soft_reset || link_soft_reset || !pulse_enable
+    @(posedge clk) (rst_n !== 1'b1) || transfer_write || onfi_soft_reset || link_soft_reset
+      || !pulse_enable
   ) else $error("SPI soft reset counters clocked with no pulse to time");
 
 endmodule
