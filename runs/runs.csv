@@ -33,3 +33,9 @@ dft_06_sram_run1,patterns,,,,,,,,,
 dft_06_sram_run2,patterns,,,,,,,,,
 dft_07_compaction_run3,patterns,,,,,,,,,
 dft_08_run13,signoff,0.213,,,,0.000,0.024,,0,934824
+power_01_breakdown,power,,,,,,,,,
+power_02_cts_estimate,cts,0.225,,,,0.000,0.100,,,
+route_05_downsize_margin030,route,0.221,,,,0.000,0.100,,0,
+route_05_final,final,-0.315,,,,-3.161,0.080,,0,
+route_05_eco,eco,0.293,,,,0.000,0.100,,0,
+route_06_run14,signoff,0.293,,,,0.000,0.030,,0,947048

@@ -4,17 +4,18 @@ nfe_chip,bench_page_fill_host_clocks,2181
 nfe_chip,bench_page_out_onfi_clocks,2176
 nfe_chip,bench_peak_end_ns,2.86366e+06
 nfe_chip,bench_peak_start_ns,2.63981e+06
-nfe_chip,cell_area_um2,934824
+nfe_chip,cell_area_um2,947048
 nfe_chip,core_area_um2,3.06709e+06
+nfe_chip,core_power_mw,20.4365
 nfe_chip,die_area_um2,6.32522e+06
-nfe_chip,excepted_endpoints,14108
+nfe_chip,excepted_endpoints,14132
 nfe_chip,exceptions,32
-nfe_chip,hold_slack_ns,0.02422
+nfe_chip,hold_slack_ns,0.030165
 nfe_chip,max_delays_ns,78.333
 nfe_chip,multicycles,-1
 nfe_chip,period_ns,8.333
-nfe_chip,power_mw,46.9384
-nfe_chip,setup_slack_ns,0.21304
-nfe_chip,synth_cells,31025
-nfe_chip,timed_endpoints,57703
-nfe_chip,wire_length_um,3.63161e+06
+nfe_chip,power_mw,41.9035
+nfe_chip,setup_slack_ns,0.293483
+nfe_chip,synth_cells,30973
+nfe_chip,timed_endpoints,57835
+nfe_chip,wire_length_um,3.57972e+06
