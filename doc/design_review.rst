@@ -584,36 +584,38 @@ reviewer with no part in it, who had only the requirements and the plan
        comparison is opened by the synchronized bist mode (the lanes and
        the controller), and no other gate was added on that path.
      - The BIST runs of the testbench on the RTL, the BIST pass and fault
-       on the routed netlist, and the bist mode timing of the gates in the
-       release run.
+       on the routed netlist, and the bist mode timing of the gates, in
+       run 14.
    * - P2
      - A test enable from test_mode would hold every gate open in capture,
        so the enable logic's faults could not be detected.
      - medium
      - The test enable of every gate is scan_en alone.
-     - The pattern run on the release netlist, with the faults of the new
-       enable logic by class in its record.
+     - The pattern run of run 14, with the faults of the new gates by
+       class in its record (run route_06).
    * - P3
      - Gating the link could reach the host port registers or stop
        host_out_clk, and ACK and NAK frames use both directions.
      - medium
      - The link is not gated at all in release 2.0 (see R2).
      - Sign-off timing of the host port budgets and the bench's link runs
-       in the release run.
+       in run 14.
    * - P4
      - A mutant that ties a new gate enable to 1 changes only power, and
        no test of the locked testbench can be added for it.
      - medium
      - Every power rule is an assertion in the RTL, which the bench's runs
        check.
-     - The mutant check of the release run, with its survivors named.
+     - The mutant check of run 14, whose survivors the design
+       specification names with their proofs or assertion (section 8.2),
+       and ``make power-assert-case`` in CI.
    * - P5
      - Downsizing after routing raises the antenna ratio of long nets that
        end on smaller receivers.
      - low
      - Downsizing runs at global route, before the antennas and the
        detailed route.
-     - The antenna check of the release run.
+     - The antenna check of run 14.
    * - R1
      - If the SPI shift gate closes when the chip select rises, the cycle
        that clears the bit count gets no clock, the count stays at 24 and
@@ -652,7 +654,7 @@ reviewer with no part in it, who had only the requirements and the plan
        setup margin is kept. The routed ECO repairs what extraction
        still finds.
      - The DDR mux netlist check, the slew and skew checks and the setup
-       and hold checks of the release run.
+       and hold checks of run 14.
    * - R5
      - The spare flops could trip checks that read every flop: the scan
        chain check, the clock slew and skew scripts, the unconstrained
@@ -660,7 +662,7 @@ reviewer with no part in it, who had only the requirements and the plan
      - medium
      - The spare flops carry the spare groups' name prefix, which every
        such script exempts by name, and the spare check reports them.
-     - The release run's project checks, and the CI flow check.
+     - Run 14's project checks, and the CI flow check.
    * - R6
      - With RESET_B tied high a spare flop's output stays unknown in
        netlist simulation, and section 8.4 said the groups needed no new
@@ -685,9 +687,9 @@ reviewer with no part in it, who had only the requirements and the plan
      - low
      - The gate's enable is the channel copy of the bank's access enable,
        and only the 72 address flops sit behind it.
-     - The setup check of the release run.
+     - The setup check of run 14.
    * - R9
      - A BIST gate opened by the raw bist_mode pin can pass a runt edge.
      - low
      - The gates use the synchronized bist mode.
-     - The crossing check of the release run.
+     - The crossing check of run 14.

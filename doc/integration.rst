@@ -80,10 +80,10 @@ South  2    2    1      1      17
 =====  ===  ===  =====  =====  =====
 
 The specification bounds the static IR drop to 2 % per core rail at 1.25
-times the peak workload. The record ``runs/handoff_04_ir_density.rst``
-gives the drop of sign-off run 10 with a map of the core, and the density of
-every layer of the filled GDS. Its figures are 0.298 % on VDD and 0.275 %
-on VSS at 1.25 times the peak. The pads' own current is left out of that
+times the peak workload. The record ``runs/handoff_05_ir_density.rst``
+gives the drop of sign-off run 14 (release 2.0) with a map of the core, and
+the density of every layer of the filled GDS. Its figures are 0.242 % on
+VDD and 0.245 % on VSS at 1.25 times the peak. The pads' own current is left out of that
 analysis, and IOVDD and IOVSS, which feed no core cell, are not analysed.
 
 Clocks
@@ -302,47 +302,49 @@ Patterns and coverage
 ---------------------
 
 The patterns target stuck-at 0 and 1 on every pin of every standard cell.
-The table gives the figures of release 1.3's file (sign-off run 13, run
-dft_08), over faults collapsed by equivalence, with release 1.2's beside
+The table gives the figures of release 2.0's file (sign-off run 14, run
+route_06), over faults collapsed by equivalence, with release 1.3's beside
 them.
 
 ==================================  ====================  ====================
-Figure                              Release 1.3           Release 1.2
+Figure                              Release 2.0           Release 1.3
 ==================================  ====================  ====================
-Faults, collapsed / uncollapsed     236,727 / 327,520     236,727 / 327,520
-Detected                            219,909               209,960
-Undetectable (tied, unused,         14,082                14,500
+Faults, collapsed / uncollapsed     238,739 / 329,906     236,727 / 327,520
+Detected                            219,517               219,909
+Undetectable (tied, unused,         16,556                14,082
 blocked, redundant)
-Untestable under the protocol       995                   5,353
-Not detected                        1,741                 6,914
-Fault coverage                      92.90 %               88.69 %
-Test coverage (detected of all      98.77 %               94.48 %
+Untestable under the protocol       991                   995
+Not detected                        1,675                 1,741
+Fault coverage                      91.95 %               92.90 %
+Test coverage (detected of all      98.80 %               98.77 %
 but undetectable)
-Test coverage, uncollapsed          98.13 %               92.42 %
-Scan patterns, of them SRAM         3,041, 280            2,992, none
+Test coverage, uncollapsed          98.11 %               98.13 %
+Scan patterns, of them SRAM         2,907, 361            3,041, 280
 captures
-Tester cycles, time at 20 MHz       3,832,955, 191.6 ms   3,770,704, 188.5 ms
+Tester cycles, time at 20 MHz       3,664,411, 183.2 ms   3,832,955, 191.6 ms
 ==================================  ====================  ====================
 
-A fault counts as detected where the generator's capture simulation, the
-chain test analysis or the simulation of the file's first eight patterns
-with the fault present gives a definite value opposite to an expected L or
-H. What limits the figure:
+Release 2.0's spare flops add 2,364 undetectable faults, since all their
+inputs are tied. A fault counts as detected where the generator's capture
+simulation, the chain test analysis or the simulation of the file's first
+eight patterns with the fault present gives a definite value opposite to
+an expected L or H. What limits the figure:
 
-- 964 faults at the SRAM macros stay untestable, most of them on the
+- 960 faults at the SRAM macros stay untestable (913 that need an SRAM
+  output value, 47 seen only at an SRAM input), most of them on the
   address paths, where a fault makes the write and the read meet a word
   that the capture never wrote. A capture with two writes before the read
   would reach them.
-- 1,252 scan-enable faults change a flop in the shift, but only as an
+- 1,185 scan-enable faults change a flop in the shift, but only as an
   unknown value at every compare in the chain test and the first eight
   patterns.
-- 489 faults got no usable pattern from the solver: 481 aborted at its
-  cone size or conflict limit, and 8 whose pattern the simulation
+- 490 faults got no usable pattern from the solver: 488 aborted at its
+  cone size or conflict limit, and 2 whose pattern the simulation
   rejected.
 
 The SRAM arrays and the I/O pads are outside the fault list, and BIST
-tests the arrays. The records (runs dft_05 to dft_08) give the faults by
-cause and unit.
+tests the arrays. The records (runs dft_05 to dft_08 and route_06) give
+the faults by cause and unit.
 
 ``make patterns`` writes the file, the fault list and the report into
 ``build/patterns``. ``make check-patterns`` applies the whole file to the
@@ -382,7 +384,7 @@ The test is run as follows.
 
 The time in step 3 counts from the pin, the ``bist_mode`` synchronizer
 included. It was measured with ``make check-bist-netlist`` on the routed
-netlist of sign-off run 10 (``build/eco/8_patch.v``), which runs the bench's
+netlist of sign-off run 14 (``build/pnr/7_eco.v``), which runs the bench's
 ``bist_pass`` run and its ``bist_fault`` run with a stuck bit planted in
 the spare SRAM ``u_spare1``. Both runs took 10,250 core clocks, the fault
 run ended with ``bist_fail`` high, and the pass run then read a page with
@@ -437,10 +439,50 @@ present and not empty, the LEF, the Liberty files and the pin table match
 the netlist's ports by name and direction, each Liberty file is written at
 its corner's voltage and temperature, the GDS is the one that the sign-off
 run read, and the SPEF files come from a run that read this layout's DEF.
-On the layout of sign-off run 10 all 14 views passed. ``make
+On the layout of sign-off run 14 all 16 views passed. ``make
 views-check-selftest`` runs the check on a copy with one LEF pin removed
 and a fast Liberty file of the slow corner, and passes only when both
 faults are reported.
+
+Power
+=====
+
+Release 2.0 draws the power below at the peak workload (interleaved cache
+reads on both LUNs at the densest injection while the link refills the
+other planes), at the typical corner, from the sign-off run of its layout.
+The pads' part depends on the board's 5 pF loads.
+
+===============================  ==============  ==============
+Figure                           Release 1.3     Release 2.0
+===============================  ==============  ==============
+Total                            46.94 mW        41.90 mW
+Pads                             21.47 mW        21.47 mW
+Core                             25.47 mW        20.44 mW
+Core, every clock running, idle  22.17 mW        17.07 mW
+Static IR drop at 1.25 times     0.298 %         0.245 %
+===============================  ==============  ==============
+
+The core saves its power by clock gating: the SPI registers, the BIST
+lanes and controller, the bank address registers and the busy timers are
+clocked only when they load. Nothing of this shows at the pins, and a BIST
+run, an SPI access and a busy time behave as in release 1.3. Clock gating
+needs no setting, and ``scan_en`` opens every gate while the chains shift.
+
+Spare cells
+===========
+
+Every one of the 197 spare groups holds an inverter, a buffer, a NAND2, a
+NOR2, an A21OI, a MUX2 and, from release 2.0, one flop
+(``sg13g2_sdfrbpq_1``), named ``spare_<group>_<kind>``, within 150 um of
+every logic cell. All their inputs sit on the group's own tie-low net. The
+flop's clock and reset are on that net too, so its Q is a known 0, and it
+is on no scan chain and no clock tree. A metal-only fix that takes a flop
+moves its clock pin to the nearest leaf net of the wanted domain and its
+reset to that domain's reset, and then runs the clock slew, skew and
+four-state checks again. The scripts of release 1.1's metal-only change
+(commit 5dfa174: ``flow/eco_cones.py`` and ``flow/eco_spares.tcl``) lay
+such a fix onto spare cells of a routed layout; for release 2.0 they take
+its routed layout as their base. A flop used so is outside the scan test.
 
 Release 1.1
 ===========
@@ -476,8 +518,10 @@ checkout of commit 5dfa174). Release 1.2 adds the scan test to the same
 layout and is signed off by sign-off run 12 (``make signoff`` from a clean
 checkout of commit 148bd08; every project check passed). Release 1.3
 changes the patterns and their checks only and is signed off by sign-off
-run 13 (commit 1b8fad4). ``signoff/pending`` is empty. The items below are behaviour worth knowing at the board, and
-what was not checked.
+run 13 (commit 1b8fad4). Release 2.0, an all-layer revision for power and
+spare flops, is signed off by sign-off run 14 (commit 39c5acc).
+``signoff/pending`` is empty. The items below are behaviour worth knowing
+at the board, and what was not checked.
 
 - A position list whose load starts after its stream began (after a read's
   page fill is accepted, or after a column change's E0h) is loaded
@@ -486,14 +530,12 @@ what was not checked.
   stream carries no flips. The list applies from the next stream, so
   software that loads a list during output should issue the column change
   again afterwards. The injector holds one list, so keeping the old list's
-  flips for the rest of the stream is not a metal-only change. Both
-  releases behave so.
+  flips for the rest of the stream is not a metal-only change. Every
+  release behaves so.
 - The time from a list's end to the first byte after a stall is not bounded
   by the specification. The bench reported up to 13 stalled clocks after
   the list's end with CLK running.
-- Release 1.3's scan test is 1.6 % longer than release 1.2's (3,832,955
-  against 3,770,704 tester cycles), since it detects 9,949 more faults.
-- 964 faults at the SRAMs stay untestable under the three-pulse SRAM
+- 960 faults at the SRAMs stay untestable under the three-pulse SRAM
   capture, as the scan test program gives. A test-mode bypass at the
   SRAMs (about 940 cells, an all-layer release) would reach them.
 - The pattern bench's flop models take a change of a gated clock from 0 to
@@ -502,8 +544,15 @@ what was not checked.
   unknown. The coverage counts only the three-valued simulation; a bench
   failure in the forced-fault cross-check confirms a detection less than
   it seems.
-- The spare groups hold no flip-flop, so a fix that needs a new state bit
-  cannot be made metal-only. The next all-layer release should add one to
-  each group.
-- Release 1.0 stays buildable: ``make base`` rebuilds it from its commit in
-  ``build/base`` and checks it against its checksums.
+- The link's 460 flops on free branches and the LUN engines' address,
+  column and slot registers are not gated. At idle the core still draws
+  17.07 mW, most of it in those flops and the clock tree that drives them.
+- Mutant 24 of run 14 inverts the load term of LUN 0's busy timer gate
+  enable. Read from its logic, the gate then stays open while the timer
+  idles and closes at the load, so the timer never starts and that LUN's
+  busy times end at once. It survives the sign-off command's mutant check,
+  whose runs leave out the RTL's assertions, because the testbench does
+  not measure busy times. ``make power-assert-case`` shows the timer's
+  power rule assertion firing on it.
+- Releases 1.0 to 1.3 stay buildable from their commits (``make signoff``
+  in a checkout of each).

@@ -665,7 +665,10 @@ c085cc3   clock gates for the SPI registers, the BIST      run power_01: 11.2 mW
           lanes and controller, the bank address           25.47 mW core power in flops on free
           registers and the busy timers, with an           core_clk branches, 1.68, 1.60, 0.34 and
           assertion for each power rule; release 2.0       0.22 mW of it in these registers, which
-          (section 7.1)                                    hold their value most cycles
+          (section 7.1), with ddaf3c6, a blank line        hold their value most cycles
+39c5acc   the power rule assertions read the reset as      the team's simulator fired every power rule
+          sampled at the edge; synthesis reads no          once at the edge that releases the reset
+          assertion                                        (six errors in the bench's basic run)
 ========  ===============================================  ============================================
 
 
@@ -766,6 +769,19 @@ make targets. Test mode is not covered, for
 the reason given for mutant 106. The resets run also reads the status of
 both targets at the earliest bus cycle after rst_n, with WP# held low and
 high through the reset.
+
+Release 2.0's run 14 drew mutants 22, 24, 27, 99 and 105 as survivors (its
+own numbering). Mutants 22, 99 and 105 are run 9's 22, 100 and 106 above,
+and mutant 27 is again a test-mode input of ``u_hold_sync.u_clear_mux``.
+Mutant 24 is new: it inverts ``start`` in the term ``!rst_n || start`` of
+LUN 0's busy timer gate enable. Read from that term, the gate then stays
+open while the timer idles and closes at the load, so the timer never
+starts and the LUN's busy times end at once. The testbench waits for R/B#
+but does not measure busy times, and the sign-off command's mutant runs
+leave out the RTL's assertions, so it survives there. The timer's power
+rule assertion (``timer_clock_off_while_idle``) fires on it in the bench's
+basic run, which ``make power-assert-case`` shows with the same change as a
+patch.
 
 
 8.3 DDR output muxes

@@ -9,124 +9,118 @@ R/B# from programmable busy timers and flips programmed bits on data output.
 It is one flat core of about 31,000 cell instances at a 120 MHz core clock,
 inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
-![Placement with its regions, pads, SRAMs and keep-out](runs/place_04_outline.png)
+![Routed layout of release 2.0, sign-off run 14](runs/route_06_release_run14.png)
 
-This is **release 1.3**, sign-off run 13: `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 1b8fad4 ended in
-SIGNOFF PASS with all 30 checks of the sign-off command passed in the four
-modes func, shift, capture and bist, every check of the project passed on
-the same layout (the pattern bench on the routed netlist and the
-forced-fault cross-check among them), and `signoff run
-signoff/nfe_chip.toml --release` passed on that build. `signoff/pending`
-is empty. The record is `runs/dft_08_release.rst`.
+This is **release 2.0**, sign-off run 14: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 39c5acc built the
+chip from its RTL to GDS and ended in SIGNOFF PASS (29 checks passed and
+none failed in the four modes func, shift, capture and bist; frozen,
+rebuilt, levels, faults and record not applicable), every check of the
+project passed on the same layout, and `signoff run signoff/nfe_chip.toml
+--release` passed on that build (30 passed, the record among them). `signoff/pending` is
+empty. The record is `runs/route_06_release.rst`.
 
-Release 1.3 changes the scan patterns and their checks only. Its GDS is
-release 1.2's byte for byte (SHA-256
-`5df068c39fbfda0aea899c3525f6d5bc6ee130f3a8e222d26445d59eed9a9108`), so no
-mask changes. It brings
+Release 2.0 is an all-layer revision of release 1.3 on the same die, pads,
+pinout, macros, floorplan regions, clocks, modes and limits, with release
+1.3's function: the testbench and the reference model are release 1.3's,
+unchanged. It brings
 
-- SRAM captures, which pulse the core clock three times so that a pattern
-  writes an SRAM and reads it back, with the macros modelled as the kit's
-  model behaves and their pins timed in the capture mode
-  (`runs/dft_06_sram_captures.rst`, `runs/dft_01_capture_timing.rst`);
-- the grading of every fault that the generator leaves not detected by a
-  three-valued simulation of the file's first patterns with the fault
-  present, which detects most scan-enable faults
-  (`runs/dft_05_shift_grading.rst`);
-- a compaction by greedy cover that loses no detection
-  (`runs/dft_07_compaction.rst`);
-- pattern bench assertions that rst_n and scan_en move only in vectors that
-  pulse no clock, and that a capture pulses one domain over all its
-  vectors, each with a faulty case in CI.
+- clock gates on the registers that hold their value most cycles: the SPI
+  port's registers, the twelve SRAMs' BIST lanes and the BIST controller,
+  the eight banks' address registers and the two busy timers (748 flops
+  behind 27 new gates), each power rule an assertion in the RTL
+  (`runs/power_01_breakdown.rst`, `runs/power_02_gating.rst`);
+- the core power at the peak workload down from 25.470 mW to 20.436 mW,
+  80.2 % of release 1.3's, against a bound of 85 %, and at idle from
+  22.166 mW to 17.065 mW;
+- a flip-flop in every spare group (197 groups), with its clock and reset
+  tied low, for later metal-only fixes that need a state bit;
+- downsizing of cells with slack before the antennas and the detailed
+  route (`runs/route_05_layout.rst`);
+- new scan patterns for the new netlist.
 
-The stuck-at test coverage rises from 94.48 % to 98.77 % over collapsed
-faults (fault coverage 88.69 % to 92.90 %) with 3,041 patterns in
-3,832,955 tester cycles (191.6 ms at 20 MHz), against release 1.2's 2,992
-patterns in 3,770,704 cycles (188.5 ms).
+Release 1.3 is sign-off run 13 from commit 1b8fad4, which changed the scan
+patterns of release 1.2 (`runs/dft_08_release.rst`). Release 1.2 is
+sign-off run 12 from commit 148bd08, which added the capture mode and the
+first scan patterns (`runs/dft_04_release.rst`). Release 1.1 is sign-off
+run 10 from commit 5dfa174, a metal-only change of release 1.0, and release
+1.0 is sign-off run 9 from commit 125700a. Each is rebuilt by checking out
+its commit and running `make signoff` there; from 1.1 to 1.3 that first
+rebuilds release 1.0's layout from its commit and checks it against its
+checksums.
 
-Release 1.2 is sign-off run 12 from commit 148bd08, which added the capture
-mode and the first scan patterns to release 1.1's layout
-(`runs/dft_04_release.rst`). Release 1.1 is sign-off run 10 from commit
-5dfa174, a metal-only change of release 1.0 (Metal1 to Metal4, Via1 to
-Via3 and their fill changed). Its GDS, written with dates, has the
-date-free checksum `5df068c3...` (`scripts/gds_checksum.py`), which the raw
-GDS of releases 1.2 and 1.3 equals. Release 1.0 is sign-off run 9 from
-commit 125700a. `make base` rebuilds its layout from that commit in
-`build/base` and stops unless the routed DEF and the GDS (without date
-stamps) have release 1.0's checksums. `make signoff` builds it first, since
-the later releases are made from it; checking out 5dfa174 and running
-`make signoff` there rebuilds release 1.1, doing so at 148bd08 rebuilds
-release 1.2, and at 1b8fad4 (or this commit) release 1.3.
-
-The RTL was frozen at commit 911245e. Six RTL changes came after it, each
-with its reason from a report, a failing bench case or a review finding, as
-the design specification lists in its section on the freeze. Release 1.2's
-change is an assertion alone, which synthesis leaves out, and release 1.3
-changes no RTL.
+The RTL was frozen at commit 911245e. Eight RTL changes came after it,
+each with its reason from a report, a failing bench case, a review finding
+or the power breakdown, as the design specification lists in its section
+on the freeze.
 
 Open items, with the best figure and its cause:
 
-- The scan test is 1.6 % longer than release 1.2's (3,832,955 against
-  3,770,704 tester cycles), since it detects 9,949 more faults; compaction
-  cut it by 45 % without losing a detection (`runs/dft_07_compaction.rst`).
-- 964 faults at the SRAMs stay untestable, most on the address paths, and
-  1,252 scan-enable faults show only as unknown values in the grading.
+- The link's 460 flops on free branches (2.2 mW at the workload) and the
+  LUN engines' address, column and slot registers stay ungated; the link
+  would need every queued request, unacknowledged frame and pending reply
+  as a wake term (review row R2).
+- The sign-off command's mutant draw leaves mutant 24 alive, which
+  inverts the load term of a busy timer's gate enable. Read from its
+  logic, it also keeps that timer from starting, so its LUN's busy times
+  end at once, but the testbench does not measure busy times, and the
+  drawn mutants run without the RTL's assertions. `make power-assert-case`
+  shows the timer's assertion firing on it.
+- 960 faults at the SRAMs stay untestable, most on the address paths, and
+  1,185 scan-enable faults graded as unknown stay not detected.
 - The pattern bench's flop models are optimistic about unknown clocks and
   resets, so a forced fault's bench failure confirms a detection less than
   it seems (`runs/dft_05_shift_grading.rst`).
-- The spare groups hold no flip-flop, so a fix that needs a new state bit
-  cannot be made metal-only.
-- The bench took 45 s in sign-off (run 13), above the command's guidance of
-  40 s (a note).
 
 The table gives each target with its bound, the measured figure, and the run
 and commit that made it.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Page out, ONFI clocks | 2,176 | 2,176 | run 13, 1b8fad4 |
-| Page fill, host clocks | 2,300 | 2,181 | run 13, 1b8fad4 |
-| First data after 00h, ONFI clocks | 5 | 2 | run 13, 1b8fad4 |
-| Instances at synthesis | about 31,000 | 31,025 at INJ_COMPARATORS 15 | run 13, 1b8fad4 |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 13, 1b8fad4 |
-| Starting utilization of the free area | 52 % | 52.10 % | run 9, 125700a (layout kept) |
-| Base layers, Metal5, TopMetal1, TopMetal2 and their vias | release 1.0's | unchanged (frozen check 13 of 13) | run 13, 1b8fad4 |
-| Masks changed from release 1.2 | none | none: the same GDS, byte for byte | run 13, 1b8fad4 |
-| GDS rebuilt from one commit | same SHA-256 | same, `5df068c3...` in four builds (runs 11, 12, 13 and a second build of 4211844) | run 13, 1b8fad4 |
-| Setup, every mode and corner | 0 ns | +0.213 ns | run 13, 1b8fad4 |
-| Hold, every mode and corner | 0 ns | +0.024 ns | run 13, 1b8fad4 |
-| Capture mode setup, slow corner | 0 ns | +8.313 ns | run 13, 1b8fad4 |
-| Capture mode hold, fast corner | 0 ns | +0.094 ns | run 13, 1b8fad4 |
-| DQ to DQS window, slow corner | 0 ns | +0.781 ns | run 13, 1b8fad4 |
-| ONFI port register skew, slow corner | 0.6 ns | 0.128 ns | run 13, 1b8fad4 |
-| Clock-path slew, every pin, every corner | 230 ps | 209 ps | run 13, 1b8fad4 |
-| Pin capacitance | 300 fF | no pin over | run 13, 1b8fad4 |
-| Parasitics of every net | all | all | run 13, 1b8fad4 |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.298 % VDD, 0.275 % VSS | run 13, 1b8fad4 |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 13, 1b8fad4 |
-| Layer density windows | kit's windows | met; per-layer figures of the same GDS in `runs/handoff_04_ir_density.rst` (run 10) | run 13, 1b8fad4 |
-| Decap in every row gap | every gap | 8,876 of 8,876 | run 13, 1b8fad4 |
-| Spare cells within 150 um, TopMetal2 spacing | met | met, 195 groups unused | run 13, 1b8fad4 |
-| Scan shift, four-state reset | pass | pass | run 13, 1b8fad4 |
-| Stuck-at test coverage, collapsed faults | 98 % | 98.77 % (fault coverage 92.90 %; uncollapsed 98.13 % and 93.00 %) | run 13, 1b8fad4 |
-| Fault classes, collapsed: detected, undetectable, untestable, not detected | | 219,909, 14,082, 995, 1,741 | run 13, 1b8fad4 |
-| Scan patterns, tester cycles, time at 20 MHz | shorter than release 1.2's (2,992, 3,770,704, 188.5 ms) | 3,041 (280 SRAM captures), 3,832,955, 191.6 ms; 1.6 % longer, open | run 13, 1b8fad4 |
-| Pattern file SHA-256 | | `01d99e96edd75ca7...` | run 13, 1b8fad4 |
-| Pattern file on the routed netlist, rst_n, scan_en and one-domain rules | pass | pass, 3,836,738 vectors, no rule broken | run 13, 1b8fad4 |
-| Forced faults, detected fail and undetectable pass | every one | 300 of 300, 50 of them detected by the shift grading | run 13, 1b8fad4 |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 13, 1b8fad4 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 18 | run 13, 1b8fad4 |
-| Coverage, lines / branches | 90 % | 99.1 %, 98.3 % | run 13, 1b8fad4 |
+| Core power at the peak workload (`power_mw - pad_power_mw`), typical corner | 85 % of release 1.3's 25.470 mW, 21.649 mW | 20.436 mW (80.2 %) | run 14, 39c5acc |
+| Core power parts: clock, sequential, combinational, macro | | 7.513, 10.487, 1.136, 1.301 mW (release 1.3: 8.730, 14.277, 1.162, 1.302) | run 14, 39c5acc |
+| Internal, switching, leakage power | | 27.011, 14.845, 0.047 mW (release 1.3: 31.295, 15.596, 0.048) | run 14, 39c5acc |
+| Pad power | | 21.467 mW (release 1.3: 21.468) | run 14, 39c5acc |
+| Core power idle, every clock running (recorded, not bounded) | | 17.065 mW (release 1.3: 22.166) | run power_02, on the trial layout whose DEF run 14 rebuilt byte for byte |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 14, 39c5acc |
+| Page fill, host clocks | 2,300 | 2,181 | run 14, 39c5acc |
+| First data after 00h, ONFI clocks | 5 | 2 | run 14, 39c5acc |
+| Instances at synthesis | about 31,000 | 30,973 at INJ_COMPARATORS 15 | run 14, 39c5acc |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 14, 39c5acc |
+| Utilization of the core | reported | 76.48 % (release 1.3: 76.09 %) | run 14, 39c5acc |
+| Spare groups with a flip-flop | every group | 197 of 197 | run 14, 39c5acc |
+| GDS rebuilt from one commit | same SHA-256 | same, `46874372e03eb2e7...` in two builds of 39c5acc | run 14, 39c5acc |
+| Setup, every mode and corner | 0 ns | +0.293 ns | run 14, 39c5acc |
+| Hold, every mode and corner | 0 ns | +0.030 ns | run 14, 39c5acc |
+| Capture mode setup, slow corner | 0 ns | +8.399 ns | run 14, 39c5acc |
+| Capture mode hold, fast corner | 0 ns | +0.097 ns | run 14, 39c5acc |
+| DQ to DQS window, slow corner | 0 ns | +0.837 ns | run 14, 39c5acc |
+| ONFI port register skew, slow corner | 0.6 ns | 0.140 ns | run 14, 39c5acc |
+| Clock-path slew, every pin, every corner | 230 ps | 210 ps | run 14, 39c5acc |
+| Pin capacitance | 300 fF | no pin over | run 14, 39c5acc |
+| Parasitics of every net | all | all | run 14, 39c5acc |
+| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.242 % VDD, 0.245 % VSS | run 14, 39c5acc |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 14, 39c5acc |
+| Layer density windows | kit's windows | met; per-layer figures in `runs/handoff_05_ir_density.rst` | run 14, 39c5acc |
+| Decap in every row gap | every gap | 8,669 of 8,669 | run 14, 39c5acc |
+| Spare cells within 150 um, TopMetal2 spacing | met | met | run 14, 39c5acc |
+| Scan shift, four-state reset | pass | pass | run 14, 39c5acc |
+| Stuck-at test coverage, collapsed faults | 98 % | 98.80 % (fault coverage 91.95 %; uncollapsed 98.11 % and 92.26 %) | run 14, 39c5acc |
+| Fault classes, collapsed: detected, undetectable, untestable, not detected | | 219,517, 16,556, 991, 1,675 | run 14, 39c5acc |
+| Scan patterns, tester cycles, time at 20 MHz | | 2,907 (361 SRAM captures), 3,664,411, 183.2 ms (release 1.3: 3,041, 3,832,955, 191.6 ms) | run 14, 39c5acc |
+| Pattern file SHA-256 | | `5843eeb18228e827...` | run 14, 39c5acc |
+| Pattern file on the routed netlist, rst_n, scan_en and one-domain rules | pass | pass, 3,668,194 vectors, no rule broken | run 14, 39c5acc |
+| Forced faults, detected fail and undetectable pass | every one | 300 of 300, 50 of them detected by the shift grading | run 14, 39c5acc |
+| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 14, 39c5acc |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 27, 18 | run 14, 39c5acc |
+| Coverage, lines / branches | 90 % | 99.1 %, 98.1 % | run 14, 39c5acc |
 
-Of run 10's surviving mutants, mutant 22 (the WP# synchronizer's first
-stage without reset) and mutants 100 and 106 of the control draw are shown
-by formal proofs to change no output (mutant 106 with test_mode low), and
-mutant 27 (a test-mode input of the new synchronizer's mux stuck at 0) is
-caught by the scan shift check.
-Every changed line of release 1.1 was also mutated by hand, and each mutant
-is caught by a bench run, the scan shift check or a formal proof. The design
-specification lists them with their reasons. In run 13 the sign-off
-command reported the same four survivors (22, 27, 100, 106).
+Of run 14's surviving mutants, mutant 22 (the WP# synchronizer's first
+stage without reset), mutant 99 (the SPI chip select's rising term) and
+mutant 105 (a LUN engine's cancel without reset) are shown by formal proofs
+to change no output, as in release 1.3 (plan, section 8.2), and mutant 24
+is answered by the busy timer's power rule assertion (`make
+power-assert-case`).
 
 ## Documents
 
@@ -153,30 +147,32 @@ the check of the DDR output muxes in the synthesized and placed netlists,
 the early constraint check on the placed design, the pattern generator on
 the placed netlist with a small solver budget and its first eight patterns
 and first four SRAM captures applied to it, the faulty cases of the
-generator, the shift grading, the pattern bench, the floorplan check and
-the head hold assertion, and the mutant proofs and the
-DDR output mux proof with their faulty cases. CI (`.ci/run`) runs the same
+generator, the shift grading, the pattern bench, the floorplan check, the
+spare check, the power breakdown, the head hold assertion and the power
+rule assertions, and the mutant proofs and the DDR output mux proof with
+their faulty cases. CI (`.ci/run`) runs the same
 steps (`test-front`, `test-flow` and so on, as `scripts/ci.mk` lists them),
-with `test-front`, which reads only the RTL, beside the others; on this
-machine that took 1,115 s from an empty build folder, against 2,077 s one
-after another. Release 1.3's generator made the pattern step longer (567 s
-against 223 s); a CI run of release 1.3's records commit b89eb77 in a fresh
-clone with an empty HOME and a new build folder passed 6 of 6 steps in
-1,209 s. Other targets:
+with `test-front`, which reads only the RTL, beside the others. A CI run
+of release 1.3's records commit b89eb77 in a fresh clone with an empty HOME
+and a new build folder passed 6 of 6 steps in 1,209 s. A CI run of release
+2.0's commit 39c5acc, made the same way while sign-off run 14 and a second
+layout build ran beside it on the same machine, passed 6 of 6 steps in
+2,610 s (test-front 2,609 s, test-patterns 1,432 s), above the 30 minutes
+aimed at; it was not repeated on an idle machine. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist, `build/synth/nfe_chip.v` |
 | `make place` | placed design and its picture with the regions, `build/pnr/3_place.*` |
 | `make final` | routed design and netlist, `build/pnr/6_final.*` |
-| `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` (the flow of the current RTL from scratch, not the release) |
-| `make base` | release 1.0's layout rebuilt from commit 125700a and checked against its checksums, `build/base/build/pnr/7_eco.*` |
-| `make patch-gds` | release 1.1: the changed cones on spare cells of release 1.0, routed on Metal1 to Metal4, and its GDS, `build/eco/8_patch.*` |
-| `make signoff` | release 1.0's layout, the metal-only change, the sign-off run with the pattern checks beside it, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
+| `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` |
+| `make signoff` | the layout from the RTL to GDS, the sign-off run with the pattern checks beside it, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
 | `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist, the DDR output mux proof and netlist check |
-| `make patterns` | the stuck-at scan patterns of the patched netlist in STIL, graded through the first eight patterns, the fault list and its report, `build/patterns` |
+| `make patterns` | the stuck-at scan patterns of the routed netlist in STIL, graded through the first eight patterns, the fault list and its report, `build/patterns` |
 | `make pattern-checks` | the patterns, the whole file on the routed netlist in the simulator (`check-patterns`) and 300 sampled faults forced in it (`check-fault-sample`) |
 | `make hold-assert-case` | the bench with CLK running through tCCS, where the head hold assertion must fire |
+| `make power-assert-case` | the bench on three copies of the design with a clock gate's enable broken, where each power rule assertion must fire |
+| `make workload-power`, `make idle-power`, `make power-breakdown` | the power of a layout on the workload run or idle, from the simulated netlist, and its breakdown by unit and cell kind (`build/power`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan patterns |
 | `make ir-density-record` | the IR drop and density record of a sign-off run |
 | `make model` | the Murphi protocol models (outside CI; needs the rumur package) |
