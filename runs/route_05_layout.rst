@@ -58,14 +58,28 @@ took them back to +0.293 ns by resizing and buffering 492 cells. The
 registers on the ONFI and host port branches, the DDR output muxes, the
 clock network and the spare groups are held.
 
-3 Spare groups
-==============
+3 Gate placement
+===============
+
+The placer put every clock gate near its flops without a step of its own.
+``scripts/gate_distance.py`` on run 14's DEF, with the flop-to-gate list
+of ``make clock-gating`` on its layout, gives the Manhattan distance from
+each gate to the centroid of the flops that it drives::
+
+  chosen   27 gates, distance to their flops' centroid median 15.4 um, worst 31.2 um, flop spread median 73.3 um
+  other   219 gates, distance to their flops' centroid median 18.5 um, worst 161.3 um, flop spread median 114.7 um
+
+The first line is the 27 gates of release 2.0, the second release 1.3's
+gates in the new layout.
+
+4 Spare groups
+===============
 
 The spare check on the final layout reports 197 groups, each with a flop,
 and 197 cells of each kind (a21oi, buf, flop, inv, mux2, nand2, nor2,
 tielo); no logic instance of 43,786 is beyond 150 um of a group.
 
-4 Sign-off of the layout
+5 Sign-off of the layout
 ========================
 
 The trial sign-off run on this layout passed every check but two: the

@@ -34,7 +34,7 @@ Release 2.0 is signed off by this run.
 A second build of commit 39c5acc in its own clone and build folder (``make
 gds`` at 8 threads) wrote the same GDS, byte for byte: SHA-256
 ``46874372e03eb2e7fc90a0302cacc7b734b86c9370c3c9943c120181712b7cce``,
-the same as the trial layout of section 4 of run route_05.
+the same as the trial layout of section 5 of run route_05.
 
 1 Report lines
 ==============
