@@ -28,14 +28,8 @@ netlist_file_list "$out" "$netlist" tb/power/workload_window.sv
 grep -v sg13g2_sram "$out/files.f" > "$out/files.tmp"
 {
   echo "+incdir+tb"
-  echo "tb/sram_fault_models.sv"
   cat "$out/files.tmp"
-  echo "model/nfe_model.sv"
-  echo "tb/exception_checks.sv"
-  echo "tb/spi_master.sv"
-  echo "tb/onfi_controller.sv"
-  echo "tb/fpga_link.sv"
-  echo "tb/nfe_tb.sv"
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
 } > "$out/files.f"
 rm -f "$out/files.tmp"
 
