@@ -8,13 +8,8 @@ foreach name {GATING_LAYOUT GATING_OUT} {
     exit 1
   }
 }
-if {[file extension $::env(GATING_LAYOUT)] eq ".def"} {
-  set ::env(CHECK_DEF) $::env(GATING_LAYOUT)
-  source scripts/read_layout.tcl
-} else {
-  read_db $::env(GATING_LAYOUT)
-}
-set block [ord::get_db_block]
+set ::env(CHECK_DEF) $::env(GATING_LAYOUT)
+source scripts/read_layout.tcl
 
 # ------------------------------------------------------------------------------
 # Walk of the clock nets

@@ -9,12 +9,8 @@ foreach name {NETLIST_LAYOUT NETLIST_OUT} {
   }
 }
 
-if {[file extension $::env(NETLIST_LAYOUT)] eq ".def"} {
-  set ::env(CHECK_DEF) $::env(NETLIST_LAYOUT)
-  source scripts/read_layout.tcl
-} else {
-  read_db $::env(NETLIST_LAYOUT)
-}
+set ::env(CHECK_DEF) $::env(NETLIST_LAYOUT)
+source scripts/read_layout.tcl
 
 # Fill, decap, tap and the pad ring's spacers have supply pins only and no
 # simulation model, so they are left out.

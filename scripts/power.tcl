@@ -42,13 +42,9 @@ read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $pdk_ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty flow/views/bondpad_70x70.lib
 
-# A layout from the router comes as DEF, which this tool reads with the LEFs.
-if {[file extension $::env(POWER_LAYOUT)] eq ".def"} {
-  set ::env(CHECK_DEF) $::env(POWER_LAYOUT)
-  source scripts/read_layout.tcl
-} else {
-  read_db $::env(POWER_LAYOUT)
-}
+# The router's databases are not readable here, so its layouts come as DEF.
+set ::env(CHECK_DEF) $::env(POWER_LAYOUT)
+source scripts/read_layout.tcl
 if {$spef ne ""} {
   read_spef $spef
 } else {
@@ -85,7 +81,7 @@ if {[info exists ::env(POWER_VCD)]} {
 # ------------------------------------------------------------------------------
 
 report_power -digits 6 > $out/report_power.txt
-report_power -digits 6
+puts [exec cat $out/report_power.txt]
 
 # ------------------------------------------------------------------------------
 # Instances and annotated pins
