@@ -693,3 +693,99 @@ reviewer with no part in it, who had only the requirements and the plan
      - low
      - The gates use the synchronized bist mode.
      - The crossing check of run 14.
+
+8 Findings on release 2.1
+=========================
+
+Release 2.1 mends seven faults of release 2.0's RTL that directed cases at
+the pins showed (section 8.1 of the design specification lists them). Its
+plan, the sampled status and ID copies, the ready level and stream start in
+the front end, the program buffer held until DONE, the link receiver and tag
+changes and the DQ driver gates, was read by a reviewer with no part in it,
+who had only the requirements and the plan. The table has the same form as
+above.
+
+.. list-table:: Release 2.1 findings
+   :header-rows: 1
+   :widths: 5 38 6 29 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - 70h, then a program with 10h and a data-output cycle 100 ns after
+       the confirm with no new 70h: the output stays in status mode, and
+       the byte shows the status from before the confirm although R/B# is
+       low.
+     - high
+     - No change in the design. The interface specification (section 3.4)
+       gives how current a status byte is, counted from the data-output
+       cycle, and a status read begun with 70h or 78h tWB after the
+       confirm shows the confirm's effect.
+     - The status rule of the testbench's pin checks, on every status
+       byte of every run, and the cases of the repairs run.
+   * - S2
+     - With three equal samples the copy is current only four edges after
+       a change, so 70h on the first edge after a restart with data output
+       two edges later still shows the old byte, and the case at tWB has
+       2 ns of margin.
+     - high
+     - Two equal neighbouring samples are taken, which the plan's own
+       argument shows to be a value that was published, and the copy bits
+       are bounded to 3 ns from their register to their first stages.
+     - The repairs run (CLK stopped after the confirm and after the 70h)
+       and the constraint in the sign-off timing.
+   * - R1
+     - Set features sent while R/B# is low, 10 ns before it rises: the
+       front end drops the parameters while the engine, seeing the LUN
+       ready 50 ns later, takes the command and goes busy for tFEAT.
+     - medium
+     - Every address cycle carries the front end's ready level into the
+       command FIFO, and the engine takes a get or set features only where
+       that level shows the LUN ready. The interface specification leaves
+       a command sent less than 60 ns before R/B# rises free to be taken
+       or ignored, as a whole.
+     - The repairs run (set features while busy) and the bench's feature
+       cases.
+   * - R2
+     - FFh cancels an acknowledged PROG that waits for its DONE, and a link
+       soft reset follows; an acknowledged erase waits at a link soft
+       reset.
+     - medium
+     - No change. FFh releases every buffer of its LUN once the link has
+       no PROG frame of it in the window, so the PROG is neither kept nor
+       issued again, and an erase is issued again like every outstanding
+       request.
+     - The resets and program runs.
+   * - R3
+     - W/R# falls 9 ns after the 70h edge and the drivers come on at once,
+       while the interface said that the chip drives from a rising edge,
+       so a controller could still drive DQ.
+     - medium
+     - The interface specification (section 3.1) says that the controller
+       releases DQ before it lowers W/R#, and the bench's controller does.
+     - The DQ driver checks of the testbench (tDQSD, tDQSHZ and the
+       drivers' agreement).
+   * - L1
+     - After SYNC the FPGA could resend FILL or DONE frames of old tags,
+       which would count as header errors without a fault.
+     - low
+     - No change. The FPGA drops every answer not yet sent on SYNC
+       (protocol rule 5). The sentence of the interface specification that
+       read as a resend after SYNC gives the order of the chip's own
+       frames and now says so.
+     - The link_errors run and the link soft reset cases of the repairs
+       run.
+   * - L2
+     - The reset table said that the link soft reset clears the tags.
+     - low
+     - The table names the tag states, and the generation bits are cleared
+       by rst_n and BIST alone.
+     - The repairs run (generation after a link soft reset).
+   * - L3
+     - The interface still freed a program buffer at its ACK.
+     - low
+     - Section 4.5 and protocol rule 1 give the ACK and the DONE.
+     - The repairs run (cache program across a link soft reset).

@@ -28,7 +28,7 @@ twelve SRAM macros.
 -----------------
 
 The three clock sources are mutually asynchronous. Every crossing goes
-through a synchronizer, a whole-value handshake or an asynchronous FIFO with
+through a synchronizer, a sampled copy or an asynchronous FIFO with
 Gray-coded pointers. The table lists the clock names used in the constraints.
 
 ============ ==================== ========== =================================================
@@ -61,8 +61,10 @@ head words, per target          core_clk      onfi_clk             static regist
                                                                    hold has fallen
 head hold, per target           core_clk      onfi_clk             two stages cleared at once by the hold,
                                                                    released in two ONFI clocks
-status bytes of both LUNs       core_clk      onfi_clk             whole-value handshake, 16 bits
-read ID bytes                   core_clk      onfi_clk             whole-value handshake, 40 bits
+status bytes of both LUNs       core_clk      onfi_clk             sampled copy, 16 bits
+read ID bytes                   core_clk      onfi_clk             sampled copy, 40 bits
+ready level, per LUN            core_clk      onfi_clk             two-stage synchronizer
+stream start, per target        core_clk      onfi_clk             static registers, as the head words
 underrun events                 onfi_clk      core_clk             toggle and synchronizer
 inbound link words              host_clk      core_clk             async FIFO
 outbound link words             core_clk      host_clk             async FIFO
@@ -70,6 +72,28 @@ WP#, SPI pins, bist_mode        pins          core_clk             two-stage syn
 resets                          rst_n, soft   each domain          asynchronous assertion, two-stage
                                 resets                             synchronous release
 =============================== ============= ==================== ========================================
+
+A sampled copy carries a value that the ONFI domain must show as it stands
+now, whether CLK has run all along or has just restarted. The core side
+republishes the value into one register whenever it differs, at most once
+in 3 core cycles (25 ns). Each bit passes a two-stage synchronizer on every
+rising CLK edge, and one more register keeps the sample before. The front
+end takes the newest sample when it equals the one before, and otherwise the
+value last taken. A sample caught while the register changes may mix old and
+new bits. The constraints bring every bit to its first stage within 3 ns, so
+a sample can catch a change only within about 3 ns after it, and two changes
+25 ns apart can never both be caught by two samples 20 ns apart. Two equal
+neighbouring samples are therefore always a value that the register held.
+Only where CLK stops between two samples can both be caught, and they then
+agree only if every changed bit of both resolves alike.
+
+A value published before rising edge n-2 is shown by a data-output cycle at
+edge n, which reads the samples taken at edges n-2 and n-1. No update waits
+for an edge while a newer value stands in the core. From a confirm taken in
+at 20 ns, the status register changes at about 70 ns and is published by
+95 ns at the latest, so a status read begun tWB (100 ns) after the confirm
+shows it, because its data-output cycle comes at least two edges after the
+command.
 
 The head words are the only data read across clocks without a pointer.
 They are written only while the target's R/B# is low, within tCCS of a
@@ -98,7 +122,9 @@ onfi_rst_n        rst_n, bist_mode, ONFI soft reset             32 core cycles f
 onfi_core_rst_n   rst_n, bist_mode, ONFI soft reset             32 core cycles core side of the ONFI FIFOs, head
                                                                                registers, stream numbers
 host_rst_n        rst_n, bist_mode, link soft reset             32 core cycles link receiver and transmitter
-link_core_rst_n   rst_n, bist_mode, link soft reset             32 core cycles link protocol, sequence numbers, tags
+link_core_rst_n   rst_n, bist_mode, link soft reset             32 core cycles link protocol, sequence numbers, tag
+                                                                               states (the generation bits are cleared
+                                                                               by func_core_rst_n)
 ================= ============================================= ============== ==========================================
 
 The minimum length of rst_n, 200 ns, covers 24 core cycles, 20 host clocks
@@ -106,9 +132,7 @@ and 10 ONFI clocks where CLK runs. Assertion is asynchronous, so every flop
 clears even with a clock stopped. The ONFI domain is released on the second
 CLK edge after CLK starts, so the controller gives 4 CLK cycles with both CE#
 high before its first command. The 32-cycle soft reset pulse outlasts the
-two-stage release of the core side (2 cycles) and the longest handshake it
-must clear (a mirror update of 3 ONFI clocks plus 3 core cycles, about 85 ns
-or 11 core cycles). It also outlasts the five-cycle read path: the LUN engine
+two-stage release of the core side (2 cycles). It also outlasts the five-cycle read path: the LUN engine
 stops its streams for as long as the ONFI soft reset lasts, and the staging
 FIFOs' write side is held in reset, so no word that was in flight when the
 reset began can be staged after it with a stream number that the restarted
@@ -140,6 +164,14 @@ the tree of its domain starts from that buffer. The registers that time the
 ONFI ports, the DDR output mux selects and the host_in_stop flop hang on
 branches of a single buffer below their root instead of on the tree, so
 that their clock arrivals differ only by the wires of one branch.
+
+The DQ and DQS pad drivers take their enable from gates on the W/R# and
+CE# pins rather than from a register, because W/R# may fall up to 9 ns after
+a rising edge and a registered enable would then come on up to a whole CLK
+period later, past tDQSD (18 ns). The gates also take one register of the
+front end that comes out of reset high, so the drivers stay off while the
+ONFI domain is in reset. The constraints bound the path from each pin to the
+pads at every corner.
 
 The ONFI port registers must stand within 0.6 ns of the mean arrival of the
 whole ONFI domain. The clock input pad passes the falling CLK edge later
@@ -240,7 +272,10 @@ The page and cache roles of a plane's two buffers swap on a cache operation
 instead of copying. Each LUN engine keeps one role bit per plane. A fill
 from the link writes into the buffer that the chip's own outstanding request
 names, matched by tag. A buffer that holds program data is not reused until
-the FPGA acknowledges its PROG frame.
+the FPGA has acknowledged its PROG frame and answered it with DONE, so that
+the PROG can be sent again with its data after a link soft reset. A cache
+program therefore frees its cache buffer for the next 15h only when the
+program before it has its DONE.
 
 4.2 Write bus
 -------------
@@ -371,6 +406,27 @@ planes of a two-plane read) has been accepted with a good payload CRC, and
 the head registers hold the stream's first words. Reads are granted and
 roles swap only after those fills too.
 
+The LUN engine alone decides whether a command is taken, since only it knows
+whether its LUN is busy. It writes the start of every stream, the first word,
+the byte pair within it and whether the stream is the parameter page, into
+static registers of the target beside the head registers, under the same
+rule, and the front end takes the output position from them. A column change,
+a read or a parameter page read that comes while the LUN is busy then still
+starts a new stream in both units, but from the position of the busy read's
+own stream, as the engine restages it. The front end judges the address
+cycle of read ID, get features and set features by each LUN's ready level,
+which reaches it through a two-stage synchronizer, and ignores the cycle and
+the set features parameters that follow where the level shows the LUN busy.
+The level that the front end reads as it takes an address cycle in was
+sampled on the command's own edge. R/B# had risen before a command that
+waited for it, and after a confirm the next command comes only tWB later,
+when the level has already fallen. Only a command sent while R/B# is low
+and within two CLK edges of its rise sees a level that the engine no longer
+has, so every address cycle carries the level into the command FIFO, and
+the engine takes a get or set features only where it shows the LUN ready.
+00h returns the output to page data at its own edge, busy or not, because
+data output may follow on the next edge, where the level is not yet current.
+
 A column change raises no R/B#, and a position list that is still loading
 holds back its head words past tCCS, because the injector grants no word
 while it loads. The LUN engine then sets the target's head hold, from the
@@ -433,12 +489,18 @@ makes the sender replay from that frame on (go-back-N), and a replay timer at
 each end resends the oldest unacknowledged frame when no answer comes, so the
 loss of any single frame, ACK and NAK included, is recovered. Frames are
 delimited by valid alone, so after a bad header or a reset the receiver waits
-for valid to fall before it looks for a header.
+for valid to fall before it looks for a header. Its copy of valid comes out
+of reset high, so that a reset inside a frame is not taken for a gap. A FILL
+or DONE in sequence whose tag is neither outstanding nor cancelled is
+acknowledged, discarded and counted as a header error.
 
 The link soft reset aborts every outstanding request of both LUN engines and
 resynchronizes the sequence numbers with SYNC. The engines issue the aborted
-requests again once the link is up, so operations complete normally. FFh
-cancels its LUN's requests by tag, and R/B# rises only after the link has
+requests again once the link is up, so operations complete normally. A PROG
+that the FPGA had acknowledged is issued again too, because the FPGA drops its
+unsent DONE on SYNC, and its buffer still holds the data. The generation bits
+of the tags are cleared by rst_n and BIST alone, so every request issued
+again carries a new generation. FFh cancels its LUN's requests by tag, and R/B# rises only after the link has
 released that LUN's buffers.
 
 The buffer ownership between the LUN engines and the link, and the frame
@@ -759,9 +821,16 @@ resets are registers that func_core_rst_n clears, as in ``spi_regs``, and
 every other input is free. A probe in ``lun_engine`` asserts that no program
 or erase confirm, the only use of WP# besides the status byte, falls in a
 cycle where the two synchronizers differ. The probe also builds the status
-byte that the mutant would give, and a copy of the status mirror carries it
-into the ONFI domain, where it must equal the design's in every cycle. The
-proof therefore needs no bus timing. The mutant's first stage is modelled as
+byte that the mutant would give, which must equal the design's from the
+third core cycle after func_core_rst_n rises. Before that the mutant's
+byte may show the pin a cycle early, and the status copy into the ONFI
+domain may publish the two a few cycles apart, so the bytes at the front end
+agree from the second ONFI edge after the sixth core cycle after the
+release, about 110 ns after rst_n rises with CLK running. The controller's first
+status byte after rst_n comes later: the ONFI domain leaves reset on the
+second CLK edge after rst_n, the controller gives four CLK cycles with both
+CE# high before its 70h, and the data-output cycle comes two edges after
+that, at least 160 ns after rst_n. The mutant's first stage is modelled as
 following the pin through the reset. A first stage that instead keeps its
 value through the reset reaches the release with a level that the free pin
 also gives; that form passed once in a run by hand, which is not among the
