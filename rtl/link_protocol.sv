@@ -334,6 +334,7 @@ module link_protocol
   // Receiver sequence and answers
   // ==========================================================================
   logic       fill_in_sequence;
+  logic       fill_unknown;
   logic       accept_done;
   logic       accept_fill;
 
@@ -346,13 +347,16 @@ module link_protocol
       reply_pending    <= 1'b0;
       reply_nak        <= 1'b0;
       fill_in_sequence <= 1'b0;
+      fill_unknown     <= 1'b0;
     end else begin
       if (start_reply) begin
         reply_pending <= 1'b0;
       end
 
+      // the tag is judged at the header, before a new request can take it
       if (is_fill) begin
         fill_in_sequence <= in_sequence;
+        fill_unknown     <= !tagged_match;
       end else if (payload_end) begin
         fill_in_sequence <= 1'b0;
       end
@@ -433,7 +437,6 @@ module link_protocol
     if (!rst_n) begin
       slot_state <= '0;
       slot_kind  <= '0;
-      slot_gen   <= '0;
       slot_buf   <= '0;
     end else begin
       for (int lun = 0; lun < 2; lun++) begin
@@ -445,12 +448,25 @@ module link_protocol
         if (accept[lun]) begin
           slot_state[lun][req_slot[lun]] <= SLOT_OUTSTANDING;
           slot_kind[lun][req_slot[lun]]  <= req_type[lun];
-          slot_gen[lun][req_slot[lun]]   <= !slot_gen[lun][req_slot[lun]];
           slot_buf[lun][req_slot[lun]]   <= req_buf[lun];
         end
       end
       if (release_fill_slot || release_done_slot) begin
         slot_state[header_lun][header_slot] <= SLOT_FREE;
+      end
+    end
+  end
+
+  // A request issued again after a link reset must carry a new generation,
+  // so the generations outlive the link's own reset, as the epoch does.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      slot_gen <= '0;
+    end else begin
+      for (int lun = 0; lun < 2; lun++) begin
+        if (accept[lun]) begin
+          slot_gen[lun][req_slot[lun]] <= !slot_gen[lun][req_slot[lun]];
+        end
       end
     end
   end
@@ -508,7 +524,7 @@ module link_protocol
       payload_error   <= 1'b0;
     end else begin
       aborted       <= {2{abort_pulse}};
-      header_error  <= header_bad;
+      header_error  <= header_bad || (accept_done && !tagged_match) || (accept_fill && fill_unknown);
       payload_error <= payload_end && !payload_good;
       for (int lun = 0; lun < 2; lun++) begin
         fill_ok[lun]    <= accept_fill && payload_written && header_lun == 1'(lun) && !cancel[lun];

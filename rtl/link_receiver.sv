@@ -38,10 +38,12 @@ module link_receiver
   logic [15:0] word;
   logic        word_valid;
 
+  // valid comes out of reset high, so that a reset inside a frame waits for
+  // the pin to fall before the next header
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       word       <= '0;
-      word_valid <= 1'b0;
+      word_valid <= 1'b1;
     end else begin
       word       <= host_in_data;
       word_valid <= host_in_valid;

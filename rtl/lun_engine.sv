@@ -41,6 +41,9 @@ module lun_engine
   input  logic                            head_done,
   input  logic                            list_loading,
   output logic                            head_hold,
+  output word_idx_t                       start_word,
+  output logic [1:0]                      start_pair,
+  output logic                            start_endless,
 
   // link requests
   output logic                            req_valid,
@@ -151,6 +154,13 @@ module lun_engine
 
   assign reset_command = is_command && (code == CMD_RESET || code == CMD_SYNC_RESET);
 
+  // The front end judges the address cycle of a feature command by its own
+  // view of R/B#, which may still show busy just after R/B# rises, and the
+  // engine follows it, so that both take the command or neither.
+  logic address_taken;
+
+  assign address_taken = entry_high[0];
+
   // only status and reset are taken while busy
   assign command_taken = is_command && (step == STEP_IDLE || reset_command
                        || code == CMD_STATUS || code == CMD_STATUS_ENHANCED);
@@ -248,6 +258,9 @@ module lun_engine
       if (setup == SETUP_PARAMETER || setup == SETUP_GET_FEATURE) begin
         setup <= SETUP_NONE;
       end
+      if (setup == SETUP_SET_FEATURE && !address_taken) begin
+        setup <= SETUP_NONE;
+      end
     end else if (is_data && setup == SETUP_SET_FEATURE) begin
       feature_half <= 1'b1;
       if (feature_half) begin
@@ -287,7 +300,7 @@ module lun_engine
   assign erase_confirm   = command_taken && setup == SETUP_ERASE && code == CMD_ERASE_CONFIRM;
   assign erase_queue     = command_taken && setup == SETUP_ERASE && code == CMD_ERASE_MULTI;
   assign parameter_start = is_address && setup == SETUP_PARAMETER;
-  assign feature_wait    = (is_address && setup == SETUP_GET_FEATURE)
+  assign feature_wait    = (is_address && setup == SETUP_GET_FEATURE && address_taken)
                          || (is_data && setup == SETUP_SET_FEATURE && feature_half);
   assign random_cache    = setup == SETUP_READ && address_index == 3'd5;
   assign write_protected = !wp_n;
@@ -482,6 +495,7 @@ module lun_engine
   logic       fail_at_finish;
   logic       swap_plane;
   word_idx_t  stream_word;
+  logic [1:0] stream_pair;
   logic       stream_source;
   logic [1:0] head_wait;
   logic       fills_ready;
@@ -520,6 +534,7 @@ module lun_engine
       next_pending   <= 1'b0;
       next_plane     <= 1'b0;
       stream_word    <= '0;
+      stream_pair    <= '0;
       stream_source  <= 1'b0;
       head_wait      <= '0;
     end else if (reset_command) begin
@@ -547,6 +562,7 @@ module lun_engine
         out_plane     <= row_plane;
         next_pending  <= 1'b0;
         stream_word   <= column[12:3];
+        stream_pair   <= column[2:1];
         stream_source <= 1'b0;
       end else if (cache_next || cache_end) begin
         step          <= next_pending ? STEP_SWAP : (cache_next ? STEP_LAUNCH : STEP_START);
@@ -561,10 +577,12 @@ module lun_engine
         next_pending  <= cache_next;
         next_plane    <= next_row[7];
         stream_word   <= '0;
+        stream_pair   <= '0;
         stream_source <= 1'b0;
       end else if (parameter_start) begin
         step          <= STEP_START;
         stream_word   <= '0;
+        stream_pair   <= '0;
         stream_source <= 1'b1;
         stream_needed <= 1'b1;
         cache_mask    <= '0;
@@ -692,6 +710,32 @@ module lun_engine
   end
 
   assign rd_stream = stream;
+
+  // ==========================================================================
+  // Stream start for the front end
+  // ==========================================================================
+  // Written under the head words' rule, and read by the front end in place
+  // of its own decode, so a stream that a busy LUN restarts begins where
+  // this engine restages it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_word    <= '0;
+      start_pair    <= '0;
+      start_endless <= 1'b0;
+    end else if (onfi_reset || reset_command) begin
+      start_word    <= '0;
+      start_pair    <= '0;
+      start_endless <= 1'b0;
+    end else if (column_confirm) begin
+      start_word    <= column[12:3];
+      start_pair    <= column[2:1];
+      start_endless <= 1'b0;
+    end else if (step == STEP_START) begin
+      start_word    <= stream_word;
+      start_pair    <= stream_pair;
+      start_endless <= stream_source;
+    end
+  end
 
   // ==========================================================================
   // Head hold

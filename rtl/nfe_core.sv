@@ -101,6 +101,10 @@ module nfe_core
   logic [1:0][1:0]       head_index;
   logic [1:0][63:0]      head_data;
   logic [1:0][7:0]       lun_status;
+  logic [1:0]            lun_ready;
+  word_idx_t [1:0]       start_word;
+  logic [1:0][1:0]       start_pair;
+  logic [1:0]            start_endless;
   logic [39:0]           id_bytes;
 
   onfi_frontend u_onfi_fe (
@@ -124,6 +128,10 @@ module nfe_core
     .stage_pop     (stage_pop),
     .head_word     (head_word),
     .head_held     (head_held),
+    .start_word    (start_word),
+    .start_pair    (start_pair),
+    .start_endless (start_endless),
+    .lun_ready     (lun_ready),
     .status_byte   (status_byte),
     .id_bytes      (id_mirror),
     .underrun_pulse(underrun_pulse)
@@ -159,6 +167,7 @@ module nfe_core
     .id_in          (id_bytes),
     .status_byte    (status_byte),
     .id_bytes       (id_mirror),
+    .lun_ready      (lun_ready),
     .underrun_pulse (underrun_pulse),
     .underrun_event (underrun_event)
   );
@@ -242,6 +251,9 @@ module nfe_core
       .head_done      (head_done[lun]),
       .list_loading   (list_loading[lun]),
       .head_hold      (head_hold[lun]),
+      .start_word     (start_word[lun]),
+      .start_pair     (start_pair[lun]),
+      .start_endless  (start_endless[lun]),
       .req_valid      (req_valid[lun]),
       .req_ready      (req_ready[lun]),
       .req_type       (req_type[lun]),

@@ -44,6 +44,7 @@ module onfi_cdc
   input  logic [39:0]           id_in,
   output logic [1:0][7:0]       status_byte,
   output logic [39:0]           id_bytes,
+  output logic [1:0]            lun_ready,
 
   // underrun events
   input  logic [1:0]            underrun_pulse,
@@ -158,7 +159,7 @@ module onfi_cdc
   // ==========================================================================
   // Status and ID mirrors
   // ==========================================================================
-  // Both status bytes share one handshake so that each arrives as a whole byte.
+  // Both status bytes share one copy, so each arrives as a whole byte.
   cdc_mirror #(
     .WIDTH(16)
   ) u_status_mirror (
@@ -167,6 +168,7 @@ module onfi_cdc
     .source_value(status_in),
     .target_clk  (onfi_clk),
     .target_rst_n(onfi_rst_n),
+    .test_en     (scan_en),
     .target_value(status_byte)
   );
 
@@ -178,8 +180,23 @@ module onfi_cdc
     .source_value(id_in),
     .target_clk  (onfi_clk),
     .target_rst_n(onfi_rst_n),
+    .test_en     (scan_en),
     .target_value(id_bytes)
   );
+
+  // ==========================================================================
+  // Ready levels
+  // ==========================================================================
+  // RDY of each status byte, for the commands that the front end ignores
+  // while its LUN is busy
+  for (genvar target = 0; target < 2; target++) begin : g_ready
+    sync_bit u_ready_sync (
+      .clk  (onfi_clk),
+      .rst_n(onfi_rst_n),
+      .d    (status_in[target][6]),
+      .q    (lun_ready[target])
+    );
+  end
 
   // ==========================================================================
   // Underrun events, ONFI to core

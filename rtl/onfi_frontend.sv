@@ -30,9 +30,15 @@ module onfi_frontend
   input  logic [1:0][3:0]       stage_stream,
   output logic [1:0]            stage_pop,
 
-  // head registers, static while read unless held
+  // head registers and stream start, static while read unless held
   input  logic [1:0][3:0][63:0] head_word,
   input  logic [1:0]            head_held,
+  input  word_idx_t [1:0]       start_word,
+  input  logic [1:0][1:0]       start_pair,
+  input  logic [1:0]            start_endless,
+
+  // LUN ready levels
+  input  logic [1:0]            lun_ready,
 
   // mirrors
   input  logic [1:0][7:0]       status_byte,
@@ -55,11 +61,10 @@ module onfi_frontend
   // meaning of the address cycles that follow the last command
   typedef enum logic [2:0] {
     ADDRESS_OTHER       = 3'd0,
-    ADDRESS_COLUMN      = 3'd1,
-    ADDRESS_STATUS      = 3'd2,
-    ADDRESS_ID          = 3'd3,
-    ADDRESS_GET_FEATURE = 3'd4,
-    ADDRESS_SET_FEATURE = 3'd5
+    ADDRESS_STATUS      = 3'd1,
+    ADDRESS_ID          = 3'd2,
+    ADDRESS_GET_FEATURE = 3'd3,
+    ADDRESS_SET_FEATURE = 3'd4
   } address_kind_t;
 
   localparam logic [7:0]  ID_SIGNATURE_ADDRESS = 8'h20;
@@ -136,31 +141,31 @@ module onfi_frontend
   assign cmd_push         = is_command | is_address | is_data_in;
   assign cmd_entry.kind   = is_command ? CYCLE_CMD : (is_address ? CYCLE_ADDR : CYCLE_DATA);
   assign cmd_entry.target = target;
-  assign cmd_entry.high   = is_data_in ? dq_fall : 8'h00;
+  // An address cycle carries the front end's view of its LUN, so that the
+  // engine judges the feature commands as the front end does.
+  assign cmd_entry.high   = is_data_in ? dq_fall : (is_address ? {7'b0000000, lun_ready[target]} : 8'h00);
   assign cmd_entry.low    = dq_rise;
 
   // ==========================================================================
   // Command classes
   // ==========================================================================
-  logic       restart_from_zero;
-  logic       restart_at_column;
+  logic       stream_command;
   logic       column_command;
   logic       feature_known;
   logic [1:0] feature_slot;
 
   always_comb begin
-    restart_from_zero = 1'b0;
-    restart_at_column = 1'b0;
-    column_command    = 1'b0;
+    stream_command = 1'b0;
+    column_command = 1'b0;
     case (dq_rise)
+      CMD_READ_CONFIRM,
       CMD_READ_CACHE,
       CMD_READ_CACHE_END,
       CMD_READ_PARAMETERS,
       CMD_RESET,
-      CMD_SYNC_RESET:      restart_from_zero = 1'b1;
-      CMD_READ_CONFIRM:    restart_at_column = 1'b1;
+      CMD_SYNC_RESET:      stream_command = 1'b1;
       CMD_CHANGE_COLUMN,
-      CMD_CHANGE_COLUMN_E: column_command    = 1'b1;
+      CMD_CHANGE_COLUMN_E: column_command = 1'b1;
       default: ;
     endcase
   end
@@ -189,16 +194,14 @@ module onfi_frontend
   logic [1:0]    address_count [2];
   logic [1:0]    data_count    [2];
   logic          column_open   [2];
-  logic [1:0]    column_pair   [2];
-  logic [9:0]    column_word   [2];
-  logic [9:0]    first_word    [2];
-  logic          endless       [2];
   logic [1:0]    head_number   [2];
   logic          from_staging  [2];
+  logic          at_start      [2];
   logic [1:0]    pair          [2];
   logic [2:0]    byte_index    [2];
   logic [1:0]    slot          [2];
   logic          slot_known    [2];
+  logic          set_taken     [2];
 
   logic [1:0]       word_ready;
   logic [1:0][15:0] page_pair;
@@ -209,25 +212,28 @@ module onfi_frontend
   for (genvar t = 0; t < 2; t++) begin : g_target
     logic        advance;
     logic        last_pair;
-    logic        restart_column;
     logic [63:0] word;
     logic [2:0]  index_last;
     logic        head_exists;
+    logic [1:0]  position;
 
     // stream source of the current word
     assign word = from_staging[t] ? stage_word[t] : head_word[t][head_number[t]];
 
+    // A stream starts where the LUN engine says, because only the engine
+    // knows whether the command that started it was taken or the LUN busy.
+    assign position = at_start[t] ? start_pair[t] : pair[t];
+
     // a head word past the page end was never written, and a held one not yet
-    assign head_exists   = endless[t] || ((11'(first_word[t]) + 11'(head_number[t])) < 11'(PAGE_WORDS));
+    assign head_exists   = start_endless[t] || ((11'(start_word[t]) + 11'(head_number[t])) < 11'(PAGE_WORDS));
     assign word_ready[t] = from_staging[t] ? (stage_valid[t] && (stage_stream[t] == stream[t]))
                                            : (head_exists && !head_held[t]);
-    assign page_pair[t]  = word[16*pair[t] +: 16];
+    assign page_pair[t]  = word[16*position +: 16];
     assign page_out[t]   = data_out_for[t] && (output_mode[t] == OUTPUT_PAGE);
-    assign last_pair     = (pair[t] == 2'd3);
+    assign last_pair     = (position == 2'd3);
 
     // E0h counts only as the end of a column change
-    assign restart_column = restart_at_column || (column_open[t] && (dq_rise == CMD_COLUMN_CONFIRM));
-    assign advance        = command_for[t] && (restart_column || restart_from_zero);
+    assign advance = command_for[t] && (stream_command || (column_open[t] && (dq_rise == CMD_COLUMN_CONFIRM)));
 
     // ID bytes wrap after the fifth, signature and feature bytes after the fourth
     assign index_last = (output_mode[t] == OUTPUT_ID) ? 3'(ID_BYTES - 1) : 3'(PARAMETER_BYTES - 1);
@@ -248,10 +254,9 @@ module onfi_frontend
         address_count[t] <= '0;
         data_count[t]    <= '0;
         column_open[t]   <= 1'b0;
-        column_pair[t]   <= '0;
-        column_word[t]   <= '0;
         slot[t]          <= '0;
         slot_known[t]    <= 1'b0;
+        set_taken[t]     <= 1'b0;
       end else if (command_for[t]) begin
         address_count[t] <= '0;
         data_count[t]    <= '0;
@@ -265,10 +270,8 @@ module onfi_frontend
         case (dq_rise)
           CMD_READ_SETUP: begin
             output_mode[t]  <= OUTPUT_PAGE;
-            address_kind[t] <= ADDRESS_COLUMN;
+            address_kind[t] <= ADDRESS_OTHER;
           end
-          CMD_CHANGE_COLUMN,
-          CMD_CHANGE_COLUMN_E: address_kind[t] <= ADDRESS_COLUMN;
           CMD_STATUS: begin
             output_mode[t]  <= OUTPUT_STATUS;
             address_kind[t] <= ADDRESS_OTHER;
@@ -284,16 +287,12 @@ module onfi_frontend
           address_count[t] <= address_count[t] + 1'b1;
         end
 
-        if ((address_count[t] == 2'd1) && (address_kind[t] == ADDRESS_COLUMN)) begin
-          column_word[t][9:5] <= dq_rise[4:0];
-        end
-
-        if (address_count[t] == 2'd0) begin
+        // A busy LUN ignores these. The ready level read here was sampled
+        // on the command's own edge, after R/B# rose for a command that
+        // waited for it and well after a confirm tWB before, so it agrees
+        // with the LUN engine.
+        if ((address_count[t] == 2'd0) && lun_ready[t]) begin
           case (address_kind[t])
-            ADDRESS_COLUMN: begin
-              column_pair[t]      <= dq_rise[2:1];
-              column_word[t][4:0] <= dq_rise[7:3];
-            end
             ADDRESS_ID: begin
               if (dq_rise == ID_SIGNATURE_ADDRESS) begin
                 output_mode[t] <= OUTPUT_SIGNATURE;
@@ -314,6 +313,10 @@ module onfi_frontend
           endcase
         end
 
+        if (address_count[t] == 2'd0) begin
+          set_taken[t] <= lun_ready[t] && (address_kind[t] == ADDRESS_SET_FEATURE);
+        end
+
         // 78h takes three row cycles
         if ((address_kind[t] == ADDRESS_STATUS) && (address_count[t] == 2'd2)) begin
           output_mode[t] <= OUTPUT_STATUS;
@@ -332,21 +335,19 @@ module onfi_frontend
       if (!onfi_rst_n) begin
         head_number[t]  <= '0;
         from_staging[t] <= 1'b0;
+        at_start[t]     <= 1'b1;
         pair[t]         <= '0;
         byte_index[t]   <= '0;
-        first_word[t]   <= '0;
-        endless[t]      <= 1'b0;
       end else if (advance) begin
         head_number[t]  <= '0;
         from_staging[t] <= 1'b0;
-        pair[t]         <= restart_column ? column_pair[t] : 2'd0;
-        first_word[t]   <= restart_column ? column_word[t] : '0;
-        endless[t]      <= dq_rise == CMD_READ_PARAMETERS;
+        at_start[t]     <= 1'b1;
       end else if (address_for[t] && (address_count[t] == 2'd0)) begin
         byte_index[t] <= '0;
       end else if (page_out[t]) begin
         if (word_ready[t]) begin
-          pair[t] <= pair[t] + 1'b1;
+          pair[t]     <= position + 1'b1;
+          at_start[t] <= 1'b0;
         end
         if (word_ready[t] && last_pair && !from_staging[t]) begin
           head_number[t] <= head_number[t] + 1'b1;
@@ -384,8 +385,8 @@ module onfi_frontend
         logic        feature_clk;
         logic [15:0] parameters;
 
-        assign load = data_in_for[t] && (address_kind[t] == ADDRESS_SET_FEATURE) && slot_known[t]
-                   && (slot[t] == 2'(s)) && (data_count[t] == 2'(h));
+        assign load = data_in_for[t] && (address_kind[t] == ADDRESS_SET_FEATURE) && set_taken[t]
+                   && slot_known[t] && (slot[t] == 2'(s)) && (data_count[t] == 2'(h));
 
         clock_gate u_gate (
           .clk      (onfi_clk),
@@ -449,7 +450,7 @@ module onfi_frontend
   // before. Without a byte pair DQ repeats the value on the pins and DQS
   // stays low, which also holds the bus through an underrun.
   logic [7:0] fall_data;
-  logic       output_enable;
+  logic       output_allowed;
 
   always_ff @(negedge onfi_clk or negedge onfi_rst_n) begin
     if (!onfi_rst_n) begin
@@ -471,16 +472,21 @@ module onfi_frontend
 
   assign fall_out = {1'b0, fall_data};
 
-  // bus turned to the chip
+  // ==========================================================================
+  // Bus direction
+  // ==========================================================================
+  // The drivers follow W/R# and CE# at the pins through gates, since W/R#
+  // may fall up to 9 ns after a rising edge and a registered enable would
+  // miss tDQSD. The register keeps them off while the domain is in reset.
   always_ff @(posedge onfi_clk or negedge onfi_rst_n) begin
     if (!onfi_rst_n) begin
-      output_enable <= 1'b0;
+      output_allowed <= 1'b0;
     end else begin
-      output_enable <= ~wr_n & ~&ce_n;
+      output_allowed <= 1'b1;
     end
   end
 
-  assign dq_oe  = output_enable;
-  assign dqs_oe = output_enable;
+  assign dq_oe  = output_allowed & ~wr_n & ~&ce_n;
+  assign dqs_oe = output_allowed & ~wr_n & ~&ce_n;
 
 endmodule

@@ -63,6 +63,7 @@ module request_slots
   logic [SLOTS-1:0]       in_use;
   logic [SLOTS-1:0]       unsent;
   logic [SLOTS-1:0]       owns;
+  logic [SLOTS-1:0]       acked;
   logic [SLOTS-1:0]       wait_done;
   logic [SLOTS-1:0][1:0]  kind;
   logic [SLOTS-1:0]       phys;
@@ -114,14 +115,15 @@ module request_slots
   // Slot state
   // ==========================================================================
   // After a link abort every request that the FPGA has not finished with is
-  // sent again. A PROG that was acknowledged is not, because its buffer may
-  // already hold new data; the FPGA took its payload whole, so it counts as
-  // programmed.
+  // sent again, an acknowledged PROG too, since the FPGA drops its unsent
+  // DONE on SYNC. A PROG keeps its buffer until both its ACK and its DONE
+  // have come, so the data is still there to send.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_use         <= '0;
       unsent         <= '0;
       owns           <= '0;
+      acked          <= '0;
       wait_done      <= '0;
       kind           <= '0;
       phys           <= '0;
@@ -131,6 +133,7 @@ module request_slots
       in_use    <= '0;
       unsent    <= '0;
       owns      <= '0;
+      acked     <= '0;
       wait_done <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -138,17 +141,15 @@ module request_slots
           in_use[slot]         <= 1'b1;
           unsent[slot]         <= 1'b1;
           owns[slot]           <= allocate_type != REQUEST_ERASE;
+          acked[slot]          <= 1'b0;
           wait_done[slot]      <= allocate_type != REQUEST_READ;
           kind[slot]           <= allocate_type;
           phys[slot]           <= allocate_phys;
           slot_operation[slot] <= allocate_operation;
         end else if (aborted) begin
-          if (kind[slot] == REQUEST_PROG && !owns[slot]) begin
-            in_use[slot]    <= 1'b0;
-            wait_done[slot] <= 1'b0;
-          end else begin
-            unsent[slot] <= in_use[slot];
-          end
+          unsent[slot]    <= in_use[slot];
+          acked[slot]     <= 1'b0;
+          wait_done[slot] <= in_use[slot] && kind[slot] != REQUEST_READ;
         end else begin
           if (handshake && chosen == 2'(slot)) begin
             unsent[slot] <= 1'b0;
@@ -159,15 +160,17 @@ module request_slots
               owns[slot]   <= 1'b0;
             end
             if (prog_acked && prog_acked_slot == 2'(slot) && kind[slot] == REQUEST_PROG) begin
-              owns[slot] <= 1'b0;
+              acked[slot] <= 1'b1;
               if (!wait_done[slot] || (done && done_slot == 2'(slot))) begin
                 in_use[slot] <= 1'b0;
+                owns[slot]   <= 1'b0;
               end
             end
             if (done && done_slot == 2'(slot) && kind[slot] != REQUEST_READ) begin
               wait_done[slot] <= 1'b0;
-              if (!owns[slot] || kind[slot] == REQUEST_ERASE) begin
+              if (acked[slot] || kind[slot] == REQUEST_ERASE) begin
                 in_use[slot] <= 1'b0;
+                owns[slot]   <= 1'b0;
               end
             end
           end
