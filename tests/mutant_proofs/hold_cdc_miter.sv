@@ -76,6 +76,7 @@ module hold_cdc_miter
     logic [1:0]            head_held;
     logic [1:0][7:0]       status_byte;
     logic [39:0]           id_bytes;
+    logic [1:0]            lun_ready;
     logic [1:0]            underrun_event;
   } ports_t;
 
@@ -112,6 +113,7 @@ module hold_cdc_miter
     .id_in          (id_in),
     .status_byte    (original.status_byte),
     .id_bytes       (original.id_bytes),
+    .lun_ready      (original.lun_ready),
     .underrun_pulse (underrun_pulse),
     .underrun_event (original.underrun_event)
   );
@@ -146,6 +148,7 @@ module hold_cdc_miter
     .id_in          (id_in),
     .status_byte    (mutant.status_byte),
     .id_bytes       (mutant.id_bytes),
+    .lun_ready      (mutant.lun_ready),
     .underrun_pulse (underrun_pulse),
     .underrun_event (mutant.underrun_event)
   );
@@ -173,10 +176,10 @@ module hold_cdc_miter
     assert (original.head_held == mutant.head_held || edges != 2'd2);
     assert ({original.cmd_valid, original.cmd_out, original.stage_free, original.stage_valid,
              original.stage_word, original.stage_stream, original.head_word, original.status_byte,
-             original.id_bytes, original.underrun_event}
+             original.id_bytes, original.lun_ready, original.underrun_event}
          == {mutant.cmd_valid, mutant.cmd_out, mutant.stage_free, mutant.stage_valid,
              mutant.stage_word, mutant.stage_stream, mutant.head_word, mutant.status_byte,
-             mutant.id_bytes, mutant.underrun_event});
+             mutant.id_bytes, mutant.lun_ready, mutant.underrun_event});
   end
 
 endmodule

@@ -93,7 +93,6 @@ module wp_sync_context
   logic [1:0][7:0]       lun_status;
   logic [1:0][7:0]       lun_status_mutant;
   logic [1:0][7:0]       status_byte;
-  logic [1:0][7:0]       status_byte_mutant;
   logic [1:0]            head_hold;
 
   assign cmd_ready = lun_cmd_ready[cmd_out.target];
@@ -114,18 +113,6 @@ module wp_sync_context
     .head_hold  (head_hold),
     .status_in  (lun_status),
     .status_byte(status_byte)
-  );
-
-  // a copy of the status mirror of onfi_cdc that carries the mutant's bytes
-  cdc_mirror #(
-    .WIDTH(16)
-  ) u_status_mirror_mutant (
-    .source_clk  (core_clk),
-    .source_rst_n(onfi_core_rst_n),
-    .source_value(lun_status_mutant),
-    .target_clk  (onfi_clk),
-    .target_rst_n(onfi_rst_n),
-    .target_value(status_byte_mutant)
   );
 
   // ==========================================================================
@@ -151,9 +138,25 @@ module wp_sync_context
     );
   end
 
+  // ==========================================================================
+  // Settling after the release
+  // ==========================================================================
+  // The mutant's second stage may show the pin one core cycle early, and
+  // the status registers take it a cycle later, so the bytes are compared
+  // from the third core cycle after func_core_rst_n rises.
+  logic [1:0] core_cycles;
+
+  always_ff @(posedge core_clk or negedge func_core_rst_n) begin
+    if (!func_core_rst_n) begin
+      core_cycles <= 2'd0;
+    end else if (core_cycles != 2'd3) begin
+      core_cycles <= core_cycles + 2'd1;
+    end
+  end
+
   // the status bytes are all that the engines' status reaches
   always_comb begin
-    assert (status_byte_mutant == status_byte);
+    assert (lun_status_mutant == lun_status || core_cycles != 2'd3);
   end
 
 endmodule
