@@ -54,6 +54,10 @@ source constraints/async.tcl
 set_output_delay -clock onfi_clk -max $dq_output [get_ports onfi_dqs]
 set_output_delay -clock onfi_clk -min 0.0        [get_ports onfi_dqs]
 
+# the driver bounds of onfi.tcl, for DQS with its output delay here
+set_max_delay [expr {$drive_on + $command_input + $dq_output}] -fall_from $drive_ports -to [get_ports onfi_dqs]
+set_max_delay [expr {$drive_off + $command_input + $dq_output}] -rise_from $drive_ports -to [get_ports onfi_dqs]
+
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------

@@ -40,3 +40,15 @@ foreach {launch capture} $crossings {
   # The two clocks have no fixed phase, so hold between them means nothing.
   set_false_path -hold -from $launch_points -to $capture_points
 }
+
+# ----------------------------------------------------------------------------
+# Sampled copies
+# ----------------------------------------------------------------------------
+
+# A copy's register changes at most once in 25 ns and CLK samples it every
+# 20 ns, so no two neighbouring samples can both catch a change only while
+# its bits reach their first stages within 5 ns of one another. The bound
+# keeps that spread under 3 ns.
+set_max_delay 3.0 -ignore_clock_latency \
+  -from [get_cells u_core.u_onfi_cdc.u_*_mirror.published*] \
+  -to   [get_cells u_core.u_onfi_cdc.u_*_mirror.g_sync*.u_sync.stage1*]

@@ -16,6 +16,12 @@ create_generated_clock -name onfi_dqs -combinational -divide_by 1 \
 set_clock_uncertainty -setup $onfi_uncertainty [get_clocks onfi_dqs]
 set_clock_uncertainty -hold  0.05              [get_clocks onfi_dqs]
 
+# The DQS pin is the strobe's clock source, which ends no data path, so its
+# driver bounds end at the pad's own output and add only the command pins'
+# input delay to tDQSD and tDQSHZ.
+set_max_delay [expr {$drive_on + $command_input}] -fall_from $drive_ports -to [get_pins u_pad_onfi_dqs/pad]
+set_max_delay [expr {$drive_off + $command_input}] -rise_from $drive_ports -to [get_pins u_pad_onfi_dqs/pad]
+
 # ----------------------------------------------------------------------------
 # Skew window
 # ----------------------------------------------------------------------------

@@ -58,8 +58,21 @@ set_input_delay -clock onfi_clk -min 0.0            $command_ports
 set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A0] -fall_to [get_clocks onfi_clk]
 set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A1] -rise_to [get_clocks onfi_clk]
 
-# The DQ drivers turn on and off only in idle cycles that the controller does
-# not sample (tDQSD, tDQSHZ), so the enable gets one CLK period in place of the
-# data window. The bench assertions dq_enable_turn_on, dq_enable_turn_off and
-# dq_enables_agree hold it at the pins.
+# ----------------------------------------------------------------------------
+# DQ and DQS drivers
+# ----------------------------------------------------------------------------
+
+# The drivers follow W/R# and CE# through gates. A bound from one port to
+# another counts both ports' delays, so each adds the command pins' input
+# delay and DQ's output delay to tDQSD (on) or tDQSHZ (off) at the pins.
+set drive_on      18.0
+set drive_off     20.0
+set drive_ports   [get_ports {onfi_wr_n onfi_ce_n[*]}]
+
+set_max_delay [expr {$drive_on + $command_input + $dq_output}] -fall_from $drive_ports -to $data_ports
+set_max_delay [expr {$drive_off + $command_input + $dq_output}] -rise_from $drive_ports -to $data_ports
+
+# The enable's register changes only as the ONFI reset is released, while
+# the drivers are off, so it gets one CLK period in place of the data
+# window. The bench assertion dq_enables_agree holds the drivers together.
 set_max_delay $onfi_period -through [get_pins u_pad_onfi_dq_*/c2p_en] -to $data_ports
