@@ -57,6 +57,13 @@ repair_design_all_modes -cap_margin 10 -slew_margin 10
 size_clock_drivers [expr {0.85 * $clock_slew_limit}] {} 1
 repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.05
 
+# A resized cell may have grown into its neighbours, so it moves as well.
+foreach inst $standing {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 detailed_placement
 foreach inst $standing {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

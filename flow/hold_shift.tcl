@@ -61,11 +61,17 @@ proc chain_head {pad} {
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set head [chain_head [$block findInst [format $scan_in_pad $chain]]]
   lassign [$head getLocation] head_x head_y
+
+  # A port register at a chain head keeps its own cell and place, but its
+  # scan input may take the delay cell.
+  set kept [$head isDoNotTouch]
+  $head setDoNotTouch 0
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
     -load_pins [get_pins "[$head getName]/SCD"] \
     -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
                     [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
     -buffer_name scan_in_delay_$chain -net_name scan_in_delayed_$chain
+  $head setDoNotTouch $kept
 }
 puts "shift hold: a delay cell ahead of each of $scan_chain_count chain heads"
 

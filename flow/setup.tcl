@@ -187,6 +187,9 @@ proc size_clock_drivers {aim refresh {repeat 0}} {
         continue
       }
       set cell [get_cells -of_objects $driver]
+      if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+        continue
+      }
       set index [lsearch $sizes [get_property $cell ref_name]]
       if {$index < 0 || ($index == [llength $sizes] - 1
                          && (!$repeat || [$net isDoNotTouch] || [llength $slow_loads] == 0))} {
