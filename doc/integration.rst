@@ -141,8 +141,9 @@ Ports                                    Clock                     Input, ns    
 
 Three further bounds apply in the functional and BIST modes. DQ changes
 within 2.0 ns of the DQS edge that the same CLK edge makes, which sets
-tDQSQ and tQHS. The DQ drivers turn on and off in idle cycles only, so
-their enable has one CLK period (20 ns). The SPI pins, ``rst_n``,
+tDQSQ and tQHS. The DQ and DQS drivers follow W/R# and CE# through gates,
+and the path from those pins to the DQ and DQS pins is bounded by tDQSD
+(18 ns) for the turn-on and tDQSHZ (20 ns) for the release. The SPI pins, ``rst_n``,
 ``onfi_wp_n``, ``onfi_rb_n[1:0]``, ``bist_done`` and ``bist_fail`` have no
 board clock and are bounded by one core period (8.333 ns) from the pin to
 the first register or from the last register to the pin.
@@ -377,7 +378,7 @@ The test is run as follows.
    SPI port ignores its pins.
 3. Wait for ``bist_done``, 10,250 core clocks after ``bist_mode`` rises
    (85.4 us at 8.333 ns), and read ``bist_fail``. Both hold while
-   ``bist_mode`` stays high.
+   ``bist_mode`` stays high and fall when it falls.
 4. Lower ``bist_mode``, then pulse ``rst_n`` low for at least 200 ns.
    BIST overwrites every SRAM, so page buffers and position lists are lost
    and the lists must be loaded again.

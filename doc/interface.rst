@@ -108,8 +108,10 @@ rst_n low               200 ns           everything: both LUNs, all buffers' own
 ONFI soft reset         32 core cycles,  front end, command FIFO, staging FIFOs, head registers,
 (CTRL bit 0)            fixed            stream numbers of both targets
 link soft reset         32 core cycles,  link receiver and transmitter, link FIFOs, sequence
-(CTRL bit 1)            fixed            numbers, tags; every outstanding request of both LUNs
-                                         is aborted and issued again once the link is up
+(CTRL bit 1)            fixed            numbers; every outstanding request of both LUNs, an
+                                         acknowledged PROG included, is aborted and issued again
+                                         once the link is up, each with a new generation of its
+                                         slot (rst_n and BIST clear the generation bits)
 RESET command (FFh,     command          one LUN: its link requests are cancelled, its stream
 FCh)                                     advances, FAIL and FAILC clear
 ======================= ================ ========================================================
@@ -181,12 +183,14 @@ high while the first byte is valid and low while the second is valid. Page
 and parameter page data give two consecutive bytes per clock. Status, ID and
 feature bytes are driven twice, once on each edge, one byte per clock.
 
-DQ and DQS are driven from the first rising edge that sees W/R# low with CE#
-low, and released after the first rising edge that sees W/R# high. The last
-byte pair of an output is on the pins in the clock after its data-output
-cycle, so the controller keeps W/R# low for one clock after the last
-data-output cycle. While the bus is turned to the chip and no byte is due,
-and during an underrun, DQ holds the byte last driven and DQS stays low.
+DQ and DQS are driven while W/R# is low with a CE# low, at most tDQSD after
+the later of the two, and released at most tDQSHZ after W/R# rises or both
+CE# are high. Neither waits for a CLK edge, so the controller releases DQ
+before it lowers W/R#. The last byte pair of an output
+is on the pins in the clock after its data-output cycle, so the controller
+keeps W/R# low for one clock after the last data-output cycle. While the bus
+is turned to the chip and no byte is due, and during an underrun, DQ holds
+the byte last driven and DQS stays low.
 
 3.2 Addresses
 -------------
@@ -215,12 +219,19 @@ address cycle.
 
 Each target accepts the commands below. While a LUN is busy, only read
 status (70h, 78h) and reset (FFh, FCh) are accepted. Other commands are
-ignored, as are unknown commands.
+ignored, as are unknown commands, with two exceptions: 00h still returns the
+output to page data, and a command that starts a stream (30h, 31h, 3Fh, E0h
+closing a 05h or 06h, ECh) still starts a new stream, which continues the
+busy read's page from that read's own column. Set features data, the column
+of a column change and the output mode of read ID and get features sent
+while the LUN is busy are ignored as well. A command sent while R/B# is low
+and less than 60 ns before it rises may be taken or ignored, each command
+as a whole.
 
 ================ ================================ ======================================================
 Command          Cycles                           Busy until
 ================ ================================ ======================================================
-FFh, FCh reset   cmd                              tRST, and every link request of the LUN released
+FFh, FCh reset   cmd                              tRST, and every buffer of the LUN released by the link
 90h read ID      cmd, 00h or 20h, data out        no busy
 ECh parameters   cmd, 00h, data out               tR, and the first words staged
 EFh set features cmd, FA, 4 bytes (2 clocks)      tFEAT
@@ -231,10 +242,13 @@ EEh get features cmd, FA, data out                tFEAT
 00h-32h          cmd, 5 addr, cmd                 tDBSY (plane queued)
 00h-30h after    cmd, 5 addr, cmd                 tR, both fills accepted, first words staged
 32h
-31h cache read   cmd                              tRCBSY, the next fill accepted, first words staged
+31h cache read   cmd                              tRCBSY, the fill of the page that it outputs
+                                                  accepted, first words staged; the next page is read
+                                                  with ARDY 0
 00h-31h cache    cmd, 5 addr, cmd                 as 31h, with the given row as the next page
 read random
-3Fh cache end    cmd                              tRCBSY, first words staged
+3Fh cache end    cmd                              tRCBSY, the fill of the page that it outputs
+                                                  accepted, first words staged
 05h-E0h column   cmd, 2 addr, cmd                 no busy; data available tCCS after E0h
 06h-E0h column   cmd, 5 addr, cmd                 no busy; plane from the row; tCCS
 enhanced
@@ -273,9 +287,10 @@ the next page of the same block and plane, row[6:0] + 1, wrapping at the end
 of the block. A 30h drops a pending next page.
 
 Bytes of a program buffer that the controller does not write keep their
-previous content, and data beyond byte 4351 is dropped. After any reset the buffers' content is undefined. While
-WP# is low, program and erase send nothing to the FPGA and end with FAIL set
-after tPROG or tBERS.
+previous content. After a read of the plane their content is free, and after
+any reset the buffers' content is undefined. Data beyond byte 4351 is
+dropped. While WP# is low, program and erase send nothing to the FPGA and
+end with FAIL set after tPROG or tBERS.
 
 3.4 Status byte
 ---------------
@@ -292,14 +307,21 @@ Bit Name  Meaning
 0   FAIL  the last program or erase failed
 === ===== ====================================================
 
-Other bits read 0. Every program or erase confirm moves FAIL into FAILC and
-clears FAIL. A DONE with its fail bit set sets FAIL if it belongs to the
-current operation and FAILC if it belongs to the previous one. FFh and FCh
-clear both. Page program and erase stay busy until the FPGA has both
-acknowledged the frame and answered it with DONE.
+Other bits read 0. The confirms 10h, 15h and D0h move FAIL into FAILC and
+clear FAIL. 11h and D1h leave both as they are. A DONE with its fail bit set
+sets FAIL if it belongs to the current operation and FAILC if it belongs to
+the previous one. FFh and FCh clear both. Page program and erase stay busy
+until the FPGA has both acknowledged the frame and answered it with DONE.
 
-The status byte crosses into the CLK domain as a whole
-byte, so RDY and FAIL never appear from different updates.
+The status byte crosses into the CLK domain as a whole byte, so RDY and FAIL
+never appear from different updates. The byte of a data-output cycle shows
+every change of R/B# and of FAIL that came at least 40 ns, and every change
+of WP# that came at least 70 ns, before the second rising CLK edge ahead of
+that cycle, with CLK stopped between those edges or not. A data-output cycle
+comes at least two edges after its 70h or 78h, since the controller gives
+the edge that takes the command in before it stops CLK, so a status read
+begun after a restart shows the status as it was at the restart, and one
+begun tWB or later after a confirm shows the confirm's effect.
 
 3.5 Busy times
 --------------
@@ -324,15 +346,14 @@ tRCBSY 30       3 us
 -----------
 
 Every command that starts page or parameter page output starts a new stream
-of the target: 30h, 31h, 3Fh, ECh, E0h after 05h or 06h, FFh and FCh. The
-chip counts these commands whether the LUN is busy or not, so a command sent
-against the rules still keeps both sides of the chip in step.
+of the target: 30h, 31h, 3Fh, ECh, E0h after 05h or 06h, FFh and FCh.
 
 3.7 Timing parameters
 ---------------------
 
 The chip meets the ONFI timing parameters below at CLK = 50 MHz. The
-parameter page reports the maximum busy times and tCCS.
+parameter page reports tR 100 us, tPROG 600 us, tBERS 10 ms and tCCS 500 ns,
+whatever the timer registers hold.
 
 ========= =========== ================================================================
 Parameter Value       Definition
@@ -344,8 +365,8 @@ tRR       20 ns min   R/B# high to the first data-output cycle
 tDQSQ     2.0 ns max  DQS to DQ skew on output
 tQHS      2.0 ns max  DQ hold skew factor on output
 tDQSCK    2 to 20 ns  CLK to DQS on output, at the pins
-tDQSD     18 ns max   W/R# low to DQS and DQ driven
-tDQSHZ    20 ns max   W/R# high to DQS and DQ off
+tDQSD     18 ns max   later of W/R# low and CE# low to DQS and DQ driven
+tDQSHZ    20 ns max   W/R# high or both CE# high to DQS and DQ off
 input     4.5 ns      DQ setup window after each CLK edge, of the 10 ns data window
 CLE, ALE  9.0 ns      command pin delay after rising CLK
 ========= =========== ================================================================
@@ -450,8 +471,8 @@ After rst_n or a link soft reset the chip holds host_in_stop high until its
 link logic is out of reset, then sends SYNC and waits for SYNC from the FPGA.
 The chip takes a SYNC only while its link is down, after its own SYNC has
 been sent, and with the epoch that it sent. While the link is down, the
-replay timer resends SYNC. The chip sends SYNC first, then ACK or NAK, then
-the frames of its window.
+replay timer resends SYNC. Of the frames due, the chip sends SYNC first,
+then ACK or NAK, then the frames of its window.
 Both directions then start at sequence number 0, and STATUS bit 0 is set.
 
 4.5 Tags and buffers
@@ -462,7 +483,9 @@ generation bit flips on every new request. A FILL writes only into the
 buffer of the chip's outstanding READ_REQ with the same tag. A FILL whose tag
 is unknown or cancelled is in sequence and acknowledged, and its payload is
 discarded. A buffer that holds program data is not reused until the FPGA
-acknowledges its PROG frame. R/B#, the start of data output and every
+has acknowledged its PROG frame and answered it with DONE. For a cache
+program (80h-15h), the cache buffer is free for the next 15h once the
+program before it has its DONE. R/B#, the start of data output and every
 page/cache role swap wait until every FILL of the operation has been accepted
 with a good payload CRC.
 
@@ -481,8 +504,13 @@ up to 10 MHz. A transfer holds cs_n low for 24 clocks: an 8-bit command
 shifted out on spi_miso after each falling edge of spi_sclk during the data
 bits. A write takes effect when cs_n rises, and only if exactly 24 clocks
 were given. Read data is taken at the eighth rising edge of spi_sclk, and a
-read-clear register clears then. Between transfers cs_n must stay
-high for at least 100 ns.
+read-clear register clears then. Between transfers cs_n must stay high for
+at least 100 ns.
+
+spi_cs_n falls at least 25 ns before the first rising spi_sclk and rises at
+least 25 ns after the last one. spi_sclk stays high and low for at least
+25 ns each, and spi_mosi is stable from 25 ns before to 25 ns after each
+rising edge. spi_miso changes within 42 ns of each falling edge.
 
 5.2 Register map
 ----------------
@@ -498,10 +526,15 @@ Address Name         Type Reset   Content
                                   read 0), [2] inject on LUN 0, [3] inject on LUN 1; reads
                                   return [3:2] only
 02h     STATUS       R    0000h   [0] link up, [1] list 0 loaded, [2] list 0 rejected,
-                                  [3] list 1 loaded, [4] list 1 rejected
+                                  [3] list 1 loaded, [4] list 1 rejected; a list's bits
+                                  read 0 from its INJx_CTRL start until its FFFFh, where
+                                  the list is judged
 03h     UNDERRUN0    RC   0000h   clocks of target 0 that underran, saturating
 04h     UNDERRUN1    RC   0000h   the same for target 1
-05h     LINK_ERRORS  RC   0000h   [7:0] header CRC errors, [15:8] payload CRC errors, saturating
+05h     LINK_ERRORS  RC   0000h   [7:0] header errors: header CRC errors, frames cut inside
+                                  their header, and FILL or DONE frames with an unknown tag
+                                  (neither outstanding nor cancelled with the same
+                                  generation); [15:8] payload CRC errors; both saturating
 06h     LINK_TIMEOUT RW   0400h   replay timeout in units of 16 core cycles
 08h     T_R          RW   00FAh   tR in ticks of 100 ns
 09h     T_PROG       RW   07D0h   tPROG
@@ -513,9 +546,11 @@ Address Name         Type Reset   Content
 0Fh     T_RCBSY      RW   001Eh   tRCBSY
 10h     ID01         RW   DC2Ch   read ID byte 0 in [7:0], byte 1 in [15:8]
 11h     ID23         RW   2600h   read ID bytes 2 and 3
-12h     ID4          RW   0000h   read ID byte 4 in [7:0]
-18h     INJ0_CTRL    W    -       [0] start loading the position list of LUN 0
-19h     INJ0_DATA    W    -       next position of LUN 0's list; FFFFh ends it
+12h     ID4          RW   0000h   read ID byte 4 in [7:0], [15:8] read 0
+18h     INJ0_CTRL    W    -       [0] start loading the position list of LUN 0; a new start
+                                  drops the positions written before it
+19h     INJ0_DATA    W    -       next position of LUN 0's list; FFFFh ends it; ignored
+                                  while no load is started
 1Ah     INJ1_CTRL    W    -       as 18h for LUN 1
 1Bh     INJ1_DATA    W    -       as 19h for LUN 1
 ======= ============ ==== ======= ==========================================================
@@ -534,9 +569,11 @@ list is loaded. With INJ_COMPARATORS = 15 the densest injection is 15 flips
 in each of 34 consecutive words.
 
 Injection applies to page data output of the LUN while its CTRL bit is set
-and its list is loaded. It never applies to the parameter page, status, ID or
-feature bytes, or to program data sent to the FPGA. Position lists are empty
-after every reset.
+and its list is loaded. A change of the bit during output applies after the
+up to 96 bytes staged before the write, which go out as they were staged.
+Injection never applies to the parameter page, status, ID or feature bytes,
+or to program data sent to the FPGA. Position lists are empty after rst_n
+and BIST. FFh, FCh and the soft resets keep them and their STATUS bits.
 
 6 Concurrent requests
 =====================
@@ -573,9 +610,11 @@ busy (30h to R/B# high)                 read's page fill is accepted, and R/B# r
 BIST during traffic                     bist_mode holds all functional logic in reset; traffic stops
 SPI write of a timer during busy        the running timer keeps its loaded value; the new value
                                         applies from the next operation
+SPI write of ID01 to ID4 during read    each byte comes from the old or the new value (the order is
+ID output                               free)
 SPI soft reset during a link transfer   the transfer is cut; the FPGA sees valid fall and SYNC later
 FFh during a FILL                       the FILL's remaining words are discarded; R/B# rises after
-                                        tRST once no FILL of the LUN is being written
+                                        tRST without waiting for the FILL's end
 controller interleaves both targets     command, address and data cycles of both targets pass through
                                         one ordered FIFO, so each target sees its own cycles in order
 ======================================= ==================================================================

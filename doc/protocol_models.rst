@@ -317,6 +317,8 @@ Link
    replay would then send whatever the controller has written into the
    buffer. A lost ACK is repaired by the replay timer: the chip sends the
    PROG again, the FPGA sees a repeated sequence number and answers with ACK.
+   The ACK alone is not enough either, because a link soft reset sends an
+   acknowledged PROG again (rule 6).
 2. **FFh and program frames.** FFh cannot remove a PROG frame from the
    replay window, since that would leave a gap in the sequence. The LUN's
    R/B# after FFh therefore also waits until every PROG frame of that LUN is
@@ -330,10 +332,10 @@ Link
    generation cannot occur in a correct system; it is acknowledged in
    sequence, discarded and counted as a header error.
 4. **Fill in progress.** A fill that is being written when its tag is
-   cancelled still ends at its payload CRC word. ``cancel_done`` follows that
-   word, and the buffer content is undefined. A fill with a bad payload CRC
-   leaves the buffer undefined, the tag stays outstanding and the replayed
-   FILL writes the buffer again.
+   cancelled stops writing at once and its remaining words are discarded, so
+   ``cancel_done`` does not wait for its payload CRC word. The buffer content
+   is undefined. A fill with a bad payload CRC leaves the buffer undefined,
+   the tag stays outstanding and the replayed FILL writes the buffer again.
 5. **Link epoch.** SYNC carries a link epoch in bit 0 of its sequence field.
    The chip inverts the epoch on a link soft reset that finds the link up. A
    soft reset while the link is still down keeps the epoch. The FPGA resets
@@ -342,8 +344,10 @@ Link
    link up only on a SYNC with its own epoch. Until then it ignores every
    other frame, and while the link is up it ignores SYNC.
 6. **Requests after a link reset.** All slots are free after a link soft
-   reset, because the FPGA discards its answers on SYNC. The engines issue
-   their open requests again after the link is up, with new generations. A
+   reset, because the FPGA discards its answers on SYNC. Once the link is
+   up, the engines issue every outstanding request again, an acknowledged
+   PROG included, each with a new generation of its slot. The generation
+   bits are cleared by ``rst_n`` and BIST, never by the link soft reset. A
    program or erase may so be carried out twice on the FPGA, which is
    harmless.
 7. **Replay timer.** On expiry the sender sends again from the oldest
