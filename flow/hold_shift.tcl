@@ -76,15 +76,32 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 puts "shift hold: a delay cell ahead of each of $scan_chain_count chain heads"
 
 # The host_in_stop flop's output also starts a chain link, and a hold buffer
-# there would delay the port, so its output net is left alone.
+# there would delay the port, so its output net is left alone. The flop is
+# clocked ahead of the tree, so its link takes a delay cell at the next
+# flop's scan input instead.
 set held_nets {}
+set link_delays 0
 foreach inst [$block getInsts] {
   if {[string match {u_stop_out.*} [string map {\\ ""} [$inst getName]]] && [$inst findITerm Q] ne "NULL"} {
     set net [[$inst findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SCD"} {
+        continue
+      }
+      set next [$iterm getInst]
+      lassign [$next getLocation] next_x next_y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+        -load_pins [get_pins "[$next getName]/SCD"] \
+        -location [list [expr {double($next_x) / [$block getDbUnitsPerMicron]}] \
+                        [expr {double($next_y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name stop_link_delay_$link_delays -net_name stop_link_delayed_$link_delays
+      incr link_delays
+    }
     $net setDoNotTouch 1
     lappend held_nets $net
   }
 }
+puts "shift hold: $link_delays delay cells on the host_in_stop flop's scan links"
 repair_timing -hold -hold_margin $shift_hold_margin
 foreach net $held_nets {
   $net setDoNotTouch 0
