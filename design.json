@@ -87,6 +87,7 @@
    "+test=inject",
    "+test=program",
    "+test=spi",
+   "+test=repairs",
    "+test=bist_pass",
    "+test=bist_fault +sram_fault=u_spare1"
   ]
