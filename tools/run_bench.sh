@@ -29,6 +29,7 @@ crossings|+test=crossings
 inject|+test=inject
 program|+test=program
 spi|+test=spi
+repairs|+test=repairs
 bist_pass|+test=bist_pass
 bist_fault|+test=bist_fault +sram_fault=u_spare1
 "
