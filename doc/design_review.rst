@@ -768,6 +768,20 @@ above.
        releases DQ before it lowers W/R#, and the bench's controller does.
      - The DQ driver checks of the testbench (tDQSD, tDQSHZ and the
        drivers' agreement).
+   * - T1
+     - Found while writing the testbench: a controller that raises W/R# in
+       the clock after the last data-output cycle, as the interface allowed,
+       turns the drivers off before the falling-edge byte of the last pair,
+       so 15 of 16 bytes arrive, and it takes the released DQS for one more
+       byte.
+     - high
+     - The interface specification (section 3.1) has the controller keep
+       W/R# low for two clocks after the last data-output cycle, which
+       tDQSHZ, measured from W/R#, needs once the drivers follow it; the
+       bench's controller does so and gives up a launch once it has raised
+       W/R#.
+     - The existing check that the drivers stay on through the last byte's
+       window, on every output of every run.
    * - L1
      - After SYNC the FPGA could resend FILL or DONE frames of old tags,
        which would count as header errors without a fault.

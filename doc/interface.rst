@@ -187,8 +187,9 @@ DQ and DQS are driven while W/R# is low with a CE# low, at most tDQSD after
 the later of the two, and released at most tDQSHZ after W/R# rises or both
 CE# are high. Neither waits for a CLK edge, so the controller releases DQ
 before it lowers W/R#. The last byte pair of an output
-is on the pins in the clock after its data-output cycle, so the controller
-keeps W/R# low for one clock after the last data-output cycle. While the bus
+is on the pins through the clock after its data-output cycle, so the
+controller keeps W/R# low for two clocks after the last data-output cycle
+and raises it only after the rising edge that ends the last byte. While the bus
 is turned to the chip and no byte is due, and during an underrun, DQ holds
 the byte last driven and DQS stays low.
 
