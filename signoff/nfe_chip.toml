@@ -199,8 +199,18 @@ reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_onfi_cdc.g_underrun[*].u_pulse.source_toggle", "u_core.u_onfi_cdc.u_id_mirror.acknowledge", "u_core.u_onfi_cdc.u_id_mirror.request", "u_core.u_onfi_cdc.u_status_mirror.acknowledge", "u_core.u_onfi_cdc.u_status_mirror.request"]
-reason = "toggle events and the request and acknowledge of the whole-value mirrors, each through a two-stage synchronizer"
+from   = ["u_core.u_onfi_cdc.g_underrun[*].u_pulse.source_toggle"]
+reason = "toggle events, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_onfi_cdc.u_status_mirror.published", "u_core.u_onfi_cdc.u_id_mirror.published"]
+reason = "sampled copies, republished at most once in three core cycles, each bit through a two-stage synchronizer on every ONFI edge and taken only where three successive samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_lun[*].u_lun.status"]
+reason = "the ready bit of each LUN's status, a level through a two-stage synchronizer into the front end; the other bits reach the ONFI domain only through the status copy"
 
 [[crossing]]
 scheme = "reset"
@@ -218,14 +228,9 @@ from   = ["u_core.u_onfi_cdc.g_stage[*].u_fifo.g_entry[*].g_gated.value", "u_cor
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_core.u_onfi_cdc.u_status_mirror.held_value", "u_core.u_onfi_cdc.u_id_mirror.held_value"]
-reason = "whole values held while a request is open, taken once the synchronized request shows it"
-
-[[crossing]]
 scheme = "static"
-from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register"]
-reason = "head words are written only while the target's R/B# is low, within tCCS of a column change, or while the target's head hold is set; the hold reaches the front end without an ONFI clock edge, and the front end reads them only after R/B# rises, tCCS has passed or two ONFI clocks after the hold has fallen, which is at least one core cycle after the last head word is written"
+from   = ["u_core.u_onfi_cdc.g_head[*].g_word[*].head_register", "u_core.g_lun[*].u_lun.start_word", "u_core.g_lun[*].u_lun.start_pair", "u_core.g_lun[*].u_lun.start_endless"]
+reason = "head words and each stream's start are written only while the target's R/B# is low, within tCCS of a column change, or while the target's head hold is set; the hold reaches the front end without an ONFI clock edge, and the front end reads them only after R/B# rises, tCCS has passed or two ONFI clocks after the hold has fallen, which is at least one core cycle after the last head word is written"
 
 # ============================================================================
 # Clock-domain crossings in scan capture
@@ -245,7 +250,7 @@ reason = "in test mode rst_n reaches every flop's reset pin past the synchronize
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["u_core.u_onfi_cdc.u_id_mirror.target_value[8]", "u_core.u_onfi_cdc.g_head[0].g_word[1].head_register[25]", "u_core.u_onfi_cdc.g_stage[1].u_fifo.g_entry[0].g_gated.value[20]", "u_core.g_injector[0].u_injector.high_bound[5]", "u_core.g_injector[1].u_injector.g_slot[1].slot_data_q[2]", "u_core.u_link.u_word_fifo.g_entry[8].g_gated.value[9]", "u_core.u_link.u_word_fifo.g_entry[2].g_gated.value[8]"]
+from   = ["u_core.u_onfi_cdc.u_id_mirror.g_sync[24].u_sync.stage2", "u_core.u_onfi_cdc.g_head[1].g_word[3].head_register[31]", "u_core.u_onfi_cdc.u_id_mirror.published[27]", "u_core.g_lun[1].u_lun.u_timer.count[13]", "u_core.u_link.u_protocol.g_entry[2].buffer[0]", "u_core.u_link.u_protocol.g_entry[5].row[17]", "u_core.u_link.u_word_fifo.g_entry[25].g_gated.value[6]"]
 to     = ["host_out_data"]
 reason = "the last flop of each chain drives its scan output in test mode; the tester strobes the outputs only in the capture's first cycle, which pulses no clock, and in the unload, where every clock pulses together as in shift"
 
