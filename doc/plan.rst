@@ -731,6 +731,21 @@ c085cc3   clock gates for the SPI registers, the BIST      run power_01: 11.2 mW
 39c5acc   the power rule assertions read the reset as      the team's simulator fired every power rule
           sampled at the edge; synthesis reads no          once at the edge that releases the reset
           assertion                                        (six errors in the bench's basic run)
+c6fd4e5   status and ID bytes cross as a sampled copy      directed cases at the pins on release 2.0,
+          (section 2.2); release 2.1                       the repairs run: status E0h 1.27 us after a
+                                                           confirm with R/B# low, 60h at tWB, 80h 71 us
+                                                           after R/B# rose
+c6fd4e5   a PROG keeps its buffer until ACK and DONE and   repairs run: after a link soft reset an
+          is issued again after a link soft reset          acknowledged PROG (single, two-plane, 15h)
+                                                           was never sent again and read FAIL 0
+c6fd4e5   unknown-tag FILL and DONE count as header        repairs run: LINK_ERRORS 0000h after three
+          errors; generations kept over the link reset;    stray answers, 0001h after a reset inside a
+          the receiver's valid leaves reset high           FILL, READ_REQ sent again with its old tag
+c6fd4e5   the stream start comes from the LUN engine,      repairs run: features stored and a column
+          and the feature and ID address cycles follow a   taken while the LUN was busy (data from
+          synchronized ready level                         column 4 instead of 0)
+c6fd4e5   DQ and DQS drivers follow W/R# and CE#           repairs run: drivers on 19.8 ns after W/R#
+          through gates                                    fell, past tDQSD (18 ns)
 ========  ===============================================  ============================================
 
 
