@@ -62,13 +62,13 @@ set_false_path -setup -through [get_pins u_ddr_out.u_ddr_*/A1] -rise_to [get_clo
 # DQ and DQS drivers
 # ----------------------------------------------------------------------------
 
-# The drivers follow W/R# and CE# through gates. A bound from one port to
-# another counts both ports' delays, so each adds the command pins' input
-# delay and DQ's output delay to tDQSD (on) or tDQSHZ (off) at the pins.
 set drive_on      18.0
 set drive_off     20.0
 set drive_ports   [get_ports {onfi_wr_n onfi_ce_n[*]}]
 
+# The drivers follow W/R# and CE# through gates. A bound from one port to
+# another counts both ports' delays, so each adds the command pins' input
+# delay and DQ's output delay to tDQSD (on) or tDQSHZ (off) at the pins.
 set_max_delay [expr {$drive_on + $command_input + $dq_output}] -fall_from $drive_ports -to $data_ports
 set_max_delay [expr {$drive_off + $command_input + $dq_output}] -rise_from $drive_ports -to $data_ports
 
