@@ -166,7 +166,11 @@ set margin_min [expr {$seal_zone + $bond_pad + $pad_depth + $ring_zone}]
 set core_die   [expr {max($core_w, $core_h) + 2 * $margin_min}]
 set pad_die    [expr {2 * ($seal_zone + $bond_pad + $corner_size) \
                           + $west_pads * $pad_width + ($west_pads + 1) * $pad_gap_min}]
-set die_size   [expr {ceil(max($core_die, $pad_die))}]
+
+# The outline was frozen at the pad ring's size, which the specification's
+# die area bounds, so a netlist that would ask for a larger core at the
+# starting utilization fills the frozen core more densely instead.
+set die_size   [expr {ceil($pad_die)}]
 
 # The process monitor keeps its place on the die from one netlist to the
 # next, so the probe card carries over. The core's northwest corner, which

@@ -336,9 +336,13 @@ set free_area [expr {$core_area - [union_area $blocked_boxes]}]
 set placed_util [expr {100.0 * $cell_area / $free_area}]
 set start_util [setting start_util_pct]
 
+# The outline is frozen at the size that the target gave at RTL freeze, so a
+# larger netlist starts above the target inside it, never below.
 report start_utilization \
-  [expr {[string is double -strict $start_util] && abs($start_util - $target_util_pct) <= $start_util_margin}] \
-  [format "%s %% of the free area at the floorplan, target %.0f %%" $start_util $target_util_pct]
+  [expr {[string is double -strict $start_util] && $start_util >= $target_util_pct - $start_util_margin
+         && $start_util <= $placed_util_max}] \
+  [format "%s %% of the free area at the floorplan, target %.0f %% at the frozen outline's sizing, at most %.0f %%" \
+    $start_util $target_util_pct $placed_util_max]
 report placed_utilization \
   [expr {$placed_util >= $target_util_pct - $start_util_margin && $placed_util <= $placed_util_max}] \
   [format "%.1f %% of %.0f um2 free after scan and repair, at most %.0f %%" \

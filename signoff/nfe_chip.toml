@@ -250,7 +250,7 @@ reason = "in test mode rst_n reaches every flop's reset pin past the synchronize
 [[crossing]]
 scheme = "other"
 modes  = ["capture"]
-from   = ["u_core.u_onfi_cdc.u_id_mirror.g_sync[24].u_sync.stage2", "u_core.u_onfi_cdc.g_head[1].g_word[3].head_register[31]", "u_core.u_onfi_cdc.u_id_mirror.published[27]", "u_core.g_lun[1].u_lun.u_timer.count[13]", "u_core.u_link.u_protocol.g_entry[2].buffer[0]", "u_core.u_link.u_protocol.g_entry[5].row[17]", "u_core.u_link.u_word_fifo.g_entry[25].g_gated.value[6]"]
+from   = ["u_core.u_onfi_cdc.u_id_mirror.g_sync[25].u_sync.stage2", "u_core.u_onfi_cdc.u_id_mirror.published[24]", "u_core.u_onfi_cdc.u_id_mirror.published[13]", "u_core.g_lun[1].u_lun.u_timer.count[14]", "u_core.u_link.u_protocol.g_entry[3].buffer[0]", "u_core.u_link.u_protocol.g_entry[0].row[2]", "u_core.u_link.u_word_fifo.g_entry[31].g_gated.value[5]"]
 to     = ["host_out_data"]
 reason = "the last flop of each chain drives its scan output in test mode; the tester strobes the outputs only in the capture's first cycle, which pulses no clock, and in the unload, where every clock pulses together as in shift"
 
