@@ -64,16 +64,21 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # A port register at a chain head keeps its own cell and place, but its
   # scan input may take the delay cell.
+  # A head behind a clock gate sees its clock up to 0.3 ns later than the
+  # tree's mean (sign-off run 16: chain 1's head missed shift hold by
+  # 0.235 ns at the fast corner with one cell), so each head takes two.
   set kept [$head isDoNotTouch]
   $head setDoNotTouch 0
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
-    -load_pins [get_pins "[$head getName]/SCD"] \
-    -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
-                    [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
-    -buffer_name scan_in_delay_$chain -net_name scan_in_delayed_$chain
+  foreach stage {a b} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+      -load_pins [get_pins "[$head getName]/SCD"] \
+      -location [list [expr {double($head_x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($head_y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name scan_in_delay_${chain}_$stage -net_name scan_in_delayed_${chain}_$stage
+  }
   $head setDoNotTouch $kept
 }
-puts "shift hold: a delay cell ahead of each of $scan_chain_count chain heads"
+puts "shift hold: two delay cells ahead of each of $scan_chain_count chain heads"
 
 # The host_in_stop flop's output also starts a chain link, and a hold buffer
 # there would delay the port, so its output net is left alone. The flop is
