@@ -520,9 +520,15 @@ layout and is signed off by sign-off run 12 (``make signoff`` from a clean
 checkout of commit 148bd08; every project check passed). Release 1.3
 changes the patterns and their checks only and is signed off by sign-off
 run 13 (commit 1b8fad4). Release 2.0, an all-layer revision for power and
-spare flops, is signed off by sign-off run 14 (commit 39c5acc).
-``signoff/pending`` is empty. The items below are behaviour worth knowing
-at the board, and what was not checked.
+spare flops, is signed off by sign-off run 14 (commit 39c5acc), and stays
+the release to hand off. Release 2.1, an all-layer revision that mends seven
+faults of release 2.0's RTL (the interface specification gives the rules it
+now meets), is not signed off: sign-off run 16 (commit 8aa9d13) missed
+shift mode hold by 0.235 ns at three scan chain heads, which
+``signoff/pending`` lists. The figures of this document are release 2.0's
+unless they name release 2.1; ``runs/route_07_release.rst`` gives release
+2.1's. The items below are behaviour worth knowing at the board, and what
+was not checked.
 
 - A position list whose load starts after its stream began (after a read's
   page fill is accepted, or after a column change's E0h) is loaded
@@ -536,6 +542,11 @@ at the board, and what was not checked.
 - The time from a list's end to the first byte after a stall is not bounded
   by the specification. The bench reported up to 13 stalled clocks after
   the list's end with CLK running.
+- A status byte read with no new 70h or 78h after a confirm, in a
+  data-output cycle less than two CLK edges and 40 ns after R/B# fell, may
+  still show the status from before the confirm (the interface
+  specification, section 3.4, gives the rule). A controller that polls
+  with 70h after tWB is not affected.
 - 960 faults at the SRAMs stay untestable under the three-pulse SRAM
   capture, as the scan test program gives. A test-mode bypass at the
   SRAMs (about 940 cells, an all-layer release) would reach them.
@@ -546,14 +557,11 @@ at the board, and what was not checked.
   failure in the forced-fault cross-check confirms a detection less than
   it seems.
 - The link's 460 flops on free branches and the LUN engines' address,
-  column and slot registers are not gated. At idle the core still draws
-  17.07 mW, most of it in those flops and the clock tree that drives them.
-- Mutant 24 of run 14 inverts the load term of LUN 0's busy timer gate
-  enable. Read from its logic, the gate then stays open while the timer
-  idles and closes at the load, so the timer never starts and that LUN's
-  busy times end at once. It survives the sign-off command's mutant check,
-  whose runs leave out the RTL's assertions, because the testbench does
-  not measure busy times. ``make power-assert-case`` shows the timer's
-  power rule assertion firing on it.
-- Releases 1.0 to 1.3 stay buildable from their commits (``make signoff``
+  column and slot registers are not gated. At idle the core of release
+  2.0 drew 17.07 mW (run power_02), most of it in those flops and the
+  clock tree that drives them; release 2.1's idle power was not measured.
+- Release 2.1's netlist has 2.7 % more cell area than release 2.0's, so
+  the frozen outline starts at 53.41 % of its free area instead of the
+  52 % that sized it.
+- Releases 1.0 to 2.0 stay buildable from their commits (``make signoff``
   in a checkout of each).

@@ -865,7 +865,18 @@ but does not measure busy times, and the sign-off command's mutant runs
 leave out the RTL's assertions, so it survives there. The timer's power
 rule assertion (``timer_clock_off_while_idle``) fires on it in the bench's
 basic run, which ``make power-assert-case`` shows with the same change as a
-patch.
+patch. Release 2.1's basic run measures R/B# after FFh and FCh against tRST
+and fails on that change.
+
+Release 2.1's run 15 drew mutants 18, 22, 27, 99, 104 and 110 as survivors
+(its own numbering). Mutants 22, 27, 99, 104 and 110 are the ones above
+(run 9's 22, 27, 100, 106 and 110), with their proofs or check. Mutant 18
+is new: bit 30 of the ID copy's last taken value stuck at 0. The copy
+shows that value only in the one CLK edge of a change where its two
+samples differ, and no run read ID bytes while the ID registers changed.
+The basic run now reads ID output for 3,000 clocks while ID23 is written
+twenty times at changing phases to the five-byte cycle, and fails on the
+change (two bytes 00h where 40h was due).
 
 
 8.3 DDR output muxes

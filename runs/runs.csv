@@ -39,3 +39,7 @@ route_05_downsize_margin030,route,0.221,,,,0.000,0.100,,0,
 route_05_final,final,-0.315,,,,-3.161,0.080,,0,
 route_05_eco,eco,0.293,,,,0.000,0.100,,0,
 route_06_run14,signoff,0.293,,,,0.000,0.030,,0,947048
+route_07_trial_eco,eco,0.253,,,,0.000,0.083,,0,
+route_07_run15,signoff,0.254,,,,0.000,0.055,,0,968661
+route_07_run16,signoff,0.134,,,,0.000,-0.235,,0,963965
+route_07_fix_timing,signoff timing only,0.155,,,,0.000,-0.188,,,

@@ -1,0 +1,51 @@
+=====================================
+Run ci_01: CI time on an idle machine
+=====================================
+
+CI runs on every landing and aims at 20 minutes. Release 2.0's only timed
+CI run passed 6 of 6 steps in 2,610 s, but it ran while sign-off run 14 and
+a second layout build loaded the same machine, so it said little about CI
+itself. This run timed CI once on a machine with nothing else running.
+
+Run
+===
+
+``.ci/run`` ran in a fresh clone of commit 49da04b (release 2.0 with its
+records) with an empty HOME and a new build folder, on the 15-core machine,
+before any other work of the day started. Each step is a ``make`` target of
+``scripts/ci.mk`` at 4 threads; ``test-front``, which reads only the RTL,
+runs beside the five others.
+
+==============  =======  ============================================================
+Step            Time     Content
+==============  =======  ============================================================
+test-flow       61 s     synthesis, layout through global placement, floorplan check
+test-equiv      68 s     equivalence of the placed netlist, DDR mux netlist check
+test-early      69 s     the sign-off command's early check on the placed design
+test-patterns   430 s    pattern generator with a small solver budget, pattern bench
+                         on the first patterns, their faulty cases
+test-cases      181 s    the faulty cases of the project's checks, mutant and DDR mux
+                         proofs
+test-front      1,069 s  lock, design, bench, coverage and mutants on the RTL
+whole run       1,072 s  6 of 6 passed
+==============  =======  ============================================================
+
+CI took 17.9 minutes, within the 20 minutes aimed at, and the five steps
+beside test-front took 809 s together, so test-front sets the time. Its
+sign-off run builds the bench in Verilator three times at once (bench,
+coverage, mutants), which took 12.5 minutes for the bench, and then runs the
+drawn mutants, which ended at 17.8 minutes::
+
+  PASS  bench        16 of 16 items passed, 751 s
+          note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
+  PASS  coverage     3 of 3 items passed, 796 s
+  PASS  mutants      2 of 2 items passed, 1068 s
+
+What was not timed
+==================
+
+Release 2.1's commits were not timed on an idle machine: the day's layout
+and sign-off runs loaded the machine from then on. Release 2.1's bench has
+twelve runs instead of eleven, which took 53 s in sign-off run 15 against
+42 s in run 14, so the mutant part of test-front, which repeats the runs,
+takes longer than above. The landing's own CI run gives release 2.1's time.

@@ -9,118 +9,127 @@ R/B# from programmable busy timers and flips programmed bits on data output.
 It is one flat core of about 31,000 cell instances at a 120 MHz core clock,
 inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
-![Routed layout of release 2.0, sign-off run 14](runs/route_06_release_run14.png)
+![Routed layout of release 2.1, sign-off run 16](runs/route_07_release_run16.png)
 
-This is **release 2.0**, sign-off run 14: `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 39c5acc built the
-chip from its RTL to GDS and ended in SIGNOFF PASS (29 checks passed and
-none failed in the four modes func, shift, capture and bist; frozen,
-rebuilt, levels, faults and record not applicable), every check of the
-project passed on the same layout, and `signoff run signoff/nfe_chip.toml
---release` passed on that build (30 passed, the record among them). `signoff/pending` is
-empty. The record is `runs/route_06_release.rst`.
+This is **release 2.1, not signed off**. Sign-off run 16, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 8aa9d13 in a new
+build folder, built the chip from its RTL to GDS and ended in SIGNOFF FAIL
+on one check: shift mode hold missed by 0.235 ns at the fast corner (0.203
+ns slow) on the path from `host_in_data[1]` to the head of scan chain 1,
+and by less at two more endpoints. Every other check of the command passed
+(28 passed, the five goals among them, with the die at 2,515 um).
+Commit 27e5a99 puts two delay cells ahead of each chain head, and the
+command's timing checks alone on its layout then read -0.188 ns at the slow
+corner at the head of chain 2 instead: the clock tree stage repairs shift
+hold on placement estimates, which read these pin-to-head paths up to
+0.3 ns longer than the extracted wires. `signoff/pending` lists the miss. The record
+is `runs/route_07_release.rst`; release 2.0 (sign-off run 14, commit
+39c5acc) stays the last signed-off release.
 
-Release 2.0 is an all-layer revision of release 1.3 on the same die, pads,
-pinout, macros, floorplan regions, clocks, modes and limits, with release
-1.3's function: the testbench and the reference model are release 1.3's,
-unchanged. It brings
+Release 2.1 is an all-layer revision of release 2.0 on the same die, pads,
+pinout, macros, floorplan regions, clocks, modes and limits. It mends seven
+faults of release 2.0's RTL that directed cases at the pins showed
+(`runs/bench_01_repairs.rst`):
 
-- clock gates on the registers that hold their value most cycles: the SPI
-  port's registers, the twelve SRAMs' BIST lanes and the BIST controller,
-  the eight banks' address registers and the two busy timers (748 flops
-  behind 27 new gates), each power rule an assertion in the RTL
-  (`runs/power_01_breakdown.rst`, `runs/power_02_gating.rst`);
-- the core power at the peak workload down from 25.470 mW to 20.436 mW,
-  80.2 % of release 1.3's, against a bound of 85 %, and at idle from
-  22.166 mW to 17.065 mW;
-- a flip-flop in every spare group (197 groups), with its clock and reset
-  tied low, for later metal-only fixes that need a state bit;
-- downsizing of cells with slack before the antennas and the detailed
-  route (`runs/route_05_layout.rst`);
-- new scan patterns for the new netlist.
+- a status byte read tWB after a confirm, or after CLK had been stopped,
+  could show a busy LUN as ready or a ready one as busy; status and ID bytes
+  now cross into the ONFI domain as a sampled copy that is current two CLK
+  edges after a change;
+- a PROG that the FPGA had acknowledged before a link soft reset was
+  reported done and never sent again; its buffer is now held until ACK and
+  DONE and the PROG is sent again with a new generation;
+- FILL or DONE frames with an unknown tag were not counted, a reset inside
+  an inbound frame counted a header error, set features data and column
+  changes sent to a busy LUN acted in the front end, a request sent again
+  after a link soft reset kept its tag, and DQ and DQS turned on and off up
+  to a CLK period after W/R#; each is mended, and the drivers now follow
+  W/R# and CE# within tDQSD and tDQSHZ.
 
+The interface specification settles fourteen further points and states the
+new rules (how current a status byte is, W/R# held low for two clocks after
+the last data-output cycle, what a busy LUN ignores). The testbench gained
+the run `repairs` with a case per fault (15 of its 18 cases fail on release
+2.0, all pass on 2.1), pin checks of the status rule and of tDQSD and
+tDQSHZ on every run, and checks that catch release 2.0's surviving mutant 24
+and run 15's mutant 18.
+
+Release 2.0 is sign-off run 14 from commit 39c5acc, an all-layer revision
+of release 1.3 for power and spare flops (`runs/route_06_release.rst`).
 Release 1.3 is sign-off run 13 from commit 1b8fad4, which changed the scan
 patterns of release 1.2 (`runs/dft_08_release.rst`). Release 1.2 is
 sign-off run 12 from commit 148bd08, which added the capture mode and the
 first scan patterns (`runs/dft_04_release.rst`). Release 1.1 is sign-off
-run 10 from commit 5dfa174, a metal-only change of release 1.0, and release
-1.0 is sign-off run 9 from commit 125700a. Each is rebuilt by checking out
-its commit and running `make signoff` there; from 1.1 to 1.3 that first
+run 10 from commit 5dfa174, a metal-only change of release 1.0, whose
+scripts stay in `eco/release_1_1` and run at that commit, and release 1.0
+is sign-off run 9 from commit 125700a. Each is rebuilt by checking out its
+commit and running `make signoff` there; from 1.1 to 1.3 that first
 rebuilds release 1.0's layout from its commit and checks it against its
 checksums.
 
-The RTL was frozen at commit 911245e. Eight RTL changes came after it,
-each with its reason from a report, a failing bench case, a review finding
-or the power breakdown, as the design specification lists in its section
-on the freeze.
+The RTL was frozen at commit 911245e. The RTL changes after it, each with
+its reason from a report, a failing bench case, a review finding or the
+power breakdown, are listed in the design specification's section on the
+freeze.
 
 Open items, with the best figure and its cause:
 
-- The link's 460 flops on free branches (2.2 mW at the workload) and the
-  LUN engines' address, column and slot registers stay ungated; the link
-  would need every queued request, unacknowledged frame and pending reply
-  as a wake term (review row R2).
-- The sign-off command's mutant draw leaves mutant 24 alive, which
-  inverts the load term of a busy timer's gate enable. Read from its
-  logic, it also keeps that timer from starting, so its LUN's busy times
-  end at once, but the testbench does not measure busy times, and the
-  drawn mutants run without the RTL's assertions. `make power-assert-case`
-  shows the timer's assertion firing on it.
+- Release 2.1 is not signed off: shift hold from the scan-in pins to the
+  chain heads, -0.235 ns in run 16 and -0.188 ns with commit 27e5a99, as
+  above. The repair belongs on the routed database with extracted wires,
+  followed by one more run of `make signoff` (about 100 minutes here).
+- The netlist grew by 2.7 % in cell area (809,565 um2), so the frozen
+  outline starts at 53.41 % of its free area, above the 52 % that sized
+  it; at 52 % the core would need a 2,526 um die, above the specification's
+  die area.
+- Sign-off run 16 left mutants 22, 27, 99, 104 and 110 alive: 22, 99, 104
+  and 110 have their proofs and 27 the scan shift check (design
+  specification, section 8.2). Run 15's mutant 18 and run 14's mutant 24
+  are caught by cases added for them.
+- CI was timed on an idle machine for commit 49da04b only (1,072 s, within
+  the 20 minutes aimed at, `runs/ci_01_timing.rst`); release 2.1's bench
+  has a twelfth run, which lengthens the mutant part of `test-front`.
+- The link's 460 flops on free branches and the LUN engines' address,
+  column and slot registers stay ungated (release 2.0's review row R2).
 - 960 faults at the SRAMs stay untestable, most on the address paths, and
-  1,185 scan-enable faults graded as unknown stay not detected.
+  the scan-enable faults graded as unknown stay not detected.
 - The pattern bench's flop models are optimistic about unknown clocks and
   resets, so a forced fault's bench failure confirms a detection less than
   it seems (`runs/dft_05_shift_grading.rst`).
 
 The table gives each target with its bound, the measured figure, and the run
-and commit that made it.
+and commit that made it. Sign-off run 16 failed only the shift hold row.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core power at the peak workload (`power_mw - pad_power_mw`), typical corner | 85 % of release 1.3's 25.470 mW, 21.649 mW | 20.436 mW (80.2 %) | run 14, 39c5acc |
-| Core power parts: clock, sequential, combinational, macro | | 7.513, 10.487, 1.136, 1.301 mW (release 1.3: 8.730, 14.277, 1.162, 1.302) | run 14, 39c5acc |
-| Internal, switching, leakage power | | 27.011, 14.845, 0.047 mW (release 1.3: 31.295, 15.596, 0.048) | run 14, 39c5acc |
-| Pad power | | 21.467 mW (release 1.3: 21.468) | run 14, 39c5acc |
-| Core power idle, every clock running (recorded, not bounded) | | 17.065 mW (release 1.3: 22.166) | run power_02, on the trial layout whose DEF run 14 rebuilt byte for byte |
-| Page out, ONFI clocks | 2,176 | 2,176 | run 14, 39c5acc |
-| Page fill, host clocks | 2,300 | 2,181 | run 14, 39c5acc |
-| First data after 00h, ONFI clocks | 5 | 2 | run 14, 39c5acc |
-| Instances at synthesis | about 31,000 | 30,973 at INJ_COMPARATORS 15 | run 14, 39c5acc |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 14, 39c5acc |
-| Utilization of the core | reported | 76.48 % (release 1.3: 76.09 %) | run 14, 39c5acc |
-| Spare groups with a flip-flop | every group | 197 of 197 | run 14, 39c5acc |
-| GDS rebuilt from one commit | same SHA-256 | same, `46874372e03eb2e7...` in two builds of 39c5acc | run 14, 39c5acc |
-| Setup, every mode and corner | 0 ns | +0.293 ns | run 14, 39c5acc |
-| Hold, every mode and corner | 0 ns | +0.030 ns | run 14, 39c5acc |
-| Capture mode setup, slow corner | 0 ns | +8.399 ns | run 14, 39c5acc |
-| Capture mode hold, fast corner | 0 ns | +0.097 ns | run 14, 39c5acc |
-| DQ to DQS window, slow corner | 0 ns | +0.837 ns | run 14, 39c5acc |
-| ONFI port register skew, slow corner | 0.6 ns | 0.140 ns | run 14, 39c5acc |
-| Clock-path slew, every pin, every corner | 230 ps | 210 ps | run 14, 39c5acc |
-| Pin capacitance | 300 fF | no pin over | run 14, 39c5acc |
-| Parasitics of every net | all | all | run 14, 39c5acc |
-| Static IR drop per rail, 1.25 x peak workload | 2 % | 0.242 % VDD, 0.245 % VSS | run 14, 39c5acc |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 14, 39c5acc |
-| Layer density windows | kit's windows | met; per-layer figures in `runs/handoff_05_ir_density.rst` | run 14, 39c5acc |
-| Decap in every row gap | every gap | 8,669 of 8,669 | run 14, 39c5acc |
-| Spare cells within 150 um, TopMetal2 spacing | met | met | run 14, 39c5acc |
-| Scan shift, four-state reset | pass | pass | run 14, 39c5acc |
-| Stuck-at test coverage, collapsed faults | 98 % | 98.80 % (fault coverage 91.95 %; uncollapsed 98.11 % and 92.26 %) | run 14, 39c5acc |
-| Fault classes, collapsed: detected, undetectable, untestable, not detected | | 219,517, 16,556, 991, 1,675 | run 14, 39c5acc |
-| Scan patterns, tester cycles, time at 20 MHz | | 2,907 (361 SRAM captures), 3,664,411, 183.2 ms (release 1.3: 3,041, 3,832,955, 191.6 ms) | run 14, 39c5acc |
-| Pattern file SHA-256 | | `5843eeb18228e827...` | run 14, 39c5acc |
-| Pattern file on the routed netlist, rst_n, scan_en and one-domain rules | pass | pass, 3,668,194 vectors, no rule broken | run 14, 39c5acc |
-| Forced faults, detected fail and undetectable pass | every one | 300 of 300, 50 of them detected by the shift grading | run 14, 39c5acc |
-| BIST on the routed netlist | pass, fault found | pass in 10,250 core clocks, fault found | run 14, 39c5acc |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 27, 18 | run 14, 39c5acc |
-| Coverage, lines / branches | 90 % | 99.1 %, 98.1 % | run 14, 39c5acc |
+| Core power at the peak workload (`power_mw - pad_power_mw`), typical corner | 85 % of release 1.3's 25.470 mW, 21.649 mW | 20.445 mW (80.3 %; release 2.0: 20.436 mW) | run 16, 8aa9d13 |
+| Core power parts: clock, sequential, combinational, macro |  | 7.349, 10.707, 1.090, 1.300 mW (release 2.0: 7.513, 10.487, 1.136, 1.301) | run 16, 8aa9d13 |
+| Internal, switching, leakage power |  | 26.957, 14.924, 0.047 mW (release 2.0: 27.011, 14.845, 0.047) | run 16, 8aa9d13 |
+| Pad power |  | 21.482 mW (release 2.0: 21.467) | run 16, 8aa9d13 |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 16, 8aa9d13 |
+| Page fill, host clocks | 2,300 | 2,181 | run 16, 8aa9d13 |
+| First data after 00h, ONFI clocks | 5 | 2 | run 16, 8aa9d13 |
+| Instances at synthesis | about 31,000 | 32,215 at INJ_COMPARATORS 15 (release 2.0: 30,973) | run 16, 8aa9d13 |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 16, 8aa9d13 |
+| Start utilization of the free core area | 52 % at the frozen outline's sizing | 53.41 %, the frozen outline with 2.7 % more cell area | run 16, 8aa9d13 |
+| Utilization of the core | reported | 76.95 % (release 2.0: 76.48 %) | run 16, 8aa9d13 |
+| Setup, every mode and corner | 0 ns | +0.134 ns | run 16, 8aa9d13 |
+| Hold, func, capture and bist, every corner | 0 ns | +0.102 ns | run 16, 8aa9d13 |
+| Hold, shift mode | 0 ns | **-0.235 ns** (fast), -0.203 ns (slow), 3 of 11,619 endpoints; -0.188 ns with commit 27e5a99 (timing checks alone) | run 16, 8aa9d13 |
+| Capture mode setup, slow corner | 0 ns | +2.073 ns | run 16, 8aa9d13 |
+| tDQSD and tDQSHZ from W/R# and CE# to DQ and DQS, func, every corner | 18 ns, 20 ns | met with at least 10.396 ns and 14.139 ns of slack (slow corner) | run 16, 8aa9d13 |
+| ONFI port register skew | 0.6 ns | 0.299 ns | run 16, 8aa9d13 |
+| Clock pin slew at the typical corner | 150 ps | 95 ps | run 16, 8aa9d13 |
+| Static IR drop at the peak workload, sign-off | 1.6 % | 0.225 % | run 16, 8aa9d13 |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 16, 8aa9d13 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 17 | run 16, 8aa9d13 |
+| Coverage, lines / branches | 90 % | 99.3 %, 98.3 % | run 16, 8aa9d13 |
+| Repairs run cases, release 2.0 / 2.1 | every case of a fault fails on 2.0 and passes on 2.1 | 15 of 18 fail on 2.0, 18 of 18 pass | run bench_01, 8303da5 |
 
-Of run 14's surviving mutants, mutant 22 (the WP# synchronizer's first
-stage without reset), mutant 99 (the SPI chip select's rising term) and
-mutant 105 (a LUN engine's cancel without reset) are shown by formal proofs
-to change no output, as in release 1.3 (plan, section 8.2), and mutant 24
-is answered by the busy timer's power rule assertion (`make
-power-assert-case`).
+The project's own checks passed on the layouts of sign-off runs 15 and 16
+as `runs/route_07_release.rst` gives them: clock-tree slew, TopMetal2
+spacing, the IR margin at 1.25 times, spares, decap, scan shift, four-state
+reset, BIST on the routed netlist, the DDR mux proof and netlist check, and
+the pattern checks.
 
 ## Documents
 
@@ -152,13 +161,13 @@ spare check, the power breakdown, the head hold assertion and the power
 rule assertions, and the mutant proofs and the DDR output mux proof with
 their faulty cases. CI (`.ci/run`) runs the same
 steps (`test-front`, `test-flow` and so on, as `scripts/ci.mk` lists them),
-with `test-front`, which reads only the RTL, beside the others. A CI run
-of release 1.3's records commit b89eb77 in a fresh clone with an empty HOME
-and a new build folder passed 6 of 6 steps in 1,209 s. A CI run of release
-2.0's commit 39c5acc, made the same way while sign-off run 14 and a second
-layout build ran beside it on the same machine, passed 6 of 6 steps in
-2,610 s (test-front 2,609 s, test-patterns 1,432 s), above the 30 minutes
-aimed at; it was not repeated on an idle machine. Other targets:
+with `test-front`, which reads only the RTL, beside the others, and aims at
+20 minutes. On an idle machine, CI of commit 49da04b in a fresh clone with
+an empty HOME and a new build folder passed 6 of 6 steps in 1,072 s:
+`test-front` 1,069 s beside `test-flow` 61 s, `test-equiv` 68 s,
+`test-early` 69 s, `test-patterns` 430 s and `test-cases` 181 s
+(`runs/ci_01_timing.rst`). Release 2.1's commits were not timed on an idle
+machine. Other targets:
 
 | Target | Result |
 |---|---|
