@@ -163,7 +163,32 @@ cycles (192.3 ms at 20 MHz), and test coverage 98.75 % of collapsed faults
 (fault coverage 91.98 %; uncollapsed 98.06 % and 92.24 %); the pattern
 bench passed every range on the routed netlist.
 
-@RUN16CHECKS@
+On run 16's layout every project check passed as well, and ``make
+signoff`` ended with exit status 1 for the sign-off command's verdict
+alone::
+
+  clock_slew_ps 209 worst in func slow_1p08V_125C, within the limit in all 12 sessions
+  tm2_spacing_pairs 0 under 5 um beside lines wider than 5 um
+  VDD       0.225 % at the peak workload,  0.281 % at 1.25 times, limit 2.0 %  pass
+  VSS       0.199 % at the peak workload,  0.248 % at 1.25 times, limit 2.0 %  pass
+  spare groups 201, 201 with a flop, cells by kind: a21oi 201, buf 201, flop 201, ...
+  spare_uncovered 0 of 44823 instances beyond 150 um, 201 tied groups named spare_*
+  decap_gaps_missing 0 of 8411 gaps in 1029 rows
+  scan_chains_failed 0 of 8, 4 patterns a chain
+  reset_x_outputs 0 of 9 control outputs unknown after reset
+  FIGURE bist_core_clocks 10250
+  DDR MUX PROOF PASS: ... at all nine DDR output muxes
+  ddr_mux_pins pass 9 of 9 muxes, build/synth/nfe_chip.v
+  ddr_mux_pins pass 9 of 9 muxes, build/pnr/7_eco.v
+  PATTERNS PASS all ranges
+  FAULT SAMPLE PASS 300 faults, seed 1
+  views_faults 0 in 16 views of build/views
+
+Run 16's pattern file has 3,069 patterns (347 SRAM captures), 3,886,773
+tester cycles (194.3 ms at 20 MHz, release 2.0: 183.2 ms) and test
+coverage 98.81 % of collapsed faults (fault coverage 92.00 %); the pattern
+bench applied 3,890,574 vectors to the routed netlist with every range
+passing.
 
 The picture is run 16's routed layout.
 

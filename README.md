@@ -125,11 +125,17 @@ and commit that made it. Sign-off run 16 failed only the shift hold row.
 | Coverage, lines / branches | 90 % | 99.3 %, 98.3 % | run 16, 8aa9d13 |
 | Repairs run cases, release 2.0 / 2.1 | every case of a fault fails on 2.0 and passes on 2.1 | 15 of 18 fail on 2.0, 18 of 18 pass | run bench_01, 8303da5 |
 
-The project's own checks passed on the layouts of sign-off runs 15 and 16
-as `runs/route_07_release.rst` gives them: clock-tree slew, TopMetal2
-spacing, the IR margin at 1.25 times, spares, decap, scan shift, four-state
-reset, BIST on the routed netlist, the DDR mux proof and netlist check, and
-the pattern checks.
+The project's own checks passed on run 16's layout, as
+`runs/route_07_release.rst` gives them: clock-tree slew 209 ps (limit
+230 ps), TopMetal2 spacing, IR 0.281 % on VDD and 0.248 % on VSS at 1.25
+times the peak (limit 2 %), 201 spare groups each with a flop and none
+beyond 150 um, decap in 8,411 of 8,411 gaps, scan shift, four-state reset,
+BIST on the routed netlist in 10,250 core clocks with the fault found, the
+DDR mux proof and netlist check, and the 16 hand-off views. Its scan
+patterns reach 98.81 % test coverage of collapsed faults (fault coverage
+92.00 %) in 3,069 patterns, 3,886,773 tester cycles and 194.3 ms at
+20 MHz, and passed on the routed netlist with 300 of 300 sampled faults
+behaving as graded.
 
 ## Documents
 
