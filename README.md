@@ -21,9 +21,9 @@ and by less at two more endpoints. Every other check of the command passed
 Commit 27e5a99 puts two delay cells ahead of each chain head, and the
 command's timing checks alone on its layout then read -0.188 ns at the slow
 corner at the head of chain 2 instead: the clock tree stage repairs shift
-hold on placement estimates, which read these pin-to-head paths up to
-0.3 ns longer than the extracted wires. `signoff/pending` lists the miss. The record
-is `runs/route_07_release.rst`; release 2.0 (sign-off run 14, commit
+hold on placement estimates, which gave these pin-to-head paths up to
+0.3 ns more hold slack than the extracted wires. `signoff/pending` lists
+the miss. The record is `runs/route_07_release.rst`; release 2.0 (sign-off run 14, commit
 39c5acc) stays the last signed-off release.
 
 Release 2.1 is an all-layer revision of release 2.0 on the same die, pads,
