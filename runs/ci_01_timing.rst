@@ -41,11 +41,17 @@ drawn mutants, which ended at 17.8 minutes::
   PASS  coverage     3 of 3 items passed, 796 s
   PASS  mutants      2 of 2 items passed, 1068 s
 
-What was not timed
-==================
+Release 2.1
+===========
 
-Release 2.1's commits were not timed on an idle machine: the day's layout
-and sign-off runs loaded the machine from then on. Release 2.1's bench has
-twelve runs instead of eleven, which took 53 s in sign-off run 15 against
-42 s in run 14, so the mutant part of test-front, which repeats the runs,
-takes longer than above. The landing's own CI run gives release 2.1's time.
+The same CI ran once more at the end of the day on release 2.1's commit
+5f5e4ad, in a fresh clone with an empty HOME and a new build folder, on the
+idle machine. The five steps beside test-front passed: test-flow 87 s,
+test-equiv 67 s, test-early 61 s, test-patterns 510 s and test-cases 155 s.
+test-front's sign-off run finished the bench at 1,226 s (20.4 minutes) and
+coverage at 1,246 s, and its mutants were still running when the run was
+stopped at 24.5 minutes, for the end of the session. Release 2.1's CI
+therefore misses the 20 minutes aimed at. The bench's Verilator build takes
+most of it, about 20 minutes against 12.5 for release 2.0, with twelve runs
+instead of eleven and the larger RTL; no check was eased, and the time stays
+an open item.

@@ -85,9 +85,11 @@ Open items, with the best figure and its cause:
   and 110 have their proofs and 27 the scan shift check (design
   specification, section 8.2). Run 15's mutant 18 and run 14's mutant 24
   are caught by cases added for them.
-- CI was timed on an idle machine for commit 49da04b only (1,072 s, within
-  the 20 minutes aimed at, `runs/ci_01_timing.rst`); release 2.1's bench
-  has a twelfth run, which lengthens the mutant part of `test-front`.
+- CI misses its 20-minute aim on release 2.1: on an idle machine
+  `test-front`'s bench build alone took 20.4 minutes and the run was
+  stopped at 24.5 minutes with the mutants unfinished (release 2.0's
+  commit 49da04b: 1,072 s in all, `runs/ci_01_timing.rst`). No check was
+  eased.
 - The link's 460 flops on free branches and the LUN engines' address,
   column and slot registers stay ungated (release 2.0's review row R2).
 - 960 faults at the SRAMs stay untestable, most on the address paths, and
@@ -172,8 +174,10 @@ with `test-front`, which reads only the RTL, beside the others, and aims at
 an empty HOME and a new build folder passed 6 of 6 steps in 1,072 s:
 `test-front` 1,069 s beside `test-flow` 61 s, `test-equiv` 68 s,
 `test-early` 69 s, `test-patterns` 430 s and `test-cases` 181 s
-(`runs/ci_01_timing.rst`). Release 2.1's commits were not timed on an idle
-machine. Other targets:
+(`runs/ci_01_timing.rst`). On the same idle machine, CI of release 2.1's
+commit 5f5e4ad passed the five steps beside `test-front` in 880 s, but
+`test-front` had finished only its bench (1,226 s) and coverage when it was
+stopped at 24.5 minutes, so release 2.1's CI misses the 20-minute aim. Other targets:
 
 | Target | Result |
 |---|---|
