@@ -118,7 +118,7 @@ one step of that run, printed by the run as a NOTE line.
        SRAM.
      - medium
      - bist_mode holds all functional logic in reset, rst_n is required
-       after BIST, and the position lists are empty after every reset.
+       after BIST, and the position lists are empty after rst_n and BIST.
      - ``bist_pass`` and ``bist_fault``, each followed by rst_n and a read
        with injection. Gate simulation of the final netlist.
    * - R11
@@ -159,7 +159,8 @@ one step of that run, printed by the run as a NOTE line.
      - The status byte crossed bit by bit, so RDY and FAIL could arrive one
        clock apart.
      - medium
-     - Status and ID bytes cross as whole values under a handshake.
+     - Status and ID bytes cross as one sampled copy of the whole value
+       (section 8).
      - ``program``: failed program with 70h polled every clock.
    * - R17
      - NV-DDR start-up, FFh back to SDR, FCh and the feature commands were

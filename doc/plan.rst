@@ -153,8 +153,8 @@ hold at the fast corner as well. In test mode every reset synchronizer passes
 rst_n straight through, and scan_en opens every clock gate. While bist_mode
 is high the functional logic of all three domains is held in reset, so R/B#
 stays low and host_in_stop stays high. BIST overwrites every SRAM, so rst_n
-must be pulsed after leaving BIST, and the position lists are empty after
-every reset until they are loaded again.
+must be pulsed after leaving BIST, and the position lists are then empty
+until they are loaded again.
 
 2.5 Clock trees
 ---------------

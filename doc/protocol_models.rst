@@ -127,6 +127,9 @@ The following are not in the model:
   leaves the request unacknowledged and the chip's replay brings it again;
 * a reset of the FPGA's own link end, and ``rst_n`` while the FPGA keeps its
   state (the model starts with the link up and both ends at sequence 0).
+* the cancel of a fill in progress: the model ends the fill at its payload
+  CRC word, while the chip stops writing at once and its remaining words are
+  discarded (rule 4).
 
 The replay timer of each end expires only while both wires are empty and no
 ACK or NAK is still due. This stands for the rule that ``LINK_TIMEOUT`` is
