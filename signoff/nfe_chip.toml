@@ -205,7 +205,7 @@ reason = "toggle events, each through a two-stage synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_onfi_cdc.u_status_mirror.published", "u_core.u_onfi_cdc.u_id_mirror.published"]
-reason = "sampled copies, republished at most once in three core cycles, each bit through a two-stage synchronizer on every ONFI edge and taken only where three successive samples agree"
+reason = "sampled copies, republished at most once in three core cycles, each bit through a two-stage synchronizer on every ONFI edge and taken only where a sample equals the one before it"
 
 [[crossing]]
 scheme = "synchroniser"
