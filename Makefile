@@ -54,7 +54,8 @@ PLACE_INPUTS     := $(COMMON_INPUTS) flow/place.tcl flow/scan.tcl
 CTS_INPUTS       := $(COMMON_INPUTS) flow/cts.tcl flow/spares.tcl flow/hold_shift.tcl
 ROUTE_INPUTS     := $(COMMON_INPUTS) flow/route.tcl flow/spares.tcl
 FINAL_INPUTS     := $(COMMON_INPUTS) flow/final.tcl flow/gds.py flow/fill.py
-ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/def_junctions.py
+ECO_INPUTS       := $(COMMON_INPUTS) flow/eco.tcl flow/eco_shift.tcl flow/eco_steps.tcl \
+                    flow/scan.tcl flow/def_junctions.py
 
 $(STAMP_DIR)/1_floorplan.sha: FORCE $(NETLIST)
 	$(call stamp,1_floorplan,$(FLOORPLAN_INPUTS),)
@@ -207,10 +208,12 @@ define join_junctions
 	mv $(1)/$(2)_joined.def $(1)/$(2).def
 endef
 
-# The last sign-off misses are mended on the routed database.
-# Its DEF, which the GDS and sign-off read, gets its crowded junctions joined.
+# The last sign-off misses are mended on the routed database, the functional
+# ones first and shift hold last. The DEF, which the GDS and sign-off read,
+# gets its crowded junctions joined.
 $(PNR_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco.sha | $(PNR_DIR)/6_final.odb
-	$(call pnr_stage,7_eco,flow/eco.tcl)
+	$(call pnr_stage,7_1_eco,flow/eco.tcl)
+	$(call pnr_stage,7_2_eco_shift,flow/eco_shift.tcl)
 	$(call join_junctions,$(PNR_DIR),7_eco)
 
 # Cell layouts are merged into the routed DEF, then the kit's seal ring and

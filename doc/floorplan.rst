@@ -339,6 +339,15 @@ A second session then repairs hold under the shift constraints, since the
 functional constraints bound the scan inputs without a hold check. The
 cells that it adds are kept from later repairs.
 
+Placement estimates give the paths from the scan-in pins to the chain heads
+more hold slack than the extracted wires, since they run from the pads
+across the core to flops whose clock arrives late behind clock gates. Each
+chain head therefore takes two delay cells in that session, and the last
+stage on the routed database, after the functional ECO, times shift hold on
+the extracted wires at every corner: each scan data input under 50 ps of
+hold slack takes one more delay cell at the pin, for up to six rounds, and
+only those cells' nets are routed again.
+
 Spare cells and decap
 =====================
 

@@ -23,12 +23,14 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-# The scan-in pins reach the chain heads over long pad nets, whose hold moved
-# by up to 0.17 ns at the fast corner between this repair and sign-off in run
-# 5, more than the margin. Each chain head therefore takes one delay cell
-# ahead of its scan input before the repair. A wider margin for every scan
-# path would pad nearly every chain link, since consecutive flops sit on
-# different leaves of the tree.
+# The scan-in pins reach the chain heads over long pad nets, and a head
+# behind a clock gate sees its clock up to 0.3 ns after the tree's mean, so
+# placement estimates give these paths more hold slack than the extracted
+# wires. Each chain head therefore takes two delay cells ahead of its scan
+# input before the repair, and what the extracted wires still show is mended
+# on the routed database (eco_shift.tcl). A wider margin for every scan path
+# would pad nearly every chain link, since consecutive flops sit on different
+# leaves of the tree.
 set shift_hold_margin 0.10
 set block [ord::get_db_block]
 
@@ -63,10 +65,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lassign [$head getLocation] head_x head_y
 
   # A port register at a chain head keeps its own cell and place, but its
-  # scan input may take the delay cell.
-  # A head behind a clock gate sees its clock up to 0.3 ns later than the
-  # tree's mean (sign-off run 16: chain 1's head missed shift hold by
-  # 0.235 ns at the fast corner with one cell), so each head takes two.
+  # scan input may take the delay cells.
   set kept [$head isDoNotTouch]
   $head setDoNotTouch 0
   foreach stage {a b} {
