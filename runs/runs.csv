@@ -43,3 +43,5 @@ route_07_trial_eco,eco,0.253,,,,0.000,0.083,,0,
 route_07_run15,signoff,0.254,,,,0.000,0.055,,0,968661
 route_07_run16,signoff,0.134,,,,0.000,-0.235,,0,963965
 route_07_fix_timing,signoff timing only,0.155,,,,0.000,-0.188,,,
+route_08_trial_shift_eco,shift eco,,,,,,0.070,,,
+route_08_run17,signoff,0.155,,,,0.000,0.068,,0,960376
