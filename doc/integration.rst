@@ -80,10 +80,10 @@ South  2    2    1      1      17
 =====  ===  ===  =====  =====  =====
 
 The specification bounds the static IR drop to 2 % per core rail at 1.25
-times the peak workload. The record ``runs/handoff_05_ir_density.rst``
-gives the drop of sign-off run 14 (release 2.0) with a map of the core, and
-the density of every layer of the filled GDS. Its figures are 0.242 % on
-VDD and 0.245 % on VSS at 1.25 times the peak. The pads' own current is left out of that
+times the peak workload. The record ``runs/handoff_06_ir_density.rst``
+gives the drop of sign-off run 17 (release 2.1) with a map of the core, and
+the density of every layer of the filled GDS. Its figures are 0.258 % on
+VDD and 0.247 % on VSS at 1.25 times the peak. The pads' own current is left out of that
 analysis, and IOVDD and IOVSS, which feed no core cell, are not analysed.
 
 Clocks
@@ -303,48 +303,48 @@ Patterns and coverage
 ---------------------
 
 The patterns target stuck-at 0 and 1 on every pin of every standard cell.
-The table gives the figures of release 2.0's file (sign-off run 14, run
-route_06), over faults collapsed by equivalence, with release 1.3's beside
-them.
+The table gives the figures of release 2.1's file (sign-off run 17, run
+route_08), over faults collapsed by equivalence, with release 2.0's (sign-off
+run 14) beside them.
 
 ==================================  ====================  ====================
-Figure                              Release 2.0           Release 1.3
+Figure                              Release 2.1           Release 2.0
 ==================================  ====================  ====================
-Faults, collapsed / uncollapsed     238,739 / 329,906     236,727 / 327,520
-Detected                            219,517               219,909
-Undetectable (tied, unused,         16,556                14,082
+Faults, collapsed / uncollapsed     243,336 / 335,278     238,739 / 329,906
+Detected                            223,992               219,517
+Undetectable (tied, unused,         16,659                16,556
 blocked, redundant)
-Untestable under the protocol       991                   995
-Not detected                        1,675                 1,741
-Fault coverage                      91.95 %               92.90 %
-Test coverage (detected of all      98.80 %               98.77 %
+Untestable under the protocol       1,022                 991
+Not detected                        1,663                 1,675
+Fault coverage                      92.05 %               91.95 %
+Test coverage (detected of all      98.82 %               98.80 %
 but undetectable)
-Test coverage, uncollapsed          98.11 %               98.13 %
-Scan patterns, of them SRAM         2,907, 361            3,041, 280
+Test coverage, uncollapsed          98.20 %               98.11 %
+Scan patterns, of them SRAM         3,038, 367            2,907, 361
 captures
-Tester cycles, time at 20 MHz       3,664,411, 183.2 ms   3,832,955, 191.6 ms
+Tester cycles, time at 20 MHz       3,847,598, 192.4 ms   3,664,411, 183.2 ms
 ==================================  ====================  ====================
 
-Release 2.0's spare flops add 2,364 undetectable faults, since all their
-inputs are tied. A fault counts as detected where the generator's capture
+The spare flops add undetectable faults, since all their inputs are tied.
+A fault counts as detected where the generator's capture
 simulation, the chain test analysis or the simulation of the file's first
 eight patterns with the fault present gives a definite value opposite to
 an expected L or H. What limits the figure:
 
-- 960 faults at the SRAM macros stay untestable (913 that need an SRAM
-  output value, 47 seen only at an SRAM input), most of them on the
+- 991 faults at the SRAM macros stay untestable (934 that need an SRAM
+  output value, 57 seen only at an SRAM input), most of them on the
   address paths, where a fault makes the write and the read meet a word
   that the capture never wrote. A capture with two writes before the read
   would reach them.
-- 1,185 scan-enable faults change a flop in the shift, but only as an
+- 1,177 scan-enable faults change a flop in the shift, but only as an
   unknown value at every compare in the chain test and the first eight
   patterns.
-- 490 faults got no usable pattern from the solver: 488 aborted at its
-  cone size or conflict limit, and 2 whose pattern the simulation
+- 486 faults got no usable pattern from the solver: 483 aborted at its
+  cone size or conflict limit, and 3 whose pattern the simulation
   rejected.
 
 The SRAM arrays and the I/O pads are outside the fault list, and BIST
-tests the arrays. The records (runs dft_05 to dft_08 and route_06) give
+tests the arrays. The records (runs dft_05 to dft_08, route_06 and route_08) give
 the faults by cause and unit.
 
 ``make patterns`` writes the file, the fault list and the report into
@@ -385,7 +385,7 @@ The test is run as follows.
 
 The time in step 3 counts from the pin, the ``bist_mode`` synchronizer
 included. It was measured with ``make check-bist-netlist`` on the routed
-netlist of sign-off run 14 (``build/pnr/7_eco.v``), which runs the bench's
+netlist of sign-off run 17 (``build/pnr/7_eco.v``), which runs the bench's
 ``bist_pass`` run and its ``bist_fault`` run with a stuck bit planted in
 the spare SRAM ``u_spare1``. Both runs took 10,250 core clocks, the fault
 run ended with ``bist_fail`` high, and the pass run then read a page with
@@ -440,7 +440,7 @@ present and not empty, the LEF, the Liberty files and the pin table match
 the netlist's ports by name and direction, each Liberty file is written at
 its corner's voltage and temperature, the GDS is the one that the sign-off
 run read, and the SPEF files come from a run that read this layout's DEF.
-On the layout of sign-off run 14 all 16 views passed. ``make
+On the layout of sign-off run 17 all 16 views passed. ``make
 views-check-selftest`` runs the check on a copy with one LEF pin removed
 and a fast Liberty file of the slow corner, and passes only when both
 faults are reported.
@@ -448,20 +448,25 @@ faults are reported.
 Power
 =====
 
-Release 2.0 draws the power below at the peak workload (interleaved cache
+Release 2.1 draws the power below at the peak workload (interleaved cache
 reads on both LUNs at the densest injection while the link refills the
 other planes), at the typical corner, from the sign-off run of its layout.
-The pads' part depends on the board's 5 pF loads.
+The idle row is the simulated netlist with every clock running and no
+traffic after reset (``make idle-power``). The pads' part depends on the
+board's 5 pF loads.
 
-===============================  ==============  ==============
-Figure                           Release 1.3     Release 2.0
-===============================  ==============  ==============
-Total                            46.94 mW        41.90 mW
-Pads                             21.47 mW        21.47 mW
-Core                             25.47 mW        20.44 mW
-Core, every clock running, idle  22.17 mW        17.07 mW
-Static IR drop at 1.25 times     0.298 %         0.245 %
-===============================  ==============  ==============
+===============================  ===========  ===========  ===========
+Figure                           Release 1.3  Release 2.0  Release 2.1
+===============================  ===========  ===========  ===========
+Total                            46.94 mW     41.90 mW     41.93 mW
+Pads                             21.47 mW     21.47 mW     21.48 mW
+Core                             25.47 mW     20.44 mW     20.45 mW
+Core, every clock running, idle  22.17 mW     17.07 mW     17.11 mW
+Static IR drop at 1.25 times     0.298 %      0.245 %      0.258 %
+===============================  ===========  ===========  ===========
+
+Release 2.1's figures are from sign-off run 17 and its layout, release
+2.0's from run 14 and release 1.3's from run 13.
 
 The core saves its power by clock gating: the SPI registers, the BIST
 lanes and controller, the bank address registers and the busy timers are
@@ -472,7 +477,7 @@ needs no setting, and ``scan_en`` opens every gate while the chains shift.
 Spare cells
 ===========
 
-Every one of the 197 spare groups holds an inverter, a buffer, a NAND2, a
+Every one of the 201 spare groups holds an inverter, a buffer, a NAND2, a
 NOR2, an A21OI, a MUX2 and, from release 2.0, one flop
 (``sg13g2_sdfrbpq_1``), named ``spare_<group>_<kind>``, within 150 um of
 every logic cell. All their inputs sit on the group's own tie-low net. The
@@ -482,7 +487,7 @@ moves its clock pin to the nearest leaf net of the wanted domain and its
 reset to that domain's reset, and then runs the clock slew, skew and
 four-state checks again. The scripts of release 1.1's metal-only change
 (commit 5dfa174: ``flow/eco_cones.py`` and ``flow/eco_spares.tcl``) lay
-such a fix onto spare cells of a routed layout; for release 2.0 they take
+such a fix onto spare cells of a routed layout; for release 2.1 they take
 its routed layout as their base. A flop used so is outside the scan test.
 
 Release 1.1
@@ -520,15 +525,14 @@ layout and is signed off by sign-off run 12 (``make signoff`` from a clean
 checkout of commit 148bd08; every project check passed). Release 1.3
 changes the patterns and their checks only and is signed off by sign-off
 run 13 (commit 1b8fad4). Release 2.0, an all-layer revision for power and
-spare flops, is signed off by sign-off run 14 (commit 39c5acc), and stays
-the release to hand off. Release 2.1, an all-layer revision that mends seven
-faults of release 2.0's RTL (the interface specification gives the rules it
-now meets), is not signed off: sign-off run 16 (commit 8aa9d13) missed
-shift mode hold by 0.235 ns at three scan chain heads, which
-``signoff/pending`` lists. The figures of this document are release 2.0's
-unless they name release 2.1; ``runs/route_07_release.rst`` gives release
-2.1's. The items below are behaviour worth knowing at the board, and what
-was not checked.
+spare flops, is signed off by sign-off run 14 (commit 39c5acc). Release
+2.1, an all-layer revision that mends seven faults of release 2.0's RTL
+(the interface specification gives the rules it now meets), is signed off
+by sign-off run 17 (``make signoff`` from a clean checkout of commit
+e7ed67f, then the release command on that build) and is the release to
+hand off. The figures of this document are release 2.1's unless they name
+another release. The items below are behaviour worth knowing at the board,
+and what was not checked.
 
 - A position list whose load starts after its stream began (after a read's
   page fill is accepted, or after a column change's E0h) is loaded
@@ -547,7 +551,7 @@ was not checked.
   still show the status from before the confirm (the interface
   specification, section 3.4, gives the rule). A controller that polls
   with 70h after tWB is not affected.
-- 960 faults at the SRAMs stay untestable under the three-pulse SRAM
+- 991 faults at the SRAMs stay untestable under the three-pulse SRAM
   capture, as the scan test program gives. A test-mode bypass at the
   SRAMs (about 940 cells, an all-layer release) would reach them.
 - The pattern bench's flop models take a change of a gated clock from 0 to
@@ -558,8 +562,8 @@ was not checked.
   it seems.
 - The link's 460 flops on free branches and the LUN engines' address,
   column and slot registers are not gated. At idle the core of release
-  2.0 drew 17.07 mW (run power_02), most of it in those flops and the
-  clock tree that drives them; release 2.1's idle power was not measured.
+  2.1 draws 17.11 mW (sign-off run 17's layout), most of it in those flops
+  and the clock tree that drives them.
 - Release 2.1's netlist has 2.7 % more cell area than release 2.0's, so
   the frozen outline starts at 53.41 % of its free area instead of the
   52 % that sized it.

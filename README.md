@@ -9,22 +9,19 @@ R/B# from programmable busy timers and flips programmed bits on data output.
 It is one flat core of about 31,000 cell instances at a 120 MHz core clock,
 inside a ring of 81 pads on a 2,515 um die with seal ring and fill.
 
-![Routed layout of release 2.1, sign-off run 16](runs/route_07_release_run16.png)
+![Routed layout of release 2.1, sign-off run 17](runs/route_08_release_run17.png)
 
-This is **release 2.1, not signed off**. Sign-off run 16, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 8aa9d13 in a new
-build folder, built the chip from its RTL to GDS and ended in SIGNOFF FAIL
-on one check: shift mode hold missed by 0.235 ns at the fast corner (0.203
-ns slow) on the path from `host_in_data[1]` to the head of scan chain 1,
-and by less at two more endpoints. Every other check of the command passed
-(28 passed, the five goals among them, with the die at 2,515 um).
-Commit 27e5a99 puts two delay cells ahead of each chain head, and the
-command's timing checks alone on its layout then read -0.188 ns at the slow
-corner at the head of chain 2 instead: the clock tree stage repairs shift
-hold on placement estimates, which gave these pin-to-head paths up to
-0.3 ns more hold slack than the extracted wires. `signoff/pending` lists
-the miss. The record is `runs/route_07_release.rst`; release 2.0 (sign-off run 14, commit
-39c5acc) stays the last signed-off release.
+This is **release 2.1**, signed off by sign-off run 17: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit e7ed67f in a new
+build folder built the chip from its RTL to GDS and ended in SIGNOFF PASS
+(29 passed; not applicable: frozen, rebuilt, levels, faults, record), with
+every project check passed, and `signoff run signoff/nfe_chip.toml
+--release` then passed on that build ("SIGNOFF PASS nfe_chip: 30 passed;
+not applicable: frozen, rebuilt, levels, faults", record 22 of 22). The record is
+`runs/route_08_shift_eco.rst`, the IR drop and density record
+`runs/handoff_06_ir_density.rst`, and `runs/signoff.csv` holds the run's
+figures. Release 2.1 is the release to hand off: `make signoff` writes its
+views into `build/views` (the integration notes list them).
 
 Release 2.1 is an all-layer revision of release 2.0 on the same die, pads,
 pinout, macros, floorplan regions, clocks, modes and limits. It mends seven
@@ -53,6 +50,11 @@ the run `repairs` with a case per fault (15 of its 18 cases fail on release
 tDQSHZ on every run, and checks that catch release 2.0's surviving mutant 24
 and run 15's mutant 18.
 
+Its layout ends with a stage on the routed database that repairs shift
+mode hold on the extracted wires (`flow/eco_shift.tcl`), since the clock
+tree stage's repair on placement estimates left the paths from the scan-in
+pins to the chain heads short in sign-off run 16.
+
 Release 2.0 is sign-off run 14 from commit 39c5acc, an all-layer revision
 of release 1.3 for power and spare flops (`runs/route_06_release.rst`).
 Release 1.3 is sign-off run 13 from commit 1b8fad4, which changed the scan
@@ -73,69 +75,73 @@ freeze.
 
 Open items, with the best figure and its cause:
 
-- Release 2.1 is not signed off: shift hold from the scan-in pins to the
-  chain heads, -0.235 ns in run 16 and -0.188 ns with commit 27e5a99, as
-  above. The repair belongs on the routed database with extracted wires,
-  followed by one more run of `make signoff` (about 100 minutes here).
 - The netlist grew by 2.7 % in cell area (809,565 um2), so the frozen
   outline starts at 53.41 % of its free area, above the 52 % that sized
   it; at 52 % the core would need a 2,526 um die, above the specification's
   die area.
-- Sign-off run 16 left mutants 22, 27, 99, 104 and 110 alive: 22, 99, 104
+- Sign-off run 17 left mutants 22, 27, 99, 104 and 110 alive: 22, 99, 104
   and 110 have their proofs and 27 the scan shift check (design
-  specification, section 8.2). Run 15's mutant 18 and run 14's mutant 24
-  are caught by cases added for them.
+  specification, section 8.2).
 - CI misses its 20-minute aim on release 2.1: on an idle machine
   `test-front`'s bench build alone took 20.4 minutes and the run was
   stopped at 24.5 minutes with the mutants unfinished (release 2.0's
   commit 49da04b: 1,072 s in all, `runs/ci_01_timing.rst`). No check was
   eased.
+- A status byte read with no new 70h or 78h, less than two CLK edges and
+  40 ns after R/B# fell, may still show the status from before the confirm
+  (interface specification, section 3.4).
 - The link's 460 flops on free branches and the LUN engines' address,
-  column and slot registers stay ungated (release 2.0's review row R2).
-- 960 faults at the SRAMs stay untestable, most on the address paths, and
+  column and slot registers stay ungated (release 2.0's review row R2); the
+  idle core draws 17.11 mW on run 17's layout.
+- 991 faults at the SRAMs stay untestable, most on the address paths, and
   the scan-enable faults graded as unknown stay not detected.
 - The pattern bench's flop models are optimistic about unknown clocks and
   resets, so a forced fault's bench failure confirms a detection less than
   it seems (`runs/dft_05_shift_grading.rst`).
+- The message model of the protocol models ends a cancelled fill at its
+  payload CRC word, where the chip stops writing at once, so it does not
+  check that rule.
 
 The table gives each target with its bound, the measured figure, and the run
-and commit that made it. Sign-off run 16 failed only the shift hold row.
+and commit that made it.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Core power at the peak workload (`power_mw - pad_power_mw`), typical corner | 85 % of release 1.3's 25.470 mW, 21.649 mW | 20.445 mW (80.3 %; release 2.0: 20.436 mW) | run 16, 8aa9d13 |
-| Core power parts: clock, sequential, combinational, macro |  | 7.349, 10.707, 1.090, 1.300 mW (release 2.0: 7.513, 10.487, 1.136, 1.301) | run 16, 8aa9d13 |
-| Internal, switching, leakage power |  | 26.957, 14.924, 0.047 mW (release 2.0: 27.011, 14.845, 0.047) | run 16, 8aa9d13 |
-| Pad power |  | 21.482 mW (release 2.0: 21.467) | run 16, 8aa9d13 |
-| Page out, ONFI clocks | 2,176 | 2,176 | run 16, 8aa9d13 |
-| Page fill, host clocks | 2,300 | 2,181 | run 16, 8aa9d13 |
-| First data after 00h, ONFI clocks | 5 | 2 | run 16, 8aa9d13 |
-| Instances at synthesis | about 31,000 | 32,215 at INJ_COMPARATORS 15 (release 2.0: 30,973) | run 16, 8aa9d13 |
-| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 16, 8aa9d13 |
-| Start utilization of the free core area | 52 % at the frozen outline's sizing | 53.41 %, the frozen outline with 2.7 % more cell area | run 16, 8aa9d13 |
-| Utilization of the core | reported | 76.95 % (release 2.0: 76.48 %) | run 16, 8aa9d13 |
-| Setup, every mode and corner | 0 ns | +0.134 ns | run 16, 8aa9d13 |
-| Hold, func, capture and bist, every corner | 0 ns | +0.102 ns | run 16, 8aa9d13 |
-| Hold, shift mode | 0 ns | **-0.235 ns** (fast), -0.203 ns (slow), 3 of 11,619 endpoints; -0.188 ns with commit 27e5a99 (timing checks alone) | run 16, 8aa9d13 |
-| Capture mode setup, slow corner | 0 ns | +2.073 ns | run 16, 8aa9d13 |
-| tDQSD and tDQSHZ from W/R# and CE# to DQ and DQS, func, every corner | 18 ns, 20 ns | met with at least 10.396 ns and 14.139 ns of slack (slow corner) | run 16, 8aa9d13 |
-| ONFI port register skew | 0.6 ns | 0.299 ns | run 16, 8aa9d13 |
-| Clock pin slew at the typical corner | 150 ps | 95 ps | run 16, 8aa9d13 |
-| Static IR drop at the peak workload, sign-off | 1.6 % | 0.225 % | run 16, 8aa9d13 |
-| DRC, LVS, antennas | clean | 0 markers, clean, none | run 16, 8aa9d13 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 17 | run 16, 8aa9d13 |
-| Coverage, lines / branches | 90 % | 99.3 %, 98.3 % | run 16, 8aa9d13 |
+| Core power at the peak workload (`power_mw - pad_power_mw`), typical corner | 85 % of release 1.3's 25.470 mW, 21.649 mW | 20.446 mW (80.3 %; release 2.0: 20.436 mW) | run 17, e7ed67f |
+| Core power parts: clock, sequential, combinational, macro |  | 7.363, 10.707, 1.076, 1.300 mW (release 2.0: 7.513, 10.487, 1.136, 1.301) | run 17, e7ed67f |
+| Internal, switching, leakage power |  | 26.950, 14.930, 0.047 mW (release 2.0: 27.011, 14.845, 0.047) | run 17, e7ed67f |
+| Pad power |  | 21.480 mW (release 2.0: 21.467) | run 17, e7ed67f |
+| Core power idle, every clock running |  | 17.107 mW (release 2.0: 17.065) | run 17's layout, `make idle-power` |
+| Page out, ONFI clocks | 2,176 | 2,176 | run 17, e7ed67f |
+| Page fill, host clocks | 2,300 | 2,181 | run 17, e7ed67f |
+| First data after 00h, ONFI clocks | 5 | 2 | run 17, e7ed67f |
+| Instances at synthesis | about 31,000 | 32,215 at INJ_COMPARATORS 15 (release 2.0: 30,973) | run 17, e7ed67f |
+| Die area | 6,325,225 um2 | 6,325,225 um2, 2,515 um square | run 17, e7ed67f |
+| Start utilization of the free core area | 52 % at the frozen outline's sizing | 53.41 %, the frozen outline with 2.7 % more cell area | run 17, e7ed67f |
+| Utilization of the core | reported | 76.83 % (release 2.0: 76.48 %) | run 17, e7ed67f |
+| Setup, every mode and corner | 0 ns | +0.155 ns | run 17, e7ed67f |
+| Hold, func, capture and bist, every corner | 0 ns | +0.094 ns | run 17, e7ed67f |
+| Hold, shift mode, every corner | 0 ns | +0.068 ns (fast), +0.130 ns (typical), +0.255 ns (slow) | run 17, e7ed67f |
+| Capture mode setup, slow corner | 0 ns | +2.077 ns | run 17, e7ed67f |
+| tDQSD and tDQSHZ from W/R# and CE# to DQ and DQS, func, every corner | 18 ns, 20 ns | met with at least 10.540 ns and 14.246 ns of slack (slow corner) | run 17, e7ed67f |
+| ONFI port register skew | 0.6 ns | 0.294 ns | run 17, e7ed67f |
+| Clock pin slew at the typical corner | 150 ps | 95 ps | run 17, e7ed67f |
+| Static IR drop at the peak workload, sign-off | 1.6 % | 0.206 % | run 17, e7ed67f |
+| Static IR drop at 1.25 times the peak, per rail | 2 % | 0.258 % (VDD), 0.247 % (VSS) | run handoff_06 on run 17 |
+| DRC, LVS, antennas | clean | 0 markers, clean, none | run 17, e7ed67f |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 28, 17 | run 17, e7ed67f |
+| Coverage, lines / branches | 90 % | 99.3 %, 98.3 % | run 17, e7ed67f |
 | Repairs run cases, release 2.0 / 2.1 | every case of a fault fails on 2.0 and passes on 2.1 | 15 of 18 fail on 2.0, 18 of 18 pass | run bench_01, 8303da5 |
 
-The project's own checks passed on run 16's layout, as
-`runs/route_07_release.rst` gives them: clock-tree slew 209 ps (limit
-230 ps), TopMetal2 spacing, IR 0.281 % on VDD and 0.248 % on VSS at 1.25
+The project's own checks passed on run 17's layout, as
+`runs/route_08_shift_eco.rst` gives them: clock-tree slew 213 ps (limit
+230 ps), TopMetal2 spacing, IR 0.258 % on VDD and 0.247 % on VSS at 1.25
 times the peak (limit 2 %), 201 spare groups each with a flop and none
-beyond 150 um, decap in 8,411 of 8,411 gaps, scan shift, four-state reset,
+beyond 150 um, decap in 8,384 of 8,384 gaps, scan shift, four-state reset,
 BIST on the routed netlist in 10,250 core clocks with the fault found, the
 DDR mux proof and netlist check, and the 16 hand-off views. Its scan
-patterns reach 98.81 % test coverage of collapsed faults (fault coverage
-92.00 %) in 3,069 patterns, 3,886,773 tester cycles and 194.3 ms at
+patterns reach 98.82 % test coverage of collapsed faults (fault coverage
+92.05 %) in 3,038 patterns, 3,847,598 tester cycles and 192.4 ms at
 20 MHz, and passed on the routed netlist with 300 of 300 sampled faults
 behaving as graded.
 
@@ -184,7 +190,7 @@ stopped at 24.5 minutes, so release 2.1's CI misses the 20-minute aim. Other tar
 | `make synth` | synthesized netlist, `build/synth/nfe_chip.v` |
 | `make place` | placed design and its picture with the regions, `build/pnr/3_place.*` |
 | `make final` | routed design and netlist, `build/pnr/6_final.*` |
-| `make gds` | the ECO on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` |
+| `make gds` | the functional ECO and the shift hold repair on the routed design, then the GDS with seal ring and fill, `build/pnr/7_eco.gds` |
 | `make signoff` | the layout from the RTL to GDS, the sign-off run with the pattern checks beside it, the project's own checks and the hand-off views (`SIGNOFF_FLAGS=--record` records the run) |
 | `make checks` | the project's own checks: clock-tree slew, TopMetal2 spacing, IR margin, spare cells, decap, scan shift, four-state reset, BIST on the routed netlist, the DDR output mux proof and netlist check |
 | `make patterns` | the stuck-at scan patterns of the routed netlist in STIL, graded through the first eight patterns, the fault list and its report, `build/patterns` |
