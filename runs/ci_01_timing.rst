@@ -55,3 +55,10 @@ therefore misses the 20 minutes aimed at. The bench's Verilator build takes
 most of it, about 20 minutes against 12.5 for release 2.0, with twelve runs
 instead of eleven and the larger RTL; no check was eased, and the time stays
 an open item.
+
+CI of commit aee6e37 (release 2.1 as signed off by sign-off run 17, with
+its records) ran to its end in a fresh clone with an empty HOME, on this
+machine with no other run going, and passed 6 of 6 in 1,886 s (31.4
+minutes): test-flow 24 s, test-equiv 66 s, test-early 87 s, test-patterns
+592 s, test-cases 183 s and test-front 1,886 s. test-front sets the time
+again, so release 2.1's CI misses the 20 minutes aimed at by 11 minutes.

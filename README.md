@@ -82,11 +82,11 @@ Open items, with the best figure and its cause:
 - Sign-off run 17 left mutants 22, 27, 99, 104 and 110 alive: 22, 99, 104
   and 110 have their proofs and 27 the scan shift check (design
   specification, section 8.2).
-- CI misses its 20-minute aim on release 2.1: on an idle machine
-  `test-front`'s bench build alone took 20.4 minutes and the run was
-  stopped at 24.5 minutes with the mutants unfinished (release 2.0's
-  commit 49da04b: 1,072 s in all, `runs/ci_01_timing.rst`). No check was
-  eased.
+- CI misses its 20-minute aim on release 2.1: CI of commit aee6e37 passed
+  6 of 6 in 1,886 s with no other run on the machine, `test-front` setting
+  the time, since the bench's Verilator build takes about 20 minutes
+  (release 2.0's commit 49da04b: 1,072 s in all, `runs/ci_01_timing.rst`).
+  No check was eased.
 - A status byte read with no new 70h or 78h, less than two CLK edges and
   40 ns after R/B# fell, may still show the status from before the confirm
   (interface specification, section 3.4).
@@ -180,10 +180,10 @@ with `test-front`, which reads only the RTL, beside the others, and aims at
 an empty HOME and a new build folder passed 6 of 6 steps in 1,072 s:
 `test-front` 1,069 s beside `test-flow` 61 s, `test-equiv` 68 s,
 `test-early` 69 s, `test-patterns` 430 s and `test-cases` 181 s
-(`runs/ci_01_timing.rst`). On the same idle machine, CI of release 2.1's
-commit 5f5e4ad passed the five steps beside `test-front` in 880 s, but
-`test-front` had finished only its bench (1,226 s) and coverage when it was
-stopped at 24.5 minutes, so release 2.1's CI misses the 20-minute aim. Other targets:
+(`runs/ci_01_timing.rst`). CI of release 2.1's commit aee6e37 passed 6 of
+6 in 1,886 s with no other run on the machine (`test-front` 1,886 s,
+`test-patterns` 592 s, `test-cases` 183 s, `test-early` 87 s, `test-equiv`
+66 s, `test-flow` 24 s), so release 2.1's CI misses the 20-minute aim. Other targets:
 
 | Target | Result |
 |---|---|
